@@ -202,6 +202,9 @@ A dump record carries two entries a word, the lower address in bits 63 to 32. An
    * - Burst report
      - 4
      - Discarded, no demodulator context free
+   * - Burst report
+     - 5
+     - Rejected by acquisition, the peak's neighbourhood is too weak against the noise
    * - Lane event
      - 1
      - Lanes aligned

@@ -285,14 +285,19 @@ module brx (
   logic [4:0]  acq_result_hypothesis;
   logic [15:0] acq_result_peak;
   logic [15:0] acq_result_noise;
+  logic        acq_result_reject;
+  logic        frame_tick;
   logic [19:0] grid_cycles_last;
   logic [19:0] grid_cycles_max;
+
+  assign frame_tick = chan_valid & (chan_index == 6'd0);
 
   brx_acq #(.PIPES(ACQ_PIPES)) u_acq (
     .clk               (core_clk_root),
     .rst_n             (core_rst_n),
     .scan_en           (scan_en),
     .cfg_rate_step     (cfg_rate_step),
+    .frame_tick        (frame_tick),
     .snap_full         (snap_full),
     .snap_channel      (snap_channel),
     .snap_tag          (snap_tag),
@@ -308,6 +313,7 @@ module brx (
     .result_hypothesis (acq_result_hypothesis),
     .result_peak       (acq_result_peak),
     .result_noise      (acq_result_noise),
+    .result_reject     (acq_result_reject),
     .grid_cycles_last  (grid_cycles_last),
     .grid_cycles_max   (grid_cycles_max)
   );
@@ -351,6 +357,7 @@ module brx (
     .acq_hypothesis      (acq_result_hypothesis),
     .acq_peak            (acq_result_peak),
     .acq_noise           (acq_result_noise),
+    .acq_reject          (acq_result_reject),
     .owned_clear_valid   (owned_clear_valid),
     .owned_clear_channel (owned_clear_channel),
     .report_valid        (report_valid),
