@@ -1,0 +1,135 @@
+Design review
+=============
+
+The plan was reviewed before design work against the requirements alone, and then a second time by reading it case by case. Each finding below gives the failing case, its severity, the fix or the reason for none, and the test or run that covers it. Bench runs are named as in the Testbench chapter, unit tests by their folder under ``tests/unit``.
+
+First review
+------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - O1
+     - With F=1 and no scrambling a repeated octet arrives as K28.7, or K28.3 at a multiframe end. Restoring only K28.3 corrupts samples from the first data frame.
+     - serious
+     - The lane receiver restores both from its previous octet. A control character out of place is counted as an error.
+     - ``lane`` unit test with repeated octets; bench runs ``workload`` and ``sweep_plus`` (the transmitter replaces repeats)
+   * - O2
+     - Three bursts in frames 0, 2 and 4 find both snapshots busy, and with edge triggering the third never triggers again.
+     - serious
+     - Pending and owned flags per channel. The oldest pending channel is captured into the next free snapshot, tagged with its start frame. Owned blocks retriggers until the burst is released.
+     - ``edet`` unit test; bench run ``workload`` (four bursts, two snapshots)
+   * - O3
+     - Two overlapping bursts. The second's decoded bits have no storage while the first record is open.
+     - serious
+     - A payload buffer for each context in ``u_ctrl``. The report is formatted at burst end.
+     - bench run ``workload`` with ``msg_ready`` stalled
+   * - O4
+     - A wideband capture started in ``core_clk`` time moves by up to 16 samples with skew and 8 with drift, so the model cannot tell which samples were taken.
+     - serious
+     - Captures start on a multiframe boundary and carry the aligned-group count of their first entry. The testbench checks each dump against the stimulus at that count.
+     - bench runs ``sweep_plus`` and ``sweep_minus``
+   * - O5
+     - A critically sampled bank aliases a beacon near a channel edge into two channels, which take both snapshots.
+     - serious
+     - The bank is oversampled by two. Of two adjacent channels triggered in one frame only the stronger is kept.
+     - model test of a tone at a channel edge; bench run ``psk_gmsk_edge``
+   * - E1
+     - A lane reset clears the write pointer while the read pointer stays, so the core replays or skips entries.
+     - serious
+     - Both pointers and both pointer synchronizers are cleared while either reset is seen, through a synchronizer in each domain.
+     - ``lane`` unit test of each reset alone; bench runs ``reset_core``, ``reset_lane0``, ``reset_lane2``
+   * - E2
+     - After a reset with the PHY still locked no alignment sequence arrives, because subclass 0 sends it only on request.
+     - serious
+     - ``sync_n`` (SYNC~) on the south edge, low while the core or any lane is in reset or unaligned.
+     - bench reset runs, whose transmitter obeys ``sync_n``
+   * - E3
+     - A disparity error on one lane's marker holds the other lanes until they overflow and releases them a multiframe apart.
+     - serious
+     - Only an error-free K28.3 of the alignment sequence is a marker. The hold is dropped after 10 characters and retried, ``sync_n`` falls if the sequence ends unaligned, and K28.3 positions are checked in the data phase.
+     - ``lane`` unit test; bench run ``errors`` (damaged marker)
+   * - E4
+     - A lane outage stops the frame count, so every later time tag is early.
+     - serious
+     - The time base counts the characters of any lane out of reset and aligned. An outage of all four lanes is reported.
+     - ``lane`` unit test; bench run ``reset_lane0`` checking a later burst's tag
+   * - E5
+     - The PHY holds the lane resets low during chip scan, so reset synchronizers on the chains are cleared every shift cycle.
+     - serious
+     - The synchronizers' clear is the raw reset gated by ``test_mode``, and each domain takes ``rst_n`` in test mode.
+     - ``lane`` unit test; scan shift simulation with the lane resets low (first full pass)
+   * - E6
+     - After a core reset the delay line and energy state keep old data, and an old burst's channel triggers at once.
+     - minor
+     - The channelizer clears both in a sweep after a core reset, before it takes a group.
+     - ``chan`` unit test; bench run ``reset_core``
+   * - B1
+     - One pipe takes at least 81,920 cycles per grid, and three pipes' work RAMs do not fit the north row.
+     - serious
+     - ``ACQ_PIPES`` stays within 1 to 3. One pipe only if the grid meets 80,000 cycles, three only with a place for the third work RAM.
+     - ``acq`` unit test for 1, 2 and 3 pipes; bench ``FIGURE grid_cycles``
+   * - B2
+     - The synthesis ceiling of 62,000 cells lets three times the planned size pass.
+     - serious
+     - None. The ceiling is twice the estimate because synthesis settings move the count by half. The size target is measured by the project's own count by unit.
+     - cell count by unit in the run records
+   * - B3
+     - Two tiles hold 4 of 32 hypothesis rows, so a maximum has lost its neighbourhood by the end of the grid.
+     - serious
+     - The search streams. Tiles alternate between hypothesis pairs, and the running maximum keeps its 3x3 neighbourhood from the idle tile and the write stream.
+     - ``acq`` unit test with peaks at hypotheses 0, 31 and a pair boundary
+   * - B4
+     - Lane inputs are timed against the pin, so at 2.7 ns of insertion the capture registers miss hold.
+     - minor
+     - Capture registers on an ungated branch beside the lane mux. Hold repair may delay the inputs.
+     - sign-off hold on the lane inputs at both corners
+   * - B5
+     - The west half of the north row needs 1,698 um, and a lighter die leaves it short.
+     - minor
+     - The width is the larger of the outline and the row. The pin gap may sit up to 150 um east of the centre.
+     - floorplan check after the first synthesis
+
+Second review
+-------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - A lane reset that falls just before a ``core_clk`` edge clears core registers asynchronously while the deskew unit and the time base run, so a counter can take a mix of old and new bits.
+     - serious
+     - The lane reset reaches the core only through a synchronizer, which clears the read side synchronously and masks the lane in the deskew unit and the time base.
+     - ``lane`` unit test; clock-domain crossing check at sign-off
+   * - R2
+     - A fifth burst is acquired with all four contexts busy. Its channel stays owned for ever, or acquisition waits and stops all captures.
+     - serious
+     - The burst is discarded with a report of status 4, its snapshot freed and its channel released.
+     - ``demod`` unit test; bench run ``errors``
+   * - R3
+     - A lane outage in mid-capture joins two pieces of signal into one snapshot, and contexts lose symbols yet report a good message.
+     - serious
+     - Loss of alignment aborts captures in progress and ends active contexts with status 2, and the channelizer clears its history before it resumes.
+     - ``edet`` and ``demod`` unit tests; bench run ``errors``
+   * - R4
+     - After a realignment the channelizer resumes its partial frame, so its frames stay off the time base by up to a frame.
+     - serious
+     - The channelizer starts only at a time-frame boundary after every alignment.
+     - ``chan`` unit test; bench run ``reset_lane2``
+   * - R5
+     - A beacon near a channel edge crosses the threshold in two channels in different frames and is captured, acquired and reported twice.
+     - serious
+     - After acquisition a burst whose absolute frequency is within 16 bins of an active context is discarded with a report of status 3 and its channel released.
+     - ``demod`` unit test; bench run ``psk_gmsk_edge``

@@ -1,0 +1,209 @@
+BRX receiver strip specification
+================================
+
+BRX is the receiver strip of an Argos-4-class beacon payload, built in IHP SG13G2 as one flat block named ``brx``. It takes four 8b/10b lanes from the ADC link PHY on its south edge, aligns them, splits the 20 MHz IF into 64 channels, detects and acquires bursts, demodulates and decodes them, and sends message records to the payload data handler on its north edge. The core runs at 120 MHz. The block holds nine SRAM macros and about 31,000 placed instances.
+
+The ports, command packets, records and registers are given in the Interface chapter. The floorplan, power grid and clock trees are given in the Floorplan chapter.
+
+Clocks and modes
+----------------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Clock
+     - Period
+     - Source
+     - Domain
+   * - ``core_clk``
+     - 8.333 ns
+     - North edge, payload clock generator
+     - Everything behind the lane buffers
+   * - ``rx_clk0`` to ``rx_clk3``
+     - 25.0 ns
+     - South edge, recovered by the PHY
+     - Capture, decoder and write side of that lane's elastic buffer
+   * - ``scan_clk``
+     - 40.0 ns
+     - North edge
+     - Every domain in scan shift
+
+The lane clocks have the frequency of the ADC reference and an unknown phase. They are asynchronous to ``core_clk`` and to each other, and the ADC reference may differ from ``core_clk`` by up to 100 ppm. Every crossing uses a Gray pointer or a two-flop synchronizer, and each is bounded in the constraints by a maximum delay of 4.0 ns without clock latency and has no hold check. Clock groups are not used, because they would remove the bound.
+
+In functional mode (``func``) ``test_mode`` and ``scan_en`` are 0. In scan shift (``shift``) both are 1, and a clock mux at the root of each of the five domains selects ``scan_clk``. Every clock gate is an ``sg13g2_slgcp_1`` whose test enable is ``scan_en``.
+
+Resets
+------
+
+Each domain has its own reset, asserted asynchronously and released through a two-flop reset synchronizer in that domain. The asynchronous clear of every reset synchronizer is its raw reset gated by ``test_mode``, and in test mode each domain takes ``rst_n`` instead, because the PHY holds the lane resets low during chip scan.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Reset asserted alone
+     - Effect
+   * - ``rst_n``
+     - The whole core and all four lane domains are reset. ``cmd_ready`` and ``msg_valid`` are low until the first cycle after the release has passed the synchronizer. ``sync_n`` is low. After the release the channelizer clears its delay line and the energy state in one sweep before it takes a group, and the time base is held at 0 until the first data character after the first alignment.
+   * - ``laneN_rst_n``
+     - The lane's ``rx_clkN`` domain is reset at once. The assertion reaches the core only through a synchronizer, which clears the read side of the lane's elastic buffer with a synchronous clear from a ``core_clk`` register, so both pointers and both pointer synchronizers are cleared while the reset is seen by either side. The deskew unit masks the lane, stops the sample stream at a group boundary, drops alignment, drives ``sync_n`` low and realigns on the alignment sequence that follows. Captures in progress are aborted, active demodulator contexts end as interrupted, and the channelizer restarts at the next frame boundary. The time base keeps running on another lane.
+
+No port accepts a transfer while the logic behind it is in reset. The lane inputs are not flow controlled, so the characters that arrive while a lane is in reset are lost.
+
+Link
+----
+
+The link carries one converter at 80 Msps with 12-bit samples in 16-bit containers, in JESD204B subclass 0 framing without scrambling.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Parameter
+     - Value
+   * - Lanes (L)
+     - 4
+   * - Octets per frame (F)
+     - 1
+   * - Samples per frame and lane pair (S)
+     - 2
+   * - Frames per multiframe (K)
+     - 32
+   * - Lanes 0 and 1
+     - High and low octet of the even sample
+   * - Lanes 2 and 3
+     - High and low octet of the odd sample
+   * - Sample
+     - Bits 15 to 4 of the container, two's complement
+
+A group is one character of each lane, so one group carries two ADC samples and arrives once per ``rx_clk`` cycle.
+
+Time base
+---------
+
+The time base counts groups. After a core reset it is held at 0 until the first data character after the first alignment, which is count 0. It then runs without reset. The deskew unit keeps a character counter for each lane, incremented on that lane's reads from its buffer and made equal for all lanes at every alignment, and the time base is the counter of the lowest-numbered lane that is out of reset and has been aligned since its own reset. A lane outage therefore does not stop or move the time base, unless all four lanes are down, which is reported as a lane event.
+
+A time frame is 512 groups (1,024 ADC samples, 32 decimated samples, 12.8 us, 1,536 core cycles nominal). Channelizer frames start only at time-frame boundaries, so a time tag keeps a fixed relation to the ADC samples through realignments.
+
+Processing
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Instance
+     - Clock
+     - Memories
+     - Function
+   * - Lane receiver
+     - ``u_lane0`` to ``u_lane3``
+     - ``rx_clkN``, ``core_clk``
+     - 
+     - Capture, 8b/10b decode, restoration of replaced characters, 16-entry elastic buffer with both pointers and their synchronizers
+   * - Deskew
+     - ``u_deskew``
+     - ``core_clk``
+     - 
+     - Code group synchronization, alignment on multiframe markers across up to 8 characters of skew, time base, group stream
+   * - Channelizer
+     - ``u_chan``
+     - ``core_clk``
+     - Delay line 1P 512x32, FFT buffer 2P 256x32
+     - Mix by fs/4, decimate by 32, 64-channel polyphase bank oversampled by two, channel energies
+   * - Energy detector
+     - ``u_edet``
+     - ``core_clk``
+     - Snapshots A and B, 1P 512x32
+     - Triggers, pending and owned flags, captures of 512 channel samples, wideband captures
+   * - Acquisition
+     - ``u_acq``
+     - ``core_clk``
+     - Work RAM 2P 512x32 per pipe, magnitude tiles 0 and 1, 1P 512x32
+     - Dechirp for 32 Doppler-rate hypotheses, 512-point FFTs in two pipes, magnitudes, streaming 2-D peak search
+   * - Demodulator
+     - ``u_demod``
+     - ``core_clk``
+     - 
+     - Four burst contexts, PSK and GMSK soft decisions, synchronization word search
+   * - Viterbi decoder
+     - ``u_vit``
+     - ``core_clk``
+     - Path memory 1P 256x64
+     - 64-state K=7 rate 1/2 decoder shared by the four contexts
+   * - Command and message
+     - ``u_ctrl``
+     - ``core_clk``
+     - 
+     - Packet decoder, registers, payload buffers, record formatter
+
+Acquisition delivers its result exactly 48 frames after it starts, whatever its cycle count. Every later decision (context allocation, tracking, reports) is then taken on frame boundaries, so records do not depend on the phase of ``core_clk`` against the lane clocks.
+
+Budgets
+-------
+
+Outline
+~~~~~~~
+
+The macros cover 889,347 um2: five 1P 512x32 of 416.64 x 191.34 um, the 2P 256x32 of 702.83 x 136.97 um, two 2P 512x32 of 685.49 x 219.77 um and the 1P 256x64 of 784.48 x 118.78 um. With a standard-cell area A at 53% starting utilization, macros included, the core area is (889,347 + A) / 0.53 and the 4.5:1 outline gives a width of the square root of 4.5 times that area. At A = 0.62 mm2 this is 3.58 mm by 0.80 mm. The north row needs 3,239 um of macros and gap plus its channels, so the width is the larger of the two. The first synthesis fixes A, and the Floorplan chapter gives the outline that follows from it.
+
+SRAM read
+~~~~~~~~~
+
+The period less setup uncertainty is 8.083 ns. The macros' slow clock-to-output of up to 6.7 ns becomes 7.04 ns with the 5% late derate, which leaves about 1 ns for the wrapper register's setup and the clock skew between macro and register. Every ``DOUT`` bit therefore goes straight into a register in the wrapper, placed at the macro's pin edge, and the data are used one cycle later (two cycles after the request). The macro clock may arrive early, because address and control have about 5 ns of slack.
+
+Deskew latency
+~~~~~~~~~~~~~~
+
+From the ``rx_clkN`` edge that samples the last lane's marker to the channelizer input register the budget is 3 core cycles for the write, 3 for the pointer synchronizer, 2 for release and capture and 2 for sample assembly, 10 cycles against the limit of 14. The lane receiver section gives the measured figure.
+
+Acquisition grid
+~~~~~~~~~~~~~~~~
+
+A full grid of 32 hypotheses must take at most 80,000 core cycles per burst. The acquisition section derives the schedule for one to three pipes and gives the measured count.
+
+Clock trees and crossings
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+.. list-table::
+   :header-rows: 1
+
+   * - Item
+     - Limit
+   * - Core tree insertion and skew
+     - 2.7 ns, 0.6 ns
+   * - Lane tree insertion and skew
+     - 2.7 ns, 0.5 ns
+   * - Each Gray pointer bus, bit-to-bit spread and slowest bit
+     - 1.0 ns, 4.0 ns
+   * - Setup uncertainty on ``core_clk``, lane clocks, ``scan_clk``
+     - 0.25 ns, 0.5 ns, 1.0 ns
+   * - Hold uncertainty
+     - 50 ps
+
+Hold is checked at the slow (1.08 V, 125 C) and fast corners, setup at the slow corner.
+
+Port timing
+~~~~~~~~~~~
+
+Lane inputs are valid 10 ns after their clock at the pin and held 2 ns past the next edge. They are timed against the clock at the pin, so the capture registers sit on an ungated branch beside the lane's clock mux, about 1.5 ns from the pin at the slow corner. The 2 ns hold window then covers the tree's insertion with hold repair on the inputs, since setup has about 14 ns to spare. The command input delay is 3.3 ns and the message output delay 3.8 ns, both counted from the mean clock arrival at the port registers.
+
+IR drop
+~~~~~~~
+
+Static drop is at most 3% of the supply on each rail, 36 mV at 1.2 V. This is the block's share when it is placed in the chip, since the chip's own drop adds to it.
+
+Units
+-----
+
+.. include:: units/lane.rst
+
+.. include:: units/chan.rst
+
+.. include:: units/edet.rst
+
+.. include:: units/acq.rst
+
+.. include:: units/demod.rst
+
+.. include:: units/vit.rst
+
+.. include:: units/ctrl.rst
