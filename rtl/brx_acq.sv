@@ -1,0 +1,233 @@
+module brx_acq #(
+  parameter int PIPES = 2
+) (
+  input  logic             clk,
+  input  logic             rst_n,
+  input  logic             scan_en,
+  input  logic [15:0]      cfg_rate_step,
+  input  logic             frame_tick,
+  input  logic [1:0]       snap_full,
+  input  logic [1:0][5:0]  snap_channel,
+  input  logic [1:0][31:0] snap_tag,
+  output logic             read_select,
+  output logic             read_enable,
+  output logic [8:0]       read_address,
+  input  logic [31:0]      read_data,
+  output logic [1:0]       snap_done,
+  output logic             result_valid,
+  output logic [5:0]       result_channel,
+  output logic [31:0]      result_tag,
+  output logic [8:0]       result_bin,
+  output logic [4:0]       result_hypothesis,
+  output logic [15:0]      result_peak,
+  output logic [15:0]      result_noise,
+  output logic             result_reject,
+  output logic [19:0]      grid_cycles_last,
+  output logic [19:0]      grid_cycles_max
+);
+
+  localparam int RESULT_FRAMES = 48;
+
+  logic [8:0]  peak_bin;
+  logic [4:0]  peak_hypothesis;
+  logic [15:0] peak_magnitude;
+  logic [19:0] peak_neighbourhood;
+  logic [15:0] noise;
+  logic        busy;
+  logic        finish;
+
+  // grid start
+  logic [1:0]  eligible;
+  logic [1:0]  waiting_release;
+  logic [31:0] tag_difference;
+  logic        pick_b;
+  logic        engaged;
+  logic        start;
+  logic        deliver;
+  logic [5:0]  tick_count;
+  logic        finished;
+
+  assign eligible = snap_full & ~waiting_release;
+  assign tag_difference = snap_tag[1] - snap_tag[0];
+  assign pick_b = eligible[1] && (!eligible[0] || tag_difference[31]);
+  assign start = frame_tick && !engaged && (eligible != 2'b00);
+  assign deliver = frame_tick && engaged && (tick_count == 6'(RESULT_FRAMES - 1));
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      engaged <= 1'b0;
+      tick_count <= 6'd0;
+      read_select <= 1'b0;
+      waiting_release <= 2'b00;
+      snap_done <= 2'b00;
+      result_valid <= 1'b0;
+      result_channel <= 6'd0;
+      result_tag <= 32'd0;
+      result_bin <= 9'd0;
+      result_hypothesis <= 5'd0;
+      result_peak <= 16'd0;
+      result_noise <= 16'd0;
+      result_reject <= 1'b0;
+    end else begin
+      snap_done <= 2'b00;
+      result_valid <= 1'b0;
+      waiting_release <= waiting_release & snap_full;
+      if (start) begin
+        engaged <= 1'b1;
+        tick_count <= 6'd0;
+        read_select <= pick_b;
+        result_channel <= snap_channel[pick_b];
+        result_tag <= snap_tag[pick_b];
+      end else if (deliver) begin
+        engaged <= 1'b0;
+        snap_done[read_select] <= 1'b1;
+        waiting_release[read_select] <= 1'b1;
+        result_valid <= 1'b1;
+        result_bin <= peak_bin;
+        result_hypothesis <= peak_hypothesis;
+        result_peak <= peak_magnitude;
+        result_noise <= noise;
+        result_reject <= (peak_neighbourhood <= {noise, 4'd0});
+      end else if (engaged && frame_tick) begin
+        tick_count <= tick_count + 6'd1;
+      end
+    end
+  end
+
+  // a grid that outlasts its 48 frames is a design error
+  always_ff @(posedge clk) begin
+    if (rst_n && deliver) assert (finished)
+      else $error("brx_acq: grid not finished at frame %0d after its start", RESULT_FRAMES);
+  end
+
+  // busy cycles
+  logic [19:0] busy_count;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      finished <= 1'b0;
+      busy_count <= 20'd0;
+      grid_cycles_last <= 20'd0;
+      grid_cycles_max <= 20'd0;
+    end else begin
+      if (start) begin
+        finished <= 1'b0;
+        busy_count <= 20'd0;
+      end else if (busy && busy_count != 20'hFFFFF) begin
+        busy_count <= busy_count + 20'd1;
+      end
+      if (finish) begin
+        finished <= 1'b1;
+        grid_cycles_last <= busy_count;
+        if (busy_count > grid_cycles_max) grid_cycles_max <= busy_count;
+      end
+    end
+  end
+
+  // sequencer
+  logic [PIPES-1:0]       pipe_active;
+  logic [PIPES-1:0][15:0] pipe_rate;
+  logic [15:0]            triangle;
+  logic                   source_snapshot;
+  logic                   radix2;
+  logic                   input_valid;
+  logic [1:0]             input_index;
+  logic                   input_last;
+  logic signed [15:0]     twiddle_real;
+  logic signed [15:0]     twiddle_imag;
+  logic [PIPES-1:0]       ram_read_enable;
+  logic [8:0]             ram_read_address;
+  logic                   ram_write_enable;
+  logic [8:0]             ram_write_address;
+  logic                   stream_read;
+  logic                   stream_write;
+  logic                   stream_candidate;
+  logic [8:0]             stream_bin;
+  logic [5:0]             stream_row;
+  logic [1:0]             stream_pipe;
+
+  brx_acq_sequencer #(.PIPES(PIPES)) u_sequencer (
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .start             (start),
+    .rate_step         (cfg_rate_step),
+    .busy              (busy),
+    .finish            (finish),
+    .pipe_active       (pipe_active),
+    .pipe_rate         (pipe_rate),
+    .snapshot_read     (read_enable),
+    .snapshot_address  (read_address),
+    .triangle          (triangle),
+    .source_snapshot   (source_snapshot),
+    .radix2            (radix2),
+    .input_valid       (input_valid),
+    .input_index       (input_index),
+    .input_last        (input_last),
+    .twiddle_real      (twiddle_real),
+    .twiddle_imag      (twiddle_imag),
+    .ram_read_enable   (ram_read_enable),
+    .ram_read_address  (ram_read_address),
+    .ram_write_enable  (ram_write_enable),
+    .ram_write_address (ram_write_address),
+    .stream_read       (stream_read),
+    .stream_write      (stream_write),
+    .stream_candidate  (stream_candidate),
+    .stream_bin        (stream_bin),
+    .stream_row        (stream_row),
+    .stream_pipe       (stream_pipe)
+  );
+
+  // pipes, each on its own gated clock
+  logic [PIPES-1:0][31:0] pipe_data;
+
+  for (genvar p = 0; p < PIPES; p++) begin : g_pipe
+    logic pipe_clk;
+
+    brx_clock_gate u_clock_gate (
+      .clk         (clk),
+      .enable      (pipe_active[p]),
+      .test_enable (scan_en),
+      .gated_clk   (pipe_clk)
+    );
+
+    brx_acq_pipe u_pipe (
+      .clk             (pipe_clk),
+      .rst_n           (rst_n),
+      .source_snapshot (source_snapshot),
+      .radix2          (radix2),
+      .rate            (pipe_rate[p]),
+      .triangle        (triangle),
+      .snapshot_data   (read_data),
+      .input_valid     (input_valid),
+      .input_index     (input_index),
+      .input_last      (input_last),
+      .twiddle_real    (twiddle_real),
+      .twiddle_imag    (twiddle_imag),
+      .read_enable     (ram_read_enable[p]),
+      .read_address    (ram_read_address),
+      .read_data       (pipe_data[p]),
+      .write_enable    (ram_write_enable),
+      .write_address   (ram_write_address)
+    );
+  end
+
+  // magnitudes and peak search
+  brx_acq_peak #(.PIPES(PIPES)) u_peak (
+    .clk                (clk),
+    .rst_n              (rst_n),
+    .start              (start),
+    .stream_read        (stream_read),
+    .stream_write       (stream_write),
+    .stream_candidate   (stream_candidate),
+    .stream_bin         (stream_bin),
+    .stream_row         (stream_row),
+    .stream_pipe        (stream_pipe),
+    .pipe_data          (pipe_data),
+    .peak_bin           (peak_bin),
+    .peak_hypothesis    (peak_hypothesis),
+    .peak_magnitude     (peak_magnitude),
+    .peak_neighbourhood (peak_neighbourhood),
+    .noise              (noise)
+  );
+
+endmodule

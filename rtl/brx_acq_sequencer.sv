@@ -1,0 +1,244 @@
+module brx_acq_sequencer #(
+  parameter int PIPES = 2
+) (
+  input  logic               clk,
+  input  logic               rst_n,
+  input  logic               start,
+  input  logic [15:0]        rate_step,
+  output logic               busy,
+  output logic               finish,
+  output logic [PIPES-1:0]   pipe_active,
+  output logic [PIPES-1:0][15:0] pipe_rate,
+
+  // snapshot reads and the dechirp phase
+  output logic               snapshot_read,
+  output logic [8:0]         snapshot_address,
+  output logic [15:0]        triangle,
+
+  // pipes
+  output logic               source_snapshot,
+  output logic               radix2,
+  output logic               input_valid,
+  output logic [1:0]         input_index,
+  output logic               input_last,
+  output logic signed [15:0] twiddle_real,
+  output logic signed [15:0] twiddle_imag,
+  output logic [PIPES-1:0]   ram_read_enable,
+  output logic [8:0]         ram_read_address,
+  output logic               ram_write_enable,
+  output logic [8:0]         ram_write_address,
+
+  // peak search
+  output logic               stream_read,
+  output logic               stream_write,
+  output logic               stream_candidate,
+  output logic [8:0]         stream_bin,
+  output logic [5:0]         stream_row,
+  output logic [1:0]         stream_pipe
+);
+
+  localparam int HYPOTHESES = 32;
+  localparam int ROUNDS = (HYPOTHESES + PIPES - 1) / PIPES;
+  localparam int LAST_ROWS = HYPOTHESES - (ROUNDS - 1) * PIPES;
+
+  localparam logic [1:0] PHASE_IDLE   = 2'd0;
+  localparam logic [1:0] PHASE_PASS   = 2'd1;
+  localparam logic [1:0] PHASE_STREAM = 2'd2;
+
+  function automatic logic [8:0] pass_address(input logic [2:0] pass, input logic [8:0] count);
+    case (pass)
+      3'd0: pass_address = {count[1:0], count[8:2]};
+      3'd1: pass_address = {count[8:7], count[1:0], count[6:2]};
+      3'd2: pass_address = {count[8:5], count[1:0], count[4:2]};
+      3'd3: pass_address = {count[8:3], count[1:0], count[2]};
+      default: pass_address = count;
+    endcase
+  endfunction
+
+  logic [1:0]  phase;
+  logic [2:0]  pass;
+  logic [5:0]  round_base;
+  logic        last_round;
+  logic [1:0]  stream_index;
+  logic        flush;
+  logic [9:0]  step;
+  logic [9:0]  last_step;
+  logic [3:0]  source_latency;
+  logic [3:0]  write_latency;
+  logic [5:0]  row;
+  logic [1:0]  round_rows;
+  logic [15:0] step_held;
+  logic [15:0] round_rate;
+
+  assign last_round = (round_base == 6'(PIPES * (ROUNDS - 1)));
+  assign round_rows = last_round ? 2'(LAST_ROWS) : 2'(PIPES);
+  assign row = round_base + 6'(stream_index);
+
+  assign source_latency = (pass == 3'd0) ? 4'd5 : 4'd2;
+  assign write_latency = source_latency + ((pass == 3'd4) ? 4'd5 : 4'd7);
+
+  always_comb begin
+    if (phase == PHASE_PASS) last_step = 10'd511 + 10'(write_latency);
+    else if (flush) last_step = 10'd519;
+    else last_step = 10'd517;
+  end
+
+  // phase control
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase <= PHASE_IDLE;
+      pass <= 3'd0;
+      round_base <= 6'd0;
+      stream_index <= 2'd0;
+      flush <= 1'b0;
+      step <= 10'd0;
+      finish <= 1'b0;
+      step_held <= 16'd0;
+      round_rate <= 16'd0;
+    end else begin
+      finish <= 1'b0;
+      if (start) begin
+        phase <= PHASE_PASS;
+        pass <= 3'd0;
+        round_base <= 6'd0;
+        stream_index <= 2'd0;
+        flush <= 1'b0;
+        step <= 10'd0;
+        step_held <= rate_step;
+        round_rate <= 16'd0 - (rate_step << 4);
+      end else if (phase != PHASE_IDLE) begin
+        if (step != last_step) begin
+          step <= step + 10'd1;
+        end else begin
+          step <= 10'd0;
+          if (phase == PHASE_PASS) begin
+            if (pass == 3'd4) begin
+              phase <= PHASE_STREAM;
+              stream_index <= 2'd0;
+            end else begin
+              pass <= pass + 3'd1;
+            end
+          end else if (flush) begin
+            phase <= PHASE_IDLE;
+            flush <= 1'b0;
+            finish <= 1'b1;
+          end else if (stream_index != round_rows - 2'd1) begin
+            stream_index <= stream_index + 2'd1;
+          end else if (last_round) begin
+            flush <= 1'b1;
+          end else begin
+            phase <= PHASE_PASS;
+            pass <= 3'd0;
+            round_base <= round_base + 6'(PIPES);
+            round_rate <= round_rate + 16'(PIPES) * step_held;
+          end
+        end
+      end
+    end
+  end
+
+  assign busy = (phase != PHASE_IDLE);
+
+  // rate of pipe p is (h - 16) * step with h = round_base + p
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      pipe_rate[p] = round_rate + 16'(p) * step_held;
+    end
+  end
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      pipe_active[p] = busy && !flush && (round_base + 6'(p) < 6'(HYPOTHESES));
+    end
+  end
+
+  // pass counters
+  logic [9:0] input_count;
+  logic [9:0] twiddle_count;
+  logic [9:0] write_count;
+  logic       in_pass;
+
+  assign in_pass = (phase == PHASE_PASS);
+  assign input_count = step - 10'(source_latency);
+  assign twiddle_count = step - 10'(source_latency) - 10'd4;
+  assign write_count = step - 10'(write_latency);
+
+  assign source_snapshot = (pass == 3'd0);
+  assign radix2 = (pass == 3'd4);
+
+  assign snapshot_read = in_pass && (pass == 3'd0) && !step[9];
+  assign snapshot_address = pass_address(3'd0, step[8:0]);
+
+  assign input_valid = in_pass && !input_count[9];
+  assign input_index = radix2 ? {1'b0, input_count[0]} : input_count[1:0];
+  assign input_last = radix2 ? input_count[0] : (input_count[1:0] == 2'd3);
+
+  assign ram_write_enable = in_pass && !write_count[9];
+  assign ram_write_address = pass_address(pass, write_count[8:0]);
+
+  // dechirp phase base n(n-1)/2
+  logic [17:0] triangle_product;
+
+  assign triangle_product = 18'(snapshot_address) * 18'(snapshot_address - 9'd1);
+
+  always_ff @(posedge clk) begin
+    triangle <= triangle_product[16:1];
+  end
+
+  // twiddle angle (i * j) << 2s
+  logic [6:0] twiddle_group;
+  logic [1:0] twiddle_output;
+  logic [8:0] twiddle_angle;
+  logic signed [15:0] phasor_real;
+  logic signed [15:0] phasor_imag;
+
+  always_comb begin
+    case (pass)
+      3'd0: twiddle_group = twiddle_count[8:2];
+      3'd1: twiddle_group = {2'd0, twiddle_count[6:2]};
+      3'd2: twiddle_group = {4'd0, twiddle_count[4:2]};
+      default: twiddle_group = {6'd0, twiddle_count[2]};
+    endcase
+  end
+
+  assign twiddle_output = twiddle_count[1:0];
+  logic [8:0] twiddle_product;
+
+  assign twiddle_product = {2'b00, twiddle_group} * {7'd0, twiddle_output};
+  assign twiddle_angle = twiddle_product << (2 * pass);
+
+  brx_acq_phasor u_twiddle (
+    .angle     (twiddle_angle),
+    .real_part (phasor_real),
+    .imag_part (phasor_imag)
+  );
+
+  always_ff @(posedge clk) begin
+    twiddle_real <= phasor_real;
+    twiddle_imag <= phasor_imag;
+  end
+
+  // row streams
+  logic in_stream;
+  logic [8:0] bin;
+
+  assign in_stream = (phase == PHASE_STREAM);
+  assign bin = step[8:0] - 9'd1;
+
+  assign stream_read = in_stream && (step <= 10'd513);
+  assign stream_write = in_stream && !flush && (step >= 10'd1) && (step <= 10'd512);
+  assign stream_candidate = stream_read && (step >= 10'd2) && (stream_row != 6'd0);
+  assign stream_bin = bin;
+  assign stream_row = flush ? 6'd32 : row;
+  assign stream_pipe = stream_index;
+
+  assign ram_read_address = in_stream ? {bin[1:0], bin[3:2], bin[5:4], bin[7:6], bin[8]} : pass_address(pass, step[8:0]);
+
+  always_comb begin
+    for (int p = 0; p < PIPES; p++) begin
+      if (in_pass) ram_read_enable[p] = (pass != 3'd0) && !step[9];
+      else ram_read_enable[p] = in_stream && !flush && (stream_index == 2'(p)) && (step <= 10'd513);
+    end
+  end
+
+endmodule
