@@ -81,7 +81,7 @@ Time base
 
 The time base counts groups. After a core reset it is held at 0 until the first data character after the first alignment, which is count 0. It then runs without reset. The deskew unit keeps a character counter for each lane, incremented on that lane's reads from its buffer and made equal for all lanes at every alignment, and the time base is the counter of the lowest-numbered lane that is out of reset and has been aligned since its own reset. A lane outage therefore does not stop or move the time base, unless all four lanes are down, which is reported as a lane event.
 
-A time frame is 512 groups (1,024 ADC samples, 32 decimated samples, 12.8 us, 1,536 core cycles nominal). Channelizer frames start only at time-frame boundaries, so a time tag keeps a fixed relation to the ADC samples through realignments.
+A time frame is 512 groups (1,024 ADC samples, 32 decimated samples, 12.8 us, 1,536 core cycles nominal). Channelizer frames start only at time-frame boundaries, so a time tag keeps a fixed relation to the ADC samples through realignments. Time frame 0 is never processed, because the first alignment after a core reset can come before the channelizer has cleared its history.
 
 Processing
 ----------

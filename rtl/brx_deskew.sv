@@ -404,7 +404,9 @@ module brx_deskew (
     end else begin
       group_valid <= group_emit;
       if (group_emit) begin
-        group_frame_start <= counts[0][8:0] == 9'd0;
+        // time frame 0 is not marked, so the channelizer's clear after a core
+        // reset (514 cycles) always ends before its first frame start
+        group_frame_start <= (counts[0][8:0] == 9'd0) && (counts[0][COUNT_BITS-1:9] != '0);
         group_multiframe_start <= multiframe_start;
         aligned_groups <= aligned_group_count;
       end
