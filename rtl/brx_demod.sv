@@ -146,6 +146,7 @@ module brx_demod (
   brx_demod_datapath u_datapath (
     .clk               (clk),
     .rst_n             (rst_n),
+    .scan_en           (scan_en),
     .cfg_rate_step     (cfg_rate_step),
     .cfg_sync_timeout  (cfg_sync_timeout),
     .capture           (capture),

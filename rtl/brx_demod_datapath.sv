@@ -1,6 +1,7 @@
 module brx_demod_datapath (
   input  logic            clk,
   input  logic            rst_n,
+  input  logic            scan_en,
   input  logic [15:0]     cfg_rate_step,
   input  logic [7:0]      cfg_sync_timeout,
   input  logic [3:0]      capture,
@@ -46,6 +47,8 @@ module brx_demod_datapath (
     LINEAR_WAIT,
     ROTATE,
     ROTATE_WAIT,
+    SEEK,
+    PASS,
     DUMP,
     PRODUCT0,
     PRODUCT0_WAIT,
@@ -57,6 +60,34 @@ module brx_demod_datapath (
     PRODUCT3_WAIT,
     DECIDE
   } sequence_t;
+
+  // state of one symbol phase of one context
+  typedef struct packed {
+    logic [20:0] accumulator_real;
+    logic [20:0] accumulator_imag;
+    logic [9:0]  previous_real;
+    logic [9:0]  previous_imag;
+    logic [15:0] psk_bits;
+    logic [15:0] gmsk_bits;
+    logic [15:0] psk_trust;
+    logic [15:0] gmsk_trust;
+  } phase_state_t;
+
+  // state of one context apart from its phases
+  typedef struct packed {
+    logic [9:0] count;
+    logic [3:0] symbol_shift;
+    logic       soft_shift;
+    logic [1:0] sync_state;
+    logic [1:0] first_phase;
+    logic [1:0] run;
+    logic [1:0] data_phase;
+    logic [6:0] symbols;
+    logic [3:0] held_soft;
+  } context_state_t;
+
+  localparam phase_state_t PHASE_START = '{psk_trust: 16'hFFFF, default: '0};
+  localparam context_state_t CONTEXT_START = '{sync_state: SEARCH, default: '0};
 
   function automatic logic [3:0] level_shift(input logic [21:0] magnitude);
     level_shift = 4'd0;
@@ -87,47 +118,18 @@ module brx_demod_datapath (
     mismatch_ok = ((wrong & (wrong - 16'd1)) == 16'd0);
   endfunction
 
-  // context state
-  logic [3:0]            pending;
-  logic [3:0][31:0]      sample;
-  logic [3:0][9:0]       count;
-  logic [3:0][3:0][20:0] accumulator_real;
-  logic [3:0][3:0][20:0] accumulator_imag;
-  logic [3:0][3:0][9:0]  previous_real;
-  logic [3:0][3:0][9:0]  previous_imag;
-  logic [3:0][3:0][15:0] psk_bits;
-  logic [3:0][3:0][15:0] gmsk_bits;
-  logic [3:0][3:0][15:0] psk_trust;
-  logic [3:0][3:0][15:0] gmsk_trust;
-  logic [3:0][3:0]       symbol_shift;
-  logic [3:0]            soft_shift;
-  logic [3:0][1:0]       sync_state;
-  logic [3:0][1:0]       first_phase;
-  logic [3:0][1:0]       run;
-  logic [3:0][1:0]       data_phase;
-  logic [3:0][6:0]       symbols;
-  logic [3:0][3:0]       held_soft;
-  logic [3:0]            request_valid;
-  logic [3:0][5:0]       request_index;
-  logic [3:0][3:0]       request_soft0;
-  logic [3:0][3:0]       request_soft1;
-  logic [3:0]            request_last;
+  // input registers, one per context
+  logic [3:0]       pending;
+  logic [3:0][31:0] sample;
 
   // work registers of the sample in hand
   sequence_t   sequence_state;
   logic [1:0]  current;
   logic [16:0] offset;
-  logic [15:0] triangle;
-  logic [15:0] rate_product;
-  logic [15:0] slope_phase;
-  logic [15:0] phase;
   logic [9:0]  sample_count;
   logic [9:0]  symbol_real;
   logic [9:0]  symbol_imag;
-  logic [9:0]  old_real;
-  logic [9:0]  old_imag;
   logic [20:0] product_real;
-  logic [20:0] product_imag;
 
   logic [1:0] timing;
   assign timing = offset[1:0];
@@ -144,8 +146,89 @@ module brx_demod_datapath (
     end
   end
 
-  // serial multiplier operands
+  // The sixteen phase states form a ring that turns one place a cycle, so that
+  // the one in process is always at place 0 and no state is read or written
+  // through a multiplexer. The context states form a second ring that turns
+  // with it whenever a context's last phase leaves place 0.
+  phase_state_t [15:0]  phase_ring;
+  context_state_t [3:0] context_ring;
+  logic [3:0]           ring_head;
+  logic [3:0]           fresh_phases;
+  logic [3:0]           fresh_context;
+  logic                 rotate;
+  logic                 rotate_context;
+  logic                 context_write;
+  phase_state_t         phase_head;
+  phase_state_t         phase_next;
+  context_state_t       context_head;
+  context_state_t       context_next;
+
+  logic working;
+  logic seeking;
+  logic at_start;
+  logic last_phase;
+
+  assign working = (sequence_state == PASS) || (sequence_state == DUMP) || (sequence_state >= PRODUCT0);
+  assign seeking = (sequence_state >= OFFSET) && (sequence_state <= SEEK);
+  assign at_start = (ring_head == {current, 2'd0});
+  assign last_phase = (ring_head[1:0] == 2'd3);
+
+  // a context allocated since its last sample starts from the carrier pattern
+  assign phase_head = (working && fresh_phases[current]) ? PHASE_START : phase_ring[0];
+  assign context_head = (working && fresh_context[current]) ? CONTEXT_START : context_ring[0];
+
+  logic phase_clk;
+  logic context_tail_clk;
+  logic context_head_clk;
+
+  brx_clock_gate u_phase_gate (
+    .clk         (clk),
+    .enable      (rotate),
+    .test_enable (scan_en),
+    .gated_clk   (phase_clk)
+  );
+
+  brx_clock_gate u_context_tail_gate (
+    .clk         (clk),
+    .enable      (rotate_context),
+    .test_enable (scan_en),
+    .gated_clk   (context_tail_clk)
+  );
+
+  brx_clock_gate u_context_head_gate (
+    .clk         (clk),
+    .enable      (rotate_context | context_write),
+    .test_enable (scan_en),
+    .gated_clk   (context_head_clk)
+  );
+
+  always_ff @(posedge phase_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      phase_ring <= '0;
+    end else begin
+      phase_ring <= {phase_next, phase_ring[15:1]};
+    end
+  end
+
+  always_ff @(posedge context_tail_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_ring[3:1] <= '0;
+    end else begin
+      context_ring[3:1] <= {context_next, context_ring[3:2]};
+    end
+  end
+
+  always_ff @(posedge context_head_clk or negedge rst_n) begin
+    if (!rst_n) begin
+      context_ring[0] <= '0;
+    end else begin
+      context_ring[0] <= rotate_context ? context_ring[1] : context_next;
+    end
+  end
+
+  // serial multiplier
   logic        multiply_start;
+  logic        multiply_accumulate;
   logic [20:0] multiplicand;
   logic [16:0] multiplier;
   logic [4:0]  multiply_length;
@@ -156,8 +239,12 @@ module brx_demod_datapath (
 
   assign rate_index = {1'b0, hypothesis[current]} - 6'd16;
 
+  // Each phase term takes its operand from the product of the term before,
+  // in the cycle that starts the next multiplication, and the linear term is
+  // added onto the chirp term, so the phase needs no register of its own.
   always_comb begin
     multiply_start = 1'b0;
+    multiply_accumulate = 1'b0;
     multiplicand = '0;
     multiplier = '0;
     multiply_length = 5'd0;
@@ -172,47 +259,50 @@ module brx_demod_datapath (
       RATE: begin
         multiply_start = 1'b1;
         multiplicand = {5'd0, cfg_rate_step};
-        multiplier = {1'b0, triangle};
+        multiplier = {1'b0, multiply_product[16:1]};
         multiply_length = 5'd16;
       end
       SLOPE: begin
         multiply_start = 1'b1;
-        multiplicand = {5'd0, rate_product};
+        multiplicand = {5'd0, multiply_product[15:0]};
         multiplier = {11'd0, rate_index};
         multiply_length = 5'd6;
         multiply_signed = 1'b1;
       end
       LINEAR: begin
         multiply_start = 1'b1;
-        multiplicand = {12'd0, fft_bin[current]};
+        multiply_accumulate = 1'b1;
+        multiplicand = {5'd0, fft_bin[current], 7'd0};
         multiplier = {8'd0, offset[8:0]};
         multiply_length = 5'd9;
       end
       PRODUCT0: begin
         multiply_start = 1'b1;
         multiplicand = 21'(signed'(symbol_real));
-        multiplier = {7'd0, old_real};
+        multiplier = {7'd0, phase_head.previous_real};
         multiply_length = 5'd10;
         multiply_signed = 1'b1;
       end
       PRODUCT1: begin
         multiply_start = 1'b1;
+        multiply_accumulate = 1'b1;
         multiplicand = 21'(signed'(symbol_imag));
-        multiplier = {7'd0, old_imag};
+        multiplier = {7'd0, phase_head.previous_imag};
         multiply_length = 5'd10;
         multiply_signed = 1'b1;
       end
       PRODUCT2: begin
         multiply_start = 1'b1;
         multiplicand = 21'(signed'(symbol_imag));
-        multiplier = {7'd0, old_real};
+        multiplier = {7'd0, phase_head.previous_real};
         multiply_length = 5'd10;
         multiply_signed = 1'b1;
       end
       PRODUCT3: begin
         multiply_start = 1'b1;
-        multiplicand = 21'(signed'(symbol_real));
-        multiplier = {7'd0, old_imag};
+        multiply_accumulate = 1'b1;
+        multiplicand = 21'd0 - 21'(signed'(symbol_real));
+        multiplier = {7'd0, phase_head.previous_imag};
         multiply_length = 5'd10;
         multiply_signed = 1'b1;
       end
@@ -225,6 +315,7 @@ module brx_demod_datapath (
     .clk          (clk),
     .rst_n        (rst_n),
     .start        (multiply_start),
+    .accumulate   (multiply_accumulate),
     .multiplicand (multiplicand),
     .multiplier   (multiplier),
     .length       (multiply_length),
@@ -244,28 +335,29 @@ module brx_demod_datapath (
     .start   (sequence_state == ROTATE),
     .real_in (sample[current][31:16]),
     .imag_in (sample[current][15:0]),
-    .phase   (phase),
+    .phase   (multiply_product[15:0]),
     .busy    (rotate_busy),
     .x       (rotated_real),
     .y       (rotated_imag)
   );
 
-  // integrate and dump
-  logic [20:0] dump_real;
-  logic [20:0] dump_imag;
+  // integrate and dump, one phase at a time
+  logic [20:0] sum_real;
+  logic [20:0] sum_imag;
   logic [21:0] dump_magnitude;
   logic [3:0]  new_shift;
   logic [3:0]  use_shift;
   logic [7:0]  mantissa;
 
-  assign dump_real = accumulator_real[current][timing] + 21'(signed'(rotated_real));
-  assign dump_imag = accumulator_imag[current][timing] + 21'(signed'(rotated_imag));
-  assign dump_magnitude = {1'b0, magnitude21(dump_real)} + {1'b0, magnitude21(dump_imag)};
+  assign sum_real = phase_head.accumulator_real + 21'(signed'(rotated_real));
+  assign sum_imag = phase_head.accumulator_imag + 21'(signed'(rotated_imag));
+  assign dump_magnitude = {1'b0, magnitude21(sum_real)} + {1'b0, magnitude21(sum_imag)};
   assign new_shift = level_shift(dump_magnitude);
   assign mantissa = 8'(dump_magnitude >> new_shift);
-  assign use_shift = (sample_count == 10'd3) ? new_shift : symbol_shift[current];
+  assign use_shift = (context_head.count == 10'd3) ? new_shift : context_head.symbol_shift;
 
   // decisions on the differential product
+  logic [20:0] product_imag;
   logic [20:0] real_magnitude;
   logic [20:0] imag_magnitude;
   logic        psk_bit;
@@ -280,16 +372,17 @@ module brx_demod_datapath (
   logic        gmsk_match;
   logic        mode_match;
 
+  assign product_imag = multiply_product;
   assign real_magnitude = magnitude21(product_real);
   assign imag_magnitude = magnitude21(product_imag);
   assign psk_bit = product_real[20];
   assign gmsk_bit = !product_imag[20] && (product_imag != 21'd0);
   assign psk_trusted = real_magnitude > imag_magnitude;
   assign gmsk_trusted = {imag_magnitude, 2'b00} > {2'b00, real_magnitude};
-  assign psk_word = {psk_bits[current][timing][14:0], psk_bit};
-  assign gmsk_word = {gmsk_bits[current][timing][14:0], gmsk_bit};
-  assign psk_trust_word = {psk_trust[current][timing][14:0], psk_trusted};
-  assign gmsk_trust_word = {gmsk_trust[current][timing][14:0], gmsk_trusted};
+  assign psk_word = {phase_head.psk_bits[14:0], psk_bit};
+  assign gmsk_word = {phase_head.gmsk_bits[14:0], gmsk_bit};
+  assign psk_trust_word = {phase_head.psk_trust[14:0], psk_trusted};
+  assign gmsk_trust_word = {phase_head.gmsk_trust[14:0], gmsk_trusted};
   assign psk_match = mismatch_ok(psk_word, psk_trust_word);
   assign gmsk_match = mismatch_ok(gmsk_word, gmsk_trust_word);
   assign mode_match = gmsk[current] ? gmsk_match : psk_match;
@@ -303,7 +396,7 @@ module brx_demod_datapath (
 
   assign decision_value = gmsk[current] ? product_imag : 21'd0 - product_real;
   assign decision_magnitude = magnitude21(decision_value);
-  assign decision_shifted = soft_shift[current] ? decision_magnitude >> 13 : decision_magnitude >> 12;
+  assign decision_shifted = context_head.soft_shift ? decision_magnitude >> 13 : decision_magnitude >> 12;
   assign soft_magnitude = (decision_shifted > 21'd7) ? 3'd7 : decision_shifted[2:0];
   assign soft_decision = decision_value[20] ? 4'd0 - {1'b0, soft_magnitude} : {1'b0, soft_magnitude};
 
@@ -313,24 +406,117 @@ module brx_demod_datapath (
   assign timeout_samples = (cfg_sync_timeout == 8'd0) ? 11'd1024 : {1'b0, cfg_sync_timeout, 2'b00};
   assign data_symbols = {payload_bits[current], 1'b0} + 7'd12;
 
+  // decision outcomes
+  logic decided;
+  logic decide;
+  logic stall;
+  logic synchronize;
+  logic confirm_done;
+  logic data_symbol;
+  logic last_symbol;
+  logic timed_out;
+
+  logic request_valid;
+
+  assign decided = (sequence_state == DECIDE) && (sample_count >= 10'd7);
+  assign data_symbol = decided && context_head.sync_state == DATA && timing == context_head.data_phase;
+  assign stall = data_symbol && context_head.symbols[0] && request_valid;
+  assign decide = decided && !stall;
+  assign synchronize = decide && context_head.sync_state == SEARCH && (psk_match || gmsk_match);
+  assign confirm_done = decide && context_head.sync_state == CONFIRM
+                        && (!mode_match || context_head.run == 2'd2);
+  assign last_symbol = data_symbol && !stall && (context_head.symbols + 7'd1 == data_symbols);
+  assign timed_out = decide && context_head.sync_state == SEARCH && !psk_match && !gmsk_match
+                     && ({1'b0, sample_count} + 11'd1 >= timeout_samples);
+
+  // ring feedback
+  always_comb begin
+    phase_next = phase_ring[0];
+    rotate = 1'b0;
+    case (sequence_state)
+      PASS: begin
+        if (timing != ring_head[1:0]) begin
+          phase_next = phase_head;
+          phase_next.accumulator_real = sum_real;
+          phase_next.accumulator_imag = sum_imag;
+          rotate = 1'b1;
+        end
+      end
+      DECIDE: begin
+        phase_next = phase_head;
+        phase_next.accumulator_real = '0;
+        phase_next.accumulator_imag = '0;
+        if (sample_count >= 10'd3) begin
+          phase_next.previous_real = symbol_real;
+          phase_next.previous_imag = symbol_imag;
+        end
+        if (sample_count >= 10'd7) begin
+          phase_next.psk_bits = psk_word;
+          phase_next.gmsk_bits = gmsk_word;
+          phase_next.psk_trust = psk_trust_word;
+          phase_next.gmsk_trust = gmsk_trust_word;
+        end
+        rotate = !stall;
+      end
+      default: begin
+        rotate = seeking && !at_start;
+      end
+    endcase
+  end
+
+  assign rotate_context = rotate && last_phase;
+
+  always_comb begin
+    context_next = context_ring[0];
+    context_write = 1'b0;
+    if (sequence_state == DUMP) begin
+      context_write = 1'b1;
+      context_next = context_head;
+      context_next.count = (context_head.count == 10'd1023) ? context_head.count : context_head.count + 10'd1;
+      if (context_head.count == 10'd3) begin
+        context_next.symbol_shift = new_shift;
+        context_next.soft_shift = (mantissa >= 8'd181);
+      end
+    end
+    if (decide) begin
+      context_write = 1'b1;
+      if (synchronize) begin
+        context_next.sync_state = CONFIRM;
+        context_next.first_phase = timing;
+        context_next.run = 2'd1;
+      end
+      if (context_head.sync_state == CONFIRM && mode_match) begin
+        context_next.run = context_head.run + 2'd1;
+      end
+      if (confirm_done) begin
+        context_next.sync_state = DATA;
+        context_next.data_phase = context_head.first_phase + {1'b0, mode_match};
+      end
+      if (data_symbol) begin
+        context_next.symbols = context_head.symbols + 7'd1;
+        if (!context_head.symbols[0]) begin
+          context_next.held_soft = soft_decision;
+        end
+      end
+    end
+  end
+
   // sequence of one sample
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       sequence_state <= IDLE;
       current <= '0;
       offset <= '0;
-      triangle <= '0;
-      rate_product <= '0;
-      slope_phase <= '0;
-      phase <= '0;
       sample_count <= '0;
       symbol_real <= '0;
       symbol_imag <= '0;
-      old_real <= '0;
-      old_imag <= '0;
       product_real <= '0;
-      product_imag <= '0;
+      ring_head <= '0;
     end else begin
+      if (rotate) begin
+        ring_head <= ring_head + 4'd1;
+      end
+
       case (sequence_state)
         IDLE: begin
           if (pending != 4'd0) begin
@@ -340,128 +526,110 @@ module brx_demod_datapath (
         end
         OFFSET: begin
           offset <= frame - tag[current][16:0];
-          sample_count <= count[current];
           sequence_state <= TRIANGLE;
         end
         TRIANGLE: sequence_state <= TRIANGLE_WAIT;
         TRIANGLE_WAIT: begin
           if (!multiply_busy) begin
-            triangle <= multiply_product[16:1];
             sequence_state <= RATE;
           end
         end
         RATE: sequence_state <= RATE_WAIT;
         RATE_WAIT: begin
           if (!multiply_busy) begin
-            rate_product <= multiply_product[15:0];
             sequence_state <= SLOPE;
           end
         end
         SLOPE: sequence_state <= SLOPE_WAIT;
         SLOPE_WAIT: begin
           if (!multiply_busy) begin
-            slope_phase <= multiply_product[15:0];
             sequence_state <= LINEAR;
           end
         end
         LINEAR: sequence_state <= LINEAR_WAIT;
         LINEAR_WAIT: begin
           if (!multiply_busy) begin
-            phase <= {multiply_product[8:0], 7'd0} + slope_phase;
             sequence_state <= ROTATE;
           end
         end
         ROTATE: sequence_state <= ROTATE_WAIT;
         ROTATE_WAIT: begin
           if (!rotate_busy) begin
+            sequence_state <= SEEK;
+          end
+        end
+        SEEK: begin
+          if (at_start) begin
+            sequence_state <= PASS;
+          end
+        end
+        PASS: begin
+          if (timing == ring_head[1:0]) begin
             sequence_state <= DUMP;
+          end else if (last_phase) begin
+            sequence_state <= IDLE;
           end
         end
         DUMP: begin
-          symbol_real <= saturate_symbol(21'($signed(dump_real) >>> use_shift));
-          symbol_imag <= saturate_symbol(21'($signed(dump_imag) >>> use_shift));
-          old_real <= previous_real[current][timing];
-          old_imag <= previous_imag[current][timing];
-          sequence_state <= (sample_count < 10'd7) ? IDLE : PRODUCT0;
+          sample_count <= context_head.count;
+          symbol_real <= saturate_symbol(21'($signed(sum_real) >>> use_shift));
+          symbol_imag <= saturate_symbol(21'($signed(sum_imag) >>> use_shift));
+          sequence_state <= (context_head.count < 10'd7) ? DECIDE : PRODUCT0;
         end
         PRODUCT0: sequence_state <= PRODUCT0_WAIT;
         PRODUCT0_WAIT: begin
           if (!multiply_busy) begin
-            product_real <= multiply_product;
             sequence_state <= PRODUCT1;
           end
         end
         PRODUCT1: sequence_state <= PRODUCT1_WAIT;
         PRODUCT1_WAIT: begin
           if (!multiply_busy) begin
-            product_real <= product_real + multiply_product;
+            product_real <= multiply_product;
             sequence_state <= PRODUCT2;
           end
         end
         PRODUCT2: sequence_state <= PRODUCT2_WAIT;
         PRODUCT2_WAIT: begin
           if (!multiply_busy) begin
-            product_imag <= multiply_product;
             sequence_state <= PRODUCT3;
           end
         end
         PRODUCT3: sequence_state <= PRODUCT3_WAIT;
         PRODUCT3_WAIT: begin
           if (!multiply_busy) begin
-            product_imag <= product_imag - multiply_product;
             sequence_state <= DECIDE;
           end
         end
-        default: sequence_state <= IDLE;
+        default: begin
+          if (!stall) begin
+            sequence_state <= last_phase ? IDLE : PASS;
+          end
+        end
       endcase
     end
   end
 
-  // context updates
-  logic decide;
-  logic dump;
-  logic synchronize;
-  logic confirm_done;
-  logic data_symbol;
-  logic last_symbol;
-  logic timed_out;
-
-  assign decide = (sequence_state == DECIDE);
-  assign dump = (sequence_state == DUMP);
-  assign synchronize = decide && sync_state[current] == SEARCH && (psk_match || gmsk_match);
-  assign confirm_done = decide && sync_state[current] == CONFIRM && (!mode_match || run[current] == 2'd2);
-  assign data_symbol = decide && sync_state[current] == DATA && timing == data_phase[current];
-  assign last_symbol = data_symbol && (symbols[current] + 7'd1 == data_symbols);
-  assign timed_out = decide && sync_state[current] == SEARCH && !psk_match && !gmsk_match
-                     && ({1'b0, sample_count} + 11'd1 >= timeout_samples);
+  // context flags and the decoder request
+  logic [1:0] request_context;
+  logic [5:0] request_index;
+  logic [3:0] request_soft0;
+  logic [3:0] request_soft1;
+  logic       request_last;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       pending <= '0;
       sample <= '0;
-      count <= '0;
-      accumulator_real <= '0;
-      accumulator_imag <= '0;
-      previous_real <= '0;
-      previous_imag <= '0;
-      psk_bits <= '0;
-      gmsk_bits <= '0;
-      psk_trust <= '0;
-      gmsk_trust <= '0;
-      symbol_shift <= '0;
-      soft_shift <= '0;
-      sync_state <= '0;
       gmsk <= '0;
-      first_phase <= '0;
-      run <= '0;
-      data_phase <= '0;
-      symbols <= '0;
-      held_soft <= '0;
-      request_valid <= '0;
+      fresh_phases <= '0;
+      fresh_context <= '0;
+      request_valid <= 1'b0;
+      request_context <= '0;
       request_index <= '0;
       request_soft0 <= '0;
       request_soft1 <= '0;
-      request_last <= '0;
+      request_last <= 1'b0;
     end else begin
       for (int index = 0; index < 4; index++) begin
         if (capture[index]) begin
@@ -473,78 +641,38 @@ module brx_demod_datapath (
         pending[next_context] <= 1'b0;
       end
 
-      if (step_valid && step_ready) begin
-        request_valid[step_context] <= 1'b0;
+      if (sequence_state == DUMP) begin
+        fresh_context[current] <= 1'b0;
       end
-
-      if (dump) begin
-        count[current] <= (sample_count == 10'd1023) ? sample_count : sample_count + 10'd1;
-        for (int index = 0; index < 4; index++) begin
-          accumulator_real[current][index] <= accumulator_real[current][index] + 21'(signed'(rotated_real));
-          accumulator_imag[current][index] <= accumulator_imag[current][index] + 21'(signed'(rotated_imag));
-        end
-        accumulator_real[current][timing] <= '0;
-        accumulator_imag[current][timing] <= '0;
-        if (sample_count == 10'd3) begin
-          symbol_shift[current] <= new_shift;
-          soft_shift[current] <= (mantissa >= 8'd181);
-        end
-        if (sample_count >= 10'd3) begin
-          previous_real[current][timing] <= saturate_symbol(21'($signed(dump_real) >>> use_shift));
-          previous_imag[current][timing] <= saturate_symbol(21'($signed(dump_imag) >>> use_shift));
-        end
-      end
-
-      if (decide) begin
-        psk_bits[current][timing] <= psk_word;
-        gmsk_bits[current][timing] <= gmsk_word;
-        psk_trust[current][timing] <= psk_trust_word;
-        gmsk_trust[current][timing] <= gmsk_trust_word;
+      if (working && rotate_context) begin
+        fresh_phases[current] <= 1'b0;
       end
 
       if (synchronize) begin
-        sync_state[current] <= CONFIRM;
         gmsk[current] <= !psk_match;
-        first_phase[current] <= timing;
-        run[current] <= 2'd1;
       end
 
-      if (decide && sync_state[current] == CONFIRM && mode_match) begin
-        run[current] <= run[current] + 2'd1;
+      if (step_valid && step_ready) begin
+        request_valid <= 1'b0;
       end
-
-      if (confirm_done) begin
-        sync_state[current] <= DATA;
-        data_phase[current] <= first_phase[current] + {1'b0, mode_match};
-      end
-
-      if (data_symbol) begin
-        symbols[current] <= symbols[current] + 7'd1;
-        if (symbols[current][0]) begin
-          request_valid[current] <= 1'b1;
-          request_index[current] <= symbols[current][6:1];
-          request_soft0[current] <= held_soft[current];
-          request_soft1[current] <= soft_decision;
-          request_last[current] <= last_symbol;
-        end else begin
-          held_soft[current] <= soft_decision;
-        end
+      if (data_symbol && !stall && context_head.symbols[0]) begin
+        request_valid <= 1'b1;
+        request_context <= current;
+        request_index <= context_head.symbols[6:1];
+        request_soft0 <= context_head.held_soft;
+        request_soft1 <= soft_decision;
+        request_last <= last_symbol;
       end
 
       for (int index = 0; index < 4; index++) begin
         if (clear[index]) begin
           pending[index] <= 1'b0;
-          count[index] <= '0;
-          accumulator_real[index] <= '0;
-          accumulator_imag[index] <= '0;
-          psk_bits[index] <= '0;
-          gmsk_bits[index] <= '0;
-          psk_trust[index] <= {4{16'hFFFF}};
-          gmsk_trust[index] <= '0;
-          sync_state[index] <= SEARCH;
           gmsk[index] <= 1'b0;
-          symbols[index] <= '0;
-          request_valid[index] <= 1'b0;
+          fresh_phases[index] <= 1'b1;
+          fresh_context[index] <= 1'b1;
+          if (request_context == 2'(index)) begin
+            request_valid <= 1'b0;
+          end
         end
       end
     end
@@ -557,20 +685,12 @@ module brx_demod_datapath (
   assign end_context = current;
   assign end_timeout = timed_out;
 
-  // decoder requests, lowest context first
-  always_comb begin
-    step_valid = (request_valid != 4'd0);
-    step_context = 2'd0;
-    for (int index = 3; index >= 0; index--) begin
-      if (request_valid[index]) begin
-        step_context = 2'(index);
-      end
-    end
-    step_index = request_index[step_context];
-    step_soft0 = request_soft0[step_context];
-    step_soft1 = request_soft1[step_context];
-    step_last = request_last[step_context];
-    step_payload_bits = payload_bits[step_context];
-  end
+  assign step_valid = request_valid;
+  assign step_context = request_context;
+  assign step_index = request_index;
+  assign step_soft0 = request_soft0;
+  assign step_soft1 = request_soft1;
+  assign step_last = request_last;
+  assign step_payload_bits = payload_bits[request_context];
 
 endmodule

@@ -2,6 +2,7 @@ module brx_demod_multiplier (
   input  logic        clk,
   input  logic        rst_n,
   input  logic        start,
+  input  logic        accumulate,
   input  logic [20:0] multiplicand,
   input  logic [16:0] multiplier,
   input  logic [4:0]  length,
@@ -28,7 +29,9 @@ module brx_demod_multiplier (
       remaining <= multiplier;
       count <= length;
       negative_top <= signed_top;
-      product <= '0;
+      if (!accumulate) begin
+        product <= '0;
+      end
     end else if (count != 5'd0) begin
       if (remaining[0]) begin
         if (negative_top && count == 5'd1) begin

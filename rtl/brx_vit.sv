@@ -19,7 +19,7 @@ module brx_vit (
 
   typedef enum logic [2:0] {
     IDLE,
-    LOAD,
+    EXCHANGE,
     STEP,
     WRITE,
     TRACE
@@ -32,6 +32,22 @@ module brx_vit (
   logic [3:0] soft1;
   logic       last;
   logic [5:0] payload_bits;
+  logic [5:0] exchange_count;
+  logic       swap;
+
+  // the working metrics belong to one context and each store slot to one other
+  logic [1:0]      resident;
+  logic [2:0][1:0] slot_context;
+  logic [2:0]      slot_hit;
+  logic [2:0]      store_shift;
+
+  always_comb begin
+    for (int slot = 0; slot < 3; slot++) begin
+      slot_hit[slot] = (slot_context[slot] == context_index);
+    end
+  end
+
+  assign store_shift = (phase == EXCHANGE && swap) ? slot_hit : 3'd0;
 
   // request and sequence
   assign step_ready = (phase == IDLE);
@@ -47,20 +63,39 @@ module brx_vit (
       soft1 <= '0;
       last <= 1'b0;
       payload_bits <= '0;
+      exchange_count <= '0;
+      swap <= 1'b0;
+      resident <= 2'd0;
+      slot_context <= {2'd3, 2'd2, 2'd1};
     end else begin
       case (phase)
         IDLE: begin
           if (step_valid) begin
-            phase <= LOAD;
+            phase <= (step_context != resident || step_index == 6'd0) ? EXCHANGE : STEP;
             context_index <= step_context;
             index <= step_index;
             soft0 <= step_soft0;
             soft1 <= step_soft1;
             last <= step_last;
             payload_bits <= step_payload_bits;
+            exchange_count <= '0;
+            swap <= (step_context != resident);
           end
         end
-        LOAD: phase <= STEP;
+        EXCHANGE: begin
+          exchange_count <= exchange_count + 6'd1;
+          if (exchange_count == 6'd63) begin
+            phase <= STEP;
+            if (swap) begin
+              resident <= context_index;
+              for (int slot = 0; slot < 3; slot++) begin
+                if (slot_hit[slot]) begin
+                  slot_context[slot] <= resident;
+                end
+              end
+            end
+          end
+        end
         STEP: phase <= WRITE;
         WRITE: phase <= last ? TRACE : IDLE;
         default: begin
@@ -73,36 +108,48 @@ module brx_vit (
   end
 
   // metrics
-  logic [63:0][7:0] start_metrics;
-  logic [63:0][7:0] stored_metrics;
   logic [63:0][7:0] metrics;
   logic [63:0]      decisions;
+  logic [2:0][7:0]  slot_metric;
+  logic [7:0]       stored_metric;
+  logic [7:0]       shift_in;
 
   always_comb begin
-    start_metrics = {64{METRIC_START}};
-    start_metrics[0] = 8'd0;
+    stored_metric = slot_metric[0];
+    for (int slot = 1; slot < 3; slot++) begin
+      if (slot_hit[slot]) begin
+        stored_metric = slot_metric[slot];
+      end
+    end
+  end
+
+  // step 0 shifts in the start metrics, state 0 first
+  always_comb begin
+    if (index == 6'd0) begin
+      shift_in = (exchange_count == 6'd0) ? 8'd0 : METRIC_START;
+    end else begin
+      shift_in = stored_metric;
+    end
   end
 
   brx_vit_acs u_acs (
-    .clk          (clk),
-    .scan_en      (scan_en),
-    .load         (phase == LOAD),
-    .step         (phase == STEP),
-    .load_metrics ((index == 6'd0) ? start_metrics : stored_metrics),
-    .soft0        (soft0),
-    .soft1        (soft1),
-    .metrics      (metrics),
-    .decisions    (decisions)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .shift     (phase == EXCHANGE),
+    .step      (phase == STEP),
+    .shift_in  (shift_in),
+    .soft0     (soft0),
+    .soft1     (soft1),
+    .metrics   (metrics),
+    .decisions (decisions)
   );
 
   brx_vit_store u_store (
-    .clk           (clk),
-    .scan_en       (scan_en),
-    .write         (phase == WRITE),
-    .write_context (context_index),
-    .write_metrics (metrics),
-    .read_context  (context_index),
-    .read_metrics  (stored_metrics)
+    .clk       (clk),
+    .scan_en   (scan_en),
+    .shift     (store_shift),
+    .shift_in  (metrics[0]),
+    .shift_out (slot_metric)
   );
 
   // traceback and path memory

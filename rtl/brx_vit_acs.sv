@@ -1,9 +1,9 @@
 module brx_vit_acs (
   input  logic            clk,
   input  logic            scan_en,
-  input  logic            load,
+  input  logic            shift,
   input  logic            step,
-  input  logic [63:0][7:0] load_metrics,
+  input  logic [7:0]      shift_in,
   input  logic [3:0]      soft0,
   input  logic [3:0]      soft1,
   output logic [63:0][7:0] metrics,
@@ -21,24 +21,24 @@ module brx_vit_acs (
 
   brx_clock_gate u_gate (
     .clk         (clk),
-    .enable      (load | step),
+    .enable      (shift | step),
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
 
-  // bit costs
-  logic [3:0] cost0_zero;
-  logic [3:0] cost0_one;
-  logic [3:0] cost1_zero;
-  logic [3:0] cost1_one;
+  // bit costs, 0 to 7 because a soft decision never takes -8
+  logic [2:0] cost0_zero;
+  logic [2:0] cost0_one;
+  logic [2:0] cost1_zero;
+  logic [2:0] cost1_one;
 
-  assign cost0_zero = soft0[3] ? 4'd0 : soft0;
-  assign cost0_one = soft0[3] ? 4'd0 - soft0 : 4'd0;
-  assign cost1_zero = soft1[3] ? 4'd0 : soft1;
-  assign cost1_one = soft1[3] ? 4'd0 - soft1 : 4'd0;
+  assign cost0_zero = soft0[3] ? 3'd0 : soft0[2:0];
+  assign cost0_one = soft0[3] ? 3'd0 - soft0[2:0] : 3'd0;
+  assign cost1_zero = soft1[3] ? 3'd0 : soft1[2:0];
+  assign cost1_one = soft1[3] ? 3'd0 - soft1[2:0] : 3'd0;
 
   // branch metrics by expected {c0, c1}
-  logic [3:0][4:0] branch;
+  logic [3:0][3:0] branch;
 
   assign branch[0] = cost0_zero + cost1_zero;
   assign branch[1] = cost0_zero + cost1_one;
@@ -66,8 +66,9 @@ module brx_vit_acs (
     assign next_metrics[state] = difference[7] ? candidate1 : candidate0;
   end
 
+  // the metrics also form a shift register for the exchange with the store
   always_ff @(posedge gated_clk) begin
-    metrics <= load ? load_metrics : next_metrics;
+    metrics <= shift ? {shift_in, metrics[63:1]} : next_metrics;
     decisions <= next_decisions;
   end
 

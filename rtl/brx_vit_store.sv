@@ -1,33 +1,27 @@
 module brx_vit_store (
-  input  logic             clk,
-  input  logic             scan_en,
-  input  logic             write,
-  input  logic [1:0]       write_context,
-  input  logic [63:0][7:0] write_metrics,
-  input  logic [1:0]       read_context,
-  output logic [63:0][7:0] read_metrics
+  input  logic            clk,
+  input  logic            scan_en,
+  input  logic [2:0]      shift,
+  input  logic [7:0]      shift_in,
+  output logic [2:0][7:0] shift_out
 );
 
-  logic [3:0][63:0][7:0] slot;
-
-  for (genvar context_index = 0; context_index < 4; context_index++) begin : g_slot
+  for (genvar slot = 0; slot < 3; slot++) begin : g_slot
     logic             gated_clk;
     logic [63:0][7:0] metrics;
 
     brx_clock_gate u_gate (
       .clk         (clk),
-      .enable      (write & (write_context == 2'(context_index))),
+      .enable      (shift[slot]),
       .test_enable (scan_en),
       .gated_clk   (gated_clk)
     );
 
     always_ff @(posedge gated_clk) begin
-      metrics <= write_metrics;
+      metrics <= {shift_in, metrics[63:1]};
     end
 
-    assign slot[context_index] = metrics;
+    assign shift_out[slot] = metrics[0];
   end
-
-  assign read_metrics = slot[read_context];
 
 endmodule

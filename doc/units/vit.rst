@@ -1,7 +1,7 @@
 Viterbi decoder
 ~~~~~~~~~~~~~~~
 
-The Viterbi decoder (``u_vit`` inside ``u_demod``, module ``brx_vit``) decodes the rate 1/2, K = 7 convolutional code of all four demodulator contexts. It makes one trellis step of 64 states for the context whose request it serves, keeps the state metrics of the other contexts in a context store, writes its decisions to the path memory, and traces back from state 0 once the tail has been decoded.
+The Viterbi decoder (``u_vit`` inside ``u_demod``, module ``brx_vit``) decodes the rate 1/2, K = 7 convolutional code of all four demodulator contexts. It makes one trellis step of 64 states for the context whose request it serves, keeps the state metrics of the other three contexts in a context store, writes its decisions to the path memory, and traces back from state 0 once the tail has been decoded.
 
 Code
 ^^^^
@@ -23,16 +23,16 @@ Schedule
 
    * - Cycle
      - Action
-   * - Load
-     - The working metrics take the context's metrics from the store, or the start metrics for step 0
+   * - Exchange
+     - Only when the context's metrics are in the store, or for step 0. For 64 cycles the working metrics and the context's store slot shift through each other, one metric a cycle, so that the slot takes the metrics of the context that held the working metrics. For step 0 the start metrics are shifted in instead.
    * - Step
      - The add-compare-select of all 64 states updates the working metrics and the decision word
    * - Write
-     - The decision word is written to row 64 x context + step of the path memory, and the working metrics go back to the context's slot of the store
+     - The decision word is written to row 64 x context + step of the path memory
    * - Traceback
      - After the last step, rows N - 1 down to 0 are read, one a cycle, starting from state 0
 
-A request is taken only while the decoder is idle (``step_ready``), so a step takes 3 cycles and a traceback of N steps about N + 4. The demodulator makes one request per two symbols of a context, so the decoder is idle most of the time.
+A request is taken only while the decoder is idle (``step_ready``), so a step takes 3 cycles when its context holds the working metrics and 67 cycles with an exchange, and a traceback of N steps takes about N + 4. The demodulator makes one request per two symbols of a context, that is one every 8 frames (12,288 cycles), so the decoder is idle most of the time.
 
 In the traceback, the row of step t gives the predecessor ((s << 1) AND 63) + bit s of the row, and the decoded bit of step t is bit 5 of s. The bits of steps ``PAYLOAD_BITS`` - 1 down to 0 are shifted into the payload from bit 55 downwards, so the first bit ends in bit 55 and the unused bits stay zero. ``payload_write`` then carries the payload for one cycle.
 
@@ -70,6 +70,6 @@ Ports
 Implementation
 ^^^^^^^^^^^^^^
 
-The add-compare-select network, the working metrics (512 flops) and the decision word (64 flops) form one module, ``brx_vit_acs``, so that placement can keep the loop short. Its clock is gated by a ``brx_clock_gate`` that is enabled only in the load and step cycles, with ``scan_en`` as test enable. One step is an 8-bit add, an 8-bit subtract and a 2:1 select, which closes in one cycle at 8.333 ns.
+The add-compare-select network, the working metrics (512 flops) and the decision word (64 flops) form one module, ``brx_vit_acs``, so that placement can keep the loop short. Its clock is gated by a ``brx_clock_gate`` that is enabled only in the exchange and step cycles, with ``scan_en`` as test enable. One step is an 8-bit add, an 8-bit subtract and a 2:1 select, followed by the 2:1 select of the exchange shift, which closes in one cycle at 8.333 ns. A branch metric is 0 to 14 and fits 4 bits, because a soft decision never takes -8.
 
-The context store (``brx_vit_store``) holds four slots of 64 8-bit metrics in flops, 2,048 in all. Each slot has its own clock gate, enabled in the write cycle of its context. The store and the working metrics have no reset, because the step-0 load never reads them. The path memory is a ``brx_sram_sp`` of 256 x 64, with rows 64c to 64c + 63 belonging to context c. The traceback (``brx_vit_traceback``) issues one read a cycle and follows the state with the data two cycles later.
+The working metrics always hold the metrics of one context. The context store (``brx_vit_store``) holds those of the other three in three slots of 64 8-bit metrics, each a shift register with its own clock gate, 1,536 flops in all. A 2-bit tag for the working metrics and one for each slot name their contexts, and reset gives context 0 to the working metrics and contexts 1 to 3 to the slots. The metrics have no reset, because step 0 never reads them. The path memory is a ``brx_sram_sp`` of 256 x 64, with rows 64c to 64c + 63 belonging to context c. The traceback (``brx_vit_traceback``) issues one read a cycle and follows the state with the data two cycles later.
