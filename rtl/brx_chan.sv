@@ -194,57 +194,90 @@ module brx_chan (
   end
 
   // polyphase bank
+  logic        bank_load;
+  logic [31:0] bank_data;
+  logic [15:0] coefficient;
+  logic        bank_accumulate;
+  logic        bank_first;
   logic        branch_valid;
   logic [5:0]  branch_index;
-  logic [31:0] branch_data;
 
   brx_chan_bank u_bank (
-    .clk          (clk),
-    .rst_n        (rst_n),
-    .scan_en      (scan_en),
-    .sample_valid (sample_valid),
-    .sample_data  (sample_data),
-    .sweep_start  (sweep_start),
-    .sweep_busy   (sweep_busy),
-    .branch_valid (branch_valid),
-    .branch_index (branch_index),
-    .branch_data  (branch_data),
-    .bank_done    (bank_done)
+    .clk              (clk),
+    .rst_n            (rst_n),
+    .sample_valid     (sample_valid),
+    .sample_data      (sample_data),
+    .sweep_start      (sweep_start),
+    .sweep_busy       (sweep_busy),
+    .operand_load     (bank_load),
+    .operand_data     (bank_data),
+    .coefficient      (coefficient),
+    .accumulate       (bank_accumulate),
+    .accumulate_first (bank_first),
+    .branch_valid     (branch_valid),
+    .branch_index     (branch_index),
+    .bank_done        (bank_done)
   );
 
   // FFT
+  logic        fft_active;
   logic        fft_read_enable;
   logic [7:0]  fft_read_address;
+  logic        fft_load;
+  logic        fft_turn;
+  logic [16:0] fft_difference_real;
+  logic [16:0] fft_difference_imag;
+  logic [15:0] fft_twiddle_0;
+  logic [15:0] fft_twiddle_1;
+  logic        fft_accumulate_real;
+  logic        fft_accumulate_imag;
   logic        fft_write_enable;
+  logic        fft_write_lower;
   logic [7:0]  fft_write_address;
   logic [31:0] fft_write_data;
   logic [31:0] buffer_read_data;
 
+  logic signed [16:0] multiplicand_0;
+  logic signed [16:0] multiplicand_1;
+
   brx_chan_fft u_fft (
-    .clk           (clk),
-    .rst_n         (rst_n),
-    .scan_en       (scan_en),
-    .start         (bank_done),
-    .done          (fft_done),
-    .read_enable   (fft_read_enable),
-    .read_address  (fft_read_address),
-    .read_data     (buffer_read_data),
-    .write_enable  (fft_write_enable),
-    .write_address (fft_write_address),
-    .write_data    (fft_write_data)
+    .clk               (clk),
+    .rst_n             (rst_n),
+    .scan_en           (scan_en),
+    .start             (bank_done),
+    .done              (fft_done),
+    .active            (fft_active),
+    .read_enable       (fft_read_enable),
+    .read_address      (fft_read_address),
+    .read_data         (buffer_read_data),
+    .operand_load      (fft_load),
+    .operand_turn      (fft_turn),
+    .difference_real   (fft_difference_real),
+    .difference_imag   (fft_difference_imag),
+    .twiddle_0         (fft_twiddle_0),
+    .twiddle_1         (fft_twiddle_1),
+    .multiplicand_real (multiplicand_0),
+    .multiplicand_imag (multiplicand_1),
+    .accumulate_real   (fft_accumulate_real),
+    .accumulate_imag   (fft_accumulate_imag),
+    .write_enable      (fft_write_enable),
+    .write_lower       (fft_write_lower),
+    .write_address     (fft_write_address),
+    .write_data        (fft_write_data)
   );
 
   // output: channel sample from address c, then its energy from 128 + c
   logic       output_reading;
   logic [6:0] output_step;
-  logic [3:0] output_request;
-  logic       output_odd_frame;
+  logic [4:0] output_request;
+  logic       output_odd_channel;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       output_reading <= 1'b0;
       output_step <= '0;
       output_request <= '0;
+      output_odd_channel <= 1'b0;
     end else begin
       if (fft_done) begin
         output_reading <= 1'b1;
@@ -255,33 +288,19 @@ module brx_chan (
           output_reading <= 1'b0;
         end
       end
-      output_request <= {output_request[2:0], output_reading & ~output_step[0]};
+      output_request <= {output_request[3:0], output_reading & ~output_step[0]};
+      if (fft_done) begin
+        output_odd_channel <= 1'b0;
+      end else if (output_request[1]) begin
+        output_odd_channel <= ~output_odd_channel;
+      end
     end
   end
 
-  assign output_odd_frame = process_frame[0];
-
-  logic [5:0]  read_channel;
-  logic [5:0]  channel_1;
-  logic [5:0]  channel_2;
-  logic [5:0]  channel_3;
-  logic [5:0]  channel_4;
-  logic [15:0] sample_real_3;
-  logic [15:0] sample_imag_3;
-  logic [15:0] sample_real_4;
-  logic [15:0] sample_imag_4;
-  logic [15:0] sample_real_5;
-  logic [15:0] sample_imag_5;
-  logic [31:0] square_real;
-  logic [31:0] square_imag;
-  logic [32:0] square_sum;
-  logic [23:0] energy_old_4;
-  logic [23:0] energy_old_5;
-  logic [23:0] power;
-  logic signed [24:0] energy_step;
-  logic [23:0] energy_new;
-
-  assign read_channel = output_step[6:1];
+  // parity of the frame
+  logic [15:0] sample_real;
+  logic [15:0] sample_imag;
+  logic        negate_sample;
 
   function automatic logic [15:0] negate(input logic [15:0] value);
     if (value == 16'h8000) begin
@@ -290,67 +309,165 @@ module brx_chan (
     return 16'(-$signed(value));
   endfunction
 
-  always_ff @(posedge clk) begin
-    if (output_reading && !output_step[0]) begin
-      channel_1 <= read_channel;
-    end
+  assign negate_sample = process_frame[0] & output_odd_channel;
+  assign sample_real = negate_sample ? negate(buffer_read_data[31:16]) : buffer_read_data[31:16];
+  assign sample_imag = negate_sample ? negate(buffer_read_data[15:0]) : buffer_read_data[15:0];
 
-    // parity of the frame, then power
-    if (output_request[1]) begin
-      channel_2 <= channel_1;
-      if (output_odd_frame && channel_1[0]) begin
-        sample_real_3 <= negate(buffer_read_data[31:16]);
-        sample_imag_3 <= negate(buffer_read_data[15:0]);
-      end else begin
-        sample_real_3 <= buffer_read_data[31:16];
-        sample_imag_3 <= buffer_read_data[15:0];
-      end
-    end
+  // shared multipliers: bank taps, FFT twiddle products on two cycles per
+  // butterfly, and the two squares of the energy
+  logic               multiplicand_load;
+  logic               multiplier_load;
+  logic signed [15:0] multiplier_0;
+  logic signed [15:0] multiplier_1;
+  logic signed [31:0] product_0;
+  logic signed [31:0] product_1;
+  logic [31:0]        accumulator_0;
+  logic [31:0]        accumulator_1;
+  logic [31:0]        base_0;
+  logic [31:0]        base_1;
+  logic               accumulate_0;
+  logic               accumulate_1;
+  logic               energy_load;
+  logic               energy_sum;
+  logic               multiplicand_clk;
+  logic               multiplier_clk;
+  logic               accumulator_0_clk;
+  logic               accumulator_1_clk;
 
-    if (output_request[2]) begin
-      channel_3 <= channel_2;
-      sample_real_4 <= sample_real_3;
-      sample_imag_4 <= sample_imag_3;
-      square_real <= 32'($signed(sample_real_3) * $signed(sample_real_3));
-      square_imag <= 32'($signed(sample_imag_3) * $signed(sample_imag_3));
-      energy_old_4 <= buffer_read_data[23:0];
-    end
+  assign energy_load = output_request[1];
+  assign energy_sum = output_request[3];
+  assign multiplicand_load = bank_load | fft_load | energy_load;
+  assign multiplier_load = multiplicand_load | fft_turn;
+  assign accumulate_0 = bank_accumulate | fft_accumulate_real | energy_sum;
+  assign accumulate_1 = bank_accumulate | fft_accumulate_imag;
 
-    if (output_request[3]) begin
-      channel_4 <= channel_3;
-      sample_real_5 <= sample_real_4;
-      sample_imag_5 <= sample_imag_4;
-      energy_old_5 <= energy_old_4;
-      power <= (square_sum[32:7] > 26'd16777215) ? 24'hFFFFFF : square_sum[30:7];
+  brx_clock_gate u_multiplicand_gate (
+    .clk         (clk),
+    .enable      (multiplicand_load),
+    .test_enable (scan_en),
+    .gated_clk   (multiplicand_clk)
+  );
+
+  brx_clock_gate u_multiplier_gate (
+    .clk         (clk),
+    .enable      (multiplier_load),
+    .test_enable (scan_en),
+    .gated_clk   (multiplier_clk)
+  );
+
+  brx_clock_gate u_accumulator_0_gate (
+    .clk         (clk),
+    .enable      (accumulate_0),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_0_clk)
+  );
+
+  brx_clock_gate u_accumulator_1_gate (
+    .clk         (clk),
+    .enable      (accumulate_1),
+    .test_enable (scan_en),
+    .gated_clk   (accumulator_1_clk)
+  );
+
+  always_ff @(posedge multiplicand_clk) begin
+    if (bank_load) begin
+      multiplicand_0 <= 17'($signed(bank_data[31:16]));
+      multiplicand_1 <= 17'($signed(bank_data[15:0]));
+    end else if (fft_load) begin
+      multiplicand_0 <= fft_difference_real;
+      multiplicand_1 <= fft_difference_imag;
+    end else begin
+      multiplicand_0 <= 17'($signed(sample_real));
+      multiplicand_1 <= 17'($signed(sample_imag));
     end
   end
 
-  assign square_sum = {1'b0, square_real} + {1'b0, square_imag};
-  assign energy_step = ($signed({1'b0, power}) - $signed({1'b0, energy_old_5})) >>> 3;
-  assign energy_new = energy_old_5 + energy_step[23:0];
+  always_ff @(posedge multiplier_clk) begin
+    if (bank_load) begin
+      multiplier_0 <= coefficient;
+      multiplier_1 <= coefficient;
+    end else if (fft_load || fft_turn) begin
+      multiplier_0 <= fft_twiddle_0;
+      multiplier_1 <= fft_twiddle_1;
+    end else begin
+      multiplier_0 <= sample_real;
+      multiplier_1 <= sample_imag;
+    end
+  end
 
-  logic energy_stage;
+  // the FFT's rounding constant rides on the second product
+  always_ff @(posedge clk) begin
+    product_0 <= multiplicand_0 * multiplier_0;
+    product_1 <= multiplicand_1 * multiplier_1 + $signed({17'd0, fft_active, 14'd0});
+  end
+
+  // the bank's rounding constant is the start of each sum
+  assign base_0 = bank_accumulate ? (bank_first ? 32'd4096 : accumulator_0) : product_1;
+  assign base_1 = bank_accumulate ? (bank_first ? 32'd4096 : accumulator_1) : product_0;
+
+  always_ff @(posedge accumulator_0_clk) begin
+    accumulator_0 <= base_0 + product_0;
+  end
+
+  always_ff @(posedge accumulator_1_clk) begin
+    accumulator_1 <= base_1 + product_1;
+  end
+
+  // round, scale and saturate: 2^-13 for the bank, 2^-15 for the FFT
+  logic signed [18:0] scaled_0;
+  logic signed [18:0] scaled_1;
+  logic [31:0]        result;
+
+  function automatic logic [15:0] saturate(input logic signed [18:0] value);
+    if (value > 19'sd32767) begin
+      return 16'h7FFF;
+    end
+    if (value < -19'sd32768) begin
+      return 16'h8000;
+    end
+    return value[15:0];
+  endfunction
+
+  assign scaled_0 = fft_active ? 19'($signed(accumulator_0[31:15])) : accumulator_0[31:13];
+  assign scaled_1 = fft_active ? 19'($signed(accumulator_1[31:15])) : accumulator_1[31:13];
+  assign result = {saturate(scaled_0), saturate(scaled_1)};
+
+  // energy; the sum of squares is unsigned and reaches 2^31 only for I = Q = -32768
+  logic [23:0]        energy_old;
+  logic [23:0]        power;
+  logic signed [24:0] energy_step;
+
+  assign power = accumulator_0[31] ? 24'hFFFFFF : accumulator_0[30:7];
+  assign energy_step = ($signed({1'b0, power}) - $signed({1'b0, energy_old})) >>> 3;
+
+  always_ff @(posedge clk) begin
+    if (output_request[2]) begin
+      energy_old <= buffer_read_data[23:0];
+    end
+  end
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      energy_stage <= 1'b0;
       chan_valid <= 1'b0;
       chan_index <= '0;
       chan_sample <= '0;
       chan_energy <= '0;
-      chan_frame <= '0;
     end else begin
-      energy_stage <= output_request[3];
-      chan_valid <= energy_stage;
-      if (energy_stage) begin
-        chan_index <= channel_4;
-        chan_sample <= {sample_real_5, sample_imag_5};
-        chan_energy <= energy_new;
-        chan_frame <= process_frame;
+      chan_valid <= output_request[4];
+      if (chan_valid) begin
+        chan_index <= chan_index + 6'd1;
+      end
+      if (output_request[3]) begin
+        chan_sample <= {multiplicand_0[15:0], multiplicand_1[15:0]};
+      end
+      if (output_request[4]) begin
+        chan_energy <= energy_old + energy_step[23:0];
       end
     end
   end
 
+  // every frame leaves all 64 channels, so the index wraps to 0 between frames
+  assign chan_frame = process_frame;
   assign output_done = chan_valid & (chan_index == 6'd63);
 
   // FFT buffer
@@ -363,7 +480,7 @@ module brx_chan (
   always_comb begin
     if (output_reading) begin
       buffer_read_enable = 1'b1;
-      buffer_read_address = {output_step[0], 1'b0, read_channel};
+      buffer_read_address = {output_step[0], 1'b0, output_step[6:1]};
     end else begin
       buffer_read_enable = fft_read_enable;
       buffer_read_address = fft_read_address;
@@ -372,7 +489,7 @@ module brx_chan (
     if (branch_valid) begin
       buffer_write_enable = 1'b1;
       buffer_write_address = {2'b00, branch_index};
-      buffer_write_data = branch_data;
+      buffer_write_data = result;
     end else if (chan_valid) begin
       buffer_write_enable = 1'b1;
       buffer_write_address = {2'b10, chan_index};
@@ -384,7 +501,7 @@ module brx_chan (
     end else begin
       buffer_write_enable = fft_write_enable;
       buffer_write_address = fft_write_address;
-      buffer_write_data = fft_write_data;
+      buffer_write_data = fft_write_lower ? result : fft_write_data;
     end
   end
 

@@ -1,14 +1,17 @@
 module brx_chan_bank (
   input  logic        clk,
   input  logic        rst_n,
-  input  logic        scan_en,
   input  logic        sample_valid,
   input  logic [31:0] sample_data,
   input  logic        sweep_start,
   output logic        sweep_busy,
+  output logic        operand_load,
+  output logic [31:0] operand_data,
+  output logic [15:0] coefficient,
+  output logic        accumulate,
+  output logic        accumulate_first,
   output logic        branch_valid,
   output logic [5:0]  branch_index,
-  output logic [31:0] branch_data,
   output logic        bank_done
 );
 
@@ -20,7 +23,6 @@ module brx_chan_bank (
   logic [31:0] ram_read_data;
 
   logic        write_pending;
-  logic [31:0] write_data;
   logic [8:0]  write_pointer;
   logic        write_go;
 
@@ -40,7 +42,7 @@ module brx_chan_bank (
   always_comb begin
     ram_enable = write_go | read_go | sweep_busy;
     ram_write = write_go | sweep_busy;
-    ram_write_data = sweep_busy ? 32'd0 : write_data;
+    ram_write_data = sweep_busy ? 32'd0 : sample_data;
     if (sweep_busy) begin
       ram_address = sweep_address;
     end else if (write_go) begin
@@ -59,7 +61,7 @@ module brx_chan_bank (
     .read_data  (ram_read_data)
   );
 
-  // decimated samples and the clear sweep
+  // decimated samples, held by the decimator until the next one, and the clear sweep
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
@@ -90,12 +92,6 @@ module brx_chan_bank (
     end
   end
 
-  always_ff @(posedge clk) begin
-    if (sample_valid) begin
-      write_data <= sample_data;
-    end
-  end
-
   // read sequence, newest branch last so that old samples are read before they are overwritten
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -121,112 +117,56 @@ module brx_chan_bank (
     end
   end
 
-  // multiply and accumulate
-  logic        coefficient_valid;
-  logic        coefficient_first;
-  logic        coefficient_last;
-  logic [5:0]  coefficient_branch;
-  logic signed [15:0] coefficient;
-  logic signed [15:0] coefficient_delayed;
+  // tap pipeline: read, RAM output register, operand registers, product, sum
+  logic       read_1;
+  logic       read_2;
+  logic       read_3;
+  logic [8:0] age_1;
+  logic [8:0] age_2;
+  logic [2:0] sum_tap;
+  logic [5:0] sum_branch;
 
-  logic        data_valid;
-  logic        data_first;
-  logic        data_last;
-  logic [5:0]  data_branch;
-
-  logic        product_valid;
-  logic        product_first;
-  logic        product_last;
-  logic [5:0]  product_branch;
-  logic signed [31:0] product_i;
-  logic signed [31:0] product_q;
-
-  logic        sum_valid;
-  logic [5:0]  sum_branch;
-  logic signed [34:0] sum_i;
-  logic signed [34:0] sum_q;
-  logic signed [34:0] round_i;
-  logic signed [34:0] round_q;
-  logic signed [21:0] shifted_i;
-  logic signed [21:0] shifted_q;
-
-  logic pipeline_busy;
-  logic gated_clk;
+  assign operand_load = read_2;
+  assign operand_data = ram_read_data;
+  assign accumulate_first = sum_tap == 3'd0;
 
   brx_chan_coefficients u_coefficients (
-    .clk         (clk),
-    .address     (age),
+    .address     (age_2),
     .coefficient (coefficient)
   );
 
+  always_ff @(posedge clk) begin
+    age_1 <= age;
+    age_2 <= age_1;
+  end
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
-      coefficient_valid <= 1'b0;
-      data_valid <= 1'b0;
-      product_valid <= 1'b0;
-      sum_valid <= 1'b0;
+      read_1 <= 1'b0;
+      read_2 <= 1'b0;
+      read_3 <= 1'b0;
+      accumulate <= 1'b0;
+      sum_tap <= '0;
+      sum_branch <= 6'd63;
       branch_valid <= 1'b0;
       bank_done <= 1'b0;
     end else begin
-      coefficient_valid <= read_go;
-      data_valid <= coefficient_valid;
-      product_valid <= data_valid;
-      sum_valid <= product_valid & product_last;
-      branch_valid <= sum_valid;
-      bank_done <= sum_valid & (sum_branch == 6'd0);
+      read_1 <= read_go;
+      read_2 <= read_1;
+      read_3 <= read_2;
+      accumulate <= read_3;
+      if (accumulate) begin
+        sum_tap <= sum_tap + 3'd1;
+      end
+      branch_valid <= accumulate & (sum_tap == 3'd7);
+      if (branch_valid) begin
+        sum_branch <= sum_branch - 6'd1;
+      end
+      bank_done <= branch_valid & (sum_branch == 6'd0);
     end
   end
 
-  assign pipeline_busy = bank_active | coefficient_valid | data_valid | product_valid | sum_valid;
-
-  brx_clock_gate u_gate (
-    .clk         (clk),
-    .enable      (pipeline_busy),
-    .test_enable (scan_en),
-    .gated_clk   (gated_clk)
-  );
-
-  always_ff @(posedge gated_clk) begin
-    coefficient_first <= tap == 3'd0;
-    coefficient_last <= tap == 3'd7;
-    coefficient_branch <= branch;
-    coefficient_delayed <= coefficient;
-    data_first <= coefficient_first;
-    data_last <= coefficient_last;
-    data_branch <= coefficient_branch;
-    product_first <= data_first;
-    product_last <= data_last;
-    product_branch <= data_branch;
-    product_i <= coefficient_delayed * $signed(ram_read_data[31:16]);
-    product_q <= coefficient_delayed * $signed(ram_read_data[15:0]);
-    if (product_valid) begin
-      sum_i <= (product_first ? 35'sd0 : sum_i) + 35'(product_i);
-      sum_q <= (product_first ? 35'sd0 : sum_q) + 35'(product_q);
-      sum_branch <= product_branch;
-    end
-  end
-
-  // round and saturate to 16 bits
-  assign round_i = sum_i + 35'sd4096;
-  assign round_q = sum_q + 35'sd4096;
-  assign shifted_i = round_i[34:13];
-  assign shifted_q = round_q[34:13];
-
-  function automatic logic [15:0] saturate(input logic signed [21:0] value);
-    if (value > 22'sd32767) begin
-      return 16'h7FFF;
-    end
-    if (value < -22'sd32768) begin
-      return 16'h8000;
-    end
-    return value[15:0];
-  endfunction
-
-  always_ff @(posedge clk) begin
-    if (sum_valid) begin
-      branch_index <= sum_branch;
-      branch_data <= {saturate(shifted_i), saturate(shifted_q)};
-    end
-  end
+  // branches leave from 63 down to 0, and every branch takes exactly eight taps
+  assign branch_index = sum_branch;
 
 endmodule

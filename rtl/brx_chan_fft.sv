@@ -4,23 +4,29 @@ module brx_chan_fft (
   input  logic        scan_en,
   input  logic        start,
   output logic        done,
+  output logic        active,
   output logic        read_enable,
   output logic [7:0]  read_address,
   input  logic [31:0] read_data,
+  output logic        operand_load,
+  output logic        operand_turn,
+  output logic [16:0] difference_real,
+  output logic [16:0] difference_imag,
+  output logic [15:0] twiddle_0,
+  output logic [15:0] twiddle_1,
+  input  logic [16:0] multiplicand_real,
+  input  logic [16:0] multiplicand_imag,
+  output logic        accumulate_real,
+  output logic        accumulate_imag,
   output logic        write_enable,
+  output logic        write_lower,
   output logic [7:0]  write_address,
   output logic [31:0] write_data
 );
 
   // pass sequence: 64 reads, then wait for the last write of the pass
-  logic       active;
   logic [2:0] pass;
   logic [6:0] step;
-  logic [4:0] butterfly;
-  logic       reading;
-
-  assign butterfly = step[5:1];
-  assign reading = active & ~step[6];
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -50,13 +56,37 @@ module brx_chan_fft (
   end
 
   // pass s reads half s mod 2 and writes the other half
-  assign read_enable = reading;
-  assign read_address = {1'b0, pass[0], step[0], butterfly};
+  assign read_enable = active & ~step[6];
+  assign read_address = {1'b0, pass[0], step[0], step[5:1]};
 
-  // twiddle exponent e = j with the low s bits cleared
-  logic [4:0] exponent;
+  // butterfly events, counted from the read of b in cycle 1:
+  // a at the RAM output (2), operands (3), turn and sum write (4),
+  // real part (5), imaginary part (6), difference write (7)
+  logic [5:0] event_chain;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      event_chain <= '0;
+    end else begin
+      event_chain <= {event_chain[4:0], read_enable & step[0]};
+    end
+  end
+
+  assign operand_load = event_chain[1];
+  assign operand_turn = event_chain[2];
+  assign accumulate_real = event_chain[3];
+  assign accumulate_imag = event_chain[4];
+  assign write_lower = event_chain[5];
+  assign write_enable = event_chain[2] | event_chain[5];
+
+  // stride and the butterfly of each stage, from the step
+  logic [4:0] low_mask;
   logic [5:0] stride;
-  logic [5:0] low_mask;
+  logic [4:0] twiddle_butterfly;
+  logic [4:0] write_butterfly;
+  logic [4:0] twiddle_exponent;
+  logic [4:0] write_exponent;
+  logic [5:0] target;
 
   always_comb begin
     case (pass)
@@ -69,178 +99,53 @@ module brx_chan_fft (
     endcase
   end
 
-  assign low_mask = stride - 6'd1;
-  assign exponent = butterfly & ~low_mask[4:0];
+  assign low_mask = 5'(stride - 6'd1);
+  assign twiddle_butterfly = 5'(step[6:1] - (step[0] ? 6'd1 : 6'd2));
+  assign write_butterfly = 5'(step[6:1] - (step[0] ? 6'd3 : 6'd2));
+  assign twiddle_exponent = twiddle_butterfly & ~low_mask;
+  assign write_exponent = write_butterfly & ~low_mask;
+  assign target = {1'b0, write_butterfly} + {1'b0, write_exponent};
 
+  assign write_address = {1'b0, ~pass[0], 6'(target + (write_lower ? stride : 6'd0))};
+
+  // operands: (a - b) times W on two cycles, real part as dr Wr + di (-Wi),
+  // imaginary part as dr Wi + di Wr
   logic signed [15:0] twiddle_real;
   logic signed [15:0] twiddle_imag;
+  logic        a_clk;
+  logic [15:0] a_real;
+  logic [15:0] a_imag;
 
   brx_chan_twiddles u_twiddles (
-    .exponent     (exponent),
+    .exponent     (twiddle_exponent),
     .twiddle_real (twiddle_real),
     .twiddle_imag (twiddle_imag)
   );
 
-  // control pipeline, cycle of the read of a is 0
-  logic       issue_a;
-  logic [2:0] a_request;
-  logic [3:0] b_request;
-  logic [6:0] target;
-  logic [6:0] target_1;
-  logic [6:0] target_2;
-  logic [6:0] target_3;
-  logic [6:0] target_4;
-  logic [5:0] offset_1;
-  logic [5:0] offset_2;
-  logic [5:0] offset_3;
-  logic [5:0] offset_4;
-  logic       destination_1;
-  logic       destination_2;
-  logic       destination_3;
-  logic       destination_4;
-  logic [15:0] twiddle_real_1;
-  logic [15:0] twiddle_imag_1;
-  logic [15:0] twiddle_real_2;
-  logic [15:0] twiddle_imag_2;
-
-  assign issue_a = reading & ~step[0];
-
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      a_request <= '0;
-      b_request <= '0;
-    end else begin
-      a_request <= {a_request[1:0], issue_a};
-      b_request <= {b_request[2:0], a_request[0]};
-    end
-  end
-
-  logic write_first;
-  logic write_second;
-
-  // a_request[1]: a is at the RAM output; b_request[1]: b is, so the butterfly starts;
-  // b_request[3] is its product stage and the first write follows
-  always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) begin
-      write_first <= 1'b0;
-      write_second <= 1'b0;
-    end else begin
-      write_first <= b_request[3];
-      write_second <= write_first;
-    end
-  end
-
-  logic gated_clk;
+  assign twiddle_0 = step[0] ? twiddle_real : twiddle_imag;
+  assign twiddle_1 = step[0] ? -twiddle_imag : twiddle_real;
 
   brx_clock_gate u_gate (
     .clk         (clk),
-    .enable      (active | (|a_request) | (|b_request) | write_first | write_second),
+    .enable      (event_chain[0]),
     .test_enable (scan_en),
-    .gated_clk   (gated_clk)
+    .gated_clk   (a_clk)
   );
 
-  assign target = {2'b00, butterfly} + {2'b00, exponent};
-
-  logic signed [15:0] a_real;
-  logic signed [15:0] a_imag;
-  logic signed [16:0] sum_real;
-  logic signed [16:0] sum_imag;
-  logic signed [16:0] difference_real;
-  logic signed [16:0] difference_imag;
-  logic signed [16:0] sum_real_2;
-  logic signed [16:0] sum_imag_2;
-  logic signed [32:0] product_rr;
-  logic signed [32:0] product_ii;
-  logic signed [32:0] product_ri;
-  logic signed [32:0] product_ir;
-  logic signed [33:0] rotated_real;
-  logic signed [33:0] rotated_imag;
-  logic signed [18:0] scaled_real;
-  logic signed [18:0] scaled_imag;
-  logic [15:0] upper_real;
-  logic [15:0] upper_imag;
-  logic [15:0] lower_real;
-  logic [15:0] lower_imag;
-
-  function automatic logic [15:0] saturate(input logic signed [18:0] value);
-    if (value > 19'sd32767) begin
-      return 16'h7FFF;
-    end
-    if (value < -19'sd32768) begin
-      return 16'h8000;
-    end
-    return value[15:0];
-  endfunction
-
-  // a butterfly enters every second cycle, so each stage register is loaded
-  // in the one cycle in which the stage before still holds the same butterfly
-  always_ff @(posedge gated_clk) begin
-    if (issue_a) begin
-      target_1 <= target;
-      offset_1 <= stride;
-      destination_1 <= ~pass[0];
-      twiddle_real_1 <= twiddle_real;
-      twiddle_imag_1 <= twiddle_imag;
-    end
-
-    if (a_request[1]) begin
-      a_real <= read_data[31:16];
-      a_imag <= read_data[15:0];
-      target_2 <= target_1;
-      offset_2 <= offset_1;
-      destination_2 <= destination_1;
-      twiddle_real_2 <= twiddle_real_1;
-      twiddle_imag_2 <= twiddle_imag_1;
-    end
-
-    // sum and difference
-    if (b_request[1]) begin
-      sum_real <= a_real + $signed(read_data[31:16]);
-      sum_imag <= a_imag + $signed(read_data[15:0]);
-      difference_real <= a_real - $signed(read_data[31:16]);
-      difference_imag <= a_imag - $signed(read_data[15:0]);
-      target_3 <= target_2;
-      offset_3 <= offset_2;
-      destination_3 <= destination_2;
-    end
-
-    // products
-    if (b_request[2]) begin
-      product_rr <= difference_real * $signed(twiddle_real_2);
-      product_ii <= difference_imag * $signed(twiddle_imag_2);
-      product_ri <= difference_real * $signed(twiddle_imag_2);
-      product_ir <= difference_imag * $signed(twiddle_real_2);
-      sum_real_2 <= sum_real;
-      sum_imag_2 <= sum_imag;
-    end
-
-    // round, scale by one half and saturate
-    if (b_request[3]) begin
-      upper_real <= 16'((sum_real_2 + 17'sd1) >>> 1);
-      upper_imag <= 16'((sum_imag_2 + 17'sd1) >>> 1);
-      lower_real <= saturate(scaled_real);
-      lower_imag <= saturate(scaled_imag);
-      target_4 <= target_3;
-      offset_4 <= offset_3;
-      destination_4 <= destination_3;
-    end
+  always_ff @(posedge a_clk) begin
+    a_real <= read_data[31:16];
+    a_imag <= read_data[15:0];
   end
 
-  assign rotated_real = product_rr - product_ii + 34'sd16384;
-  assign rotated_imag = product_ri + product_ir + 34'sd16384;
-  assign scaled_real = rotated_real[33:15];
-  assign scaled_imag = rotated_imag[33:15];
+  assign difference_real = 17'($signed(a_real)) - 17'($signed(read_data[31:16]));
+  assign difference_imag = 17'($signed(a_imag)) - 17'($signed(read_data[15:0]));
 
-  // writes of y(j + e) and y(j + e + S) on two cycles
-  always_comb begin
-    write_enable = write_first | write_second;
-    if (write_second) begin
-      write_address = {1'b0, destination_4, 6'(target_4 + {1'b0, offset_4})};
-      write_data = {lower_real, lower_imag};
-    end else begin
-      write_address = {1'b0, destination_4, target_4[5:0]};
-      write_data = {upper_real, upper_imag};
-    end
-  end
+  // sum (a + b + 1) / 2, taken as 2a - (a - b) + 1 while a - b waits in the multiplicand
+  logic [17:0] sum_real;
+  logic [17:0] sum_imag;
+
+  assign sum_real = {a_real[15], a_real, 1'b1} - 18'($signed(multiplicand_real));
+  assign sum_imag = {a_imag[15], a_imag, 1'b1} - 18'($signed(multiplicand_imag));
+  assign write_data = {sum_real[16:1], sum_imag[16:1]};
 
 endmodule

@@ -109,11 +109,7 @@ I and Q each pass through a CIC decimator of order 3, rate change 32 and differe
 
 with c3 read as a 27-bit two's complement number and ``>>`` an arithmetic shift. Because the I input is zero on odd samples and the Q input on even samples, every residue class modulo 4 of the CIC impulse response sums to 8,192, so the magnitude of c3 is at most 4,095 * 8,192 and z lies within -32,760 to 32,760. No saturation is needed, and z is held as 16 bits.
 
-The RTL takes one group per cycle and applies the two integrator steps of a group at once. For an I input a on the even sample and 0 on the odd one, and for a Q input b on the odd sample only, the integrators become
-
-   i1 + a, i2 + 2 i1 + 2a, i3 + 2 i2 + 3 i1 + 3a (I), and i1 + b, i2 + 2 i1 + b, i3 + 2 i2 + 3 i1 + b (Q),
-
-which is the same sequence modulo 2^27.
+The RTL runs I and Q at the group rate. Because the I input is zero on odd samples, its c3 is also the output of a CIC of order 3 and rate change 16 in groups, fed with a(g) passed through 3 + z^-1, where a(g) is the I input of the even sample of group g and z^-1 is a delay of one group. The Q input b(g) of the odd sample passes through 1 + 3 z^-1 in the same way. This state is held on 26 bits and wraps modulo 2^26, which gives the same c3 because its magnitude is below 2^25. The combs run one stage per cycle in the three cycles after the integrators take group 16d' + 15.
 
 Polyphase bank
 ^^^^^^^^^^^^^^
@@ -198,7 +194,7 @@ The unit processes one frame at a time, after its last group, in four phases. Th
      - 512 reads, address (t - k - 64r) mod 512, k from 63 down to 0, r from 0 to 7
      - 
      - v(k) to address k
-     - 512 plus one per decimated sample written meanwhile, plus 8
+     - 512 plus one per decimated sample written meanwhile, plus 9
    * - FFT, six passes
      - 
      - x(j), x(j + 32) of the source half
@@ -217,13 +213,15 @@ The unit processes one frame at a time, after its last group, in four phases. Th
 
 Each word holds I in bits 31 to 16 and Q in bits 15 to 0, or E in bits 23 to 0. The FFT buffer's first half (addresses 0 to 63) receives the branch outputs, pass 0 writes the second half (64 to 127), and the passes alternate, so pass 5 leaves X in the first half. The energies are kept at addresses 128 to 191, and 192 to 255 are not used. A read and a write of the two-port RAM never meet on one address, because every pass reads one half and writes the other, and in the output phase the energy write of channel c always falls in a cycle whose read is a channel sample.
 
-Three clock gates (``brx_clock_gate``, test enable ``scan_en``) stop the registers that are idle most of the time: the CIC state, which is clocked only in cycles that take a group, run a comb step or clear, the multiply-accumulate pipeline of the bank, and the butterfly datapath of the FFT.
+Two 17 x 16 multipliers serve the bank, the FFT and the energy, because the phases never overlap. In the bank they form the I and Q products of one tap per cycle. In the FFT a butterfly takes two cycles, in which they form dr Wr and -di Wi, then dr Wi and di Wr (dr and di being the parts of a - b), so each part of D is the sum of the two products of one cycle. In the output phase they form I^2 and Q^2.
+
+Eight clock gates (``brx_clock_gate``, test enable ``scan_en``) stand in for the load enables of the wider register groups: the decimator's input, integrator and comb registers, the FFT's copy of a, the two multiplicands, the two multipliers, and each of the two accumulators.
 
 Within the bank phase a decimated sample's write has priority over the bank's read. Sample t + 1 + i of the next frame overwrites the sample of age 511 - i, which the bank reads in its first 8(i + 1) reads, while the writes come at most one per 16 cycles. The bank therefore always reads the old sample first.
 
-A frame takes at most 1,085 cycles from its last group to its channel 63 in the unit testbench (runs ``plus`` and ``minus``), against at least 1,480 cycles between two frame ends (1,536 nominal, less 100 ppm and the 48-cycle jitter of the elastic buffers). The RTL asserts that a frame never ends while the previous one is being processed.
+A frame takes at most 1,089 cycles from its last group to its channel 63 in the unit testbench (runs ``plus`` and ``minus``), against at least 1,480 cycles between two frame ends (1,536 nominal, less 100 ppm and the 48-cycle jitter of the elastic buffers). The RTL asserts that a frame never ends while the previous one is being processed.
 
 Output timing
 ^^^^^^^^^^^^^
 
-The 64 channels of a frame leave in order 0 to 63, one every second cycle, with channel 0 leaving 948 to 959 cycles after the frame's last group is taken (unit testbench runs ``plus`` and ``minus``). All 64 have left at most 1,085 cycles after that group, well before the next frame ends. ``chan_valid`` and ``chan_break`` are never high in the same cycle.
+The 64 channels of a frame leave in order 0 to 63, one every second cycle, with channel 0 leaving 952 to 963 cycles after the frame's last group is taken (unit testbench runs ``plus`` and ``minus``). All 64 have left at most 1,089 cycles after that group, well before the next frame ends. ``chan_valid`` and ``chan_break`` are never high in the same cycle.
