@@ -217,9 +217,10 @@ module brx (
   logic            wideband_start;
   logic            wideband_select;
   logic [1:0]      wideband_busy;
-  logic            wideband_done_valid;
-  logic            wideband_done_select;
-  logic [31:0]     wideband_done_groups;
+  logic            wideband_accept;
+  logic            wideband_refuse;
+  logic [1:0]      wideband_done;
+  logic [1:0]      wideband_complete;
   logic            snap_release;
   logic            snap_release_select;
   logic            dump_request;
@@ -260,10 +261,11 @@ module brx (
     .owned_clear_channel    (owned_clear_channel),
     .wideband_start         (wideband_start),
     .wideband_select        (wideband_select),
+    .wideband_accept        (wideband_accept),
+    .wideband_refuse        (wideband_refuse),
     .wideband_busy          (wideband_busy),
-    .wideband_done_valid    (wideband_done_valid),
-    .wideband_done_select   (wideband_done_select),
-    .wideband_done_groups   (wideband_done_groups),
+    .wideband_done          (wideband_done),
+    .wideband_complete      (wideband_complete),
     .snap_release           (snap_release),
     .snap_release_select    (snap_release_select),
     .dump_request           (dump_request),
@@ -404,16 +406,18 @@ module brx (
     .lane_event_code      (lane_event_code),
     .lane_event_lanes     (lane_event_lanes),
     .snap_state           (snap_state),
+    .snap_tag             (snap_tag),
     .dropped_triggers     (dropped_triggers),
     .context_busy         (context_busy),
     .grid_cycles_last     (grid_cycles_last),
     .grid_cycles_max      (grid_cycles_max),
     .wideband_start       (wideband_start),
     .wideband_select      (wideband_select),
+    .wideband_accept      (wideband_accept),
+    .wideband_refuse      (wideband_refuse),
     .wideband_busy        (wideband_busy),
-    .wideband_done_valid  (wideband_done_valid),
-    .wideband_done_select (wideband_done_select),
-    .wideband_done_groups (wideband_done_groups),
+    .wideband_done        (wideband_done),
+    .wideband_complete    (wideband_complete),
     .snap_release         (snap_release),
     .snap_release_select  (snap_release_select),
     .dump_request         (dump_request),
