@@ -127,14 +127,17 @@ module brx_acq #(
   // sequencer
   logic [PIPES-1:0]       pipe_active;
   logic [PIPES-1:0][15:0] pipe_rate;
-  logic [15:0]            triangle;
+  logic                   chirp_advance;
   logic                   source_snapshot;
   logic                   radix2;
   logic                   input_valid;
-  logic [1:0]             input_index;
   logic                   input_last;
-  logic signed [15:0]     twiddle_real;
-  logic signed [15:0]     twiddle_imag;
+  logic [14:0]            twiddle_real;
+  logic [16:0]            twiddle_real_triple;
+  logic                   twiddle_real_negative;
+  logic [14:0]            twiddle_imag;
+  logic [16:0]            twiddle_imag_triple;
+  logic                   twiddle_imag_negative;
   logic [PIPES-1:0]       ram_read_enable;
   logic [8:0]             ram_read_address;
   logic                   ram_write_enable;
@@ -157,14 +160,17 @@ module brx_acq #(
     .pipe_rate         (pipe_rate),
     .snapshot_read     (read_enable),
     .snapshot_address  (read_address),
-    .triangle          (triangle),
+    .chirp_advance     (chirp_advance),
     .source_snapshot   (source_snapshot),
     .radix2            (radix2),
     .input_valid       (input_valid),
-    .input_index       (input_index),
     .input_last        (input_last),
-    .twiddle_real      (twiddle_real),
-    .twiddle_imag      (twiddle_imag),
+    .twiddle_real          (twiddle_real),
+    .twiddle_real_triple   (twiddle_real_triple),
+    .twiddle_real_negative (twiddle_real_negative),
+    .twiddle_imag          (twiddle_imag),
+    .twiddle_imag_triple   (twiddle_imag_triple),
+    .twiddle_imag_negative (twiddle_imag_negative),
     .ram_read_enable   (ram_read_enable),
     .ram_read_address  (ram_read_address),
     .ram_write_enable  (ram_write_enable),
@@ -176,6 +182,19 @@ module brx_acq #(
     .stream_row        (stream_row),
     .stream_pipe       (stream_pipe)
   );
+
+  // snapshot sample and its triple, shared by the pipes' dechirp
+  logic signed [15:0] sample_real;
+  logic signed [15:0] sample_imag;
+  logic signed [17:0] sample_real_triple;
+  logic signed [17:0] sample_imag_triple;
+
+  always_ff @(posedge clk) begin
+    sample_real <= read_data[31:16];
+    sample_imag <= read_data[15:0];
+    sample_real_triple <= {read_data[31], read_data[31:16], 1'b0} + 18'($signed(read_data[31:16]));
+    sample_imag_triple <= {read_data[15], read_data[15:0], 1'b0} + 18'($signed(read_data[15:0]));
+  end
 
   // pipes, each on its own gated clock
   logic [PIPES-1:0][31:0] pipe_data;
@@ -196,13 +215,19 @@ module brx_acq #(
       .source_snapshot (source_snapshot),
       .radix2          (radix2),
       .rate            (pipe_rate[p]),
-      .triangle        (triangle),
-      .snapshot_data   (read_data),
+      .chirp_advance   (chirp_advance),
+      .sample_real        (sample_real),
+      .sample_imag        (sample_imag),
+      .sample_real_triple (sample_real_triple),
+      .sample_imag_triple (sample_imag_triple),
       .input_valid     (input_valid),
-      .input_index     (input_index),
       .input_last      (input_last),
-      .twiddle_real    (twiddle_real),
-      .twiddle_imag    (twiddle_imag),
+      .twiddle_real          (twiddle_real),
+      .twiddle_real_triple   (twiddle_real_triple),
+      .twiddle_real_negative (twiddle_real_negative),
+      .twiddle_imag          (twiddle_imag),
+      .twiddle_imag_triple   (twiddle_imag_triple),
+      .twiddle_imag_negative (twiddle_imag_negative),
       .read_enable     (ram_read_enable[p]),
       .read_address    (ram_read_address),
       .read_data       (pipe_data[p]),

@@ -64,14 +64,14 @@ module brx_acq_peak #(
   assign tile_write_data = {middle, newest};
 
   for (genvar t = 0; t < 2; t++) begin : g_tile
-    assign tile_read[t] = stream_read && (stream_row[0] == 1'(t));
+    assign tile_read[t] = read_delay[3] && (row_delay[3][0] == 1'(t));
     assign tile_write[t] = write_delay[5] && (row_delay[5][0] != 1'(t));
 
     brx_sram_sp #(.WORDS(512), .BITS(32)) u_tile (
       .clk        (clk),
       .enable     (tile_read[t] || tile_write[t]),
       .write      (tile_write[t]),
-      .address    (tile_write[t] ? bin_delay[5] : stream_bin),
+      .address    (tile_write[t] ? bin_delay[5] : bin_delay[3]),
       .write_data (tile_write_data),
       .read_data  (tile_read_data[t])
     );
@@ -85,7 +85,7 @@ module brx_acq_peak #(
 
   // magnitude
   logic [31:0]        selected;
-  logic [31:0]        tile_word [5:3];
+  logic [31:0]        tile_word;
   logic signed [15:0] selected_real;
   logic signed [15:0] selected_imag;
   logic [16:0]        abs_real;
@@ -97,11 +97,10 @@ module brx_acq_peak #(
 
   always_ff @(posedge clk) begin
     selected <= pipe_data[pipe_delay[2]];
-    tile_word[3] <= row_delay[2][0] ? tile_read_data[1] : tile_read_data[0];
-    tile_word[4] <= tile_word[3];
-    tile_word[5] <= tile_word[4];
   end
 
+  // the tiles are read three cycles after the work RAM, in step with the magnitude
+  assign tile_word = row_delay[5][0] ? tile_read_data[1] : tile_read_data[0];
   assign selected_real = selected[31:16];
   assign selected_imag = selected[15:0];
 
@@ -120,27 +119,25 @@ module brx_acq_peak #(
 
   // column of rows h-2, h-1 and h; rows outside the grid are zero
   logic [17:0] column_sum;
-  logic [15:0] window_middle [3];
+  logic [15:0] window_middle [2];
   logic [17:0] window_sum [3];
-  logic [8:0]  window_bin [3];
+  logic [8:0]  candidate_bin;
   logic [19:0] neighbourhood;
   logic [29:0] noise_sum;
   logic        best_valid;
 
-  assign older = (row_delay[5] == 6'd0) ? 16'd0 : tile_word[5][31:16];
-  assign middle = (row_delay[5] == 6'd0) ? 16'd0 : tile_word[5][15:0];
+  assign older = (row_delay[5] == 6'd0) ? 16'd0 : tile_word[31:16];
+  assign middle = (row_delay[5] == 6'd0) ? 16'd0 : tile_word[15:0];
   assign newest = row_delay[5][5] ? 16'd0 : magnitude;
   assign column_sum = 18'(older) + 18'(middle) + 18'(newest);
 
   always_ff @(posedge clk) begin
     window_middle[0] <= middle;
+    window_middle[1] <= window_middle[0];
     window_sum[0] <= column_sum;
-    window_bin[0] <= bin_delay[5];
-    for (int i = 1; i < 3; i++) begin
-      window_middle[i] <= window_middle[i-1];
-      window_sum[i] <= window_sum[i-1];
-      window_bin[i] <= window_bin[i-1];
-    end
+    window_sum[1] <= window_sum[0];
+    window_sum[2] <= window_sum[1];
+    candidate_bin <= bin_delay[6];
   end
 
   assign neighbourhood = 20'(window_sum[0]) + 20'(window_sum[1]) + 20'(window_sum[2]);
@@ -160,7 +157,7 @@ module brx_acq_peak #(
     end else begin
       if (candidate_delay[6] && (!best_valid || window_middle[1] > peak_magnitude)) begin
         best_valid <= 1'b1;
-        peak_bin <= window_bin[1];
+        peak_bin <= candidate_bin;
         peak_hypothesis <= 5'(row_delay[6] - 6'd1);
         peak_magnitude <= window_middle[1];
         peak_neighbourhood <= neighbourhood;

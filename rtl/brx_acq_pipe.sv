@@ -4,13 +4,19 @@ module brx_acq_pipe (
   input  logic               source_snapshot,
   input  logic               radix2,
   input  logic [15:0]        rate,
-  input  logic [15:0]        triangle,
-  input  logic [31:0]        snapshot_data,
+  input  logic               chirp_advance,
+  input  logic signed [15:0] sample_real,
+  input  logic signed [15:0] sample_imag,
+  input  logic signed [17:0] sample_real_triple,
+  input  logic signed [17:0] sample_imag_triple,
   input  logic               input_valid,
-  input  logic [1:0]         input_index,
   input  logic               input_last,
-  input  logic signed [15:0] twiddle_real,
-  input  logic signed [15:0] twiddle_imag,
+  input  logic [14:0]        twiddle_real,
+  input  logic [16:0]        twiddle_real_triple,
+  input  logic               twiddle_real_negative,
+  input  logic [14:0]        twiddle_imag,
+  input  logic [16:0]        twiddle_imag_triple,
+  input  logic               twiddle_imag_negative,
   input  logic               read_enable,
   input  logic [8:0]         read_address,
   output logic [31:0]        read_data,
@@ -18,44 +24,79 @@ module brx_acq_pipe (
   input  logic [8:0]         write_address
 );
 
+  // dechirp phase rate * n(n-1)/2 mod 2^16
+  // the snapshot is read at n = 128 m + g with m counting fastest, so
+  // phase(m, g) = rate*g(g-1)/2 + m*(128*rate*g - 64*rate) + m^2*8192*rate
+  logic [1:0]  quarter;
+  logic [15:0] group_phase;
+  logic [15:0] group_slope;
+  logic [15:0] phase;
+  logic [2:0]  odd_rate;
+  logic [15:0] phase_step;
+
+  assign odd_rate = 3'({quarter, 1'b1} * rate[2:0]);
+  assign phase_step = {group_slope[8:0], 7'd0} - {rate[9:0], 6'd0} + {odd_rate, 13'd0};
+
+  always_ff @(posedge clk) begin
+    if (!chirp_advance) begin
+      quarter <= 2'd0;
+      group_phase <= 16'd0;
+      group_slope <= 16'd0;
+      phase <= 16'd0;
+    end else begin
+      quarter <= quarter + 2'd1;
+      if (quarter == 2'd3) begin
+        group_phase <= group_phase + group_slope;
+        group_slope <= group_slope + rate;
+        phase <= group_phase + group_slope;
+      end else begin
+        phase <= phase + phase_step;
+      end
+    end
+  end
+
   // dechirp
-  logic [15:0]        rate_held;
-  logic [15:0]        phase;
-  logic signed [15:0] dechirp_real;
-  logic signed [15:0] dechirp_imag;
-  logic signed [15:0] chirp_real;
-  logic signed [15:0] chirp_imag;
-  logic signed [15:0] sample_real;
-  logic signed [15:0] sample_imag;
+  logic [14:0]        chirp_real_magnitude;
+  logic [14:0]        chirp_imag_magnitude;
+  logic               chirp_real_negative;
+  logic               chirp_imag_negative;
+  logic [14:0]        chirp_real;
+  logic [14:0]        chirp_imag;
+  logic               chirp_real_sign;
+  logic               chirp_imag_sign;
   logic signed [15:0] dechirped_real;
   logic signed [15:0] dechirped_imag;
 
-  always_ff @(posedge clk) begin
-    rate_held <= rate;
-    phase <= rate_held * triangle;
-  end
-
   brx_acq_phasor u_chirp (
-    .angle     (phase[15:7]),
-    .real_part (dechirp_real),
-    .imag_part (dechirp_imag)
+    .angle          (phase[15:7]),
+    .real_magnitude (chirp_real_magnitude),
+    .real_negative  (chirp_real_negative),
+    .imag_magnitude (chirp_imag_magnitude),
+    .imag_negative  (chirp_imag_negative)
   );
 
   always_ff @(posedge clk) begin
-    chirp_real <= dechirp_real;
-    chirp_imag <= dechirp_imag;
-    sample_real <= snapshot_data[31:16];
-    sample_imag <= snapshot_data[15:0];
+    chirp_real <= chirp_real_magnitude;
+    chirp_imag <= chirp_imag_magnitude;
+    chirp_real_sign <= chirp_real_negative;
+    chirp_imag_sign <= chirp_imag_negative;
   end
 
-  brx_acq_rotator #(.INPUT_BITS(16)) u_dechirp (
-    .clk              (clk),
-    .in_real          (sample_real),
-    .in_imag          (sample_imag),
-    .coefficient_real (chirp_real),
-    .coefficient_imag (chirp_imag),
-    .out_real         (dechirped_real),
-    .out_imag         (dechirped_imag)
+  brx_acq_rotator u_dechirp (
+    .clk                      (clk),
+    .bypass                   (1'b0),
+    .multiplicand_real        (sample_real),
+    .multiplicand_imag        (sample_imag),
+    .multiplicand_real_triple (sample_real_triple),
+    .multiplicand_imag_triple (sample_imag_triple),
+    .multiplicand_real_negate (1'b0),
+    .multiplicand_imag_negate (1'b0),
+    .multiplier_real          ({3'd0, chirp_real}),
+    .multiplier_imag          ({3'd0, chirp_imag}),
+    .multiplier_real_negate   (chirp_real_sign),
+    .multiplier_imag_negate   (chirp_imag_sign),
+    .out_real                 (dechirped_real),
+    .out_imag                 (dechirped_imag)
   );
 
   // group capture
@@ -70,18 +111,22 @@ module brx_acq_pipe (
   assign source_real = source_snapshot ? dechirped_real : read_data[31:16];
   assign source_imag = source_snapshot ? dechirped_imag : read_data[15:0];
 
+  // inputs arrive without gaps in a pass, so the last three stay in a shift
+  // register; the radix-2 pair is held in places 2 and 3, with 0 and 1 cleared
   always_ff @(posedge clk) begin
-    if (input_valid && !input_last) begin
-      capture_real[input_index] <= source_real;
-      capture_imag[input_index] <= source_imag;
-    end
+    capture_real[0] <= source_real;
+    capture_imag[0] <= source_imag;
+    capture_real[1] <= capture_real[0];
+    capture_imag[1] <= capture_imag[0];
+    capture_real[2] <= capture_real[1];
+    capture_imag[2] <= capture_imag[1];
     if (input_valid && input_last) begin
-      hold_real[0] <= capture_real[0];
-      hold_imag[0] <= capture_imag[0];
-      hold_real[1] <= capture_real[1];
-      hold_imag[1] <= capture_imag[1];
-      hold_real[2] <= capture_real[2];
-      hold_imag[2] <= capture_imag[2];
+      hold_real[0] <= radix2 ? 16'sd0 : capture_real[2];
+      hold_imag[0] <= radix2 ? 16'sd0 : capture_imag[2];
+      hold_real[1] <= radix2 ? 16'sd0 : capture_real[1];
+      hold_imag[1] <= radix2 ? 16'sd0 : capture_imag[1];
+      hold_real[2] <= capture_real[0];
+      hold_imag[2] <= capture_imag[0];
       hold_real[3] <= source_real;
       hold_imag[3] <= source_imag;
     end
@@ -93,59 +138,49 @@ module brx_acq_pipe (
     else output_index <= output_index + 2'd1;
   end
 
-  // butterfly
-  logic signed [17:0] x0_real;
-  logic signed [17:0] x1_real;
-  logic signed [17:0] x2_real;
-  logic signed [17:0] x3_real;
-  logic signed [17:0] x0_imag;
-  logic signed [17:0] x1_imag;
-  logic signed [17:0] x2_imag;
-  logic signed [17:0] x3_imag;
+  // butterfly from the pairs (x0, x2) and (x1, x3)
+  logic [1:0]         butterfly_index;
+  logic signed [16:0] first_real;
+  logic signed [16:0] first_imag;
+  logic signed [16:0] second_real;
+  logic signed [16:0] second_imag;
   logic signed [17:0] sum_real;
   logic signed [17:0] sum_imag;
   logic signed [16:0] butterfly_real;
   logic signed [16:0] butterfly_imag;
 
-  assign x0_real = 18'(hold_real[0]);
-  assign x1_real = 18'(hold_real[1]);
-  assign x2_real = 18'(hold_real[2]);
-  assign x3_real = 18'(hold_real[3]);
-  assign x0_imag = 18'(hold_imag[0]);
-  assign x1_imag = 18'(hold_imag[1]);
-  assign x2_imag = 18'(hold_imag[2]);
-  assign x3_imag = 18'(hold_imag[3]);
+  assign butterfly_index = radix2 ? {output_index[0], 1'b0} : output_index;
 
   always_comb begin
-    // the radix-2 pair is held in places 0 and 3
-    if (radix2) begin
-      if (output_index[0]) begin
-        sum_real = x0_real - x3_real;
-        sum_imag = x0_imag - x3_imag;
-      end else begin
-        sum_real = x0_real + x3_real;
-        sum_imag = x0_imag + x3_imag;
-      end
+    if (butterfly_index[0]) begin
+      first_real = 17'(hold_real[0]) - 17'(hold_real[2]);
+      first_imag = 17'(hold_imag[0]) - 17'(hold_imag[2]);
+      second_real = 17'(hold_real[1]) - 17'(hold_real[3]);
+      second_imag = 17'(hold_imag[1]) - 17'(hold_imag[3]);
     end else begin
-      case (output_index)
-        2'd0: begin
-          sum_real = x0_real + x1_real + x2_real + x3_real;
-          sum_imag = x0_imag + x1_imag + x2_imag + x3_imag;
-        end
-        2'd1: begin
-          sum_real = x0_real + x1_imag - x2_real - x3_imag;
-          sum_imag = x0_imag - x1_real - x2_imag + x3_real;
-        end
-        2'd2: begin
-          sum_real = x0_real - x1_real + x2_real - x3_real;
-          sum_imag = x0_imag - x1_imag + x2_imag - x3_imag;
-        end
-        default: begin
-          sum_real = x0_real - x1_imag - x2_real + x3_imag;
-          sum_imag = x0_imag + x1_real - x2_imag - x3_real;
-        end
-      endcase
+      first_real = 17'(hold_real[0]) + 17'(hold_real[2]);
+      first_imag = 17'(hold_imag[0]) + 17'(hold_imag[2]);
+      second_real = 17'(hold_real[1]) + 17'(hold_real[3]);
+      second_imag = 17'(hold_imag[1]) + 17'(hold_imag[3]);
     end
+    case (butterfly_index)
+      2'd0: begin
+        sum_real = 18'(first_real) + 18'(second_real);
+        sum_imag = 18'(first_imag) + 18'(second_imag);
+      end
+      2'd1: begin
+        sum_real = 18'(first_real) + 18'(second_imag);
+        sum_imag = 18'(first_imag) - 18'(second_real);
+      end
+      2'd2: begin
+        sum_real = 18'(first_real) - 18'(second_real);
+        sum_imag = 18'(first_imag) - 18'(second_imag);
+      end
+      default: begin
+        sum_real = 18'(first_real) - 18'(second_imag);
+        sum_imag = 18'(first_imag) + 18'(second_real);
+      end
+    endcase
   end
 
   always_ff @(posedge clk) begin
@@ -158,35 +193,31 @@ module brx_acq_pipe (
     end
   end
 
-  // twiddle, or two plain stages in the radix-2 pass
+  // twiddle
   logic signed [15:0] rotated_real;
   logic signed [15:0] rotated_imag;
-  logic signed [16:0] delayed_real;
-  logic signed [16:0] delayed_imag;
-  logic signed [15:0] bypass_real;
-  logic signed [15:0] bypass_imag;
 
-  brx_acq_rotator #(.INPUT_BITS(17)) u_twiddle (
-    .clk              (clk),
-    .in_real          (butterfly_real),
-    .in_imag          (butterfly_imag),
-    .coefficient_real (twiddle_real),
-    .coefficient_imag (twiddle_imag),
-    .out_real         (rotated_real),
-    .out_imag         (rotated_imag)
+  brx_acq_rotator u_twiddle (
+    .clk                      (clk),
+    .bypass                   (radix2),
+    .multiplicand_real        ({1'b0, twiddle_real}),
+    .multiplicand_imag        ({1'b0, twiddle_imag}),
+    .multiplicand_real_triple ({1'b0, twiddle_real_triple}),
+    .multiplicand_imag_triple ({1'b0, twiddle_imag_triple}),
+    .multiplicand_real_negate (twiddle_real_negative),
+    .multiplicand_imag_negate (twiddle_imag_negative),
+    .multiplier_real          (18'(butterfly_real)),
+    .multiplier_imag          (18'(butterfly_imag)),
+    .multiplier_real_negate   (1'b0),
+    .multiplier_imag_negate   (1'b0),
+    .out_real                 (rotated_real),
+    .out_imag                 (rotated_imag)
   );
-
-  always_ff @(posedge clk) begin
-    delayed_real <= butterfly_real;
-    delayed_imag <= butterfly_imag;
-    bypass_real <= (delayed_real > 17'sd32767) ? 16'sd32767 : delayed_real[15:0];
-    bypass_imag <= (delayed_imag > 17'sd32767) ? 16'sd32767 : delayed_imag[15:0];
-  end
 
   // work RAM
   logic [31:0] write_data;
 
-  assign write_data = radix2 ? {bypass_real, bypass_imag} : {rotated_real, rotated_imag};
+  assign write_data = {rotated_real, rotated_imag};
 
   brx_sram_tp #(.WORDS(512), .BITS(32)) u_work (
     .clk           (clk),

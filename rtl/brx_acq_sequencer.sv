@@ -13,16 +13,19 @@ module brx_acq_sequencer #(
   // snapshot reads and the dechirp phase
   output logic               snapshot_read,
   output logic [8:0]         snapshot_address,
-  output logic [15:0]        triangle,
+  output logic               chirp_advance,
 
   // pipes
   output logic               source_snapshot,
   output logic               radix2,
   output logic               input_valid,
-  output logic [1:0]         input_index,
   output logic               input_last,
-  output logic signed [15:0] twiddle_real,
-  output logic signed [15:0] twiddle_imag,
+  output logic [14:0]        twiddle_real,
+  output logic [16:0]        twiddle_real_triple,
+  output logic               twiddle_real_negative,
+  output logic [14:0]        twiddle_imag,
+  output logic [16:0]        twiddle_imag_triple,
+  output logic               twiddle_imag_negative,
   output logic [PIPES-1:0]   ram_read_enable,
   output logic [8:0]         ram_read_address,
   output logic               ram_write_enable,
@@ -170,52 +173,49 @@ module brx_acq_sequencer #(
   assign snapshot_address = pass_address(3'd0, step[8:0]);
 
   assign input_valid = in_pass && !input_count[9];
-  assign input_index = radix2 ? {1'b0, input_count[0]} : input_count[1:0];
   assign input_last = radix2 ? input_count[0] : (input_count[1:0] == 2'd3);
 
   assign ram_write_enable = in_pass && !write_count[9];
   assign ram_write_address = pass_address(pass, write_count[8:0]);
 
-  // dechirp phase base n(n-1)/2
-  logic [17:0] triangle_product;
+  // the dechirp phase of a read is needed two cycles after it
+  logic [1:0] read_delay;
 
-  assign triangle_product = 18'(snapshot_address) * 18'(snapshot_address - 9'd1);
-
-  always_ff @(posedge clk) begin
-    triangle <= triangle_product[16:1];
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) read_delay <= 2'b00;
+    else read_delay <= {read_delay[0], snapshot_read};
   end
 
-  // twiddle angle (i * j) << 2s
-  logic [6:0] twiddle_group;
-  logic [1:0] twiddle_output;
+  assign chirp_advance = read_delay[1];
+
+  // twiddle angle j * (i << 2s), with i << 2s taken from the group count
+  logic [6:0] twiddle_step;
   logic [8:0] twiddle_angle;
-  logic signed [15:0] phasor_real;
-  logic signed [15:0] phasor_imag;
+  logic [14:0] phasor_real;
+  logic [14:0] phasor_imag;
+  logic        phasor_real_negative;
+  logic        phasor_imag_negative;
 
-  always_comb begin
-    case (pass)
-      3'd0: twiddle_group = twiddle_count[8:2];
-      3'd1: twiddle_group = {2'd0, twiddle_count[6:2]};
-      3'd2: twiddle_group = {4'd0, twiddle_count[4:2]};
-      default: twiddle_group = {6'd0, twiddle_count[2]};
-    endcase
-  end
-
-  assign twiddle_output = twiddle_count[1:0];
-  logic [8:0] twiddle_product;
-
-  assign twiddle_product = {2'b00, twiddle_group} * {7'd0, twiddle_output};
-  assign twiddle_angle = twiddle_product << (2 * pass);
+  assign twiddle_step = twiddle_count[8:2] << (2 * pass);
+  assign twiddle_angle = (twiddle_count[0] ? 9'(twiddle_step) : 9'd0)
+                       + (twiddle_count[1] ? {1'b0, twiddle_step, 1'b0} : 9'd0);
 
   brx_acq_phasor u_twiddle (
-    .angle     (twiddle_angle),
-    .real_part (phasor_real),
-    .imag_part (phasor_imag)
+    .angle          (twiddle_angle),
+    .real_magnitude (phasor_real),
+    .real_negative  (phasor_real_negative),
+    .imag_magnitude (phasor_imag),
+    .imag_negative  (phasor_imag_negative)
   );
 
+  // the pipes take the twiddle as multiplicand, with its triple for the radix-8 digits
   always_ff @(posedge clk) begin
     twiddle_real <= phasor_real;
+    twiddle_real_triple <= {1'b0, phasor_real, 1'b0} + {2'b00, phasor_real};
+    twiddle_real_negative <= phasor_real_negative;
     twiddle_imag <= phasor_imag;
+    twiddle_imag_triple <= {1'b0, phasor_imag, 1'b0} + {2'b00, phasor_imag};
+    twiddle_imag_negative <= phasor_imag_negative;
   end
 
   // row streams

@@ -219,7 +219,7 @@ The peak search looks at every cell (h, k) of the 32 x 512 magnitude grid and ke
 
 The rows arrive one at a time in hypothesis order. A tile word at address k holds the magnitudes of bin k of two adjacent hypotheses, the older in bits 31 to 16 and the newer in bits 15 to 0. The stream of row h reads tile (h mod 2), which holds rows h-2 and h-1, and writes tile ((h+1) mod 2) with rows h-1 and h, so the two tiles alternate at every row and each does one access per cycle. With two pipes the newer tile word of an odd row holds the two pipes' magnitudes of one bin. During the stream of row 0 the tile contents are ignored and rows -2 and -1 are taken as zero.
 
-A row stream has 514 steps. Step t reads bin k = (t - 1) mod 512 from the older tile and from the pipe's work RAM at the address of bin k, so the bins run 511, 0, 1, ..., 511, 0. Steps 1 to 512 write the newer tile and add the magnitude to the noise sum. A shift register holds the columns of three consecutive steps, each column with rows h-2, h-1 and h, and from step 2 on the middle column is bin k-1 of row h-1, the candidate. The candidate's neighbourhood sum is the sum of the nine values. The stream of row 0 has no candidates, and the flush stream, which reads tile 0 and takes row 32 as zero, evaluates row 31.
+A row stream has 514 steps. Step t reads bin k = (t - 1) mod 512 from the pipe's work RAM at the address of bin k, so the bins run 511, 0, 1, ..., 511, 0. The older tile is read at bin k three cycles later, so that its word arrives together with the magnitude. Steps 1 to 512 write the newer tile and add the magnitude to the noise sum. A shift register holds the columns of three consecutive steps, each column with rows h-2, h-1 and h, and from step 2 on the middle column is bin k-1 of row h-1, the candidate. The candidate's neighbourhood sum is the sum of the nine values. The stream of row 0 has no candidates, and the flush stream, which reads tile 0 and takes row 32 as zero, evaluates row 31.
 
 The candidates are thus evaluated in the order of hypothesis, then bin. A candidate replaces the kept peak when it is the first of the grid or its magnitude is strictly greater, so of equal magnitudes the lowest hypothesis wins and then the lowest bin. The peak at hypothesis 0, at hypothesis 31 and on either side of a tile change is found with the same rule, because every row's neighbours are both in the column that the search holds.
 
@@ -233,9 +233,9 @@ The result is rejected when the neighbourhood sum of the peak is at most 16 time
 Memories
 ^^^^^^^^
 
-Each pipe has one ``brx_sram_tp`` 512x32 work RAM, and the peak search has two ``brx_sram_sp`` 512x32 tiles. Read data arrives two cycles after its request through the wrapper's output register. In a pass, output j of group g is written 7 + 2 (work RAM source) or 7 + 5 (snapshot source) cycles after input j was read, and 5 + 2 cycles for pass 5, so a write always falls on a group whose reads have ended, and every group's addresses differ from those of the groups read at the same time. The next pass starts after the last write. A work RAM is therefore never read and written at one address in one cycle, and the wrapper asserts it. A tile is read in one row stream and written in the next, and the stream length leaves 4 cycles after its last read for the last write, so a tile never takes a read and a write in one cycle. An assertion in the peak search checks it.
+Each pipe has one ``brx_sram_tp`` 512x32 work RAM, and the peak search has two ``brx_sram_sp`` 512x32 tiles. Read data arrives two cycles after its request through the wrapper's output register. In a pass, output j of group g is written 7 + 2 (work RAM source) or 7 + 5 (snapshot source) cycles after input j was read, and 5 + 2 cycles for pass 5, so a write always falls on a group whose reads have ended, and every group's addresses differ from those of the groups read at the same time. The next pass starts after the last write. A work RAM is therefore never read and written at one address in one cycle, and the wrapper asserts it. A tile is read in one row stream and written in the next, and the stream length leaves one cycle after its last read for the last write, so a tile never takes a read and a write in one cycle. An assertion in the peak search checks it.
 
 Clock gating
 ^^^^^^^^^^^^
 
-Each pipe, its work RAM included, runs on its own ``brx_clock_gate`` with ``scan_en`` as test enable. The gate is open in every cycle of a round in which the pipe has a hypothesis, and closed between grids and in the last round of three pipes for the pipe that has none. The sequencer and the peak search are not gated.
+Each pipe, its work RAM included, runs on its own ``brx_clock_gate`` with ``scan_en`` as test enable. The gate is open in every cycle of a round in which the pipe has a hypothesis, and closed between grids and in the last round of three pipes for the pipe that has none. The sequencer, the snapshot sample register that all pipes share and the peak search are not gated.
