@@ -64,6 +64,8 @@ module brx_ctrl_regs (
   assign cfg_payload_bits = ((payload_bits >= 6'd8) && (payload_bits <= 6'd56)) ? payload_bits : 6'd56;
 
   always_comb begin
+    // a clear reaches the deskew counter a cycle after its write, so a read
+    // in that cycle returns the cleared value
     case (read_address)
       8'h00: read_value = ID_VALUE;
       8'h01: read_value = {31'd0, cfg_detect_enable};
@@ -76,10 +78,10 @@ module brx_ctrl_regs (
       8'h0A: read_value = {12'd0, grid_cycles_last};
       8'h0B: read_value = {12'd0, grid_cycles_max};
       8'h0C: read_value = {16'd0, dropped_triggers};
-      8'h10: read_value = {16'd0, lane_error_count[0]};
-      8'h11: read_value = {16'd0, lane_error_count[1]};
-      8'h12: read_value = {16'd0, lane_error_count[2]};
-      8'h13: read_value = {16'd0, lane_error_count[3]};
+      8'h10: read_value = lane_error_clear[0] ? 32'd0 : {16'd0, lane_error_count[0]};
+      8'h11: read_value = lane_error_clear[1] ? 32'd0 : {16'd0, lane_error_count[1]};
+      8'h12: read_value = lane_error_clear[2] ? 32'd0 : {16'd0, lane_error_count[2]};
+      8'h13: read_value = lane_error_clear[3] ? 32'd0 : {16'd0, lane_error_count[3]};
       default: read_value = 32'd0;
     endcase
   end

@@ -33,6 +33,8 @@ module brx_ctrl_report (
   logic [3:0][5:0]  payload_length;
   logic [55:0]      payload_mask;
   logic [1:0]       word_index;
+  logic [55:0]      report_payload;
+  logic [5:0]       report_length;
 
   always_comb begin
     for (int b = 0; b < 56; b++) begin
@@ -48,7 +50,9 @@ module brx_ctrl_report (
       report_ready <= 1'b0;
     end else begin
       report_ready <= word_take & word_last;
-      if (report_ready) begin
+      // only a decoded burst owns its context's buffer; a discard report
+      // names context 0 and must leave that context's payload alone
+      if (report_ready && report_status == 3'd0) begin
         payload[report_context] <= '0;
         payload_length[report_context] <= '0;
       end
@@ -67,13 +71,16 @@ module brx_ctrl_report (
   assign word_valid = report_valid & ~report_ready;
   assign word_last = (word_index == 2'd3);
 
+  assign report_payload = (report_status == 3'd0) ? payload[report_context] : 56'd0;
+  assign report_length = (report_status == 3'd0) ? payload_length[report_context] : 6'd0;
+
   always_comb begin
     case (word_index)
       2'd0: word_data = {4'h1, 1'b0, report_status, 8'd4, report_context, report_gmsk, report_channel,
-                         report_bin, report_hypothesis, payload_length[report_context], 19'd0};
+                         report_bin, report_hypothesis, report_length, 19'd0};
       2'd1: word_data = {report_tag, report_end_frame};
       2'd2: word_data = {report_peak, report_noise, 32'd0};
-      default: word_data = {payload[report_context], 8'd0};
+      default: word_data = {report_payload, 8'd0};
     endcase
   end
 

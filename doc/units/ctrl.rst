@@ -122,7 +122,7 @@ Register fields are as in the Interface chapter. The writable registers keep onl
 Burst reports
 ^^^^^^^^^^^^^
 
-``payload_write`` stores ``payload_data`` in the context's buffer, with the bits after the first ``cfg_payload_bits`` set to zero, and stores that length with it. The buffer and its length are cleared when the context's report leaves, so a report without a payload write (status 1 to 5) has a zero payload and a payload-bit field of 0. The demodulator must write the payload before it raises ``report_valid``.
+``payload_write`` stores ``payload_data`` in the context's buffer, with the bits after the first ``cfg_payload_bits`` set to zero, and stores that length with it. The buffer and its length are cleared when the context's decoded report (status 0) leaves. A report of any other status carries a zero payload and a payload-bit field of 0 and leaves the buffer alone, because a discard report names context 0 while that context may hold a decoded payload of its own. The demodulator must write the payload before it raises ``report_valid``.
 
 The report is formatted directly from the ``report_*`` fields and the buffer. ``report_ready`` is high for one cycle, in the cycle after word 3 has been loaded into the output register, and the report is not offered again in that cycle. A context is therefore not reused before its report has left the unit.
 

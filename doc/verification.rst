@@ -1,0 +1,225 @@
+Verification
+============
+
+The block is verified against a bit-exact reference model written in Python (``model/brx_model``). The model follows the specification unit by unit, and a whole-receiver model joins the units in the order that their sections state. The top-level testbench drives the lanes from the model's stimulus and compares every record that leaves the message port with the model's records. The testbench itself is described in the Testbench chapter.
+
+Reference model
+---------------
+
+The model uses only the Python standard library and numpy. Every unit model computes with integers exactly as the RTL does. Floating point is used only to synthesize the ADC signal, which is then quantized, so the expected records depend only on the ADC words.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Module
+     - Contents
+   * - ``lane``
+     - 8b/10b coding, lane receiver, deskew cycle model, character-level link model
+   * - ``chan``
+     - Channelizer, one call per frame of 512 groups
+   * - ``edet``
+     - Energy detector and snapshots, one frame step per frame
+   * - ``acq``
+     - Dechirp, 512-point FFTs, magnitudes and peak search of one snapshot
+   * - ``demod``, ``viterbi``
+     - Demodulator contexts and the shared decoder, one tick and 64 channel samples per frame
+   * - ``ctrl``
+     - Record formats, registers and the command engine
+   * - ``transmitter``
+     - ADC signal synthesis
+   * - ``receiver``
+     - The whole receiver, stepped frame by frame from the ADC words of a run
+   * - ``cases``
+     - The testbench cases and their files
+
+The unit tests run with ``python3 -m unittest discover -s model/tests``.
+
+Transmitter
+-----------
+
+The transmitter produces the 12-bit ADC samples at 80 Msps. A burst is a cosine at 20 MHz plus its channel's centre (c x 39.0625 kHz for c < 32, (c - 64) x 39.0625 kHz otherwise) plus its offset, with a Doppler rate applied as a quadratic phase from the burst's first sample. The symbols are those of the demodulator section: an unmodulated preamble, the synchronization word 0xF948 and the rate 1/2 code of the payload and its tail, taken from the demodulator model. A symbol lasts 4,096 ADC samples. PSK symbols hold the differential phase for the whole symbol. GMSK symbols move the phase by the Gaussian frequency pulse of BT 0.5, which is computed at 64 steps a symbol and interpolated to the ADC rate. Each burst is switched on and off with a raised-cosine ramp of 1,024 samples.
+
+A Doppler rate is given in hypothesis steps. A step of ``RATE_STEP`` = s is s x 2^-16 cycle per channel sample per channel sample, which is s x 93,132 Hz/s at 78.125 ksps. Frequency offsets are given in FFT bins of 152.6 Hz.
+
+Gaussian noise of a given rms is added to the sum of the bursts and tones, and the result is rounded, limited to -2,048 to 2,047 and placed in bits 15 to 4 of its container. The even sample of ADC frame d goes to bits 31 to 16 of word d, the odd one to bits 15 to 0. All random values come from numpy generators seeded by the case.
+
+Whole-receiver model
+--------------------
+
+Data index and count
+^^^^^^^^^^^^^^^^^^^^
+
+The model places everything on the data index d, the transmitter's character count from the first data character after the first alignment. ADC word d is sent as the group of character d. After a core reset the testbench restarts the ADC words at the index given with the release event, and the generator gives the predicted restart index there, so that word d stays the group of character d. The time base count of that group is d less the data index at which the count restarted, which is 0 until a core reset and the restart index of the latest core reset after it. A segment is a stretch of aligned data between two link changes. The channelizer takes whole frames inside a segment, starting at its first group whose count is a multiple of 512, from a cleared state in every segment.
+
+Link changes
+^^^^^^^^^^^^
+
+A lane reset in the aligned state ends the segment at its data index and gives event 2 with the lanes in reset. A frame that was not complete at that index is dropped, and ``chan_break`` follows the output of the last complete frame.
+
+After the last release of a lane or core reset, the transmitter sees ``sync_n`` high within 5 to 24 characters. It starts the alignment sequence at the next multiple of 32 and the data 128 characters later. The cases place every release at a position in its multiframe for which the whole window falls before the same multiple of 32, so the restart index is certain. Event 1 carries the frame of the character before the restart, or frame 0 after a core reset. A core reset drops every model state and every record that has not left, and the registers return to their reset values.
+
+The testbench injects errors as follows, and the model applies the same rule to the data. A code error replaces the lane's code group by an invalid one, and a disparity error sends the first character at or after the index whose two disparity columns differ in the wrong column. The running disparity follows the code group actually sent, so each injection is one error. The lane then delivers its last data octet for that character and for every following character that the transmitter replaced by K28.7 or K28.3. A damaged marker is a disparity error on the first K28.3 of the lane's next alignment sequence. It is counted, and alignment takes place on the second multiframe, which leaves the restart index unchanged.
+
+Frame step
+^^^^^^^^^^
+
+Each channelizer frame is processed at its channel-0 output, taken to be 324 characters after the frame's last group. Within the step the order is:
+
+#. The channelizer computes the frame's 64 samples and energies.
+#. The acquisition result due at this frame tick, if any, is taken, and the snapshots that are full before the step are noted.
+#. The demodulator takes its tick with the result, then the 64 samples. Reports and channel releases are produced in queue order.
+#. The energy detector frees the snapshot of the result, clears the owned flags of the released channels and runs its frame step.
+#. If no grid is running and no result was delivered at this tick, a grid starts on a noted snapshot (the older tag if both are full). Its result is computed at once and delivered at the 48th tick after this one.
+
+A burst report takes the payload written for its context since the context's last report, with the payload length in use at the write. A loss of alignment applies the demodulator's ``chan_break``, then the energy detector's abort and the released channels, and clears the channelizer.
+
+Commands
+^^^^^^^^
+
+Commands are executed in file order, each at its offered data index or after the one before it, and after the release of a core reset. A ``CAPTURE`` reserves its snapshot at once and captures the 512 groups from the next multiframe start. A ``RELEASE`` frees the snapshot at once. Register reads return the values at the command's index. The model does not follow ``cmd_ready`` back-pressure from ``msg_ready``.
+
+End of a run
+^^^^^^^^^^^^
+
+The run ends at the end index of the case, and the model continues with zero ADC words as the testbench does. The expected records are those that leave before the first gap of 2,500 characters without a record after the end, because the testbench stops after a quiet period that long.
+
+Timing margins
+^^^^^^^^^^^^^^
+
+Records must not depend on the phase of ``core_clk`` against the lane clocks. The model therefore checks the following rules for every case, and the generator fails when one is broken:
+
+* Commands that act on the detector or read time-varying registers are at least 48 characters from a frame step, and ``TIME_FRAME`` reads at least 48 characters from a frame boundary.
+* A loss of alignment is at least 48 characters from a frame boundary, and no frame output or record falls within 48 characters of a core reset.
+* A release is placed so that its realignment falls in one multiframe, and the first data after a core release comes at least 160 characters after it.
+* At most two channels are released in one frame step, because further releases reach the energy detector after its step.
+* With long ``msg_ready`` stalls (mode 2), no acquisition result comes within three frames of a burst report, because a context stays busy until its report has left.
+* No record falls within 48 characters of the end of the run.
+
+Test cases
+----------
+
+Every case is written by ``scripts/gen_cases.py`` into ``tests/cases/<case>/``. ``--check`` compares the files on disk with a fresh run and ``--verbose`` lists the model's grids, results and reports.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Case
+     - Frames
+     - Skews
+     - ppm
+     - ``msg_ready``
+     - Covers
+   * - ``workload``
+     - 1,745
+     - 1, 4, 0, 6
+     - +37
+     - long stalls
+     - Four overlapping bursts on channels 5, 20, 40 and 54, PSK and GMSK, offsets up to 85 bins, Doppler rates of -2 to +2 steps, a third and fourth burst waiting for a snapshot, all four contexts busy, a fifth burst discarded with status 4 and its channel released, a dump of a full burst snapshot
+   * - ``sweep_plus``, ``sweep_plus_2``
+     - 24
+     - 0, 3, 8, 5 and 1, 1, 5, 8
+     - +100
+     - ready
+     - Six wideband captures, full dumps and releases, alternating snapshots
+   * - ``sweep_minus``, ``sweep_minus_2``
+     - 24
+     - 8, 5, 0, 2 and 4, 0, 1, 6
+     - -100
+     - ready
+     - As above
+   * - ``reset_core``
+     - 572
+     - 0, 8, 3, 5
+     - +100
+     - ready
+     - Core reset during a burst capture, reads in the first cycles after the release, registers written again, the burst captured again from a cleared channelizer and its snapshot dumped, with the tag in the new time base
+   * - ``reset_lane0``
+     - 582
+     - 0, 6, 2, 4
+     - -100
+     - ready
+     - Reset of the reference lane during a capture, the capture aborted, the time base kept on lane 1, ``STATUS`` and ``TIME_FRAME`` during the outage, a read at the release, the burst captured again and its snapshot dumped, with the tag in the unbroken time base
+   * - ``reset_lane2``
+     - 47
+     - 5, 1, 8, 0
+     - -100
+     - ready
+     - Reset of lane 2 during a capture, reads during the outage and at the release, a wideband capture and dump after the realignment, the burst captured again
+   * - ``psk_gmsk_edge``
+     - 840
+     - 0, 2, 5, 1
+     - -52
+     - 50%
+     - A GMSK burst on the edge between channels 12 and 13, captured in both, decoded in one and discarded as a duplicate in the other. A PSK burst 85 bins (13 kHz) from its channel centre is decoded in ``workload``.
+   * - ``errors``
+     - 640
+     - 3, 0, 7, 2
+     - +60
+     - ready
+     - A code error, a disparity error, a lane outage that interrupts a tracked burst (status 2), a damaged marker in the realignment, the error counters read and cleared, an unknown opcode
+
+The sweep cases cover the skew range by the four skew sets, whose lane-to-lane differences take every value from 0 to 8 characters. Each lasts 12,288 characters, in which the lane phase walks more than one character against ``core_clk`` at 100 ppm, and starts at lane phases drawn from the case's seed. A dump of a full burst snapshot checks the channel samples and the tag without waiting for the burst's report, so the reset cases end soon after their second capture. The reset and error cases add a tone of 600 LSB at 30 MHz, which the decimator's null at 10 MHz from the IF removes exactly. It keeps the high octets changing, because a lane reset can let up to three stale characters through before the deskew unit sees it, and a stale K28.3 or K28.7 would be counted as an error or taken as a loss of step.
+
+Case files
+----------
+
+Every file is plain hex text for ``$readmemh``, one value a line, with the first line ``// generated by scripts/gen_cases.py``.
+
+.. list-table::
+   :header-rows: 1
+
+   * - File
+     - Bits a line
+     - Content
+   * - ``params.hex``
+     - 32
+     - Skew of lanes 0 to 3 in characters, ppm of the lane clocks against ``core_clk`` in units of 0.01 ppm (signed), phase of lanes 0 to 3 in ps, data characters to run, ``msg_ready`` stall mode (0 none, 1 periodic 50%, 2 long stalls), ``PAYLOAD_BITS``, seed
+   * - ``adc.hex``
+     - 32
+     - ADC word of each data index, lane 0's octet in bits 31 to 24
+   * - ``events.hex``
+     - 96
+     - Kind (95 to 88), lane (87 to 80), value (79 to 48), data index (47 to 0), in index order
+   * - ``commands.hex``
+     - 64
+     - Data index from which the word is offered (63 to 32), command word (31 to 0)
+   * - ``expect_burst.hex``, ``expect_lane.hex``, ``expect_command.hex``
+     - 68
+     - ``msg_last`` (64) and the record word (63 to 0), in the order in which the group's records leave, ended by a line of 17 hex F
+   * - ``expect_command_mask.hex``
+     - 68
+     - One line per line of ``expect_command.hex``, 1 where the word must match
+
+.. list-table:: Event kinds
+   :header-rows: 1
+
+   * - Kind
+     - Event
+     - Value
+   * - 1, 2
+     - Lane reset asserted, released
+     - 
+   * - 3, 4
+     - Core reset asserted, released
+     - ADC index of the first data character after the realignment
+   * - 5, 6
+     - Code error, disparity error on the lane's character
+     - 
+   * - 7
+     - Marker damaged on the lane's next alignment sequence
+     - 
+   * - 8
+     - End of run
+     - 
+
+Lane event records carry a time frame sampled in ``core_clk``, so bits 31 to 0 of their word may differ from the expected value by one. A completed wideband capture's command record (status 3) has bits 30 to 0 masked. A dump of a wideband capture appears in ``expect_command.hex`` as its header alone, with ``msg_last`` 0 and bits 31 to 0 masked. The testbench takes the record's length from the header and checks the entries against ``adc.hex`` from the start count of the capture record. The testbench's own reads (``ID`` after every core reset and ``GRID_CYCLES_MAX`` at the end) are not listed.
+
+Known limits
+------------
+
+* After a core reset the channelizer's clear takes 512 cycles, and the first data group can arrive earlier when the skew is small, because the realignment takes only about 160 characters. The channelizer then skips frame 0, while the model takes it. ``reset_core`` has a lane skew of 8 characters, which by the model's estimate leaves about 10 cycles. The first alignment after the testbench's own reset at the start of every case is exposed in the same way.
+* The model assumes that the all-lanes-in-reset event is not reported when the lanes are still in reset at the release of a core reset, as the deskew RTL does. The deskew model starts as if the lanes had been out of reset and would report it.
+* A channel released at the end of a decoded burst can trigger again on the burst's decaying energy. The cases end before such a second capture is reported.
+* A discard report carries context 0, and the command unit formats a report from the buffer of its context. A discard that leaves while context 0 holds a decoded payload would take it. The model does so and the generator flags it, and no case contains it.
+* ``STATUS`` bit 0 is taken as low during the alignment sequence that precedes the data, and no case reads it there.
+* The cases add up to 4,522 frames, or 6.9 million core cycles.
