@@ -83,7 +83,7 @@ First review
    * - B3
      - Two tiles hold 4 of 32 hypothesis rows, so a maximum has lost its neighbourhood by the end of the grid.
      - serious
-     - The search streams. Tiles alternate between hypothesis pairs, and the running maximum keeps its 3x3 neighbourhood from the idle tile and the write stream.
+     - The search streams. A tile word holds one bin of two adjacent hypotheses, the tiles alternate at every row, and each candidate's 3x3 neighbourhood comes from the older tile and the row being streamed. This works for one to three pipes.
      - ``acq`` unit test with peaks at hypotheses 0, 31 and a pair boundary
    * - B4
      - Lane inputs are timed against the pin, so at 2.7 ns of insertion the capture registers miss hold.
