@@ -121,6 +121,9 @@ Events apply in the transmitter step whose data index reaches theirs:
    * - 8
      - End of run
      - The run ends and the drain starts.
+   * - 9
+     - Message hold
+     - ``msg_ready`` is held low for the value in ``core_clk`` cycles, over any stall mode.
 
 Commands and stalls
 -------------------
@@ -138,6 +141,8 @@ Command words are offered with ``cmd_valid`` in file order once the data index h
      - High in every second cycle
    * - 2
      - Low for 1,000 to 3,999 cycles after every 8,192 cycles high, the length drawn from a 32-bit LFSR seeded by the case's seed
+
+A message hold (event 9) places a stall at a known data index. It is used to make records of several sources wait at once, so that the arbiter must resume a record while other sources have words ready, and to stop the snapshot reads of a dump in its middle.
 
 Checks
 ------
@@ -186,17 +191,17 @@ Runs
    * - Run
      - Checks
    * - ``+case=workload``
-     - Sustained workload of five bursts, four of them overlapping at the start, with long ``msg_ready`` stalls, at +37 ppm. Gives ``grid_cycles`` and the activity for power.
+     - Sustained workload of five bursts, four of them overlapping at the start, with 34-bit payloads and long ``msg_ready`` stalls, at +37 ppm. Gives ``grid_cycles`` and the activity for power.
    * - ``+case=sweep_plus``, ``+case=sweep_minus``, ``+case=sweep_plus_2``, ``+case=sweep_minus_2``
-     - Lane skew over 0 to 8 characters at +100 and -100 ppm with random lane phases. Six wideband captures a run, each dumped in two halves and checked bit-exact against adc.hex.
+     - Lane skew over 0 to 8 characters at +100 and -100 ppm with random lane phases. Six wideband captures a run, each dumped in two halves from a first entry that is not a multiple of 16, with message holds inside the dumps, and checked bit-exact against adc.hex. A refused ``DUMP`` and a refused ``RELEASE``.
    * - ``+case=reset_core``
      - Core reset alone in mid-burst, with an access in the first cycle after it ends and the realignment that follows
    * - ``+case=reset_lane0``, ``+case=reset_lane2``
      - Reset of one lane alone in mid-traffic, the realignment, and the time tag of a later burst
    * - ``+case=psk_gmsk_edge``
-     - GMSK burst at a channel edge with ``msg_ready`` low in every second cycle, at -52 ppm
+     - GMSK burst at a channel edge with ``msg_ready`` low in every second cycle, at -52 ppm, with a ``RATE_STEP`` of 5
    * - ``+case=errors``
-     - Code and disparity errors, a damaged marker and a lane outage, read back from ``LANE_ERRORS0`` to ``LANE_ERRORS3``, with an unknown opcode
+     - Code and disparity errors, a damaged marker and a lane outage, read back from ``LANE_ERRORS0`` to ``LANE_ERRORS3`` and cleared one lane at a time, with an unknown opcode. A dump, the lane event and the interrupted burst report meet behind a message hold.
 
 The content of each case is set by the case generator from the reference model. Every run appends ``+period_ns`` last.
 

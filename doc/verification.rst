@@ -114,13 +114,13 @@ Every case is written by ``scripts/gen_cases.py`` into ``tests/cases/<case>/``. 
      - 1, 4, 0, 6
      - +37
      - long stalls
-     - Four overlapping bursts on channels 5, 20, 40 and 54, PSK and GMSK, offsets up to 85 bins, Doppler rates of -2 to +2 steps, a third and fourth burst waiting for a snapshot, all four contexts busy, a fifth burst discarded with status 4 and its channel released, a dump of a full burst snapshot
+     - Four overlapping bursts on channels 5, 20, 40 and 54, PSK and GMSK, 34-bit payloads, offsets up to 85 bins, Doppler rates of -2 to +2 steps, a third and fourth burst waiting for a snapshot, all four contexts busy, a fifth burst on channel 0 discarded with status 4 and its channel released, a dump of a full burst snapshot
    * - ``sweep_plus``, ``sweep_plus_2``
      - 24
      - 0, 3, 8, 5 and 1, 1, 5, 8
      - +100
      - ready
-     - Six wideband captures, full dumps and releases, alternating snapshots
+     - Six wideband captures, full dumps from first entries 5 to 85 with message holds inside them, releases, alternating snapshots, a ``DUMP`` of a capturing snapshot and a ``RELEASE`` of a free one, both refused
    * - ``sweep_minus``, ``sweep_minus_2``
      - 24
      - 8, 5, 0, 2 and 4, 0, 1, 6
@@ -150,13 +150,13 @@ Every case is written by ``scripts/gen_cases.py`` into ``tests/cases/<case>/``. 
      - 0, 2, 5, 1
      - -52
      - 50%
-     - A GMSK burst on the edge between channels 12 and 13, captured in both, decoded in one and discarded as a duplicate in the other. A PSK burst 85 bins (13 kHz) from its channel centre is decoded in ``workload``.
+     - A GMSK burst on the edge between channels 12 and 13, captured in both, decoded in one and discarded as a duplicate in the other, with a ``RATE_STEP`` of 5. A PSK burst 85 bins (13 kHz) from its channel centre is decoded in ``workload``.
    * - ``errors``
      - 640
      - 3, 0, 7, 2
      - +60
      - ready
-     - A code error, a disparity error, a lane outage that interrupts a tracked burst (status 2), a damaged marker in the realignment, the error counters read and cleared, an unknown opcode
+     - A code error, a disparity error, a lane outage that interrupts a tracked burst (status 2), a damaged marker in the realignment, a code error on lane 1, the error counters read and cleared one lane at a time, ``STATUS`` after the report, an unknown opcode. A dump of the acquired snapshot is in progress at the outage, and ``msg_ready`` is held low for 1,500 cycles, so that the dump, the lane event and the report wait together.
 
 The sweep cases cover the skew range by the four skew sets, whose lane-to-lane differences take every value from 0 to 8 characters. Each lasts 12,288 characters, in which the lane phase walks more than one character against ``core_clk`` at 100 ppm, and starts at lane phases drawn from the case's seed. A dump of a full burst snapshot checks the channel samples and the tag without waiting for the burst's report, so the reset cases end soon after their second capture. The reset and error cases add a tone of 600 LSB at 30 MHz, which the decimator's null at 10 MHz from the IF removes exactly. It keeps the high octets changing, because a lane reset can let up to three stale characters through before the deskew unit sees it, and a stale K28.3 or K28.7 would be counted as an error or taken as a loss of step.
 
@@ -211,6 +211,9 @@ Every file is plain hex text for ``$readmemh``, one value a line, with the first
    * - 8
      - End of run
      - 
+   * - 9
+     - ``msg_ready`` held low
+     - Core cycles
 
 Lane event records carry a time frame sampled in ``core_clk``, so bits 31 to 0 of their word may differ from the expected value by one. A completed wideband capture's command record (status 3) has bits 30 to 0 masked. A dump of a wideband capture appears in ``expect_command.hex`` as its header alone, with ``msg_last`` 0 and bits 31 to 0 masked. The testbench takes the record's length from the header and checks the entries against ``adc.hex`` from the start count of the capture record. The testbench's own reads (``ID`` after every core reset and ``GRID_CYCLES_MAX`` at the end) are not listed.
 
@@ -222,4 +225,6 @@ Known limits
 * A channel released at the end of a decoded burst can trigger again on the burst's decaying energy. The cases end before such a second capture is reported.
 * A discard report carries context 0, and the command unit formats a report from the buffer of its context. A discard that leaves while context 0 holds a decoded payload would take it. The model does so and the generator flags it, and no case contains it.
 * ``STATUS`` bit 0 is taken as low during the alignment sequence that precedes the data, and no case reads it there.
+* The model has no ``msg_ready`` and ignores message holds, because they only delay records and the order between groups is free. A hold must therefore end before a waiting report would keep a context from being reused.
+* Some faults are not reached by any case. A discard that arrives while the previous discard report is still waiting needs the message port stalled for a whole grid, and no case does this. No case ends an alignment sequence unaligned (event 4), because the model does not predict the realignment that follows. The testbench cannot stop a lane clock, so a lane reset that falls while the recovered clock is stopped is not tested. The only case with a ``RATE_STEP`` that is not 2 modulo 4 (``psk_gmsk_edge``) has its burst at rate 0, so an error in the dechirp of the odd hypotheses, which the second pipe computes, does not change its result. A rate of one step moves that burst into one channel and loses the duplicate capture that the case is for.
 * The cases add up to 4,522 frames, or 6.9 million core cycles.

@@ -67,9 +67,13 @@ def release(index, snapshot):
     return [(index, (ctrl.RELEASE << 24) | snapshot)]
 
 
-def setup(payload_bits, sync_timeout=None):
+def hold(index, cycles):
+    return (index, rx.MESSAGE_HOLD, 0, cycles)
+
+
+def setup(payload_bits, sync_timeout=None, rate_step=RATE_STEP):
     commands = write(0, ctrl.PAYLOAD_BITS, payload_bits)
-    commands += write(0, ctrl.RATE_STEP, RATE_STEP)
+    commands += write(0, ctrl.RATE_STEP, rate_step)
     if sync_timeout is not None:
         commands += write(0, ctrl.SYNC_TIMEOUT, sync_timeout)
     commands += write(0, ctrl.CONTROL, 1)
@@ -83,11 +87,11 @@ def bits(seed, count):
 
 
 def burst(start_frame, sync_frame, channel, payload_bits, seed, gmsk=False, bins=0, rate=0,
-          amplitude=60.0):
+          amplitude=60.0, rate_step=RATE_STEP):
     start = start_frame * FRAME + 37
     symbols = (sync_frame * FRAME - start) * 2 // tx.SYMBOL_SAMPLES
     return tx.Burst(start_group=start, channel=channel, payload=bits(seed, payload_bits), gmsk=gmsk,
-                    offset_hz=bins * tx.BIN_HZ, rate_hz_per_s=tx.rate_for(rate, RATE_STEP),
+                    offset_hz=bins * tx.BIN_HZ, rate_hz_per_s=tx.rate_for(rate, rate_step),
                     amplitude=amplitude, preamble_symbols=symbols, phase=(seed % 7) / 7.0)
 
 
@@ -100,13 +104,13 @@ def release_index(frame, position, offset=MIDDLE):
 # the cases
 
 def workload():
-    payload = 24
+    payload = 34
     bursts = [
-        burst(4, 1400, 5, payload, 11, gmsk=False, bins=85, rate=-1, amplitude=70),
-        burst(6, 1410, 20, payload, 12, gmsk=True, bins=-35, rate=0, amplitude=60),
-        burst(10, 1420, 40, payload, 13, gmsk=False, bins=5, rate=-2, amplitude=80),
-        burst(12, 1430, 54, payload, 14, gmsk=True, bins=60, rate=2, amplitude=65),
-        burst(1090, 1760, 10, payload, 15, gmsk=False, bins=-10, rate=0, amplitude=70),
+        burst(4, 1320, 5, payload, 11, gmsk=False, bins=85, rate=-1, amplitude=70),
+        burst(6, 1330, 20, payload, 12, gmsk=True, bins=-35, rate=0, amplitude=60),
+        burst(10, 1340, 40, payload, 13, gmsk=False, bins=5, rate=-2, amplitude=80),
+        burst(12, 1350, 54, payload, 14, gmsk=True, bins=60, rate=2, amplitude=65),
+        burst(1090, 1760, 0, payload, 15, gmsk=False, bins=-10, rate=0, amplitude=70),
     ]
     commands = setup(payload, sync_timeout=0)
     commands += dump(at(540), 0, 0, 64)
@@ -118,7 +122,7 @@ def workload():
 def psk_gmsk_edge():
     payload = 16
     bursts = [burst(3, 590, 12, payload, 21, gmsk=True, bins=128, amplitude=70)]
-    commands = setup(payload)
+    commands = setup(payload, rate_step=5)
     return Case("psk_gmsk_edge", 840, bursts=bursts, commands=commands, skews=(0, 2, 5, 1),
                 ppm_centi=-5200, stall_mode=1, payload_bits=payload, seed=102)
 
@@ -129,17 +133,25 @@ def sweep(name, skews, ppm_centi, seed):
         tx.Tone(tx.channel_frequency(45) - 9000.0, 250.0, 4 * FRAME, 12 * FRAME),
     ]
     commands = []
+    events = []
     frame = 2
     for step in range(6):
         snapshot = step & 1
+        first = 16 * step + 5
         commands += capture(at(frame, 200), snapshot)
-        commands += dump(at(frame + 3, 200), snapshot, 0, 256)
-        commands += dump(at(frame + 3, 200), snapshot, 256, 256)
+        if step == 0:
+            commands += dump(at(frame + 1, 200), snapshot, 0, 16)
+            commands += release(at(frame + 1, 200), 1 - snapshot)
+        commands += dump(at(frame + 3, 200), snapshot, first, 256)
+        commands += dump(at(frame + 3, 200), snapshot, first + 256, 256)
         commands += release(at(frame + 4, 200), snapshot)
+
+        # msg_ready held low stops the snapshot reads in the middle of each dump
+        events += [hold(at(frame + 3, 230), 40 + 8 * step), hold(at(frame + 3, 330), 90 - 8 * step)]
         frame += 3
     commands += read(at(frame + 2, 200), ctrl.STATUS)
-    return Case(name, frame + 4, tones=tones, commands=commands, skews=skews, ppm_centi=ppm_centi,
-                noise_lsb=3.0, seed=seed)
+    return Case(name, frame + 4, tones=tones, events=events, commands=commands, skews=skews,
+                ppm_centi=ppm_centi, noise_lsb=3.0, seed=seed)
 
 
 def busy_octets():
@@ -225,12 +237,20 @@ def errors():
         (at(540, 150), rx.CODE_ERROR, 0, 0),
         (at(545, 333), rx.DISPARITY_ERROR, 2, 0),
         (at(560, 50), rx.MARKER_DAMAGE, 3, 0),
+        hold(at(600, 200), 1500),
         (outage, rx.LANE_RESET, 1, 0),
         (release_at, rx.LANE_RELEASE, 1, 0),
+        (at(612, 150), rx.CODE_ERROR, 1, 0),
     ]
     commands = setup(payload)
+
+    # the lane event and the interrupted report queue behind the dump while msg_ready is held low
+    commands += dump(at(600, 150), 0, 0, 256)
     commands += [(at(620), (ctrl.READ << 24) | ctrl.LANE_ERRORS + lane) for lane in range(4)]
+    commands += read(at(620), ctrl.STATUS)
     commands += write(at(622), ctrl.LANE_ERRORS + 3, 0) + read(at(622), ctrl.LANE_ERRORS + 3)
+    commands += read(at(622), ctrl.LANE_ERRORS + 1)
+    commands += write(at(622), ctrl.LANE_ERRORS + 1, 0) + read(at(622), ctrl.LANE_ERRORS + 1)
     commands += [(at(623), 0x7F000000)]
     return Case("errors", 640, bursts=bursts, tones=busy_octets(), events=events, commands=commands, skews=skews,
                 ppm_centi=6000, payload_bits=payload, seed=104)
