@@ -133,3 +133,22 @@ Second review
      - serious
      - After acquisition a burst whose absolute frequency is within 16 bins of an active context is discarded with a report of status 3 and its channel released.
      - ``demod`` unit test; bench run ``psk_gmsk_edge``
+
+Found at placement
+------------------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - The link between a lane's read side and the deskew unit was a one-cycle round trip. From lane 3, 1.6 mm from the centre, the head flags went to the deskew unit and its pop came back in one cycle, 2.6 ns too slow at the slow corner.
+     - serious
+     - Each crossing starts and ends on a register. A lane holds two credits and sends a character only against a credit, and the deskew unit keeps a two-entry queue per lane. The deskew latency rises by one cycle, to 9 or 10 of 14.
+     - ``lane`` unit test (latency and a trace against the model); placed timing
+

@@ -153,7 +153,7 @@ The period less setup uncertainty is 8.083 ns. The macros' slow clock-to-output 
 Deskew latency
 ~~~~~~~~~~~~~~
 
-From the ``rx_clkN`` edge that samples the last lane's marker to the channelizer input register the budget is 3 core cycles for the write, 3 for the pointer synchronizer, 2 for release and capture and 2 for sample assembly, 10 cycles against the limit of 14. The lane receiver section gives the measured figure.
+From the ``rx_clkN`` edge that samples the last lane's marker to the channelizer input register the budget is 3 core cycles for the write, 3 for the pointer synchronizer, 2 for release and capture and 2 for sample assembly, 10 cycles against the limit of 14. The link from each lane to the deskew unit is registered at both ends because it crosses the lane band, which costs one cycle more than its share. The lane receiver section gives the measured figure, 9 to 10 cycles.
 
 Acquisition grid
 ~~~~~~~~~~~~~~~~

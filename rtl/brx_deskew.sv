@@ -54,14 +54,89 @@ module brx_deskew (
   logic                        all_reset_seen;
   logic                        all_reset_pending;
 
+  // lane link capture
+  logic [3:0]      link_valid;
+  logic [3:0][2:0] link_kind;
+  logic [3:0][7:0] link_data;
+  logic [3:0]      link_reset;
+
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      link_valid <= 4'b0000;
+      link_reset <= 4'b1111;
+    end else begin
+      link_valid <= head_valid;
+      link_reset <= lane_in_reset;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    link_kind <= head_kind;
+    link_data <= head_data;
+  end
+
+  // lane queues, an empty queue passes the captured character through
+  logic [3:0]      front_valid;
+  logic [3:0][2:0] front_kind;
+  logic [3:0][7:0] front_data;
+  logic [3:0]      take;
+
+  for (genvar lane = 0; lane < 4; lane++) begin : g_queue
+    logic [1:0]  count;
+    logic [10:0] first;
+    logic [10:0] second;
+    logic        write;
+
+    assign front_valid[lane] = count != 2'd0 || link_valid[lane];
+    assign {front_kind[lane], front_data[lane]} = count != 2'd0 ? first : {link_kind[lane], link_data[lane]};
+    assign write = link_valid[lane] && !(take[lane] && count == 2'd0);
+
+    always_ff @(posedge clk or negedge rst_n) begin
+      if (!rst_n) begin
+        count <= 2'd0;
+      end else if (link_reset[lane]) begin
+        count <= 2'd0;
+      end else begin
+        count <= count + 2'(link_valid[lane]) - 2'(take[lane]);
+      end
+    end
+
+    always_ff @(posedge clk) begin
+      if (take[lane] && count != 2'd0) begin
+        first <= second;
+      end
+      if (write && count == 2'(take[lane])) begin
+        first <= {link_kind[lane], link_data[lane]};
+      end
+      if (write && count != 2'(take[lane])) begin
+        second <= {link_kind[lane], link_data[lane]};
+      end
+    end
+
+    // the lane sends only against a credit, so a full queue is never written
+    always_ff @(posedge clk) begin
+      assert (!(!link_reset[lane] && link_valid[lane] && count == 2'd2 && !take[lane]))
+        else $error("brx_deskew: lane %0d queue overrun", lane);
+    end
+  end
+
+  // pops return credits to the lanes
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) begin
+      pop <= 4'b0000;
+    end else begin
+      pop <= take;
+    end
+  end
+
   // lane heads
   logic [3:0] valid;
   logic       any_reset;
   logic       all_reset;
 
-  assign valid = head_valid & ~lane_in_reset;
-  assign any_reset = |lane_in_reset;
-  assign all_reset = &lane_in_reset;
+  assign valid = front_valid & ~link_reset;
+  assign any_reset = |link_reset;
+  assign all_reset = &link_reset;
 
   logic [3:0] is_error;
   logic [3:0] is_k28_5;
@@ -71,11 +146,11 @@ module brx_deskew (
 
   always_comb begin
     for (int lane = 0; lane < 4; lane++) begin
-      is_error[lane] = head_kind[lane] == KIND_ERROR;
-      is_k28_5[lane] = head_kind[lane] == KIND_K28_5;
-      is_k28_0[lane] = head_kind[lane] == KIND_K28_0;
-      is_k28_3[lane] = head_kind[lane] == KIND_K28_3;
-      is_misplaced[lane] = head_kind[lane] == KIND_K28_5 || head_kind[lane] == KIND_K28_0 || head_kind[lane] == KIND_K28_4 || head_kind[lane] == KIND_CONTROL;
+      is_error[lane] = front_kind[lane] == KIND_ERROR;
+      is_k28_5[lane] = front_kind[lane] == KIND_K28_5;
+      is_k28_0[lane] = front_kind[lane] == KIND_K28_0;
+      is_k28_3[lane] = front_kind[lane] == KIND_K28_3;
+      is_misplaced[lane] = front_kind[lane] == KIND_K28_5 || front_kind[lane] == KIND_K28_0 || front_kind[lane] == KIND_K28_4 || front_kind[lane] == KIND_CONTROL;
     end
   end
 
@@ -128,41 +203,41 @@ module brx_deskew (
   assign out_of_step = is_k28_3 & {4{!multiframe_end}};
   assign group_emit = group_pop && !(|out_of_step) && data_group;
 
-  // pops and error increments
+  // takes and error increments
   logic [3:0] increment;
 
   always_comb begin
-    pop = 4'b0000;
+    take = 4'b0000;
     increment = 4'b0000;
     ended = 4'b0000;
     case (state)
       STATE_SYNC: begin
-        pop = valid;
+        take = valid;
         increment = valid & is_error;
       end
       STATE_ALIGNMENT: begin
         if (align) begin
-          pop = 4'b1111;
+          take = 4'b1111;
         end else if (timeout) begin
-          pop = marker;
+          take = marker;
         end else begin
-          pop = valid & ~marker;
+          take = valid & ~marker;
         end
-        increment = pop & is_error;
+        increment = take & is_error;
         for (int lane = 0; lane < 4; lane++) begin
-          ended[lane] = pop[lane] && !align && started[lane] && position[lane] == ALIGNMENT_LAST;
+          ended[lane] = take[lane] && !align && started[lane] && position[lane] == ALIGNMENT_LAST;
         end
       end
       STATE_ALIGNED: begin
         if (group_pop) begin
-          pop = 4'b1111;
+          take = 4'b1111;
           for (int lane = 0; lane < 4; lane++) begin
-            increment[lane] = is_error[lane] || out_of_step[lane] || (data_group && (is_misplaced[lane] || (head_kind[lane] == KIND_K28_7 && multiframe_end)));
+            increment[lane] = is_error[lane] || out_of_step[lane] || (data_group && (is_misplaced[lane] || (front_kind[lane] == KIND_K28_7 && multiframe_end)));
           end
         end
       end
       default: begin
-        pop = 4'b0000;
+        take = 4'b0000;
       end
     endcase
   end
@@ -202,7 +277,7 @@ module brx_deskew (
           next_state = STATE_SYNC;
           event_found = 1'b1;
           event_found_code = EVENT_LOST;
-          event_found_lanes = lane_in_reset;
+          event_found_lanes = link_reset;
         end else if (group_pop && |out_of_step) begin
           next_state = STATE_SYNC;
           event_found = 1'b1;
@@ -243,15 +318,15 @@ module brx_deskew (
       window_open <= 1'b0;
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
-        if (lane_in_reset[lane]) begin
+        if (link_reset[lane]) begin
           code_group_sync[lane] <= 1'b0;
         end else if (state == STATE_SYNC && k28_5_count[lane] == SYNC_K28_5) begin
           code_group_sync[lane] <= 1'b1;
         end
 
-        if (lane_in_reset[lane] || state != STATE_SYNC) begin
+        if (link_reset[lane] || state != STATE_SYNC) begin
           k28_5_count[lane] <= 3'd0;
-        end else if (pop[lane]) begin
+        end else if (take[lane]) begin
           if (!is_k28_5[lane]) begin
             k28_5_count[lane] <= 3'd0;
           end else if (k28_5_count[lane] != SYNC_K28_5) begin
@@ -266,10 +341,10 @@ module brx_deskew (
         end else begin
           if (!window_keep) begin
             window_count[lane] <= 4'd0;
-          end else if (pop[lane]) begin
+          end else if (take[lane]) begin
             window_count[lane] <= window_count[lane] + 4'd1;
           end
-          if (state == STATE_ALIGNMENT && pop[lane] && !align) begin
+          if (state == STATE_ALIGNMENT && take[lane] && !align) begin
             if (started[lane]) begin
               position[lane] <= position[lane] + 7'd1;
             end else if (is_k28_0[lane]) begin
@@ -303,23 +378,33 @@ module brx_deskew (
   end
 
   // time base, the counter of the lowest aligned lane out of reset
-  logic                  has_reference;
-  logic [1:0]            reference;
-  logic [COUNT_BITS-1:0] base;
-  logic                  first_data;
+  logic                       has_reference;
+  logic [1:0]                 reference;
+  logic [COUNT_BITS-1:0]      base;
+  logic [3:0][COUNT_BITS-1:0] counts_next;
+  logic [COUNT_BITS-1:0]      base_next;
+  logic                       first_data;
 
   always_comb begin
     has_reference = 1'b0;
     reference = 2'd0;
     for (int lane = 3; lane >= 0; lane--) begin
-      if (lane_aligned[lane] && !lane_in_reset[lane]) begin
+      if (lane_aligned[lane] && !link_reset[lane]) begin
         has_reference = 1'b1;
         reference = 2'(lane);
       end
     end
   end
 
+  always_comb begin
+    for (int lane = 0; lane < 4; lane++) begin
+      counts_next[lane] = counts[lane] + COUNT_BITS'(1);
+    end
+  end
+
+  // the increment comes before the reference select to keep it off the select path
   assign base = has_reference ? counts[reference] : time_count;
+  assign base_next = has_reference ? counts_next[reference] : time_count + COUNT_BITS'(1);
   assign first_data = group_emit && !time_started;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -331,11 +416,11 @@ module brx_deskew (
     end else begin
       for (int lane = 0; lane < 4; lane++) begin
         if (align) begin
-          counts[lane] <= time_started ? base + COUNT_BITS'(1) : '0;
-        end else if ((time_started || first_data) && pop[lane]) begin
-          counts[lane] <= counts[lane] + COUNT_BITS'(1);
+          counts[lane] <= time_started ? base_next : '0;
+        end else if ((time_started || first_data) && take[lane]) begin
+          counts[lane] <= counts_next[lane];
         end
-        if (lane_in_reset[lane]) begin
+        if (link_reset[lane]) begin
           lane_aligned[lane] <= 1'b0;
         end else if (align) begin
           lane_aligned[lane] <= 1'b1;
@@ -415,7 +500,7 @@ module brx_deskew (
 
   always_ff @(posedge clk) begin
     if (group_emit) begin
-      group_data <= {head_data[0], head_data[1], head_data[2], head_data[3]};
+      group_data <= {front_data[0], front_data[1], front_data[2], front_data[3]};
     end
   end
 

@@ -20,6 +20,7 @@ module brx_lane #(
   import brx_pkg::*;
 
   localparam int ENTRIES = 16;
+  localparam logic [1:0] LINK_CREDITS = 2'd2;
 
   // lane clock and reset
   logic rx_clk_root;
@@ -200,13 +201,15 @@ module brx_lane #(
 
   assign in_reset = clear;
 
-  // read pointer and head register
+  // read pointer, send register and link credits
   logic [4:0] write_gray_core;
   logic [4:0] write_binary_core;
   logic [4:0] read_binary;
   logic [4:0] read_next;
   logic       not_empty;
-  logic       load;
+  logic       pop_taken;
+  logic [1:0] credits;
+  logic       send;
 
   brx_sync2 #(.BITS(5)) u_write_sync (
     .clk      (core_clk),
@@ -221,8 +224,10 @@ module brx_lane #(
     end
   end
 
+  // the deskew unit is a register stage away in each direction, so a character
+  // is sent against a credit for a slot in its queue and pop returns the credit
   assign not_empty = write_binary_core != read_binary;
-  assign load = not_empty && (!head_valid || pop);
+  assign send = not_empty && (credits != 2'd0 || pop_taken);
   assign read_next = read_binary + 5'd1;
 
   always_ff @(posedge core_clk or negedge core_rst_n) begin
@@ -230,24 +235,28 @@ module brx_lane #(
       read_binary <= 5'd0;
       read_gray <= 5'd0;
       head_valid <= 1'b0;
+      pop_taken <= 1'b0;
+      credits <= LINK_CREDITS;
     end else if (clear) begin
       read_binary <= 5'd0;
       read_gray <= 5'd0;
       head_valid <= 1'b0;
+      pop_taken <= 1'b0;
+      credits <= LINK_CREDITS;
     end else begin
-      if (load) begin
+      pop_taken <= pop;
+      head_valid <= send;
+      credits <= credits + 2'(pop_taken) - 2'(send);
+      if (send) begin
         read_binary <= read_next;
         read_gray <= read_next ^ (read_next >> 1);
-        head_valid <= 1'b1;
-      end else if (pop) begin
-        head_valid <= 1'b0;
       end
     end
   end
 
   // entries are stable here, the synchronized write pointer trails their write
   always_ff @(posedge core_clk) begin
-    if (load) begin
+    if (send) begin
       {head_kind, head_data} <= entries[read_binary[3:0]];
     end
   end

@@ -1,7 +1,7 @@
 Lane receivers and deskew
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-Each lane has a receiver (``brx_lane``, instances ``u_lane0`` to ``u_lane3``) placed in its own region at the lane's pin group. It captures the code groups on the lane's recovered clock, decodes them, restores replaced octets and writes the characters into a 16-entry elastic buffer. The read side of the buffer runs on ``core_clk`` and presents one head character to the deskew unit (``brx_deskew``, ``u_deskew``) at the centre of the lane band. The deskew unit synchronizes and aligns the four lanes, checks the link, counts errors, keeps the time base and delivers one group a character to the channelizer.
+Each lane has a receiver (``brx_lane``, instances ``u_lane0`` to ``u_lane3``) placed in its own region at the lane's pin group. It captures the code groups on the lane's recovered clock, decodes them, restores replaced octets and writes the characters into a 16-entry elastic buffer. The read side of the buffer runs on ``core_clk`` and sends the characters over a registered link to the deskew unit (``brx_deskew``, ``u_deskew``) at the centre of the lane band. The deskew unit synchronizes and aligns the four lanes, checks the link, counts errors, keeps the time base and delivers one group a character to the channelizer.
 
 Lane receiver
 ^^^^^^^^^^^^^
@@ -40,12 +40,12 @@ The root of the lane's clock is a clock mux that selects ``rx_clkN`` in function
      - 1, 3, 8
      - out
      - ``core_clk``
-     - Head character, registered
+     - Character sent to the deskew unit, registered. ``head_valid`` is high for one cycle per character.
    * - ``pop``
      - 1
      - in
      - ``core_clk``
-     - Takes the head character. The next one may replace it in the same cycle.
+     - One credit returned by the deskew unit, taken into a register
    * - ``in_reset``
      - 1
      - out
@@ -92,9 +92,40 @@ Elastic buffer
 
 The buffer holds 16 entries of 11 bits (kind and octet) in flip-flops. Each entry has its own clock gate, enabled on a write to that entry and forced on by ``scan_en``. Its write pointer is a 5-bit Gray counter in the ``rx_clkN`` domain and its read pointer a 5-bit Gray counter in ``core_clk``. Each pointer crosses to the other side through a two-flop synchronizer. The buffer, both pointers and both synchronizers stay in the lane's region, so that every Gray bus is a few tens of microns long and its bit-to-bit spread stays within the limit of the clock trees and crossings budget.
 
-A character is written on every ``rx_clkN`` cycle out of reset. When the buffer holds 16 characters by its synchronized read pointer, the character is dropped, and the next character that finds room is written as an ``ERROR`` with the last data octet. The characters are lost, so the lane's count of characters no longer matches the other lanes until the next alignment. In normal operation the buffer holds the skew of its lane plus about two characters, and it cannot fill while the deskew unit pops at the core rate.
+A character is written on every ``rx_clkN`` cycle out of reset. When the buffer holds 16 characters by its synchronized read pointer, the character is dropped, and the next character that finds room is written as an ``ERROR`` with the last data octet. The characters are lost, so the lane's count of characters no longer matches the other lanes until the next alignment. In normal operation the buffer and the lane's queue in the deskew unit together hold the skew of the lane plus a few characters. The buffer cannot fill, because the link drains it faster than the lane writes.
 
-The read side keeps one head register. It loads the entry at the read pointer whenever the synchronized write pointer shows an entry and the head register is empty or popped in the same cycle, so a lane can deliver one character each core cycle. An entry is read at least two ``core_clk`` edges after its write, because the synchronized write pointer trails it.
+An entry is read at least two ``core_clk`` edges after its write, because the synchronized write pointer trails it.
+
+Lane link
+^^^^^^^^^
+
+Lanes 0 and 3 sit three eighths of the die width from the deskew unit at the centre, about 1.6 mm on a die 4.25 mm wide. Every wire of the link therefore runs from a register at one end to a register at the other, and no path crosses the lane band twice in one cycle. The link is credit based. The deskew unit keeps a queue of two characters for each lane, and the lane holds one credit for each free entry.
+
+.. list-table:: Link registers
+   :header-rows: 1
+
+   * - Register
+     - Unit
+     - Content
+   * - ``head_valid``, ``head_kind``, ``head_data``
+     - lane
+     - Character sent in this cycle
+   * - ``link_valid``, ``link_kind``, ``link_data``, ``link_reset``
+     - deskew
+     - The lane's character and ``in_reset``, one cycle later
+   * - Queue, two entries and a count
+     - deskew
+     - Characters received and not yet taken
+   * - ``pop``
+     - deskew
+     - One credit returned
+   * - ``pop_taken``, ``credits``
+     - lane
+     - The returned credit, and the credits left (0 to 2)
+
+The lane sends the entry at the read pointer in any cycle in which the synchronized write pointer shows an entry and it holds a credit or receives one in ``pop_taken``. The character is in the deskew unit's capture register one cycle later. An empty queue passes it straight through, so it can be taken in that cycle. Otherwise it is written to the queue. The character at the front of the queue, or in the capture register when the queue is empty, is the lane's head in what follows, and taking it is a pop. Every pop returns a credit through ``pop`` and ``pop_taken``, and the lane can spend it in the cycle in which ``pop_taken`` is high.
+
+A credit therefore comes back four cycles after the character that used it was sent, and the two credits let a lane deliver one character every two core cycles. The lanes write one character every three core cycles (with up to 100 ppm more), so a held backlog drains at one character every six cycles on balance. A queue is never written while full, and the deskew unit asserts this in simulation.
 
 Deskew
 ^^^^^^
@@ -109,15 +140,15 @@ Deskew
    * - ``head_valid``, ``head_kind``, ``head_data``
      - 4, 4x3, 4x8
      - in
-     - Head characters of the four lanes
+     - Characters sent by the four lanes, captured in a register
    * - ``lane_in_reset``
      - 4
      - in
-     - Read side of each lane held clear. A lane in reset is treated as empty.
+     - Read side of each lane held clear, captured in a register. A lane in reset is treated as empty, and its queue is cleared.
    * - ``pop``
      - 4
      - out
-     - Takes the head character of each lane, combinational
+     - Returns one credit to each lane, registered
    * - ``sync_n``
      - 1
      - out
@@ -151,7 +182,7 @@ Deskew
      - out
      - One lane event a cycle, registered
 
-All outputs are registered except ``pop``. The deskew unit has three states.
+All outputs are registered. The deskew unit has three states.
 
 .. list-table:: Deskew states
    :header-rows: 1
@@ -180,7 +211,7 @@ Alignment
 
 The initial alignment sequence is four multiframes of 32 characters. Each starts with K28.0 and ends with K28.3, and K28.4 is at position 1 of the second. The other positions are not checked. In ``ALIGNMENT`` a lane starts counting its positions at its first error-free K28.0 and discards K28.5 before it. A marker is an error-free K28.3 at position 31 of one of the lane's multiframes. A lane with its marker at the head is not popped.
 
-The first marker opens a hold window. A lane without its marker may then pop 10 more characters. If a lane with a head character still has no marker at its head after 10 characters, the hold is dropped. The held markers are popped in that cycle, and alignment is tried again on the next multiframe. When all four markers are at their heads within the window, they are popped together, the unit enters ``ALIGNED`` and reports event 1. From then on the four lanes are popped only together, and the early lanes keep their skew in their buffers. The window of 10 characters covers the 8 characters of skew that the link allows and up to 2 characters of difference between the lanes' synchronizers.
+The first marker opens a hold window. A lane without its marker may then pop 10 more characters. If a lane with a head character still has no marker at its head after 10 characters, the hold is dropped. The held markers are popped in that cycle, and alignment is tried again on the next multiframe. When all four markers are at their heads within the window, they are popped together, the unit enters ``ALIGNED`` and reports event 1. From then on the four lanes are popped only together, and the early lanes keep their skew in their queues and buffers. The window of 10 characters covers the 8 characters of skew that the link allows and up to 2 characters of difference between the lanes' synchronizers.
 
 When a lane pops the last character of its fourth multiframe without alignment, the sequence has ended unaligned. The unit reports event 4, with the lanes that had no marker at their heads, and returns to ``SYNC``, which lowers ``sync_n`` and asks for a new sequence.
 
@@ -257,7 +288,7 @@ Resets
      - Read side and deskew (``core_clk``)
    * - ``laneN_rst_n``
      - Asserted at once through the lane's reset synchronizer (raw reset ``laneN_rst_n`` and ``rst_n``). The write pointer, its Gray register, the read pointer synchronizer, the running disparity and the last data octet are cleared. Released two ``rx_clkN`` edges after the pin.
-     - A two-flop synchronizer of the same raw reset feeds the clear register, so ``in_reset`` rises on the third ``core_clk`` edge after the pin at most. The clear holds the read pointer, its Gray register and the head register at 0 while the write pointer synchronizer settles on the cleared write pointer. The deskew unit treats the lane as empty and acts as in the checks table.
+     - A two-flop synchronizer of the same raw reset feeds the clear register, so ``in_reset`` rises on the third ``core_clk`` edge after the pin at most. The clear holds the read pointer, its Gray register and ``head_valid`` at 0 while the write pointer synchronizer settles on the cleared write pointer, restores the two credits and discards ``pop_taken``. The deskew unit takes ``in_reset`` into ``link_reset`` on the next edge, clears the lane's queue, treats the lane as empty and acts as in the checks table, so ``sync_n`` falls on the second edge after ``in_reset`` rises.
    * - ``rst_n``
      - Every lane domain is reset at once, as for a lane reset.
      - The core is reset through its own synchronizer. Every lane's clear register is set, and the deskew unit returns to ``SYNC`` with ``sync_n`` low, the time base at 0 and the error counts at 0.
@@ -266,7 +297,7 @@ On release the lane side leaves reset two ``rx_clkN`` edges after the pin, and w
 
 In test mode the asynchronous clear of the lane's reset synchronizer is released and the lane domain takes ``rst_n`` instead, because the PHY holds the lane resets low during chip scan.
 
-A reset must stay low for at least three ``core_clk`` cycles. A shorter lane reset can clear the write side without the read side seeing it.
+A reset must stay low for at least three ``core_clk`` cycles. A shorter lane reset can clear the write side without the read side seeing it. With three cycles the clear lasts at least two, which is needed to discard a credit that the deskew unit returned in the cycle before it saw ``in_reset``.
 
 Deskew latency
 ^^^^^^^^^^^^^^
@@ -285,17 +316,17 @@ The latency is counted from the ``rx_clkN`` edge that samples the last lane's ma
    * - Write pointer synchronizer, up to one cycle of phase and two flops
      - 3
      - 2 to 3
-   * - Head register and release, pop and group register
+   * - Send register, link capture register with release, and group register
      - 2
-     - 2
+     - 3
    * - Sample assembly and channelizer input register
      - 2
      - 1
    * - Total
      - 10
-     - 8 to 9
+     - 9 to 10
 
-The budget against the limit of 14 cycles leaves 4 cycles of margin. The unit testbench (``tests/unit/lane/run.sh``) measures the latency on the marker and on every data group of the last lane, at random phases and at +100 or -100 ppm between the lane clocks and ``core_clk``. It does not include the channelizer and adds one edge after the group register for its input register. The runs ``ppm_long_plus`` and ``ppm_long_minus`` (14,000 data groups each, 5 and 8 characters of skew) gave 8 and 9 cycles. The latency is 8 cycles in most phases because one ``rx_clkN`` cycle is three ``core_clk`` cycles, and 9 where the drift brings a write pointer change next to a ``core_clk`` edge.
+The link takes one cycle more than its share of the budget, because it is registered at both ends to cross the lane band. The total stays within the budget of 10 cycles and 4 cycles under the limit of 14. The unit testbench (``tests/unit/lane/run.sh``) measures the latency on the marker and on every data group of the last lane, at random phases and at +100 or -100 ppm between the lane clocks and ``core_clk``. It does not include the channelizer and adds one edge after the group register for its input register. The runs ``ppm_long_plus`` and ``ppm_long_minus`` (14,000 data groups each, 5 and 8 characters of skew) gave 9 and 10 cycles. The latency is 9 cycles in most phases because one ``rx_clkN`` cycle is three ``core_clk`` cycles, and 10 where the drift brings a write pointer change next to a ``core_clk`` edge.
 
 .. list-table:: Measured deskew latency (``tests/unit/lane/run.sh``, runs ``sweep_skew0`` to ``sweep_skew8``)
    :header-rows: 1
@@ -311,19 +342,19 @@ The budget against the limit of 14 cycles leaves 4 cycles of margin. The unit te
      - 7
      - 8
    * - Latency, core cycles
-     - 8
-     - 8
-     - 8
-     - 8
-     - 8
-     - 8
-     - 8
-     - 8
-     - 8
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
+     - 9
 
 Known limitations
 ^^^^^^^^^^^^^^^^^
 
-A lane reset is asserted at once in the lane domain but reaches the read side only after its synchronizer, two or three ``core_clk`` cycles later. In that interval the synchronized write pointer can jump to 0, and the read side can take up to three stale characters, which were written earlier in the same buffer. In ``ALIGNED`` at most one group that holds such a character can be passed on before the stream stops.
+A lane reset is asserted at once in the lane domain but reaches the read side only after its synchronizer, two or three ``core_clk`` cycles later. In that interval the synchronized write pointer can jump to 0, and the read side can send up to three stale characters, which were written earlier in the same buffer. In ``ALIGNED`` at most one group that holds such a character can be passed on before the stream stops.
 
-The character model in the reference model (``LinkModel``) pops at a fixed three core cycles a character and does not follow clock phases or the buffer's drop on a full buffer, so it is exact for the group stream, the counts and the events, but not for the cycle at which they appear.
+The character model in the reference model (``LinkModel``) runs three core cycles a character through the link registers, queues and credits, but does not follow clock phases or the buffer's drop on a full buffer, so it is exact for the group stream, the counts and the events, but not for the cycle at which they appear.

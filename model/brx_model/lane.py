@@ -16,6 +16,7 @@ FRAME_CHARS = 512
 SYNC_K28_5 = 4
 HOLD_WINDOW = 10
 BUFFER_ENTRIES = 16
+LINK_CREDITS = 2
 COUNT_BITS = 41
 COUNT_MASK = (1 << COUNT_BITS) - 1
 ERROR_MAX = 0xFFFF
@@ -185,9 +186,18 @@ class Event:
 
 
 class Deskew:
-    """Cycle model of the deskew unit, fed with the lane head registers."""
+    """Cycle model of the deskew unit, fed with the lane send registers.
+
+    Each lane's character and in_reset are captured in a register, the
+    character goes through a queue of LINK_CREDITS entries that an empty
+    queue bypasses, and the pops leave through a register.
+    """
 
     def __init__(self):
+        self.link = [(False, KIND_DATA, 0)] * 4
+        self.link_reset = [True] * 4
+        self.queue = [[] for _ in range(4)]
+        self.pop = [False] * 4
         self.state = STATE_SYNC
         self.sync_n = 0
         self.k28_5_count = [0] * 4
@@ -219,11 +229,17 @@ class Deskew:
                 return lane
         return None
 
-    def cycle(self, heads, in_reset, error_clear=(False,) * 4):
-        """One core_clk cycle. heads[i] is (valid, kind, data). Returns the pops."""
-        valid = [heads[i][0] and not in_reset[i] for i in range(4)]
-        kind = [heads[i][1] for i in range(4)]
-        data = [heads[i][2] for i in range(4)]
+    def cycle(self, heads, lane_in_reset, error_clear=(False,) * 4):
+        """One core_clk cycle. heads[i] is (valid, kind, data) as sent by lane i.
+
+        Returns the pop register after the cycle, which the lanes see in the next one.
+        """
+        # the unit works on its link registers, one cycle behind the lanes
+        in_reset = self.link_reset
+        fronts = [(True,) + self.queue[i][0] if self.queue[i] else self.link[i] for i in range(4)]
+        valid = [fronts[i][0] and not in_reset[i] for i in range(4)]
+        kind = [fronts[i][1] for i in range(4)]
+        data = [fronts[i][2] for i in range(4)]
         any_reset = any(in_reset)
         pop = [False] * 4
         increment = [False] * 4
@@ -384,16 +400,34 @@ class Deskew:
 
         if group is not None:
             self.groups.append(group)
+
+        # lane queues and link registers
+        for lane in range(4):
+            bypass = pop[lane] and not self.queue[lane]
+            if in_reset[lane]:
+                self.queue[lane] = []
+                continue
+            if pop[lane] and self.queue[lane]:
+                self.queue[lane].pop(0)
+            if self.link[lane][0] and not bypass:
+                self.queue[lane].append(self.link[lane][1:])
+            if len(self.queue[lane]) > LINK_CREDITS:
+                raise RuntimeError(f"lane {lane} queue overrun")
+        self.link = [tuple(head) for head in heads]
+        self.link_reset = list(lane_in_reset)
+        self.pop = pop
         return pop
 
 
 class LaneFront:
-    """Read side of one lane: elastic buffer and head register, in characters."""
+    """Read side of one lane: elastic buffer, send register and link credits, in characters."""
 
     def __init__(self):
         self.receiver = LaneReceiver()
         self.buffer = []
-        self.head = None
+        self.sent = None
+        self.credits = LINK_CREDITS
+        self.pop_taken = False
         self.overflow = False
 
     def write(self, code):
@@ -407,15 +441,20 @@ class LaneFront:
         self.buffer.append((kind, octet))
 
     def heads(self):
-        if self.head is None:
+        if self.sent is None:
             return (False, KIND_DATA, 0)
-        return (True,) + self.head
+        return (True,) + self.sent
 
-    def after_cycle(self, popped):
-        if popped:
-            self.head = None
-        if self.head is None and self.buffer:
-            self.head = self.buffer.pop(0)
+    def after_cycle(self, pop, clear=False):
+        if clear:
+            self.sent = None
+            self.credits = LINK_CREDITS
+            self.pop_taken = False
+            return
+        send = bool(self.buffer) and (self.credits > 0 or self.pop_taken)
+        self.credits += self.pop_taken - send
+        self.pop_taken = pop
+        self.sent = self.buffer.pop(0) if send else None
 
 
 class LinkModel:
@@ -452,10 +491,11 @@ class LinkModel:
             while len(self.pending[lane]) > delay:
                 self.lanes[lane].write(self.pending[lane].pop(0))
         for _ in range(self.CORE_CYCLES_PER_CHAR):
+            pops = self.deskew.pop
             heads = [lane.heads() for lane in self.lanes]
-            pops = self.deskew.cycle(heads, self.in_reset)
+            self.deskew.cycle(heads, self.in_reset)
             for lane in range(4):
-                self.lanes[lane].after_cycle(pops[lane])
+                self.lanes[lane].after_cycle(pops[lane], self.in_reset[lane])
         return self.deskew.sync_n
 
 

@@ -108,7 +108,7 @@ class Links(unittest.TestCase):
         self.assertEqual(codes, [lane.EVENT_ALIGNED, lane.EVENT_LOST, lane.EVENT_ALIGNED])
         counts = [record.words[0] & 0xFFFF for record in outcome.group("command")
                   if (record.words[0] >> 40) & 0xFF in (0x10, 0x11, 0x12, 0x13)]
-        self.assertEqual(counts, [1, 0, 1, 1, 0])
+        self.assertEqual(counts, [1, 1, 1, 1, 0, 1, 0])
 
     def test_core_reset_restarts_the_time_base(self):
         case = cases.reset_core()

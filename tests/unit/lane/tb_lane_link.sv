@@ -390,7 +390,7 @@ module tb_lane_link;
         end else if (group_data !== pattern(expected_index)) begin
           fail($sformatf("group %0d data %h, expected %h", expected_index, group_data, pattern(expected_index)));
         end
-        if (group_frame_start !== (count % 512 == 0)) begin
+        if (group_frame_start !== (count % 512 == 0 && count != 0)) begin
           fail($sformatf("group %0d frame start %b at count %0d", expected_index, group_frame_start, count));
         end
         if (group_multiframe_start !== (expected_index % 32 == 0)) begin
@@ -432,12 +432,12 @@ module tb_lane_link;
     return first_marker + 32 * ((oldest - first_marker) / 32);
   endfunction
 
-  // sync_n low in reset and while a lane is in reset
+  // sync_n low in reset and from two cycles after a lane's in_reset
   logic [1:0] reset_seen;
 
   always @(negedge core_clk) begin
     reset_seen <= {reset_seen[0], !core_rst_n || |lane_in_reset};
-    if ((reset_seen[0] || !core_rst_n) && sync_n !== 1'b0) begin
+    if ((reset_seen[1] || !core_rst_n) && sync_n !== 1'b0) begin
       fail("sync_n high in reset");
     end
     if (!core_rst_n && (group_valid !== 1'b0 || stream_aligned !== 1'b0 || event_valid !== 1'b0)) begin
@@ -608,6 +608,22 @@ module tb_lane_link;
     #1;
     if (g_lane[2].u_lane.rx_rst_n !== 1'b0) fail("lane domain not reset in functional mode");
   endtask
+
+  // deskew ports each cycle, for the comparison with the model
+  int trace_file;
+
+  initial begin
+    string trace_path;
+    trace_file = 0;
+    if ($value$plusargs("trace=%s", trace_path)) trace_file = $fopen(trace_path, "w");
+  end
+
+  always @(posedge core_clk_root) begin
+    if (trace_file != 0 && core_rst_n === 1'b1) begin
+      $fwrite(trace_file, "%b %h %h %b %b %b %b %h %b %h %h\n", head_valid, head_kind, head_data, lane_in_reset,
+              error_clear, pop, group_valid, group_data, event_valid, event_code, event_lanes);
+    end
+  end
 
   initial begin
     string path;
