@@ -250,41 +250,60 @@ module brx_demod (
   logic [2:0] head;
   assign head = queue[0];
 
+  // head of the queue, one-hot with the discard report in bit 4
+  logic [4:0] head_select;
+
   always_comb begin
     if (head == DISCARD_ENTRY) begin
       report_valid = (queue_count != 3'd0);
       report_context = 2'd0;
       report_status = discard_status_held;
       report_gmsk = 1'b0;
-      report_channel = discard_channel;
-      report_tag = discard_tag;
-      report_bin = discard_bin;
-      report_hypothesis = discard_hypothesis;
-      report_peak = discard_peak;
-      report_noise = discard_noise;
-      report_end_frame = discard_frame;
     end else begin
       report_valid = (queue_count != 3'd0) && (status[head[1:0]] != STATUS_DECODED || done[head[1:0]]);
       report_context = head[1:0];
       report_status = status[head[1:0]];
       report_gmsk = gmsk[head[1:0]];
-      report_channel = channel[head[1:0]];
-      report_tag = tag[head[1:0]];
-      report_bin = fft_bin[head[1:0]];
-      report_hypothesis = hypothesis[head[1:0]];
-      report_peak = peak[head[1:0]];
-      report_noise = noise[head[1:0]];
-      report_end_frame = end_frame[head[1:0]];
+    end
+  end
+
+  always_comb begin
+    report_channel = head_select[4] ? discard_channel : '0;
+    report_tag = head_select[4] ? discard_tag : '0;
+    report_bin = head_select[4] ? discard_bin : '0;
+    report_hypothesis = head_select[4] ? discard_hypothesis : '0;
+    report_peak = head_select[4] ? discard_peak : '0;
+    report_noise = head_select[4] ? discard_noise : '0;
+    report_end_frame = head_select[4] ? discard_frame : '0;
+    for (int index = 0; index < 4; index++) begin
+      if (head_select[index]) begin
+        report_channel = report_channel | channel[index];
+        report_tag = report_tag | tag[index];
+        report_bin = report_bin | fft_bin[index];
+        report_hypothesis = report_hypothesis | hypothesis[index];
+        report_peak = report_peak | peak[index];
+        report_noise = report_noise | noise[index];
+        report_end_frame = report_end_frame | end_frame[index];
+      end
     end
   end
 
   assign pop = report_valid & report_ready;
 
+  // the discard register is free unless it holds a report that is not leaving now
+  logic discard_free;
+  assign discard_free = !discard_held || (queue_count != 3'd0 && head == DISCARD_ENTRY && report_ready);
+
+  logic [2:0] head_next;
+  assign head_next = (push && queue_count == (pop ? 3'd1 : 3'd0)) ? push_entry : (pop ? queue[1] : queue[0]);
+
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       queue <= {5{DISCARD_ENTRY}};
       queue_count <= '0;
+      head_select <= 5'b10000;
     end else begin
+      head_select <= 5'(1) << head_next;
       if (pop) begin
         queue <= {DISCARD_ENTRY, queue[4:1]};
       end
@@ -424,6 +443,14 @@ module brx_demod (
         queued[lowest_free] <= 1'b0;
         done[lowest_free] <= 1'b0;
         status[lowest_free] <= STATUS_DECODED;
+        payload_bits[lowest_free] <= (cfg_payload_bits >= 6'd8 && cfg_payload_bits <= 6'd56) ? cfg_payload_bits : 6'd56;
+      end
+
+      // Result fields are loaded into the lowest free context and the free
+      // discard register before the duplicate search decides which one takes
+      // the result, to keep that search off the wide enables. Neither is reported
+      // while free.
+      if (acq_valid && free_context != 4'd0) begin
         channel[lowest_free] <= acq_channel;
         tag[lowest_free] <= acq_tag;
         fft_bin[lowest_free] <= acq_bin;
@@ -431,21 +458,22 @@ module brx_demod (
         peak[lowest_free] <= acq_peak;
         noise[lowest_free] <= acq_noise;
         end_frame[lowest_free] <= chan_frame;
-        payload_bits[lowest_free] <= (cfg_payload_bits >= 6'd8 && cfg_payload_bits <= 6'd56) ? cfg_payload_bits : 6'd56;
+      end
+      if (acq_valid && discard_free) begin
+        discard_channel <= acq_channel;
+        discard_tag <= acq_tag;
+        discard_bin <= acq_bin;
+        discard_hypothesis <= acq_hypothesis;
+        discard_peak <= acq_peak;
+        discard_noise <= acq_noise;
+        discard_frame <= chan_frame;
       end
 
       if (discard) begin
-        if (!discard_held || pop && head == DISCARD_ENTRY) begin
+        if (discard_free) begin
           discard_held <= 1'b1;
           discard_pending <= 1'b1;
           discard_status_held <= discard_status;
-          discard_channel <= acq_channel;
-          discard_tag <= acq_tag;
-          discard_bin <= acq_bin;
-          discard_hypothesis <= acq_hypothesis;
-          discard_peak <= acq_peak;
-          discard_noise <= acq_noise;
-          discard_frame <= chan_frame;
         end else begin
           lost_pending <= 1'b1;
           lost_channel <= acq_channel;

@@ -50,6 +50,8 @@ module brx_demod_datapath (
     SEEK,
     PASS,
     DUMP,
+    MAGNITUDE,
+    SCALE,
     PRODUCT0,
     PRODUCT0_WAIT,
     PRODUCT1,
@@ -58,6 +60,9 @@ module brx_demod_datapath (
     PRODUCT2_WAIT,
     PRODUCT3,
     PRODUCT3_WAIT,
+    ABSOLUTE,
+    TRUST,
+    MATCH,
     DECIDE
   } sequence_t;
 
@@ -125,11 +130,29 @@ module brx_demod_datapath (
   // work registers of the sample in hand
   sequence_t   sequence_state;
   logic [1:0]  current;
+  logic [16:0] start_tag;
+  logic [31:0] start_sample;
   logic [16:0] offset;
   logic [9:0]  sample_count;
   logic [9:0]  symbol_real;
   logic [9:0]  symbol_imag;
   logic [20:0] product_real;
+  logic [20:0] dump_real;
+  logic [20:0] dump_imag;
+  logic [21:0] dump_magnitude;
+  logic        first_dump;
+  logic [3:0]  held_shift;
+  logic [20:0] real_magnitude;
+  logic [20:0] imag_magnitude;
+  logic        psk_negative;
+  logic        gmsk_bit;
+  logic        psk_trusted;
+  logic        gmsk_trusted;
+  logic [3:0]  soft_decision;
+  logic        psk_match;
+  logic        gmsk_match;
+  logic        data_step;
+  logic        last_step;
 
   logic [1:0] timing;
   assign timing = offset[1:0];
@@ -155,6 +178,8 @@ module brx_demod_datapath (
   logic [3:0]           ring_head;
   logic [3:0]           fresh_phases;
   logic [3:0]           fresh_context;
+  logic                 phase_fresh;
+  logic                 context_fresh;
   logic                 rotate;
   logic                 rotate_context;
   logic                 context_write;
@@ -168,14 +193,14 @@ module brx_demod_datapath (
   logic at_start;
   logic last_phase;
 
-  assign working = (sequence_state == PASS) || (sequence_state == DUMP) || (sequence_state >= PRODUCT0);
+  assign working = (sequence_state >= PASS);
   assign seeking = (sequence_state >= OFFSET) && (sequence_state <= SEEK);
   assign at_start = (ring_head == {current, 2'd0});
   assign last_phase = (ring_head[1:0] == 2'd3);
 
   // a context allocated since its last sample starts from the carrier pattern
-  assign phase_head = (working && fresh_phases[current]) ? PHASE_START : phase_ring[0];
-  assign context_head = (working && fresh_context[current]) ? CONTEXT_START : context_ring[0];
+  assign phase_head = phase_fresh ? PHASE_START : phase_ring[0];
+  assign context_head = context_fresh ? CONTEXT_START : context_ring[0];
 
   logic phase_clk;
   logic context_tail_clk;
@@ -333,8 +358,8 @@ module brx_demod_datapath (
     .clk     (clk),
     .rst_n   (rst_n),
     .start   (sequence_state == ROTATE),
-    .real_in (sample[current][31:16]),
-    .imag_in (sample[current][15:0]),
+    .real_in (start_sample[31:16]),
+    .imag_in (start_sample[15:0]),
     .phase   (multiply_product[15:0]),
     .busy    (rotate_busy),
     .x       (rotated_real),
@@ -344,61 +369,46 @@ module brx_demod_datapath (
   // integrate and dump, one phase at a time
   logic [20:0] sum_real;
   logic [20:0] sum_imag;
-  logic [21:0] dump_magnitude;
   logic [3:0]  new_shift;
   logic [3:0]  use_shift;
   logic [7:0]  mantissa;
 
-  assign sum_real = phase_head.accumulator_real + 21'(signed'(rotated_real));
-  assign sum_imag = phase_head.accumulator_imag + 21'(signed'(rotated_imag));
-  assign dump_magnitude = {1'b0, magnitude21(sum_real)} + {1'b0, magnitude21(sum_imag)};
+  // the carrier pattern's zero accumulator is selected after the add, off its carry chain
+  assign sum_real = phase_fresh ? 21'(signed'(rotated_real)) : phase_ring[0].accumulator_real + 21'(signed'(rotated_real));
+  assign sum_imag = phase_fresh ? 21'(signed'(rotated_imag)) : phase_ring[0].accumulator_imag + 21'(signed'(rotated_imag));
   assign new_shift = level_shift(dump_magnitude);
   assign mantissa = 8'(dump_magnitude >> new_shift);
-  assign use_shift = (context_head.count == 10'd3) ? new_shift : context_head.symbol_shift;
+  assign use_shift = first_dump ? new_shift : held_shift;
 
   // decisions on the differential product
   logic [20:0] product_imag;
-  logic [20:0] real_magnitude;
-  logic [20:0] imag_magnitude;
   logic        psk_bit;
-  logic        gmsk_bit;
-  logic        psk_trusted;
-  logic        gmsk_trusted;
   logic [15:0] psk_word;
   logic [15:0] gmsk_word;
   logic [15:0] psk_trust_word;
   logic [15:0] gmsk_trust_word;
-  logic        psk_match;
-  logic        gmsk_match;
   logic        mode_match;
 
   assign product_imag = multiply_product;
-  assign real_magnitude = magnitude21(product_real);
-  assign imag_magnitude = magnitude21(product_imag);
   assign psk_bit = product_real[20];
-  assign gmsk_bit = !product_imag[20] && (product_imag != 21'd0);
-  assign psk_trusted = real_magnitude > imag_magnitude;
-  assign gmsk_trusted = {imag_magnitude, 2'b00} > {2'b00, real_magnitude};
   assign psk_word = {phase_head.psk_bits[14:0], psk_bit};
   assign gmsk_word = {phase_head.gmsk_bits[14:0], gmsk_bit};
   assign psk_trust_word = {phase_head.psk_trust[14:0], psk_trusted};
   assign gmsk_trust_word = {phase_head.gmsk_trust[14:0], gmsk_trusted};
-  assign psk_match = mismatch_ok(psk_word, psk_trust_word);
-  assign gmsk_match = mismatch_ok(gmsk_word, gmsk_trust_word);
   assign mode_match = gmsk[current] ? gmsk_match : psk_match;
 
   // soft decision, positive for a 1
-  logic [20:0] decision_value;
+  logic [20:0] psk_value;
+  logic        decision_negative;
   logic [20:0] decision_magnitude;
   logic [20:0] decision_shifted;
   logic [2:0]  soft_magnitude;
-  logic [3:0]  soft_decision;
 
-  assign decision_value = gmsk[current] ? product_imag : 21'd0 - product_real;
-  assign decision_magnitude = magnitude21(decision_value);
+  assign psk_value = 21'd0 - product_real;
+  assign decision_negative = gmsk[current] ? product_imag[20] : psk_negative;
+  assign decision_magnitude = gmsk[current] ? imag_magnitude : real_magnitude;
   assign decision_shifted = context_head.soft_shift ? decision_magnitude >> 13 : decision_magnitude >> 12;
   assign soft_magnitude = (decision_shifted > 21'd7) ? 3'd7 : decision_shifted[2:0];
-  assign soft_decision = decision_value[20] ? 4'd0 - {1'b0, soft_magnitude} : {1'b0, soft_magnitude};
 
   logic [10:0] timeout_samples;
   logic [6:0]  data_symbols;
@@ -419,13 +429,13 @@ module brx_demod_datapath (
   logic request_valid;
 
   assign decided = (sequence_state == DECIDE) && (sample_count >= 10'd7);
-  assign data_symbol = decided && context_head.sync_state == DATA && timing == context_head.data_phase;
+  assign data_symbol = decided && data_step;
   assign stall = data_symbol && context_head.symbols[0] && request_valid;
   assign decide = decided && !stall;
   assign synchronize = decide && context_head.sync_state == SEARCH && (psk_match || gmsk_match);
   assign confirm_done = decide && context_head.sync_state == CONFIRM
                         && (!mode_match || context_head.run == 2'd2);
-  assign last_symbol = data_symbol && !stall && (context_head.symbols + 7'd1 == data_symbols);
+  assign last_symbol = data_symbol && !stall && last_step;
   assign timed_out = decide && context_head.sync_state == SEARCH && !psk_match && !gmsk_match
                      && ({1'b0, sample_count} + 11'd1 >= timeout_samples);
 
@@ -469,11 +479,11 @@ module brx_demod_datapath (
   always_comb begin
     context_next = context_ring[0];
     context_write = 1'b0;
-    if (sequence_state == DUMP) begin
+    if (sequence_state == SCALE) begin
       context_write = 1'b1;
       context_next = context_head;
       context_next.count = (context_head.count == 10'd1023) ? context_head.count : context_head.count + 10'd1;
-      if (context_head.count == 10'd3) begin
+      if (first_dump) begin
         context_next.symbol_shift = new_shift;
         context_next.soft_shift = (mantissa >= 8'd181);
       end
@@ -506,11 +516,29 @@ module brx_demod_datapath (
     if (!rst_n) begin
       sequence_state <= IDLE;
       current <= '0;
+      start_tag <= '0;
+      start_sample <= '0;
       offset <= '0;
       sample_count <= '0;
       symbol_real <= '0;
       symbol_imag <= '0;
       product_real <= '0;
+      dump_real <= '0;
+      dump_imag <= '0;
+      dump_magnitude <= '0;
+      first_dump <= 1'b0;
+      held_shift <= '0;
+      real_magnitude <= '0;
+      imag_magnitude <= '0;
+      psk_negative <= 1'b0;
+      gmsk_bit <= 1'b0;
+      psk_trusted <= 1'b0;
+      gmsk_trusted <= 1'b0;
+      soft_decision <= '0;
+      psk_match <= 1'b0;
+      gmsk_match <= 1'b0;
+      data_step <= 1'b0;
+      last_step <= 1'b0;
       ring_head <= '0;
     end else begin
       if (rotate) begin
@@ -521,11 +549,13 @@ module brx_demod_datapath (
         IDLE: begin
           if (pending != 4'd0) begin
             current <= next_context;
+            start_tag <= tag[next_context][16:0];
+            start_sample <= sample[next_context];
             sequence_state <= OFFSET;
           end
         end
         OFFSET: begin
-          offset <= frame - tag[current][16:0];
+          offset <= frame - start_tag;
           sequence_state <= TRIANGLE;
         end
         TRIANGLE: sequence_state <= TRIANGLE_WAIT;
@@ -571,9 +601,20 @@ module brx_demod_datapath (
           end
         end
         DUMP: begin
+          dump_real <= sum_real;
+          dump_imag <= sum_imag;
+          sequence_state <= MAGNITUDE;
+        end
+        MAGNITUDE: begin
+          dump_magnitude <= {1'b0, magnitude21(dump_real)} + {1'b0, magnitude21(dump_imag)};
+          first_dump <= (context_head.count == 10'd3);
+          held_shift <= context_head.symbol_shift;
+          sequence_state <= SCALE;
+        end
+        SCALE: begin
           sample_count <= context_head.count;
-          symbol_real <= saturate_symbol(21'($signed(sum_real) >>> use_shift));
-          symbol_imag <= saturate_symbol(21'($signed(sum_imag) >>> use_shift));
+          symbol_real <= saturate_symbol(21'($signed(dump_real) >>> use_shift));
+          symbol_imag <= saturate_symbol(21'($signed(dump_imag) >>> use_shift));
           sequence_state <= (context_head.count < 10'd7) ? DECIDE : PRODUCT0;
         end
         PRODUCT0: sequence_state <= PRODUCT0_WAIT;
@@ -589,7 +630,11 @@ module brx_demod_datapath (
             sequence_state <= PRODUCT2;
           end
         end
-        PRODUCT2: sequence_state <= PRODUCT2_WAIT;
+        PRODUCT2: begin
+          real_magnitude <= magnitude21(product_real);
+          psk_negative <= psk_value[20];
+          sequence_state <= PRODUCT2_WAIT;
+        end
         PRODUCT2_WAIT: begin
           if (!multiply_busy) begin
             sequence_state <= PRODUCT3;
@@ -598,8 +643,32 @@ module brx_demod_datapath (
         PRODUCT3: sequence_state <= PRODUCT3_WAIT;
         PRODUCT3_WAIT: begin
           if (!multiply_busy) begin
-            sequence_state <= DECIDE;
+            sequence_state <= ABSOLUTE;
           end
+        end
+        ABSOLUTE: begin
+          imag_magnitude <= magnitude21(product_imag);
+          gmsk_bit <= !product_imag[20] && (product_imag != 21'd0);
+          sequence_state <= TRUST;
+        end
+        TRUST: begin
+          psk_trusted <= real_magnitude > imag_magnitude;
+          gmsk_trusted <= {imag_magnitude, 2'b00} > {2'b00, real_magnitude};
+          soft_decision <= decision_negative ? 4'd0 - {1'b0, soft_magnitude} : {1'b0, soft_magnitude};
+          sequence_state <= MATCH;
+        end
+        // the carrier pattern is selected after the word tests, off their borrow chains
+        MATCH: begin
+          if (phase_fresh) begin
+            psk_match <= mismatch_ok({PHASE_START.psk_bits[14:0], psk_bit}, {PHASE_START.psk_trust[14:0], psk_trusted});
+            gmsk_match <= mismatch_ok({PHASE_START.gmsk_bits[14:0], gmsk_bit}, {PHASE_START.gmsk_trust[14:0], gmsk_trusted});
+          end else begin
+            psk_match <= mismatch_ok({phase_ring[0].psk_bits[14:0], psk_bit}, {phase_ring[0].psk_trust[14:0], psk_trusted});
+            gmsk_match <= mismatch_ok({phase_ring[0].gmsk_bits[14:0], gmsk_bit}, {phase_ring[0].gmsk_trust[14:0], gmsk_trusted});
+          end
+          data_step <= (context_head.sync_state == DATA) && (timing == context_head.data_phase);
+          last_step <= (context_head.symbols + 7'd1 == data_symbols);
+          sequence_state <= DECIDE;
         end
         default: begin
           if (!stall) begin
@@ -624,6 +693,8 @@ module brx_demod_datapath (
       gmsk <= '0;
       fresh_phases <= '0;
       fresh_context <= '0;
+      phase_fresh <= 1'b0;
+      context_fresh <= 1'b0;
       request_valid <= 1'b0;
       request_context <= '0;
       request_index <= '0;
@@ -641,11 +712,26 @@ module brx_demod_datapath (
         pending[next_context] <= 1'b0;
       end
 
-      if (sequence_state == DUMP) begin
+      if (sequence_state == SCALE) begin
         fresh_context[current] <= 1'b0;
       end
       if (working && rotate_context) begin
         fresh_phases[current] <= 1'b0;
+      end
+
+      // Registered working && fresh_*[current], to keep the index and the
+      // allocation off the head selects. This holds because a context is only
+      // cleared while the datapath is idle, which is asserted below.
+      if (sequence_state == SEEK && at_start) begin
+        phase_fresh <= fresh_phases[current];
+        context_fresh <= fresh_context[current];
+      end
+      if (sequence_state == SCALE) begin
+        context_fresh <= 1'b0;
+      end
+      if (working && rotate_context) begin
+        phase_fresh <= 1'b0;
+        context_fresh <= 1'b0;
       end
 
       if (synchronize) begin
@@ -692,5 +778,12 @@ module brx_demod_datapath (
   assign step_soft1 = request_soft1;
   assign step_last = request_last;
   assign step_payload_bits = payload_bits[request_context];
+
+  always_ff @(posedge clk) begin
+    if (rst_n && clear != 4'd0) begin
+      assert (idle)
+        else $error("brx_demod_datapath: context allocated while a sample is in process");
+    end
+  end
 
 endmodule

@@ -28,8 +28,7 @@ module brx_vit (
   phase_t     phase;
   logic [1:0] context_index;
   logic [5:0] index;
-  logic [3:0] soft0;
-  logic [3:0] soft1;
+  logic [3:0][3:0] branch;
   logic       last;
   logic [5:0] payload_bits;
   logic [5:0] exchange_count;
@@ -49,6 +48,25 @@ module brx_vit (
 
   assign store_shift = (phase == EXCHANGE && swap) ? slot_hit : 3'd0;
 
+  // bit costs, 0 to 7 because a soft decision never takes -8
+  logic [2:0] cost0_zero;
+  logic [2:0] cost0_one;
+  logic [2:0] cost1_zero;
+  logic [2:0] cost1_one;
+
+  assign cost0_zero = step_soft0[3] ? 3'd0 : step_soft0[2:0];
+  assign cost0_one = step_soft0[3] ? 3'd0 - step_soft0[2:0] : 3'd0;
+  assign cost1_zero = step_soft1[3] ? 3'd0 : step_soft1[2:0];
+  assign cost1_one = step_soft1[3] ? 3'd0 - step_soft1[2:0] : 3'd0;
+
+  // branch metrics by expected {c0, c1}, taken with the request
+  logic [3:0][3:0] step_branch;
+
+  assign step_branch[0] = cost0_zero + cost1_zero;
+  assign step_branch[1] = cost0_zero + cost1_one;
+  assign step_branch[2] = cost0_one + cost1_zero;
+  assign step_branch[3] = cost0_one + cost1_one;
+
   // request and sequence
   assign step_ready = (phase == IDLE);
 
@@ -59,8 +77,7 @@ module brx_vit (
       phase <= IDLE;
       context_index <= '0;
       index <= '0;
-      soft0 <= '0;
-      soft1 <= '0;
+      branch <= '0;
       last <= 1'b0;
       payload_bits <= '0;
       exchange_count <= '0;
@@ -74,8 +91,7 @@ module brx_vit (
             phase <= (step_context != resident || step_index == 6'd0) ? EXCHANGE : STEP;
             context_index <= step_context;
             index <= step_index;
-            soft0 <= step_soft0;
-            soft1 <= step_soft1;
+            branch <= step_branch;
             last <= step_last;
             payload_bits <= step_payload_bits;
             exchange_count <= '0;
@@ -138,8 +154,7 @@ module brx_vit (
     .shift     (phase == EXCHANGE),
     .step      (phase == STEP),
     .shift_in  (shift_in),
-    .soft0     (soft0),
-    .soft1     (soft1),
+    .branch    (branch),
     .metrics   (metrics),
     .decisions (decisions)
   );

@@ -4,8 +4,7 @@ module brx_vit_acs (
   input  logic            shift,
   input  logic            step,
   input  logic [7:0]      shift_in,
-  input  logic [3:0]      soft0,
-  input  logic [3:0]      soft1,
+  input  logic [3:0][3:0] branch,
   output logic [63:0][7:0] metrics,
   output logic [63:0]     decisions
 );
@@ -25,25 +24,6 @@ module brx_vit_acs (
     .test_enable (scan_en),
     .gated_clk   (gated_clk)
   );
-
-  // bit costs, 0 to 7 because a soft decision never takes -8
-  logic [2:0] cost0_zero;
-  logic [2:0] cost0_one;
-  logic [2:0] cost1_zero;
-  logic [2:0] cost1_one;
-
-  assign cost0_zero = soft0[3] ? 3'd0 : soft0[2:0];
-  assign cost0_one = soft0[3] ? 3'd0 - soft0[2:0] : 3'd0;
-  assign cost1_zero = soft1[3] ? 3'd0 : soft1[2:0];
-  assign cost1_one = soft1[3] ? 3'd0 - soft1[2:0] : 3'd0;
-
-  // branch metrics by expected {c0, c1}
-  logic [3:0][3:0] branch;
-
-  assign branch[0] = cost0_zero + cost1_zero;
-  assign branch[1] = cost0_zero + cost1_one;
-  assign branch[2] = cost0_one + cost1_zero;
-  assign branch[3] = cost0_one + cost1_one;
 
   // add, compare, select
   logic [63:0][7:0] next_metrics;

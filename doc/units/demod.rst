@@ -162,11 +162,11 @@ Queueing a report gives ``owned_clear_valid`` with its channel in the same cycle
 Implementation
 ^^^^^^^^^^^^^^
 
-Each context captures its channel's sample into its own input register. One shared datapath then processes the waiting samples, lowest context first, and takes the frame of a sample from the latest ``chan_frame``, which is correct because every sample of a frame has been processed before the next tick. It computes theta with a serial shift-and-add multiplier, runs the CORDIC one step per cycle, and forms z with the same multiplier. Each term of theta takes its operand from the product of the term before, and the linear term is added onto the chirp term, so theta needs no register of its own.
+Each context captures its channel's sample into its own input register. One shared datapath then processes the waiting samples, lowest context first, and takes the frame of a sample from the latest ``chan_frame``, which is correct because every sample of a frame has been processed before the next tick. It computes theta with a serial shift-and-add multiplier, runs the CORDIC one step per cycle, and forms z with the same multiplier. Each term of theta takes its operand from the product of the term before, and the linear term is added onto the chirp term, so theta needs no register of its own. The dump, its level and its scaling to a symbol take one cycle each, as do the magnitudes of z, the trust and soft decisions, and the word matches, so that no cycle holds two wide adds or compares in a row. The fields of an acquisition result are loaded into the lowest free context and into the discard report register before the duplicate search has finished, and only the flags of the contexts and of the discard report wait for its outcome. A free context or discard register is never reported, although the report fields show the discard register while ``report_valid`` is low.
 
 The state of the 16 symbol phases (four per context) is held in a ring of 16 registers that moves one place per cycle, and the datapath reads and writes only place 0. The ring is moved to the context's phase 0 while theta and the CORDIC are computed. The four phases then pass place 0 in turn: each is accumulated as it passes, and the ring stops at the phase being dumped for the symbol, the product and the decisions. The rest of a context's state is held in a second ring of four places, which moves whenever a context's phase 3 leaves place 0. A context allocated since its last sample reads the allocation pattern in place of its ring state. One request register for the decoder is shared by the contexts, and a context that has a step to send while it is full waits in its decision cycle.
 
-One sample takes about 125 cycles, so four contexts take about 500 cycles and have finished long before the next tick, since the 64 outputs of a frame leave within 128 cycles. A wait for the decoder adds at most one exchange and one traceback (about 135 cycles). The RTL asserts that no sample is waiting at a tick.
+One sample takes about 130 cycles (a mean of 130.0 in the ``contexts`` case of the demodulator unit test), so four contexts take about 520 cycles and have finished long before the next tick, since the 64 outputs of a frame leave within 128 cycles. A wait for the decoder adds at most one exchange and one traceback (about 135 cycles). The RTL asserts that no sample is waiting at a tick and that no context is allocated while a sample is in process.
 
 Every context state is held in flops. There are no memories in the demodulator.
 
@@ -188,4 +188,4 @@ Every context state is held in flops. There are no memories in the demodulator.
    * - Control (busy, tracking, ended, queued, status, mode, phases, counts, shifts, payload length, held soft decision and allocation flags)
      - about 50
 
-The four contexts hold about 2,800 flops. The shared datapath, the decoder request, the report queue (five 3-bit entries) and the discard report (116 bits) hold about 430 more.
+The four contexts hold about 2,800 flops. The shared datapath, the decoder request, the report queue (five 3-bit entries) and the discard report (116 bits) hold about 610 more.

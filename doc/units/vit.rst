@@ -70,6 +70,6 @@ Ports
 Implementation
 ^^^^^^^^^^^^^^
 
-The add-compare-select network, the working metrics (512 flops) and the decision word (64 flops) form one module, ``brx_vit_acs``, so that placement can keep the loop short. Its clock is gated by a ``brx_clock_gate`` that is enabled only in the exchange and step cycles, with ``scan_en`` as test enable. One step is an 8-bit add, an 8-bit subtract and a 2:1 select, followed by the 2:1 select of the exchange shift, which closes in one cycle at 8.333 ns. A branch metric is 0 to 14 and fits 4 bits, because a soft decision never takes -8.
+The add-compare-select network, the working metrics (512 flops) and the decision word (64 flops) form one module, ``brx_vit_acs``, so that placement can keep the loop short. Its clock is gated by a ``brx_clock_gate`` that is enabled only in the exchange and step cycles, with ``scan_en`` as test enable. The four branch metrics are formed from the soft decisions when a request is taken and are held in registers, so that a step starts from them. One step is an 8-bit add, an 8-bit subtract and a 2:1 select, followed by the 2:1 select of the exchange shift, which closes in one cycle at 8.333 ns. A branch metric is 0 to 14 and fits 4 bits, because a soft decision never takes -8.
 
 The working metrics always hold the metrics of one context. The context store (``brx_vit_store``) holds those of the other three in three slots of 64 8-bit metrics, each a shift register with its own clock gate, 1,536 flops in all. A 2-bit tag for the working metrics and one for each slot name their contexts, and reset gives context 0 to the working metrics and contexts 1 to 3 to the slots. The metrics have no reset, because step 0 never reads them. The path memory is a ``brx_sram_sp`` of 256 x 64, with rows 64c to 64c + 63 belonging to context c. The traceback (``brx_vit_traceback``) issues one read a cycle and follows the state with the data two cycles later.
