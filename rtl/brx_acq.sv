@@ -130,8 +130,7 @@ module brx_acq #(
   logic                   chirp_advance;
   logic                   source_snapshot;
   logic                   radix2;
-  logic                   input_valid;
-  logic                   input_last;
+  logic                   group_load;
   logic [14:0]            twiddle_real;
   logic [16:0]            twiddle_real_triple;
   logic                   twiddle_real_negative;
@@ -163,8 +162,7 @@ module brx_acq #(
     .chirp_advance     (chirp_advance),
     .source_snapshot   (source_snapshot),
     .radix2            (radix2),
-    .input_valid       (input_valid),
-    .input_last        (input_last),
+    .group_load        (group_load),
     .twiddle_real          (twiddle_real),
     .twiddle_real_triple   (twiddle_real_triple),
     .twiddle_real_negative (twiddle_real_negative),
@@ -220,8 +218,7 @@ module brx_acq #(
       .sample_imag        (sample_imag),
       .sample_real_triple (sample_real_triple),
       .sample_imag_triple (sample_imag_triple),
-      .input_valid     (input_valid),
-      .input_last      (input_last),
+      .group_load      (group_load),
       .twiddle_real          (twiddle_real),
       .twiddle_real_triple   (twiddle_real_triple),
       .twiddle_real_negative (twiddle_real_negative),

@@ -9,8 +9,7 @@ module brx_acq_pipe (
   input  logic signed [15:0] sample_imag,
   input  logic signed [17:0] sample_real_triple,
   input  logic signed [17:0] sample_imag_triple,
-  input  logic               input_valid,
-  input  logic               input_last,
+  input  logic               group_load,
   input  logic [14:0]        twiddle_real,
   input  logic [16:0]        twiddle_real_triple,
   input  logic               twiddle_real_negative,
@@ -23,6 +22,21 @@ module brx_acq_pipe (
   input  logic               write_enable,
   input  logic [8:0]         write_address
 );
+
+  // local copies of the shared controls and the twiddle signs
+  // the copies lag by one or two cycles, which only fall on the first cycles
+  // of a pass, before the pass's first input reaches them
+  logic        radix2_local;
+  logic        source_snapshot_local;
+  logic        twiddle_real_negative_local;
+  logic        twiddle_imag_negative_local;
+
+  always_ff @(posedge clk) begin
+    radix2_local <= radix2;
+    source_snapshot_local <= source_snapshot;
+    twiddle_real_negative_local <= twiddle_real_negative;
+    twiddle_imag_negative_local <= twiddle_imag_negative;
+  end
 
   // dechirp phase rate * n(n-1)/2 mod 2^16
   // the snapshot is read at n = 128 m + g with m counting fastest, so
@@ -108,8 +122,8 @@ module brx_acq_pipe (
   logic signed [15:0] hold_imag [4];
   logic [1:0]         output_index;
 
-  assign source_real = source_snapshot ? dechirped_real : read_data[31:16];
-  assign source_imag = source_snapshot ? dechirped_imag : read_data[15:0];
+  assign source_real = source_snapshot_local ? dechirped_real : read_data[31:16];
+  assign source_imag = source_snapshot_local ? dechirped_imag : read_data[15:0];
 
   // inputs arrive without gaps in a pass, so the last three stay in a shift
   // register; the radix-2 pair is held in places 2 and 3, with 0 and 1 cleared
@@ -120,11 +134,11 @@ module brx_acq_pipe (
     capture_imag[1] <= capture_imag[0];
     capture_real[2] <= capture_real[1];
     capture_imag[2] <= capture_imag[1];
-    if (input_valid && input_last) begin
-      hold_real[0] <= radix2 ? 16'sd0 : capture_real[2];
-      hold_imag[0] <= radix2 ? 16'sd0 : capture_imag[2];
-      hold_real[1] <= radix2 ? 16'sd0 : capture_real[1];
-      hold_imag[1] <= radix2 ? 16'sd0 : capture_imag[1];
+    if (group_load) begin
+      hold_real[0] <= radix2_local ? 16'sd0 : capture_real[2];
+      hold_imag[0] <= radix2_local ? 16'sd0 : capture_imag[2];
+      hold_real[1] <= radix2_local ? 16'sd0 : capture_real[1];
+      hold_imag[1] <= radix2_local ? 16'sd0 : capture_imag[1];
       hold_real[2] <= capture_real[0];
       hold_imag[2] <= capture_imag[0];
       hold_real[3] <= source_real;
@@ -132,14 +146,24 @@ module brx_acq_pipe (
     end
   end
 
+  // the butterfly index is registered from the next output index, so the
+  // butterfly does not wait for radix2
+  logic [1:0] next_output_index;
+  logic [1:0] butterfly_index;
+
+  assign next_output_index = group_load ? 2'd0 : output_index + 2'd1;
+
   always_ff @(posedge clk or negedge rst_n) begin
-    if (!rst_n) output_index <= 2'd0;
-    else if (input_valid && input_last) output_index <= 2'd0;
-    else output_index <= output_index + 2'd1;
+    if (!rst_n) begin
+      output_index <= 2'd0;
+      butterfly_index <= 2'd0;
+    end else begin
+      output_index <= next_output_index;
+      butterfly_index <= radix2_local ? {next_output_index[0], 1'b0} : next_output_index;
+    end
   end
 
   // butterfly from the pairs (x0, x2) and (x1, x3)
-  logic [1:0]         butterfly_index;
   logic signed [16:0] first_real;
   logic signed [16:0] first_imag;
   logic signed [16:0] second_real;
@@ -148,8 +172,6 @@ module brx_acq_pipe (
   logic signed [17:0] sum_imag;
   logic signed [16:0] butterfly_real;
   logic signed [16:0] butterfly_imag;
-
-  assign butterfly_index = radix2 ? {output_index[0], 1'b0} : output_index;
 
   always_comb begin
     if (butterfly_index[0]) begin
@@ -184,7 +206,7 @@ module brx_acq_pipe (
   end
 
   always_ff @(posedge clk) begin
-    if (radix2) begin
+    if (radix2_local) begin
       butterfly_real <= 17'((sum_real + 18'sd1) >>> 1);
       butterfly_imag <= 17'((sum_imag + 18'sd1) >>> 1);
     end else begin
@@ -194,18 +216,25 @@ module brx_acq_pipe (
   end
 
   // twiddle
+  // the bypass takes a second copy of radix2 to split its fanout from the
+  // butterfly's
+  logic               bypass;
   logic signed [15:0] rotated_real;
   logic signed [15:0] rotated_imag;
 
+  always_ff @(posedge clk) begin
+    bypass <= radix2_local;
+  end
+
   brx_acq_rotator u_twiddle (
     .clk                      (clk),
-    .bypass                   (radix2),
+    .bypass                   (bypass),
     .multiplicand_real        ({1'b0, twiddle_real}),
     .multiplicand_imag        ({1'b0, twiddle_imag}),
     .multiplicand_real_triple ({1'b0, twiddle_real_triple}),
     .multiplicand_imag_triple ({1'b0, twiddle_imag_triple}),
-    .multiplicand_real_negate (twiddle_real_negative),
-    .multiplicand_imag_negate (twiddle_imag_negative),
+    .multiplicand_real_negate (twiddle_real_negative_local),
+    .multiplicand_imag_negate (twiddle_imag_negative_local),
     .multiplier_real          (18'(butterfly_real)),
     .multiplier_imag          (18'(butterfly_imag)),
     .multiplier_real_negate   (1'b0),

@@ -54,14 +54,81 @@ module brx_acq_rotator (
   endfunction
 
   // (a + jb)(c + jd) with a c - b d and a d + b c as sums of partial products
-  logic [18:0]                   bits_real;
-  logic [18:0]                   bits_imag;
-  logic                          negate_rr;
-  logic                          negate_ii;
-  logic                          negate_ri;
-  logic                          negate_ir;
-  logic [SUM_BITS-1:0]           sum_real;
-  logic [SUM_BITS-1:0]           sum_imag;
+  localparam int ROWS = 14;
+  localparam int LOW_BITS = 6;
+  localparam int HIGH_BITS = SUM_BITS - LOW_BITS;
+  localparam int LEVELS = 6;
+
+  // rows and the count left after each level of 3:2 compressors
+  function automatic int rows_after(input int level);
+    int count;
+    count = ROWS;
+    for (int l = 0; l < level; l++) count = 2 * (count / 3) + count % 3;
+    rows_after = count;
+  endfunction
+
+  function automatic logic [1:0][SUM_BITS-1:0] compress(input logic [ROWS-1:0][SUM_BITS-1:0] rows);
+    logic [ROWS-1:0][SUM_BITS-1:0] tree;
+    logic [SUM_BITS-1:0]           a;
+    logic [SUM_BITS-1:0]           b;
+    logic [SUM_BITS-1:0]           c;
+    tree = rows;
+    for (int level = 0; level < LEVELS; level++) begin
+      for (int g = 0; g < ROWS / 3; g++) begin
+        if (3 * g + 2 < rows_after(level)) begin
+          a = tree[3 * g];
+          b = tree[3 * g + 1];
+          c = tree[3 * g + 2];
+          tree[2 * g] = a ^ b ^ c;
+          tree[2 * g + 1] = ((a & b) | (a & c) | (b & c)) << 1;
+        end
+      end
+      for (int i = 0; i < 2; i++) begin
+        if (i < rows_after(level) % 3) begin
+          tree[2 * (rows_after(level) / 3) + i] = tree[3 * (rows_after(level) / 3) + i];
+        end
+      end
+    end
+    compress = {tree[1], tree[0]};
+  endfunction
+
+  // the +1 of digit k fills the empty low bits of row k+1, the constant's
+  // bit 15 is clear and takes one +1 of digit 5, the other gets a row of its own
+  function automatic logic [ROWS-1:0][SUM_BITS-1:0] product_rows(
+      input logic signed [15:0] first, input logic signed [17:0] first_triple,
+      input logic [18:0] first_bits, input logic first_negate,
+      input logic signed [15:0] second, input logic signed [17:0] second_triple,
+      input logic [18:0] second_bits, input logic second_negate);
+    logic [ROWS-1:0][SUM_BITS-1:0] rows;
+    for (int k = 0; k < 6; k++) begin
+      rows[k] = partial(first, first_triple, first_bits, first_negate, k);
+      rows[6 + k] = partial(second, second_triple, second_bits, second_negate, k);
+      if (k > 0) begin
+        rows[k] = rows[k] | carry(first_bits, first_negate, k - 1);
+        rows[6 + k] = rows[6 + k] | carry(second_bits, second_negate, k - 1);
+      end
+    end
+    rows[12] = CONSTANT | carry(first_bits, first_negate, 5);
+    rows[13] = carry(second_bits, second_negate, 5);
+    product_rows = rows;
+  endfunction
+
+  logic [18:0]               bits_real;
+  logic [18:0]               bits_imag;
+  logic                      negate_rr;
+  logic                      negate_ii;
+  logic                      negate_ri;
+  logic                      negate_ir;
+  logic [1:0][SUM_BITS-1:0]  pair_real;
+  logic [1:0][SUM_BITS-1:0]  pair_imag;
+  logic [LOW_BITS:0]         low_real;
+  logic [LOW_BITS:0]         low_imag;
+  logic [1:0][HIGH_BITS-1:0] saved_real;
+  logic [1:0][HIGH_BITS-1:0] saved_imag;
+  logic                      carry_real;
+  logic                      carry_imag;
+  logic [HIGH_BITS-1:0]      sum_real;
+  logic [HIGH_BITS-1:0]      sum_imag;
   logic signed [SCALED_BITS-1:0] scaled_real;
   logic signed [SCALED_BITS-1:0] scaled_imag;
 
@@ -72,31 +139,35 @@ module brx_acq_rotator (
   assign negate_ri = multiplicand_real_negate ^ multiplier_imag_negate;
   assign negate_ir = multiplicand_imag_negate ^ multiplier_real_negate;
 
-  always_comb begin
-    sum_real = CONSTANT;
-    sum_imag = CONSTANT;
-    for (int k = 0; k < 6; k++) begin
-      sum_real = sum_real
-               + partial(multiplicand_real, multiplicand_real_triple, bits_real, negate_rr, k)
-               + partial(multiplicand_imag, multiplicand_imag_triple, bits_imag, negate_ii, k)
-               + carry(bits_real, negate_rr, k) + carry(bits_imag, negate_ii, k);
-      sum_imag = sum_imag
-               + partial(multiplicand_real, multiplicand_real_triple, bits_imag, negate_ri, k)
-               + partial(multiplicand_imag, multiplicand_imag_triple, bits_real, negate_ir, k)
-               + carry(bits_imag, negate_ri, k) + carry(bits_real, negate_ir, k);
-    end
-  end
+  assign pair_real = compress(product_rows(multiplicand_real, multiplicand_real_triple, bits_real, negate_rr,
+                                           multiplicand_imag, multiplicand_imag_triple, bits_imag, negate_ii));
+  assign pair_imag = compress(product_rows(multiplicand_real, multiplicand_real_triple, bits_imag, negate_ri,
+                                           multiplicand_imag, multiplicand_imag_triple, bits_real, negate_ir));
+
+  // the sums are registered in carry-save form, with the low bits already
+  // reduced to their carry, and added in the next cycle
+  assign low_real = {1'b0, pair_real[0][LOW_BITS-1:0]} + {1'b0, pair_real[1][LOW_BITS-1:0]};
+  assign low_imag = {1'b0, pair_imag[0][LOW_BITS-1:0]} + {1'b0, pair_imag[1][LOW_BITS-1:0]};
 
   // the radix-2 pass skips the products but keeps the saturation
   always_ff @(posedge clk) begin
     if (bypass) begin
-      scaled_real <= SCALED_BITS'(multiplier_real);
-      scaled_imag <= SCALED_BITS'(multiplier_imag);
+      saved_real <= {{HIGH_BITS{1'b0}}, HIGH_BITS'(multiplier_real) << (15 - LOW_BITS)};
+      saved_imag <= {{HIGH_BITS{1'b0}}, HIGH_BITS'(multiplier_imag) << (15 - LOW_BITS)};
+      carry_real <= 1'b0;
+      carry_imag <= 1'b0;
     end else begin
-      scaled_real <= sum_real[SUM_BITS-1:15];
-      scaled_imag <= sum_imag[SUM_BITS-1:15];
+      saved_real <= {pair_real[1][SUM_BITS-1:LOW_BITS], pair_real[0][SUM_BITS-1:LOW_BITS]};
+      saved_imag <= {pair_imag[1][SUM_BITS-1:LOW_BITS], pair_imag[0][SUM_BITS-1:LOW_BITS]};
+      carry_real <= low_real[LOW_BITS];
+      carry_imag <= low_imag[LOW_BITS];
     end
   end
+
+  assign sum_real = saved_real[0] + saved_real[1] + HIGH_BITS'(carry_real);
+  assign sum_imag = saved_imag[0] + saved_imag[1] + HIGH_BITS'(carry_imag);
+  assign scaled_real = sum_real[HIGH_BITS-1:15-LOW_BITS];
+  assign scaled_imag = sum_imag[HIGH_BITS-1:15-LOW_BITS];
 
   always_ff @(posedge clk) begin
     if (scaled_real > 32767) out_real <= 16'sd32767;

@@ -18,8 +18,7 @@ module brx_acq_sequencer #(
   // pipes
   output logic               source_snapshot,
   output logic               radix2,
-  output logic               input_valid,
-  output logic               input_last,
+  output logic               group_load,
   output logic [14:0]        twiddle_real,
   output logic [16:0]        twiddle_real_triple,
   output logic               twiddle_real_negative,
@@ -156,14 +155,16 @@ module brx_acq_sequencer #(
   end
 
   // pass counters
-  logic [9:0] input_count;
+  logic [9:0] next_input_count;
+  logic       next_input_last;
   logic [9:0] twiddle_count;
   logic [9:0] write_count;
   logic       in_pass;
 
   assign in_pass = (phase == PHASE_PASS);
-  assign input_count = step - 10'(source_latency);
-  assign twiddle_count = step - 10'(source_latency) - 10'd4;
+  assign next_input_count = step + 10'd1 - 10'(source_latency);
+  assign next_input_last = radix2 ? next_input_count[0] : (next_input_count[1:0] == 2'd3);
+  assign twiddle_count = step - 10'(source_latency) - 10'd2;
   assign write_count = step - 10'(write_latency);
 
   assign source_snapshot = (pass == 3'd0);
@@ -172,8 +173,12 @@ module brx_acq_sequencer #(
   assign snapshot_read = in_pass && (pass == 3'd0) && !step[9];
   assign snapshot_address = pass_address(3'd0, step[8:0]);
 
-  assign input_valid = in_pass && !input_count[9];
-  assign input_last = radix2 ? input_count[0] : (input_count[1:0] == 2'd3);
+  // the last input of a group loads the butterfly; the strobe is registered
+  // from the next step, which is never an input across a pass boundary
+  always_ff @(posedge clk or negedge rst_n) begin
+    if (!rst_n) group_load <= 1'b0;
+    else group_load <= in_pass && !next_input_count[9] && next_input_last;
+  end
 
   assign ram_write_enable = in_pass && !write_count[9];
   assign ram_write_address = pass_address(pass, write_count[8:0]);
@@ -188,20 +193,32 @@ module brx_acq_sequencer #(
 
   assign chirp_advance = read_delay[1];
 
-  // twiddle angle j * (i << 2s), with i << 2s taken from the group count
+  // twiddle angle j * (i << 2s), with i << 2s taken from the group count,
+  // which runs two cycles ahead for the step and angle registers
   logic [6:0] twiddle_step;
+  logic [1:0] twiddle_digit;
   logic [8:0] twiddle_angle;
+  logic [8:0] twiddle_angle_held;
+
+  always_ff @(posedge clk) begin
+    twiddle_step <= twiddle_count[8:2] << (2 * pass);
+    twiddle_digit <= twiddle_count[1:0];
+  end
+
   logic [14:0] phasor_real;
   logic [14:0] phasor_imag;
   logic        phasor_real_negative;
   logic        phasor_imag_negative;
 
-  assign twiddle_step = twiddle_count[8:2] << (2 * pass);
-  assign twiddle_angle = (twiddle_count[0] ? 9'(twiddle_step) : 9'd0)
-                       + (twiddle_count[1] ? {1'b0, twiddle_step, 1'b0} : 9'd0);
+  assign twiddle_angle = (twiddle_digit[0] ? 9'(twiddle_step) : 9'd0)
+                       + (twiddle_digit[1] ? {1'b0, twiddle_step, 1'b0} : 9'd0);
+
+  always_ff @(posedge clk) begin
+    twiddle_angle_held <= twiddle_angle;
+  end
 
   brx_acq_phasor u_twiddle (
-    .angle          (twiddle_angle),
+    .angle          (twiddle_angle_held),
     .real_magnitude (phasor_real),
     .real_negative  (phasor_real_negative),
     .imag_magnitude (phasor_imag),
@@ -212,11 +229,14 @@ module brx_acq_sequencer #(
   always_ff @(posedge clk) begin
     twiddle_real <= phasor_real;
     twiddle_real_triple <= {1'b0, phasor_real, 1'b0} + {2'b00, phasor_real};
-    twiddle_real_negative <= phasor_real_negative;
     twiddle_imag <= phasor_imag;
     twiddle_imag_triple <= {1'b0, phasor_imag, 1'b0} + {2'b00, phasor_imag};
-    twiddle_imag_negative <= phasor_imag_negative;
   end
+
+  // the signs leave a cycle ahead of the magnitudes, because every pipe
+  // registers its own copy of them
+  assign twiddle_real_negative = phasor_real_negative;
+  assign twiddle_imag_negative = phasor_imag_negative;
 
   // row streams
   logic in_stream;
