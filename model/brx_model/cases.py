@@ -110,7 +110,7 @@ def workload():
         burst(6, 1330, 20, payload, 12, gmsk=True, bins=-35, rate=0, amplitude=60),
         burst(10, 1340, 40, payload, 13, gmsk=False, bins=5, rate=-2, amplitude=80),
         burst(12, 1350, 54, payload, 14, gmsk=True, bins=60, rate=2, amplitude=65),
-        burst(1090, 1760, 0, payload, 15, gmsk=False, bins=-10, rate=0, amplitude=70),
+        burst(1090, 1760, 0, payload, 15, gmsk=False, bins=-10, rate=-1, amplitude=70),
     ]
     commands = setup(payload, sync_timeout=0)
     commands += dump(at(540), 0, 0, 64)
