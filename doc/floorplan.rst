@@ -1,0 +1,168 @@
+Floorplan
+=========
+
+BRX is a strip 4.5 times as wide as it is tall, with its nine SRAM macros in two rows along the long edges and the logic in a band between them. The lane ports are on the south edge and all other ports in one field on the north edge, so data enters at the bottom, is aligned in the lane band, processed in the logic band and leaves at the top. The flow scripts in ``flow/`` build this floorplan by query of the netlist, and ``scripts/check_floorplan.tcl`` holds every placed database to it.
+
+Macros
+------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Memory
+     - Macro
+     - Size (um)
+     - Row
+   * - Path memory
+     - ``RM_IHPSG13_1P_256x64_c2_bm_bist``
+     - 784.48 x 118.78
+     - north, west end
+   * - Magnitude tiles 1 and 0
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - north, west of the pin gap
+   * - Pipe work RAMs 0 and 1
+     - ``RM_IHPSG13_2P_512x32_c2_bm_bist``
+     - 685.49 x 219.77
+     - north, east of the pin gap
+   * - Delay line
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - south, west of the centre channel
+   * - FFT buffer
+     - ``RM_IHPSG13_2P_256x32_c2_bm_bist``
+     - 702.83 x 136.97
+     - south, east of the centre channel
+   * - Snapshots A and B
+     - ``RM_IHPSG13_1P_512x32_c2_bm_bist``
+     - 416.64 x 191.34
+     - south, east end
+
+The macros occupy 889,350 um2 together. Their pins are all on one long edge. The north row is placed in R0, so that its pins face south, and the south row in MX, so that its pins face north, and both face the logic band. The macros are found by their unit and their macro name (the two of a kind in one unit in the order of their instance names), so the floorplan follows the RTL without a list of instance paths.
+
+Die and core
+------------
+
+The core margin is 10.08 um on every side. The core area is the cell area of the synthesized netlist (synthesis buffers and tie cells excluded) plus the macro area, divided by the starting utilization of 53%. The die height H then follows from (4.5 H - 2 m)(H - 2 m) = core area, with m the margin, and the width is 4.5 H. At the planned 0.80 mm2 of cells this gives a die of about 3.84 mm by 0.854 mm. The first placement of the full RTL, whose netlist held 1.18 mm2 of cells, gave a die of 4,250.88 um by 944.58 um. ``flow/outline.tcl`` repeats the calculation at every run from the netlist being placed, rounds the width up to the 0.48 um column grid, and prints both figures.
+
+The width is at least the length that the north row needs, because the die could otherwise hold the cells and not the row. The west half of the north row holds the path memory and both magnitude tiles with two channels of 40 um (1,697.76 um), the east half the two work RAMs with one channel (1,410.98 um), and the pin gap is 250 um. The gap sits as near the die centre as the west half allows, and at most 150 um east of it. The shortest core that holds the row is then 3,358.74 um long with the gap 143.4 um east of the centre, so the die is never narrower than 3,378.9 um. If the row sets the width, the height is still the width divided by 4.5 and the starting utilization falls below 53%.
+
+Rows and channels
+-----------------
+
+The north row is flush with the top of the core. The path memory starts at the west end, the magnitude tiles follow with 40 um channels, the gap is exactly 250 um wide, and the work RAMs follow east of it with a 40 um channel between them. Any width that the row does not need stays at the two ends of the row.
+
+The south row stands on a lane band of 120.96 um (32 placement rows, the first row boundary above 120 um). The centre channel between the delay line and the FFT buffer is 50 um wide and centred on the die, and the snapshots follow east of the FFT buffer with 40 um channels. The row spans 2,082.75 um, from 441.64 um west of the centre to 1,641.11 um east of it.
+
+On the die of 944.58 um the logic band between the rows is 421 um tall under the magnitude tiles and 392 um under the work RAMs.
+
+Keep-outs
+---------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Place
+     - Blockage
+     - Reason
+   * - Pin edge of each macro
+     - hard, 4 um
+     - room for pin access, with the read registers close
+   * - Other edges of each macro
+     - hard, 10 um
+     - room for the supply connections and the row ends
+   * - Above the north row
+     - hard, to the core edge
+     - no isolated rows between a macro and the die edge
+   * - Channels between macros of a row, with both halos
+     - hard
+     - wires only, to avoid congestion and isolated cells at the channel mouths
+   * - Centre channel of the south row
+     - soft
+     - the deskew output and a branch of the core tree pass here, so buffers may be placed
+   * - Lane band under the south row, outside the lane and deskew spans
+     - soft in global placement, hard in detailed placement
+     - logic there would be cut off from the logic band by the macros
+
+Placement regions
+-----------------
+
+Each lane unit ``u_laneN`` is held in a region of the lane band centred under its pin group at (2N+1)/8 of the die width. A region is 110 um tall (the lane band less the halo of the south row) and as wide as the lane's cells need at the placement density of 60%, at least 100 um and at most a quarter of the die less 40 um. The deskew unit has a span of the same kind at the centre of the band. Under the south row, the lane band outside these spans is covered by a soft blockage, because logic placed there is cut off from its neighbours in the logic band by the macros. The region holds the lane's ``rx_clkN`` domain and the read side of its elastic buffer, so both Gray pointer buses stay inside it.
+
+The Viterbi decoder ``u_demod/u_vit`` is held in a region under the path memory, so that the add-compare-select loop stays short. The region is centred on the path memory and as wide as it, and as deep as the decoder's cells need at 60% density. Beyond 300 um of depth it grows wider instead, and it never extends past the west end of the core.
+
+The registers that take each SRAM's ``A_DOUT`` are found by connection and held in a strip 15.12 um deep along the macro's pin edge, just outside its halo, because the macros take 5.2 to 6.7 ns from clock to ``DOUT`` at the slow corner.
+
+The global placer of this OpenROAD release computes a negative utilization for a region beside fixed macros and then diverges, so the regions are created after global placement and timing repair, in the hook of detailed placement. Their cells are moved to the nearest point inside, and the detailed placer legalizes them there. The detailed placer ignores soft blockages and moves the cells of other units out of the lane regions, so the soft blockages of the lane band are made hard at the same time.
+
+Pins
+----
+
+.. list-table::
+   :header-rows: 1
+
+   * - Edge
+     - Pins, west to east
+     - Position
+   * - South
+     - ``laneN_data[0]`` to ``[4]``, ``rx_clkN``, ``laneN_data[5]`` to ``[9]``, ``laneN_rst_n``, for N = 0 to 3
+     - each group centred at (2N+1)/8 of the die width
+   * - South
+     - ``sync_n``
+     - die centre
+   * - North
+     - ``scan_in[0]`` to ``[7]``, ``scan_clk``, ``scan_en``, ``test_mode``, ``cmd_data[0]`` to ``[31]``, ``cmd_valid``, ``cmd_ready``, ``rst_n``
+     - west of ``core_clk``
+   * - North
+     - ``core_clk``
+     - centre of the pin gap
+   * - North
+     - ``msg_valid``, ``msg_ready``, ``msg_last``, ``msg_data[0]`` to ``[63]``, ``scan_out[0]`` to ``[7]``
+     - east of ``core_clk``
+
+Pins are 0.3 um by 1.0 um on Metal4, at a pitch of 1.44 um (three Metal4 tracks). A lane group spans 15.84 um and the north field 174.2 um, inside the 250 um gap. The east and west edges have no pins.
+
+Routing layers
+--------------
+
+Signals are routed on Metal2 to Metal5 and reach the cells' pins on Metal1. The macros obstruct Metal1 to Metal4, so over them only Metal5 carries signals. Tracks are set on the cells' grid, 0.48 um in x and 0.42 um in y on Metal1 to Metal5. Global routing reduces the capacity of Metal2 by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%, which keeps Metal2 free for pin access and shortens detailed routing.
+
+Power grid
+----------
+
+.. list-table::
+   :header-rows: 1
+
+   * - Layer
+     - Shape
+     - Width, pitch (um)
+     - Connects to
+   * - Metal1
+     - rails along the cell rows
+     - 0.44, 3.78
+     - TopMetal1, through a via stack
+   * - Metal5
+     - stripes east to west over every SRAM
+     - 2.0, 8.4
+     - the SRAMs' Metal4 pins ``VDD!``, ``VDDARRAY!`` and ``VSS!``, and TopMetal1
+   * - TopMetal1
+     - straps north to south over the whole die, ``VDD`` and ``VSS`` alternating
+     - 4.0, 75.6
+     - block supply pins
+   * - TopMetal2
+     - none
+     - 
+     - left to the chip
+
+The SRAMs' supply pins run north to south on Metal4 and are densest in the 38.8 um band along the pin edge, which the Metal5 stripes cross. The TopMetal1 straps are the block's supply pins, and the chip's TopMetal2 straps cross them, so the crossings are the feed points for the analysis of static IR drop, whose limit for this block is 3% on each rail. Metal5 stripes over the logic band were tried and left out, because the grid generator then left channels of the Metal1 rails without a connection (PDN-0179).
+
+Clocks
+------
+
+``core_clk`` enters at the centre of the north field, over the pin gap, and ``u_core_clk_mux`` (``sg13g2_mux2_2``) is the root of the core tree, so the root sits between the two halves of the north row. From there the tree runs east and west along the logic band, with branches up to the north row, down to the south row, and through the centre channel to the lane band and ``u_deskew``. The target is an insertion of at most 2.7 ns and a skew of at most 0.6 ns at the slow corner.
+
+Each ``rx_clkN`` enters in the middle of its lane group and has its own ``brx_clock_mux`` inside ``u_laneN``, so each lane tree stays inside its region (at most 2.7 ns and 0.5 ns). The lane inputs are timed against the clock at the pin, so the capture registers must sit on an ungated branch beside the mux.
+
+``scan_clk`` reaches every tree through the same muxes when ``test_mode`` is high. The clock gates are ``sg13g2_slgcp_1`` behind ``brx_clock_gate``, with the test enable on ``scan_en``.
+
+The flow stops at detailed placement. The clock tree scripts are not written yet, so none of the tree figures above has been measured.

@@ -1,0 +1,233 @@
+# run from the project's root: BRX_ODB=placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
+
+read_db $::env(BRX_ODB)
+source flow/rows.tcl
+
+set misses 0
+proc check {ok what} {
+  global misses
+  if {$ok} {
+    puts "pass  $what"
+  } else {
+    puts "FAIL  $what"
+    incr misses
+  }
+}
+
+proc um {dbu} { return [ord::dbu_to_microns $dbu] }
+
+set block [ord::get_db_block]
+set die [$block getDieArea]
+set core [$block getCoreArea]
+set die_width [um [$die dx]]
+set die_height [um [$die dy]]
+set centre [expr {$die_width / 2.0}]
+
+# outline and utilization
+set aspect [expr {$die_width / $die_height}]
+check [expr {abs($aspect - 4.5) < 0.01}] [format "outline %.1f x %.1f um, %.3f:1 against 4.5:1" $die_width $die_height $aspect]
+
+set cell_area 0.0
+set macro_area 0.0
+foreach inst [$block getInsts] {
+  set master [$inst getMaster]
+  set area [expr {[um [$master getWidth]] * [um [$master getHeight]]}]
+  if {[$master isBlock]} {
+    set macro_area [expr {$macro_area + $area}]
+  } elseif {![$master isFiller]} {
+    set cell_area [expr {$cell_area + $area}]
+  }
+}
+set core_area [expr {[um [$core dx]] * [um [$core dy]]}]
+set utilization [expr {100.0 * ($cell_area + $macro_area) / $core_area}]
+set row_bound [expr {$die_width <= [north_row_length] + 2.0 * [um [$core xMin]] + 1.0}]
+check [expr {$utilization <= 75.0}] [format "utilization %.1f%% at placement, at most 75%%" $utilization]
+check [expr {$utilization >= 50.0 || $row_bound}] \
+  [format "utilization %.1f%% at placement, at least the starting 53%% less 3 points unless the north row sets the width" $utilization]
+
+# macro rows
+set north [concat [north_row_west] [north_row_east]]
+set south [concat [south_row_west] [south_row_east]]
+check [expr {[llength $north] + [llength $south] == 9}] "nine SRAM macros in two rows"
+foreach inst $north {
+  set box [$inst getBBox]
+  check [expr {[$inst getOrient] eq "R0" && [$inst getPlacementStatus] eq "FIRM"}] \
+    "[$inst getName] fixed in R0, pins facing south"
+  check [expr {abs([um [$box yMax]] - [um [$core yMax]]) < 4.0}] "[$inst getName] along the north edge of the core"
+}
+foreach inst $south {
+  set box [$inst getBBox]
+  check [expr {[$inst getOrient] eq "MX" && [$inst getPlacementStatus] eq "FIRM"}] \
+    "[$inst getName] fixed in MX, pins facing north"
+  check [expr {[um [$box yMin]] - [um [$core yMin]] >= [lane_band]}] \
+    [format "[$inst getName] above a lane band of %.1f um" [expr {[um [$box yMin]] - [um [$core yMin]]}]]
+}
+foreach inst [concat $north $south] {
+  set box [$inst getBBox]
+  check [expr {[$box xMin] >= [$core xMin] && [$box xMax] <= [$core xMax] && [$box yMin] >= [$core yMin] && [$box yMax] <= [$core yMax]}] \
+    "[$inst getName] inside the core"
+}
+
+# channels and gap
+proc gaps {row} {
+  set widths {}
+  foreach left [lrange $row 0 end-1] right [lrange $row 1 end] {
+    lappend widths [expr {[um [[$right getBBox] xMin]] - [um [[$left getBBox] xMax]]}]
+  }
+  return $widths
+}
+set north_gaps [gaps $north]
+set gap [lindex $north_gaps [expr {[llength [north_row_west]] - 1}]]
+set gap_centre [expr {[um [[[lindex [north_row_west] end] getBBox] xMax]] + $gap / 2.0}]
+check [expr {abs($gap - [pin_gap]) < 5.0}] [format "north pin gap %.1f um against %.0f" $gap [pin_gap]]
+check [expr {$gap_centre >= $centre - 1.0 && $gap_centre - $centre <= [pin_gap_shift_max]}] \
+  [format "north pin gap %.1f um east of the centre, at most %.0f" [expr {$gap_centre - $centre}] [pin_gap_shift_max]]
+foreach width [lreplace $north_gaps [expr {[llength [north_row_west]] - 1}] [expr {[llength [north_row_west]] - 1}]] {
+  check [expr {$width >= [row_channel] - 1.0}] [format "north row channel %.1f um, at least %.0f" $width [row_channel]]
+}
+set south_gaps [gaps $south]
+set channel [lindex $south_gaps [expr {[llength [south_row_west]] - 1}]]
+set channel_centre [expr {[um [[[lindex [south_row_west] end] getBBox] xMax]] + $channel / 2.0}]
+check [expr {abs($channel - [centre_channel]) < 5.0 && abs($channel_centre - $centre) < 5.0}] \
+  [format "south centre channel %.1f um at %.1f um from the centre" $channel [expr {$channel_centre - $centre}]]
+foreach width [lrange $south_gaps [llength [south_row_west]] end] {
+  check [expr {$width >= [row_channel] - 1.0}] [format "south row channel %.1f um, at least %.0f" $width [row_channel]]
+}
+
+# keep-outs
+# no cell within 4 um of a macro's pin edge, 10 um of its other edges, or in a row channel
+set intruders 0
+set macros [concat $north $south]
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] isBlock] || [$inst getPlacementStatus] eq "UNPLACED"} continue
+  set box [$inst getBBox]
+  foreach macro $macros {
+    set mbox [$macro getBBox]
+    set pin_edge_r0 [expr {[$macro getOrient] eq "R0"}]
+    set x0 [expr {[$mbox xMin] - [ord::microns_to_dbu 9.9]}]
+    set x1 [expr {[$mbox xMax] + [ord::microns_to_dbu 9.9]}]
+    set y0 [expr {[$mbox yMin] - [ord::microns_to_dbu [expr {$pin_edge_r0 ? 3.9 : 9.9}]]}]
+    set y1 [expr {[$mbox yMax] + [ord::microns_to_dbu [expr {$pin_edge_r0 ? 9.9 : 3.9}]]}]
+    if {[$box xMax] > $x0 && [$box xMin] < $x1 && [$box yMax] > $y0 && [$box yMin] < $y1} {
+      if {$intruders < 5} { puts "      [$inst getName] inside the keep-out of [$macro getName]" }
+      incr intruders
+    }
+  }
+}
+check [expr {$intruders == 0}] "$intruders cells in macro keep-outs and channels"
+
+# lane band under the south row
+# outside the lane and deskew spans it holds no logic of other units
+set band_y1 [[[lindex $south 0] getBBox] yMin]
+set row_x0 [[[lindex $south 0] getBBox] xMin]
+set row_x1 [[[lindex $south end] getBBox] xMax]
+set spans [lmap span [list [lane_span 0] [lane_span 1] [deskew_span] [lane_span 2] [lane_span 3]] {
+  lmap x $span { ord::microns_to_dbu $x }
+}]
+set strays 0
+set in_spans 0
+foreach inst [$block getInsts] {
+  set name [$inst getName]
+  set master [[$inst getMaster] getName]
+  if {[string match u_lane* $name] || [string match u_deskew/* $name] || [[$inst getMaster] isBlock]} continue
+  if {[string match sg13g2_buf_* $master] || [string match sg13g2_inv_* $master] || [string match sg13g2_fill* $master]} continue
+  lassign [$inst getLocation] x y
+  if {$y >= $band_y1 || $x < $row_x0 || $x >= $row_x1} continue
+  set inside 0
+  foreach span $spans { if {$x >= [lindex $span 0] && $x < [lindex $span 1]} { set inside 1 } }
+  if {$inside} { incr in_spans; continue }
+  if {$strays < 5} { puts "      $name in the lane band under the south row" }
+  incr strays
+}
+check [expr {$strays == 0}] "$strays cells of other units in the lane band under the south row outside the lane and deskew spans ($in_spans inside them)"
+
+# lane regions
+foreach lane {0 1 2 3} {
+  set region [$block findRegion lane$lane]
+  if {$region eq "NULL"} {
+    check 0 "region lane$lane exists"
+    continue
+  }
+  set box [lindex [$region getBoundaries] 0]
+  set outside 0
+  set members 0
+  foreach inst [$block getInsts] {
+    if {![string match u_lane$lane/* [$inst getName]]} continue
+    incr members
+    set ibox [$inst getBBox]
+    if {[$ibox xMin] < [$box xMin] || [$ibox xMax] > [$box xMax] || [$ibox yMin] < [$box yMin] || [$ibox yMax] > [$box yMax]} { incr outside }
+  }
+  set region_centre [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  check [expr {$members > 0 && $outside == 0}] "u_lane$lane: $members cells, $outside outside region lane$lane"
+  check [expr {abs($region_centre - $die_width * (2 * $lane + 1) / 8.0) < 1.0 && [um [$box yMax]] <= [um [$core yMin]] + [lane_band]}] \
+    [format "region lane$lane centred at %.1f um in the lane band" $region_centre]
+}
+
+# pins
+set lane_pins {}
+foreach bterm [$block getBTerms] {
+  set name [$bterm getName]
+  if {[$bterm getSigType] in {POWER GROUND}} continue
+  set pin [lindex [$bterm getBPins] 0]
+  if {$pin eq ""} {
+    check 0 "$name placed"
+    continue
+  }
+  set box [lindex [$pin getBoxes] 0]
+  set x [expr {([um [$box xMin]] + [um [$box xMax]]) / 2.0}]
+  set y [expr {([um [$box yMin]] + [um [$box yMax]]) / 2.0}]
+  set layer [[$box getTechLayer] getName]
+  set south [expr {$y < 2.0}]
+  set north [expr {$y > $die_height - 2.0}]
+  if {[regexp {^(?:lane(\d)_data|rx_clk(\d)|lane(\d)_rst_n)} $name -> a b c]} {
+    set lane "$a$b$c"
+    dict lappend lane_pins $lane $x
+    check $south "$name on the south edge"
+  } elseif {$name eq "sync_n"} {
+    check [expr {$south && abs($x - $centre) < 5.0}] [format "sync_n on the south edge at %.1f um from the centre" [expr {$x - $centre}]]
+  } else {
+    check [expr {$north && abs($x - $gap_centre) < [pin_gap] / 2.0}] [format "$name on the north edge over the pin gap (%.1f um)" $x]
+  }
+  check [expr {$layer in {Metal2 Metal3 Metal4 Metal5}}] "$name on $layer"
+}
+dict for {lane xs} $lane_pins {
+  set mean [expr {([tcl::mathop::+ {*}$xs]) / [llength $xs]}]
+  set target [expr {$die_width * (2 * $lane + 1) / 8.0}]
+  check [expr {abs($mean - $target) < 5.0}] [format "lane $lane group centred at %.1f um against %.1f" $mean $target]
+}
+
+# routing layers and grid
+set config [read [open flow/config.mk]]
+set layers [read [open flow/layers.tcl]]
+check [regexp {MAX_ROUTING_LAYER = Metal5\s} $config] "flow routes signals up to Metal5"
+check [regexp {set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5} $layers] "global router limited to Metal2 to Metal5"
+foreach net [$block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} {
+    set layers {}
+    foreach swire [$net getSWires] {
+      foreach wire [$swire getWires] { if {![$wire isVia]} { dict set layers [[$wire getTechLayer] getName] 1 } }
+    }
+    check [expr {![dict exists $layers TopMetal2]}] "[$net getName] grid has nothing on TopMetal2"
+    check [dict exists $layers TopMetal1] "[$net getName] grid has TopMetal1 straps"
+    set pins 0
+    foreach bterm [$net getBTerms] {
+      foreach pin [$bterm getBPins] {
+        foreach box [$pin getBoxes] { if {[[$box getTechLayer] getName] eq "TopMetal1"} { incr pins } }
+      }
+    }
+    check [expr {$pins > 0}] "[$net getName] has $pins block pins on TopMetal1"
+  }
+}
+foreach macro $macros {
+  set open {}
+  foreach iterm [$macro getITerms] {
+    set mterm [$iterm getMTerm]
+    if {[$mterm getSigType] ni {POWER GROUND}} continue
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne [$mterm getSigType]} { lappend open [$mterm getName] }
+  }
+  check [expr {[llength $open] == 0}] "[$macro getName] supply pins connected $open"
+}
+
+puts "$misses misses"
+if {$misses > 0} { exit 1 }

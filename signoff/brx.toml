@@ -1,0 +1,64 @@
+include = "signoff/brx.limits.toml"
+design = "design.json"
+
+[files]
+synth = "build/orfs/results/ihp-sg13g2/brx/base/1_2_yosys.v"
+odb = "build/orfs/results/ihp-sg13g2/brx/base/6_final.odb"
+gds = "build/orfs/results/ihp-sg13g2/brx/base/6_final.gds"
+
+[[mode]]
+name = "func"
+sdc = ["flow/brx_func.sdc"]
+
+[[mode]]
+name = "shift"
+sdc = ["flow/brx_shift.sdc"]
+
+[[macro]]
+name = "RM_IHPSG13_1P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_2P_512x32_c2_bm_bist"
+
+[[macro]]
+name = "RM_IHPSG13_1P_256x64_c2_bm_bist"
+
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "lane0_rst_n", "lane1_rst_n", "lane2_rst_n", "lane3_rst_n"]
+modes = ["func"]
+reason = "raw resets, asserted asynchronously and released through a reset synchronizer in each domain"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_lane*/write_gray", "u_lane*/read_gray"]
+reason = "Gray pointers of the lane elastic buffers, one bit changing per write or read"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_lane*/g_entry*value"]
+reason = "elastic buffer entries, read only after the synchronized write pointer has passed them"
+
+[[timing.port]]
+name = "msg_ready"
+modes = ["func"]
+input_ns = [0.0, 3.3]
+
+[[timing.port]]
+name = "cmd_ready"
+modes = ["func"]
+output_ns = [0.0, 3.8]
+
+[[timing.port]]
+name = "*"
+modes = ["shift"]
+input_ns = [0.0, 10.0]
+output_ns = [0.0, 10.0]
+
+[[timing.port]]
+name = "*"
+driver = "sg13g2_buf_4"
+load_ff = 20
