@@ -65,13 +65,25 @@ foreach macro [concat [north_row_west] [north_row_east] [south_row_west] [south_
 # the detailed placer ignores soft blockages, and moves the cells of other
 # units out of the lane regions into the band's gaps, so there the global
 # placer's soft blockages are made hard
+# a soft keep-out over a lane's pin centre held that lane's span for the
+# lane region, and is removed here
 set lane_band_top [expr {$core_y0 + [lane_band]}]
 set gaps {}
 foreach blockage [$block getBlockages] {
   set box [$blockage getBBox]
-  if {[$blockage isSoft] && [ord::dbu_to_microns [$box yMax]] <= $lane_band_top} {
+  if {![$blockage isSoft] || [ord::dbu_to_microns [$box yMax]] > $lane_band_top} continue
+  set x0 [ord::dbu_to_microns [$box xMin]]
+  set x1 [ord::dbu_to_microns [$box xMax]]
+  set lane_span_keep_out 0
+  foreach lane {0 1 2 3} {
+    set pin_centre [expr {$die_width * (2 * $lane + 1) / 8.0}]
+    if {$pin_centre > $x0 && $pin_centre < $x1} { set lane_span_keep_out 1 }
+  }
+  if {$lane_span_keep_out} {
+    odb::dbBlockage_destroy $blockage
+  } else {
     odb::dbBlockage_create $block [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-    lappend gaps [list [ord::dbu_to_microns [$box xMin]] [ord::dbu_to_microns [$box xMax]]]
+    lappend gaps [list $x0 $x1]
   }
 }
 
