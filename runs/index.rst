@@ -1,0 +1,53 @@
+Runs
+====
+
+Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 C) in ``func``, with placement parasitics, 5% derate and 0.25 ns setup uncertainty. Area is the cell area after repair, macros aside.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Run
+     - Commit
+     - Stage reached
+     - WNS (ns)
+     - TNS (ns)
+     - Hold
+     - Overflow
+     - DRC
+     - Cells
+   * - synth-1
+     - ``68f01b6``
+     - synthesis
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 78,911
+   * - place-1
+     - ``68f01b6``
+     - detailed placement
+     - -17.60
+     - -1,113.9
+     - not run
+     - not run
+     - not run
+     - 99,491 instances
+   * - place-2
+     - ``51debf6``
+     - detailed placement
+     - -15.90
+     - -106.3
+     - not run
+     - not run
+     - not run
+     - 
+   * - place-3
+     - ``4c1c6f8``
+     - detailed placement
+     - -0.15
+     - -0.44
+     - not run
+     - not run
+     - not run
+     - 82,028 (97,089 instances)
