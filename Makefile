@@ -15,7 +15,7 @@ chain = $(shell (echo $(1); cat $(2) /dev/null 2>/dev/null) | sha1sum | cut -c1-
 # stages' hashes, names no stamp
 SYNTH_INPUTS = $(RTL) flow/config.mk flow/brx_func.sdc flow/synth_keep.tcl
 FLOORPLAN_INPUTS = flow/outline.tcl flow/rows.tcl flow/pins.tcl flow/macros.tcl flow/tracks.tcl \
-                   flow/layers.tcl flow/grid.tcl
+                   flow/layers.tcl flow/grid.tcl flow/scan.tcl
 PLACE_INPUTS = flow/regions.tcl
 CTS_INPUTS = $(wildcard flow/cts*.tcl)
 ROUTE_INPUTS = $(wildcard flow/route*.tcl)

@@ -57,25 +57,16 @@ set raw_resets [get_ports {rst_n lane0_rst_n lane1_rst_n lane2_rst_n lane3_rst_n
 set_max_delay 4.0 -ignore_clock_latency -from $raw_resets
 set_false_path -hold -from $raw_resets
 
-# gray pointers and synchronizers
-# every bit into a first stage comes from another clock domain. The bound is
-# the slowest bit that a gray pointer bus may have.
-set first_stages {}
-foreach pin [get_pins -of_objects [get_cells -hierarchical *first_stage*]] {
-  if {[get_property $pin lib_pin_name] eq "D" && ![string match *reset_sync* [get_full_name $pin]]} {
-    lappend first_stages $pin
-  }
-}
-if {[llength $first_stages] == 0} { error "no synchronizer first stages" }
-set_max_delay 4.0 -ignore_clock_latency -to $first_stages
-set_false_path -hold -to $first_stages
-
-# elastic buffer words
-# a word is read in core_clk only after the write pointer that covers it has
-# passed the synchronizer, so the word is stable for at least two core cycles
+# lane crossings
+# every path between a lane clock and core_clk is a crossing: a gray pointer
+# into its synchronizer, or an elastic buffer word, which is read in core_clk
+# only after the write pointer that covers it has passed the synchronizer and
+# so is stable for at least two core cycles. The bound is the slowest bit
+# that a gray pointer bus may have. The clocks name the crossings because the
+# scan replacement renews every flop after this file is read.
 foreach lane {0 1 2 3} {
-  set words [get_cells -hierarchical u_lane${lane}/g_entry*value*]
-  if {[llength $words] == 0} { error "no elastic buffer words in u_lane$lane" }
-  set_max_delay 4.0 -ignore_clock_latency -from $words -to [get_clocks core_clk]
-  set_false_path -hold -from $words -to [get_clocks core_clk]
+  set_max_delay 4.0 -ignore_clock_latency -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+  set_false_path -hold -from [get_clocks rx_clk$lane] -to [get_clocks core_clk]
+  set_max_delay 4.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
+  set_false_path -hold -from [get_clocks core_clk] -to [get_clocks rx_clk$lane]
 }

@@ -40,6 +40,7 @@ export ABC_CLOCK_PERIOD_IN_PS = 8333
 export BRX_UTILIZATION = 0.53
 export BRX_ASPECT = 4.5
 export PRE_FLOORPLAN_TCL = $(BRX_FLOW)/outline.tcl
+export POST_FLOORPLAN_TCL = $(BRX_FLOW)/scan.tcl
 export IO_CONSTRAINTS = $(BRX_FLOW)/pins.tcl
 export MACRO_PLACEMENT_TCL = $(BRX_FLOW)/macros.tcl
 export MAKE_TRACKS = $(BRX_FLOW)/tracks.tcl

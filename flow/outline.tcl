@@ -8,7 +8,12 @@ foreach inst [$block getInsts] {
   if {[$master isBlock]} {
     set macro_area [expr {$macro_area + $area}]
   } elseif {![string match sg13g2_buf_* [$master getName]]} {
-    # synthesis buffers are removed before placement
+    # synthesis buffers are removed before placement, and each flop is
+    # counted at the area of the scan twin that replaces it
+    set twin [[ord::get_db] findMaster [regsub {^sg13g2_df} [$master getName] sg13g2_sdf]]
+    if {[string match sg13g2_df* [$master getName]] && $twin ne "NULL"} {
+      set area [expr {[ord::dbu_to_microns [$twin getWidth]] * [ord::dbu_to_microns [$twin getHeight]]}]
+    }
     set cell_area [expr {$cell_area + $area}]
   }
 }
