@@ -237,9 +237,6 @@ module brx_chan (
   logic [31:0] fft_write_data;
   logic [31:0] buffer_read_data;
 
-  logic signed [16:0] multiplicand_0;
-  logic signed [16:0] multiplicand_1;
-
   brx_chan_fft u_fft (
     .clk               (clk),
     .rst_n             (rst_n),
@@ -256,8 +253,6 @@ module brx_chan (
     .difference_imag   (fft_difference_imag),
     .twiddle_0         (fft_twiddle_0),
     .twiddle_1         (fft_twiddle_1),
-    .multiplicand_real (multiplicand_0),
-    .multiplicand_imag (multiplicand_1),
     .accumulate_real   (fft_accumulate_real),
     .accumulate_imag   (fft_accumulate_imag),
     .write_enable      (fft_write_enable),
@@ -269,7 +264,7 @@ module brx_chan (
   // output: channel sample from address c, then its energy from 128 + c
   logic       output_reading;
   logic [6:0] output_step;
-  logic [4:0] output_request;
+  logic [5:0] output_request;
   logic       output_odd_channel;
 
   always_ff @(posedge clk or negedge rst_n) begin
@@ -288,7 +283,7 @@ module brx_chan (
           output_reading <= 1'b0;
         end
       end
-      output_request <= {output_request[3:0], output_reading & ~output_step[0]};
+      output_request <= {output_request[4:0], output_reading & ~output_step[0]};
       if (fft_done) begin
         output_odd_channel <= 1'b0;
       end else if (output_request[1]) begin
@@ -317,8 +312,18 @@ module brx_chan (
   // butterfly, and the two squares of the energy
   logic               multiplicand_load;
   logic               multiplier_load;
+  logic signed [16:0] multiplicand_0;
+  logic signed [16:0] multiplicand_1;
   logic signed [15:0] multiplier_0;
   logic signed [15:0] multiplier_1;
+  logic [15:0]        partial_ll_0;
+  logic [15:0]        partial_ll_1;
+  logic signed [16:0] partial_lh_0;
+  logic signed [16:0] partial_lh_1;
+  logic signed [17:0] partial_hl_0;
+  logic signed [17:0] partial_hl_1;
+  logic signed [16:0] partial_hh_0;
+  logic signed [16:0] partial_hh_1;
   logic signed [31:0] product_0;
   logic signed [31:0] product_1;
   logic [31:0]        accumulator_0;
@@ -335,7 +340,7 @@ module brx_chan (
   logic               accumulator_1_clk;
 
   assign energy_load = output_request[1];
-  assign energy_sum = output_request[3];
+  assign energy_sum = output_request[4];
   assign multiplicand_load = bank_load | fft_load | energy_load;
   assign multiplier_load = multiplicand_load | fft_turn;
   assign accumulate_0 = bank_accumulate | fft_accumulate_real | energy_sum;
@@ -395,10 +400,24 @@ module brx_chan (
     end
   end
 
+  // each multiply takes two cycles: the four byte products (low bytes unsigned),
+  // then their sum, modulo 2^32 like a single product
+  always_ff @(posedge clk) begin
+    partial_ll_0 <= multiplicand_0[7:0] * multiplier_0[7:0];
+    partial_ll_1 <= multiplicand_1[7:0] * multiplier_1[7:0];
+    partial_lh_0 <= $signed({1'b0, multiplicand_0[7:0]}) * $signed(multiplier_0[15:8]);
+    partial_lh_1 <= $signed({1'b0, multiplicand_1[7:0]}) * $signed(multiplier_1[15:8]);
+    partial_hl_0 <= $signed(multiplicand_0[16:8]) * $signed({1'b0, multiplier_0[7:0]});
+    partial_hl_1 <= $signed(multiplicand_1[16:8]) * $signed({1'b0, multiplier_1[7:0]});
+    partial_hh_0 <= $signed(multiplicand_0[16:8]) * $signed(multiplier_0[15:8]);
+    partial_hh_1 <= $signed(multiplicand_1[16:8]) * $signed(multiplier_1[15:8]);
+  end
+
   // the FFT's rounding constant rides on the second product
   always_ff @(posedge clk) begin
-    product_0 <= multiplicand_0 * multiplier_0;
-    product_1 <= multiplicand_1 * multiplier_1 + $signed({17'd0, fft_active, 14'd0});
+    product_0 <= 32'(partial_ll_0) + (32'(partial_lh_0) <<< 8) + (32'(partial_hl_0) <<< 8) + (32'(partial_hh_0) <<< 16);
+    product_1 <= 32'(partial_ll_1) + (32'(partial_lh_1) <<< 8) + (32'(partial_hl_1) <<< 8) + (32'(partial_hh_1) <<< 16)
+      + $signed({17'd0, fft_active, 14'd0});
   end
 
   // the bank's rounding constant is the start of each sum
@@ -433,16 +452,26 @@ module brx_chan (
   assign result = {saturate(scaled_0), saturate(scaled_1)};
 
   // energy; the sum of squares is unsigned and reaches 2^31 only for I = Q = -32768
+  logic [23:0]        energy_read;
   logic [23:0]        energy_old;
+  logic [31:0]        sample_held;
   logic [23:0]        power;
   logic signed [24:0] energy_step;
 
   assign power = accumulator_0[31] ? 24'hFFFFFF : accumulator_0[30:7];
   assign energy_step = ($signed({1'b0, power}) - $signed({1'b0, energy_old})) >>> 3;
 
+  // the squares are summed after the next channel's energy is read, so the
+  // energy and the sample wait one more stage
   always_ff @(posedge clk) begin
     if (output_request[2]) begin
-      energy_old <= buffer_read_data[23:0];
+      energy_read <= buffer_read_data[23:0];
+    end
+    if (output_request[3]) begin
+      sample_held <= {multiplicand_0[15:0], multiplicand_1[15:0]};
+    end
+    if (output_request[4]) begin
+      energy_old <= energy_read;
     end
   end
 
@@ -453,14 +482,12 @@ module brx_chan (
       chan_sample <= '0;
       chan_energy <= '0;
     end else begin
-      chan_valid <= output_request[4];
+      chan_valid <= output_request[5];
       if (chan_valid) begin
         chan_index <= chan_index + 6'd1;
       end
-      if (output_request[3]) begin
-        chan_sample <= {multiplicand_0[15:0], multiplicand_1[15:0]};
-      end
-      if (output_request[4]) begin
+      if (output_request[5]) begin
+        chan_sample <= sample_held;
         chan_energy <= energy_old + energy_step[23:0];
       end
     end

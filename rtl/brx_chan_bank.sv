@@ -117,10 +117,11 @@ module brx_chan_bank (
     end
   end
 
-  // tap pipeline: read, RAM output register, operand registers, product, sum
+  // tap pipeline: read, RAM output register, operand registers, partial products, product, sum
   logic       read_1;
   logic       read_2;
   logic       read_3;
+  logic       read_4;
   logic [8:0] age_1;
   logic [8:0] age_2;
   logic [2:0] sum_tap;
@@ -145,6 +146,7 @@ module brx_chan_bank (
       read_1 <= 1'b0;
       read_2 <= 1'b0;
       read_3 <= 1'b0;
+      read_4 <= 1'b0;
       accumulate <= 1'b0;
       sum_tap <= '0;
       sum_branch <= 6'd63;
@@ -154,7 +156,8 @@ module brx_chan_bank (
       read_1 <= read_go;
       read_2 <= read_1;
       read_3 <= read_2;
-      accumulate <= read_3;
+      read_4 <= read_3;
+      accumulate <= read_4;
       if (accumulate) begin
         sum_tap <= sum_tap + 3'd1;
       end

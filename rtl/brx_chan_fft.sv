@@ -14,8 +14,6 @@ module brx_chan_fft (
   output logic [16:0] difference_imag,
   output logic [15:0] twiddle_0,
   output logic [15:0] twiddle_1,
-  input  logic [16:0] multiplicand_real,
-  input  logic [16:0] multiplicand_imag,
   output logic        accumulate_real,
   output logic        accumulate_imag,
   output logic        write_enable,
@@ -41,7 +39,7 @@ module brx_chan_fft (
         pass <= '0;
         step <= '0;
       end else if (active) begin
-        if (step == 7'd69) begin
+        if (step == 7'd70) begin
           step <= '0;
           pass <= pass + 3'd1;
           if (pass == 3'd5) begin
@@ -60,24 +58,24 @@ module brx_chan_fft (
   assign read_address = {1'b0, pass[0], step[0], step[5:1]};
 
   // butterfly events, counted from the read of b in cycle 1:
-  // a at the RAM output (2), operands (3), turn and sum write (4),
-  // real part (5), imaginary part (6), difference write (7)
-  logic [5:0] event_chain;
+  // a at the RAM output (2), operands and sum write (3), turn (4),
+  // partial products (4, 5), real part (6), imaginary part (7), difference write (8)
+  logic [6:0] event_chain;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       event_chain <= '0;
     end else begin
-      event_chain <= {event_chain[4:0], read_enable & step[0]};
+      event_chain <= {event_chain[5:0], read_enable & step[0]};
     end
   end
 
   assign operand_load = event_chain[1];
   assign operand_turn = event_chain[2];
-  assign accumulate_real = event_chain[3];
-  assign accumulate_imag = event_chain[4];
-  assign write_lower = event_chain[5];
-  assign write_enable = event_chain[2] | event_chain[5];
+  assign accumulate_real = event_chain[4];
+  assign accumulate_imag = event_chain[5];
+  assign write_lower = event_chain[6];
+  assign write_enable = event_chain[1] | event_chain[6];
 
   // stride and the butterfly of each stage, from the step
   logic [4:0] low_mask;
@@ -101,7 +99,7 @@ module brx_chan_fft (
 
   assign low_mask = 5'(stride - 6'd1);
   assign twiddle_butterfly = 5'(step[6:1] - (step[0] ? 6'd1 : 6'd2));
-  assign write_butterfly = 5'(step[6:1] - (step[0] ? 6'd3 : 6'd2));
+  assign write_butterfly = 5'(step[6:1] - (step[0] ? 6'd1 : 6'd4));
   assign twiddle_exponent = twiddle_butterfly & ~low_mask;
   assign write_exponent = write_butterfly & ~low_mask;
   assign target = {1'b0, write_butterfly} + {1'b0, write_exponent};
@@ -140,12 +138,13 @@ module brx_chan_fft (
   assign difference_real = 17'($signed(a_real)) - 17'($signed(read_data[31:16]));
   assign difference_imag = 17'($signed(a_imag)) - 17'($signed(read_data[15:0]));
 
-  // sum (a + b + 1) / 2, taken as 2a - (a - b) + 1 while a - b waits in the multiplicand
+  // sum (a + b + 1) / 2, written while b is at the RAM output; the difference write
+  // comes on the other parity of cycles
   logic [17:0] sum_real;
   logic [17:0] sum_imag;
 
-  assign sum_real = {a_real[15], a_real, 1'b1} - 18'($signed(multiplicand_real));
-  assign sum_imag = {a_imag[15], a_imag, 1'b1} - 18'($signed(multiplicand_imag));
+  assign sum_real = 18'($signed(a_real)) + 18'($signed(read_data[31:16])) + 18'd1;
+  assign sum_imag = 18'($signed(a_imag)) + 18'($signed(read_data[15:0])) + 18'd1;
   assign write_data = {sum_real[16:1], sum_imag[16:1]};
 
 endmodule

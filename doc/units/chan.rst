@@ -168,7 +168,7 @@ After a core reset the unit clears its history before it takes a group. The clea
 
 When ``stream_aligned`` falls, the frame being received is dropped, whatever its length. A frame whose 512 groups were all taken before the fall is still processed and output in full. ``chan_break`` pulses once for each fall, in the cycle after the fall or, if a frame is still being processed, after that frame's channel 63, so the downstream units see every complete frame before the break. Two falls that come while a frame is still being processed give two pulses with at least one cycle between them (up to three are counted). The unit then clears its history as after a reset and waits for the next frame start. A fall that comes while the history is still clear (no group taken since the last clear) starts no new clear.
 
-The delay line is cleared once the bank has finished reading it, and the energies once the last frame's energies have been written. The clear therefore ends at most about 1,150 cycles after the last group of the last complete frame, or 514 cycles after the fall if no frame was being processed. The next frame boundary arrives at least 512 groups after the last group of the last complete frame (about 1,480 cycles at the worst drift and buffer jitter), so the unit always resumes at the first frame start after alignment returns. A frame start that arrives while the clear is still running is skipped, and the RTL asserts that this never happens. After a core reset the first alignment takes far longer than the 514 cycles of the clear.
+The delay line is cleared once the bank has finished reading it, and the energies once the last frame's energies have been written. The clear therefore ends at most about 1,160 cycles after the last group of the last complete frame, or 514 cycles after the fall if no frame was being processed. The next frame boundary arrives at least 512 groups after the last group of the last complete frame (about 1,480 cycles at the worst drift and buffer jitter), so the unit always resumes at the first frame start after alignment returns. A frame start that arrives while the clear is still running is skipped, and the RTL asserts that this never happens. After a core reset the first alignment takes far longer than the 514 cycles of the clear.
 
 For the model, a loss of alignment is therefore the same as a core reset: the stream after it is processed from a cleared state, starting at the first group that has ``group_frame_start`` while the stream is aligned.
 
@@ -194,34 +194,34 @@ The unit processes one frame at a time, after its last group, in four phases. Th
      - 512 reads, address (t - k - 64r) mod 512, k from 63 down to 0, r from 0 to 7
      - 
      - v(k) to address k
-     - 512 plus one per decimated sample written meanwhile, plus 9
+     - 512 plus one per decimated sample written meanwhile, plus 10
    * - FFT, six passes
      - 
      - x(j), x(j + 32) of the source half
      - y to the other half
-     - 6 x 70
+     - 6 x 71
    * - Output
      - 
      - X(c) from address c, then E from address 128 + c
      - E to address 128 + c
-     - 128 plus 6
+     - 128 plus 7
    * - Clear
      - Zero to every address
      - 
      - Zero to addresses 128 to 191
      - 512
 
-Each word holds I in bits 31 to 16 and Q in bits 15 to 0, or E in bits 23 to 0. The FFT buffer's first half (addresses 0 to 63) receives the branch outputs, pass 0 writes the second half (64 to 127), and the passes alternate, so pass 5 leaves X in the first half. The energies are kept at addresses 128 to 191, and 192 to 255 are not used. A read and a write of the two-port RAM never meet on one address, because every pass reads one half and writes the other, and in the output phase the energy write of channel c always falls in a cycle whose read is a channel sample.
+Each word holds I in bits 31 to 16 and Q in bits 15 to 0, or E in bits 23 to 0. The FFT buffer's first half (addresses 0 to 63) receives the branch outputs, pass 0 writes the second half (64 to 127), and the passes alternate, so pass 5 leaves X in the first half. The energies are kept at addresses 128 to 191, and 192 to 255 are not used. A read and a write of the two-port RAM never meet on one address, because every pass reads one half and writes the other, and in the output phase the energy write of channel c falls in a cycle that reads the energy of channel c + 3 or nothing.
 
-Two 17 x 16 multipliers serve the bank, the FFT and the energy, because the phases never overlap. In the bank they form the I and Q products of one tap per cycle. In the FFT a butterfly takes two cycles, in which they form dr Wr and -di Wi, then dr Wi and di Wr (dr and di being the parts of a - b), so each part of D is the sum of the two products of one cycle. In the output phase they form I^2 and Q^2.
+Two 17 x 16 multipliers serve the bank, the FFT and the energy, because the phases never overlap. In the bank they form the I and Q products of one tap per cycle. In the FFT a butterfly takes two cycles, in which they form dr Wr and -di Wi, then dr Wi and di Wr (dr and di being the parts of a - b), so each part of D is the sum of the two products of one cycle. In the output phase they form I^2 and Q^2. Each multiply takes two cycles to meet the clock: the first registers the four products of the operands' bytes and the second adds them. The extra cycle makes an FFT pass 71 cycles long, and in the output phase the channel's sample and old energy are held for one more cycle.
 
 Eight clock gates (``brx_clock_gate``, test enable ``scan_en``) stand in for the load enables of the wider register groups: the decimator's input, integrator and comb registers, the FFT's copy of a, the two multiplicands, the two multipliers, and each of the two accumulators.
 
 Within the bank phase a decimated sample's write has priority over the bank's read. Sample t + 1 + i of the next frame overwrites the sample of age 511 - i, which the bank reads in its first 8(i + 1) reads, while the writes come at most one per 16 cycles. The bank therefore always reads the old sample first.
 
-A frame takes at most 1,089 cycles from its last group to its channel 63 in the unit testbench (runs ``plus`` and ``minus``), against at least 1,480 cycles between two frame ends (1,536 nominal, less 100 ppm and the 48-cycle jitter of the elastic buffers). The RTL asserts that a frame never ends while the previous one is being processed.
+A frame takes at most 1,097 cycles from its last group to its channel 63 in the unit testbench (runs ``plus`` and ``minus``), against at least 1,480 cycles between two frame ends (1,536 nominal, less 100 ppm and the 48-cycle jitter of the elastic buffers). The RTL asserts that a frame never ends while the previous one is being processed.
 
 Output timing
 ^^^^^^^^^^^^^
 
-The 64 channels of a frame leave in order 0 to 63, one every second cycle, with channel 0 leaving 952 to 963 cycles after the frame's last group is taken (unit testbench runs ``plus`` and ``minus``). All 64 have left at most 1,089 cycles after that group, well before the next frame ends. ``chan_valid`` and ``chan_break`` are never high in the same cycle.
+The 64 channels of a frame leave in order 0 to 63, one every second cycle, with channel 0 leaving 960 to 971 cycles after the frame's last group is taken (unit testbench runs ``plus`` and ``minus``). All 64 have left at most 1,097 cycles after that group, well before the next frame ends. ``chan_valid`` and ``chan_break`` are never high in the same cycle.
