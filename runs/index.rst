@@ -51,3 +51,21 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - not run
      - not run
      - 82,028 (97,089 instances)
+   * - place-4
+     - ``edc29d4``
+     - detailed placement, scan flops
+     - -0.95
+     - -6.95
+     - not run
+     - not run
+     - not run
+     - 82,028 (97,274 instances)
+   * - place-5
+     - ``d0068a5``
+     - detailed placement, scan flops
+     - +0.25
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 81,714 (96,538 instances)
