@@ -43,7 +43,7 @@ The macros occupy 889,350 um2 together. Their pins are all on one long edge. The
 Die and core
 ------------
 
-The core margin is 10.08 um on every side. The core area is the cell area of the synthesized netlist (synthesis buffers and tie cells excluded) plus the macro area, divided by the starting utilization of 53%. The die height H then follows from (4.5 H - 2 m)(H - 2 m) = core area, with m the margin, and the width is 4.5 H. At the planned 0.80 mm2 of cells this gives a die of about 3.84 mm by 0.854 mm. The first placement of the full RTL, whose netlist held 1.18 mm2 of cells, gave a die of 4,250.88 um by 944.58 um. ``flow/outline.tcl`` repeats the calculation at every run from the netlist being placed, rounds the width up to the 0.48 um column grid, and prints both figures.
+The core margin is 10.08 um on every side. The core area is the cell area of the synthesized netlist (synthesis buffers and tie cells excluded, every flop counted at the area of the scan twin that replaces it) plus the macro area, divided by the starting utilization of 53%. The die height H then follows from (4.5 H - 2 m)(H - 2 m) = core area, with m the margin, and the width is 4.5 H. At the planned 0.80 mm2 of cells this gives a die of about 3.84 mm by 0.854 mm. The full RTL with its scan flops holds 1.41 mm2 of cells, which gives a die of 4,479.36 um by 995.40 um (run place-5). ``flow/outline.tcl`` repeats the calculation at every run from the netlist being placed, rounds the width up to the 0.48 um column grid, and prints both figures.
 
 The width is at least the length that the north row needs, because the die could otherwise hold the cells and not the row. The west half of the north row holds the path memory and both magnitude tiles with two channels of 40 um (1,697.76 um), the east half the two work RAMs with one channel (1,410.98 um), and the pin gap is 250 um. The gap sits as near the die centre as the west half allows, and at most 150 um east of it. The shortest core that holds the row is then 3,358.74 um long with the gap 143.4 um east of the centre, so the die is never narrower than 3,378.9 um. If the row sets the width, the height is still the width divided by 4.5 and the starting utilization falls below 53%.
 
@@ -54,7 +54,7 @@ The north row is flush with the top of the core. The path memory starts at the w
 
 The south row stands on a lane band of 120.96 um (32 placement rows, the first row boundary above 120 um). The centre channel between the delay line and the FFT buffer is 50 um wide and centred on the die, and the snapshots follow east of the FFT buffer with 40 um channels. The row spans 2,082.75 um, from 441.64 um west of the centre to 1,641.11 um east of it.
 
-On the die of 944.58 um the logic band between the rows is 421 um tall under the magnitude tiles and 392 um under the work RAMs.
+On the die of 995.40 um the logic band between the rows is about 472 um tall under the magnitude tiles and 443 um under the work RAMs.
 
 Keep-outs
 ---------
@@ -89,11 +89,11 @@ Placement regions
 
 Each lane unit ``u_laneN`` is held in a region of the lane band centred under its pin group at (2N+1)/8 of the die width. A region is 110 um tall (the lane band less the halo of the south row) and as wide as the lane's cells need at the placement density of 60%, at least 100 um and at most a quarter of the die less 40 um. The deskew unit has a span of the same kind at the centre of the band. Under the south row, the lane band outside these spans is covered by a soft blockage, because logic placed there is cut off from its neighbours in the logic band by the macros. The region holds the lane's ``rx_clkN`` domain and the read side of its elastic buffer, so both Gray pointer buses stay inside it.
 
-The Viterbi decoder ``u_demod/u_vit`` is held in a region under the path memory, so that the add-compare-select loop stays short. The region is centred on the path memory and as wide as it, and as deep as the decoder's cells need at 60% density. Beyond 300 um of depth it grows wider instead, and it never extends past the west end of the core.
+The Viterbi decoder ``u_demod/u_vit`` has no region. A region under the path memory, made after global placement, moved its 14,000 cells by hundreds of microns into the detailed placer (run place-1), while the global placer alone keeps the add-compare-select network together under the path memory, where its connections pull it.
 
 The registers that take each SRAM's ``A_DOUT`` are found by connection and held in a strip 15.12 um deep along the macro's pin edge, just outside its halo, because the macros take 5.2 to 6.7 ns from clock to ``DOUT`` at the slow corner.
 
-The global placer of this OpenROAD release computes a negative utilization for a region beside fixed macros and then diverges, so the regions are created after global placement and timing repair, in the hook of detailed placement. Their cells are moved to the nearest point inside, and the detailed placer legalizes them there. The detailed placer ignores soft blockages and moves the cells of other units out of the lane regions, so the soft blockages of the lane band are made hard at the same time.
+The global placer of this OpenROAD release computes a negative utilization for a region beside fixed macros and then diverges, so the regions are created after global placement and timing repair, in the hook of detailed placement. Their cells are moved to the nearest point inside, and the detailed placer legalizes them there. The lane spans themselves carry soft blockages while the global placer runs, because it otherwise fills them with channelizer logic near the delay line and FFT buffer pins, which the detailed placer then leaves split across the south row (run place-2, -15.9 ns). In the hook of detailed placement the blockages over the lane spans are removed and the regions take their place. The detailed placer ignores soft blockages and moves the cells of other units out of the lane regions, so the remaining soft blockages of the lane band are made hard at the same time.
 
 Pins
 ----
