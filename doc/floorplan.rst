@@ -89,7 +89,7 @@ Placement regions
 
 Each lane unit ``u_laneN`` is held in a region of the lane band centred under its pin group at (2N+1)/8 of the die width. A region is 110 um tall (the lane band less the halo of the south row) and as wide as the lane's cells need at the placement density of 60%, at least 100 um and at most a quarter of the die less 40 um. The deskew unit has a span of the same kind at the centre of the band. Under the south row, the lane band outside these spans is covered by a soft blockage, because logic placed there is cut off from its neighbours in the logic band by the macros. The region holds the lane's ``rx_clkN`` domain and the read side of its elastic buffer, so both Gray pointer buses stay inside it.
 
-The Viterbi decoder ``u_demod/u_vit`` has no region. A region under the path memory, made after global placement, moved its 14,000 cells by hundreds of microns into the detailed placer (run place-1), while the global placer alone keeps the add-compare-select network together under the path memory, where its connections pull it.
+The Viterbi decoder ``u_demod/u_vit`` has no region. A region under the path memory, made after global placement, moved its 14,000 cells by hundreds of microns into the detailed placer (run place-1), while the global placer alone keeps the add-compare-select network together under the path memory. In run place-5, nine tenths of its 9,406 cells lie within 616 by 284 um there.
 
 The registers that take each SRAM's ``A_DOUT`` are found by connection and held in a strip 15.12 um deep along the macro's pin edge, just outside its halo, because the macros take 5.2 to 6.7 ns from clock to ``DOUT`` at the slow corner.
 
