@@ -7,6 +7,9 @@ STAMPS = $(abspath $(BUILD))/stamps
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK) VERILOG_FILES="$(abspath $(RTL))"
 
+# detailed routing runs on more threads, pinned so that runs repeat
+ROUTE_CORES = 8
+
 hash = $(shell cat $(1) /dev/null 2>/dev/null | sha1sum | cut -c1-16)
 chain = $(shell (echo $(1); cat $(2) /dev/null 2>/dev/null) | sha1sum | cut -c1-16)
 
@@ -17,8 +20,8 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/brx_func.sdc flow/synth_keep.tcl
 FLOORPLAN_INPUTS = flow/outline.tcl flow/rows.tcl flow/pins.tcl flow/macros.tcl flow/tracks.tcl \
                    flow/layers.tcl flow/grid.tcl flow/scan.tcl
 PLACE_INPUTS = flow/regions.tcl
-CTS_INPUTS = $(wildcard flow/cts*.tcl)
-ROUTE_INPUTS = $(wildcard flow/route*.tcl)
+CTS_INPUTS = flow/cts.mk $(wildcard flow/cts*.tcl)
+ROUTE_INPUTS = flow/route.mk $(wildcard flow/route*.tcl)
 
 SYNTH_KEY := $(call chain,$(RTL),$(SYNTH_INPUTS))
 FLOORPLAN_KEY := $(call chain,$(SYNTH_KEY),$(FLOORPLAN_INPUTS))
@@ -69,12 +72,12 @@ $(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
 
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 	rm -f $(STAMPS)/route-* $(STAMPS)/final-*
-	$(ORFS) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/final-*
-	$(ORFS) do-finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
 	touch $@
 
 clean:

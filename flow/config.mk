@@ -53,15 +53,7 @@ export PRE_DETAIL_PLACE_TCL = $(BRX_FLOW)/regions.tcl
 # the placement optimizer moves cells out of their regions
 export ENABLE_DPO = 0
 
-# clock tree
-# the kit's fanout limit of 8 binds the tree's leaves too
-export CTS_CLUSTER_SIZE = 8
-export CTS_BUF_DISTANCE = 100
-export SKIP_CTS_REPAIR_TIMING = 1
-export POST_CTS_TCL = $(BRX_FLOW)/cts.tcl
-export HOLD_SLACK_MARGIN = 0.03
-
-# routing
+# routing layers
 export MIN_ROUTING_LAYER = Metal2
 export MAX_ROUTING_LAYER = Metal5
 
@@ -69,3 +61,8 @@ export MAX_ROUTING_LAYER = Metal5
 # the stock reports cost minutes a stage on this block
 export NUM_CORES = 4
 export SKIP_REPORT_METRICS = 1
+
+# the clock tree and routing stages keep their settings apart, so that a
+# change there reruns only those stages
+include $(BRX_FLOW)/cts.mk
+include $(BRX_FLOW)/route.mk

@@ -1,0 +1,43 @@
+# sram antenna diodes
+# the SRAM abstracts carry no antenna values, so the router cannot see a long
+# net that ends on a macro pin. A diode is put beside every SRAM input and
+# beside every gate that an SRAM output drives.
+set block [ord::get_db_block]
+set diode_master [[ord::get_db] findMaster sg13g2_antennanp]
+set ::diodes 0
+
+proc ::antenna_diode {block master net x y} {
+  set diode [odb::dbInst_create $block $master "sram_antenna_$::diodes"]
+  [$diode findITerm A] connect $net
+  $diode setLocation [ord::microns_to_dbu $x] [ord::microns_to_dbu $y]
+  $diode setPlacementStatus PLACED
+  incr ::diodes
+}
+
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  set macro_bottom [ord::dbu_to_microns [[$macro getBBox] yMin]]
+  set macro_top [ord::dbu_to_microns [[$macro getBBox] yMax]]
+  foreach iterm [$macro getITerms] {
+    set net [$iterm getNet]
+    if {$net eq "NULL" || [$net getSigType] ne "SIGNAL"} continue
+    if {[$iterm isInputSignal]} {
+      set box [$iterm getBBox]
+      set x [ord::dbu_to_microns [expr {([$box xMin] + [$box xMax]) / 2}]]
+      set y [ord::dbu_to_microns [$box yMin]]
+      set y [expr {abs($y - $macro_bottom) < abs($y - $macro_top) ? $macro_bottom - 2.0 : $macro_top + 2.0}]
+      ::antenna_diode $block $diode_master $net $x $y
+    } elseif {[$iterm isOutputSignal]} {
+      foreach sink [$net getITerms] {
+        if {![$sink isInputSignal] || [[[$sink getInst] getMaster] isBlock]} continue
+        set location [[$sink getInst] getLocation]
+        ::antenna_diode $block $diode_master $net [ord::dbu_to_microns [lindex $location 0]] \
+          [ord::dbu_to_microns [lindex $location 1]]
+      }
+    }
+  }
+}
+puts "antenna: $::diodes diodes at SRAM pins"
+
+global_connect
+detailed_placement

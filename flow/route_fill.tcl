@@ -1,0 +1,3 @@
+# fill cells
+filler_placement $::env(FILL_CELLS)
+check_placement
