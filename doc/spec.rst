@@ -145,6 +145,8 @@ Outline
 
 The macros cover 889,347 um2: five 1P 512x32 of 416.64 x 191.34 um, the 2P 256x32 of 702.83 x 136.97 um, two 2P 512x32 of 685.49 x 219.77 um and the 1P 256x64 of 784.48 x 118.78 um. With a standard-cell area A at 53% starting utilization, macros included, the core area is (889,347 + A) / 0.53 and the 4.5:1 outline gives a width of the square root of 4.5 times that area. At A = 0.62 mm2 this is 3.58 mm by 0.80 mm. The north row needs 3,239 um of macros and gap plus its channels, so the width is the larger of the two. The first synthesis fixes A. The design as placed has 1.41 mm2 of cells with its scan flops, 2.3 times the plan's estimate, which gives a die of 4,479.36 by 995.40 um (run place-5). The Floorplan chapter gives the derivation.
 
+The RTL is frozen at this size. The die outline is 4,479.36 um wide and 995.40 um high, 4,458,755 um2 at 4.5:1, from the 53% starting utilization. A later change to the RTL needs a reason from a report, a review finding or a failing test, and is recorded in the review table.
+
 SRAM read
 ~~~~~~~~~
 

@@ -217,6 +217,35 @@ Every file is plain hex text for ``$readmemh``, one value a line, with the first
 
 Lane event records carry a time frame sampled in ``core_clk``, so bits 31 to 0 of their word may differ from the expected value by one. A completed wideband capture's command record (status 3) has bits 30 to 0 masked. A dump of a wideband capture appears in ``expect_command.hex`` as its header alone, with ``msg_last`` 0 and bits 31 to 0 masked. The testbench takes the record's length from the header and checks the entries against ``adc.hex`` from the start count of the capture record. The testbench's own reads (``ID`` after every core reset and ``GRID_CYCLES_MAX`` at the end) are not listed.
 
+Netlist and layout checks
+-------------------------
+
+Sign-off simulates the bench on the synthesized and final netlists and judges timing, power and the layout. Four scripts of the project cover what it leaves out. Each ends with ``RESULT PASS`` or ``RESULT FAIL`` and exits non-zero on a miss, a missing file or a line it cannot parse.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Checks
+     - Seen to fail on
+   * - ``tests/scan/run.sh [NETLIST]``
+     - Traces each of the eight chains in the netlist from ``scan_in`` to ``scan_out`` through scan flops, buffers and lockup latches, compares them with ``scan_chains.txt`` from the flow, requires every scan flop on a chain, and shifts random, all-zero, all-one and alternating patterns through all chains at once in ``shift`` conditions (``test_mode`` and ``scan_en`` high, ``rst_n`` high, lane resets low)
+     - a rewired ``SCD`` pin (chain broken), a scan enable tied low (3,174 mismatches), a chain list with a wrong length
+   * - ``tests/xprop/run.sh [NETLIST]``
+     - Four-state simulation in Icarus, on the RTL or a netlist, through reset and 400 idle core cycles and one register read. ``cmd_ready``, ``msg_valid``, ``msg_last`` and ``sync_n`` are never unknown after the third cycle of reset, and ``msg_data`` only while ``msg_valid`` is low
+     - ``msg_valid`` left out of its reset, in a copy of the RTL and of the netlist
+   * - ``scripts/report_gray_buses.tcl``
+     - Slowest bit (launch clock pin to capture ``D``, limit 4.0 ns) and bit-to-bit spread (arrival at ``D`` counted from the clock source, limit 1.0 ns) of the eight Gray pointer buses, at one corner a session
+     - a spread limit of 0.001 ns, the ``shift`` constraints in place of ``func``
+   * - ``scripts/report_clock_trees.tcl``
+     - Insertion and skew over the registers of the core tree (limits 2.7 and 0.6 ns) and of each lane tree (2.7 and 0.5 ns), from the latency at every sink, with the SRAM clock pins listed apart
+     - the placed database, which has no tree
+   * - ``scripts/report_utilization.tcl``
+     - Die and core outline, cell and macro area, utilization and cell counts, with the 4.5:1 aspect held within 1%
+     - an aspect of 4.0, a missing database
+
+The scan run uses two-state cell models that it writes from the typical Liberty at run time, because Verilator cannot run the kit's flop primitives. ``SIMULATOR=icarus`` runs it with the kit's four-state models instead, which takes about 18 minutes. Shift is simulated with zero delay, so hold at the lockup latches rests on timing analysis. The kit's flop models in Icarus get a 0.1 ns delay on ``Q`` in a wrapper, because with zero delay a flop behind a clock tree can take its neighbour's new value. For the four-state run, Yosys elaborates the RTL first because Icarus cannot read some of its assignment patterns, so ``if`` and ``case`` become multiplexers there, which pass unknowns more readily than the source. The lane inputs stay at 0 in that run, so no lane traffic is checked for unknowns.
+
 Known limits
 ------------
 

@@ -17,13 +17,35 @@ proc cells_of {prefix} {
   return $found
 }
 
-proc region {name insts x0 y0 x1 y1} {
+proc region {name insts x0 y0 x1 y1 {spread 0}} {
   set box [lmap value [list $x0 $y0 $x1 $y1] { ord::microns_to_dbu $value }]
   set region [odb::dbRegion_create [ord::get_db_block] $name]
   $region setRegionType INCLUSIVE
   odb::dbBox_create $region {*}$box
   set group [odb::dbGroup_create $region $name]
   lassign $box box_x0 box_y0 box_x1 box_y1
+
+  # cells pulled in at the nearest edge pile up there at full density, which
+  # the router cannot pass, so a large region takes its cells in columns of
+  # equal count by their placed x, each spread evenly by their placed y
+  if {$spread} {
+    set columns 16
+    set by_x [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 0] - [lindex [$b getLocation] 0]}}}} $insts]
+    set count [llength $by_x]
+    set column_width [expr {double($box_x1 - $box_x0) / $columns}]
+    for {set column 0} {$column < $columns} {incr column} {
+      set members [lrange $by_x [expr {$column * $count / $columns}] [expr {($column + 1) * $count / $columns - 1}]]
+      set members [lsort -command {apply {{a b} {expr {[lindex [$a getLocation] 1] - [lindex [$b getLocation] 1]}}}} $members]
+      set rank 0
+      foreach inst $members {
+        set x [expr {int($box_x0 + $column_width * ($column + ($rank % 3) / 3.0))}]
+        set y [expr {int($box_y0 + ($box_y1 - $box_y0) * ($rank + 0.5) / [llength $members])}]
+        $inst setLocation $x $y
+        incr rank
+      }
+    }
+  }
+
   foreach inst $insts {
     $group addInst $inst
     lassign [$inst getLocation] x y
@@ -98,5 +120,5 @@ foreach lane {0 1 2 3} {
     lassign $gap gap_x0 gap_x1
     set trim [expr {max($trim, min($x1, $gap_x1) - max($x0, $gap_x0))}]
   }
-  region lane$lane [cells_of u_lane$lane/] [expr {$x0 + $trim}] $core_y0 [expr {$x1 - $trim}] $band_top
+  region lane$lane [cells_of u_lane$lane/] [expr {$x0 + $trim}] $core_y0 [expr {$x1 - $trim}] $band_top 1
 }
