@@ -93,7 +93,7 @@ The Viterbi decoder ``u_demod/u_vit`` has no region. A region under the path mem
 
 The registers that take each SRAM's ``A_DOUT`` are found by connection and held in a strip 15.12 um deep along the macro's pin edge, just outside its halo, because the macros take 5.2 to 6.7 ns from clock to ``DOUT`` at the slow corner.
 
-The global placer of this OpenROAD release computes a negative utilization for a region beside fixed macros and then diverges, so the regions are created after global placement and timing repair, in the hook of detailed placement. Their cells are moved to the nearest point inside, and the detailed placer legalizes them there. The lane spans themselves carry soft blockages while the global placer runs, because it otherwise fills them with channelizer logic near the delay line and FFT buffer pins, which the detailed placer then leaves split across the south row (run place-2, -15.9 ns). In the hook of detailed placement the blockages over the lane spans are removed and the regions take their place. The detailed placer ignores soft blockages and moves the cells of other units out of the lane regions, so the remaining soft blockages of the lane band are made hard at the same time.
+The global placer of this OpenROAD release computes a negative utilization for a region beside fixed macros and then diverges, so the regions are created after global placement and timing repair, in the hook of detailed placement. The cells of an SRAM read strip are moved to the nearest point inside. A lane region takes its cells in 16 columns of equal count by their placed x and spreads each column evenly by placed y, because cells moved to the nearest point piled up along the region's edge at full density, and global routing could not clear the overflow over lane 2 (run place-6). The detailed placer then legalizes them. The lane spans themselves carry soft blockages while the global placer runs, because it otherwise fills them with channelizer logic near the delay line and FFT buffer pins, which the detailed placer then leaves split across the south row (run place-2, -15.9 ns). In the hook of detailed placement the blockages over the lane spans are removed and the regions take their place. The detailed placer ignores soft blockages and moves the cells of other units out of the lane regions, so the remaining soft blockages of the lane band are made hard at the same time.
 
 Pins
 ----
@@ -125,7 +125,7 @@ Pins are 0.3 um by 1.0 um on Metal4, at a pitch of 1.44 um (three Metal4 tracks)
 Routing layers
 --------------
 
-Signals are routed on Metal2 to Metal5 and reach the cells' pins on Metal1. The macros obstruct Metal1 to Metal4, so over them only Metal5 carries signals. Tracks are set on the cells' grid, 0.48 um in x and 0.42 um in y on Metal1 to Metal5. Global routing reduces the capacity of Metal2 by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%, which keeps Metal2 free for pin access and shortens detailed routing.
+Signals are routed on Metal2 to Metal5 and reach the cells' pins on Metal1. The macros obstruct Metal1 to Metal4, so over them only Metal5 carries signals. Tracks are set on the cells' grid, 0.48 um in x and 0.42 um in y on Metal1 to Metal5. Global routing reduces the capacity of Metal2 by 65%, Metal3 by 50% and Metal4 and Metal5 by 15%, which keeps Metal2 free for pin access and shortens detailed routing. The upper levels of the clock trees carry the tree builder's non-default rule, except in the lane trees. Lane 2 lies under the FFT buffer, and the router could clear its overflow only by taking the rule off one lane clock net after another, ten iterations each, so the lane clock nets are routed at default width and spacing from the start. Before global routing, an antenna diode (``sg13g2_antennanp``) is placed beside every SRAM input and beside every gate that an SRAM output drives, because the SRAM abstracts carry no antenna values.
 
 Power grid
 ----------
@@ -165,4 +165,6 @@ Each ``rx_clkN`` enters in the middle of its lane group and has its own ``brx_cl
 
 ``scan_clk`` reaches every tree through the same muxes when ``test_mode`` is high. The clock gates are ``sg13g2_slgcp_1`` behind ``brx_clock_gate``, with the test enable on ``scan_en``.
 
-The flow stops at detailed placement. The clock tree scripts are not written yet, so none of the tree figures above has been measured.
+The trees are built by the flow's tree builder with sink clusters of 8 and buffers every 300 um, and the SRAM clock pins hang on the same tree as the clock gates, ahead of the registers. Measured with placement parasitics in run cts-2, the lane trees meet their limits (insertion up to 2.04 ns, skew 0.15 to 0.49 ns at the slow corner), and the core tree misses both (4.14 ns and 1.47 ns slow, 2.29 ns and 0.93 ns fast). The tree builder balances the register tree against the gated branches by a chain of twelve delay buffers at its root, and the gated branches of the Viterbi path metrics and the phase ring spread over up to 1.4 mm. The two acquisition pipes' gated branches arrive first and set the skew.
+
+Scan chains are stitched after placement, in eight stripes of equal count along the die, each running down the west half of its stripe and back up the east half, so that both ends lie near the scan pins. A lockup latch (``sg13g2_dllrq_1``, clocked by the tree it leaves) is put wherever a chain passes between the core tree and a lane tree, and no chain ends on a synchronizer's first stage.

@@ -69,3 +69,30 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - not run
      - not run
      - 81,714 (96,538 instances)
+   * - cts-1
+     - ``6528674``
+     - clock tree, scan chains
+     - +0.04
+     - 0.00
+     - +0.03 (flow)
+     - overflow over lane 2
+     - not run
+     - 
+   * - place-6
+     - ``d652373``
+     - detailed placement, lane cells spread
+     - +0.25
+     - 0.00
+     - not run
+     - not run
+     - not run
+     - 
+   * - cts-2
+     - ``d652373``
+     - clock tree, scan chains
+     - +0.03
+     - 0.00
+     - +0.03 (flow)
+     - 18 gcells after the lane trees lost their non-default rule
+     - not run
+     - 

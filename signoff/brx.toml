@@ -1,5 +1,7 @@
 include = "signoff/brx.limits.toml"
 design = "design.json"
+# the block is large for the decks and the gate-level runs
+patience = 4
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/brx/base/1_2_yosys.v"

@@ -352,6 +352,8 @@ The link takes one cycle more than its share of the budget, because it is regist
      - 9
      - 9
 
+The latency check was seen to fail on a copy of the RTL in which six extra ``core_clk`` register stages were inserted after the write pointer synchronizer (``u_write_sync``) of every lane receiver. In run ``sweep_skew0`` the copy reported 15 cycles on the marker and on the data and failed with "deskew latency above 14 core cycles", while the unchanged RTL gave 9 cycles in the same run.
+
 Known limitations
 ^^^^^^^^^^^^^^^^^
 

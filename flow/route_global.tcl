@@ -41,3 +41,18 @@ puts "antenna: $::diodes diodes at SRAM pins"
 
 global_connect
 detailed_placement
+
+# lane clock nets
+# the lane trees lie under the south row, where the router had to take the
+# non-default rule off one lane clock net at a time to clear the overflow,
+# ten iterations a net, so the lane trees are routed at default width and
+# spacing from the start
+set lane_clock_nets 0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK" || [$net getNonDefaultRule] eq "NULL"} continue
+  if {[string match *u_lane* [$net getName]]} {
+    $net setNonDefaultRule NULL
+    incr lane_clock_nets
+  }
+}
+puts "routing: $lane_clock_nets lane clock nets at default width and spacing"

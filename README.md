@@ -46,12 +46,17 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 
 | Command | Result |
 |---|---|
-| `sh .ci/run` | The test command: sign-off of lock, design, bench and mutants, the model tests, the flow through global placement, the early sign-off of the placed database and the floorplan check |
+| `sh .ci/run` | The test command: sign-off of lock, design, bench and mutants, the model tests, the four-state reset run on the RTL, the flow through placement, the early sign-off of the placed database and the floorplan check |
 | `python3 -m unittest discover model/tests` | Tests of the reference model |
 | `python3 scripts/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the reference model |
 | `bash tests/unit/UNIT/run.sh` | Unit testbench of `lane`, `chan`, `edet`, `acq`, `demod` or `ctrl` |
-| `make synth`, `make floorplan`, `make place` | Flow stages into `build/`, each restarted only when the content of its inputs changes |
-| `signoff run signoff/brx.toml` | Full sign-off once the layout exists |
+| `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages into `build/`, each restarted only when the content of its inputs changes; `make final` gives `6_final.odb`, `6_final.gds` and `6_final.v` |
+| `signoff run signoff/brx.toml` | Full sign-off of the routed block |
+| `sh tests/scan/run.sh [NETLIST]` | Scan shift through the eight chains of a stitched netlist (default `build/orfs/results/ihp-sg13g2/brx/base/6_final.v`, with `scan_chains.txt` beside it) in Verilator, or with four-state values in Icarus under `SIMULATOR=icarus` |
+| `sh tests/xprop/run.sh [NETLIST]` | Four-state simulation in Icarus, on the RTL or a gate netlist, in which no control output may be unknown after reset |
+| `env BRX_ODB=... BRX_SDC=flow/brx_func.sdc BRX_CORNER=slow\|fast [BRX_SPEF=...] openroad -exit -no_init -no_splash scripts/report_gray_buses.tcl` | Slowest bit and bit-to-bit spread of the eight Gray pointer buses at one corner |
+| `env BRX_ODB=... BRX_SDC=... BRX_CORNER=... [BRX_SPEF=...] openroad -exit -no_init -no_splash scripts/report_clock_trees.tcl` | Insertion and skew of the core and lane trees at one corner |
+| `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/report_utilization.tcl` | Outline, areas, utilization and cell counts |
 
 `build/` may be a link to a cache folder. BRX is one flat block, so flat timing across a hierarchy does not apply.
 
