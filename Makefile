@@ -7,8 +7,8 @@ STAMPS = $(abspath $(BUILD))/stamps
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK) VERILOG_FILES="$(abspath $(RTL))"
 
-# detailed routing runs on more threads, pinned so that runs repeat
-ROUTE_CORES = 8
+# routing runs on more threads, pinned so that runs repeat
+ROUTE_CORES = 12
 
 hash = $(shell cat $(1) /dev/null 2>/dev/null | sha1sum | cut -c1-16)
 chain = $(shell (echo $(1); cat $(2) /dev/null 2>/dev/null) | sha1sum | cut -c1-16)
@@ -67,7 +67,7 @@ $(STAMPS)/cts-$(CTS_KEY): $(STAMPS)/place-$(PLACE_KEY)
 
 $(STAMPS)/grt-$(GRT_KEY): $(STAMPS)/cts-$(CTS_KEY)
 	rm -f $(STAMPS)/grt-* $(STAMPS)/route-* $(STAMPS)/final-*
-	$(ORFS) do-5_1_grt
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-5_1_grt
 	touch $@
 
 $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)

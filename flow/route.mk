@@ -5,6 +5,14 @@ export PRE_GLOBAL_ROUTE_TCL = $(BRX_FLOW)/route_global.tcl
 # around them
 export PRE_DETAIL_ROUTE_TCL = $(BRX_FLOW)/route_fill.tcl
 
-# a run that still overflows after its iterations goes on to detailed
-# routing, so that its result can be read
-export GLOBAL_ROUTE_ARGS = -congestion_iterations 10 -congestion_report_iter_step 5 -allow_congestion -verbose
+# ten iterations left 18 gcells in overflow beside the south row's centre
+# gap, and thirty cleared them in three and a half minutes. A run that still
+# overflows goes on to detailed routing, so that its result can be read.
+export GLOBAL_ROUTE_ARGS = -congestion_iterations 30 -congestion_report_iter_step 5 -allow_congestion -verbose
+
+# incremental global routing after repair stalled for over half an hour on
+# gcells left in overflow, and then stopped (GRT-0232), because each later
+# call of the router drops -allow_congestion. Global routing goes without
+# repair, and what setup and hold it leaves stays for an ECO on the routed
+# database.
+export SKIP_INCREMENTAL_REPAIR = 1
