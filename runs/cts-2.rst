@@ -28,3 +28,7 @@ Scan stitching made eight chains of 1,552 or 1,553 flops with 36 lockup latches.
      - 2.7 and 0.5
 
 The lane trees are tighter than in cts-1 because their cells are spread over the regions. The core tree misses its limits for the reasons given in cts-1. Its twelve SRAM clock pins arrive 0.5 to 1.3 ns ahead of the registers at the slow corner.
+
+The Gray pointer buses meet their limits on this database (``cts-2/gray_buses_slow.txt`` and ``cts-2/gray_buses_fast.txt``). The largest spread is 0.24 ns and the slowest bit 0.52 ns at the slow corner (lane 0's and lane 3's read pointers), and 0.13 ns and 0.22 ns at the fast corner, against 1.0 ns and 4.0 ns. Each bus stays inside its lane region.
+
+.. image:: cts-2/layout.jpg

@@ -1,0 +1,26 @@
+route-1: global and detailed routing of cts-2
+=============================================
+
+Global routing of cts-2 took three attempts. In the first, the router took the tree builder's non-default rule off lane 2's clock nets one at a time to clear overflow, with ten iterations for each net, and had removed four after 20 minutes, so it was stopped. In the second, the lane clock nets lost the rule before routing (``flow/route_global.tcl``), and ten iterations left 18 gcells in overflow at the edges of the gap between the delay line and the FFT buffer. Repair at global routing then took setup from -0.49 ns to +0.001 ns and started on 300 hold endpoints, but the incremental routing after it searched the overflowing gcells for 46 minutes and stopped with GRT-0232, because every later call of the router drops ``-allow_congestion``. In the third, thirty iterations cleared the overflow in 2.6 minutes, and repair at global routing was left out (``SKIP_INCREMENTAL_REPAIR``), so the routed database carries the timing of the clock-tree stage.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Attempt
+     - Change
+     - Overflow
+     - Result
+   * - 1
+     - as cts-2
+     - not converged
+     - stopped after 20 minutes
+   * - 2
+     - lane clock nets without the non-default rule, ten iterations
+     - 18 gcells
+     - GRT-0232 after repair, 46 minutes
+   * - 3
+     - thirty iterations, no repair at global routing
+     - none
+     - 10.4 minutes with pin access on twelve threads
+
+Global routing used 28.7% of the derated capacity. Antenna repair at global routing inserted 125 diodes, beside the 2,302 put at the SRAM pins before it.

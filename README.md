@@ -2,43 +2,47 @@
 
 BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It takes four 8b/10b lanes from the ADC link PHY on recovered clocks, aligns them through elastic buffers and a deskew unit, splits the 20 MHz IF into 64 channels, detects and acquires bursts over 32 Doppler-rate hypotheses, demodulates PSK and GMSK in four contexts, decodes them with a shared 64-state Viterbi decoder, and sends message records to the payload data handler. The core runs at 120 MHz, with nine SRAM macros.
 
-![Placed BRX, run place-5: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/place-5/layout.jpg)
+![Clock-tree stage of BRX, run cts-2: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/cts-2/layout.jpg)
 
-The design is not signed off. It stands at a placed database of the full design with scan flops, and the first full pass through scan stitching, clock trees, routing and GDS has not been made, so most sign-off checks have not run.
+The design is not signed off. The RTL is frozen at the full design, and the layout has been taken through scan stitching, clock trees and global routing into detailed routing (run route-1). The sign-off run of the routed block is not complete, so most layout and timing checks have no result yet.
 
 ## Targets and results
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C | WNS +0.25 ns, TNS 0 after placement with scan flops, before the clock tree (no extracted sign-off timing yet) | place-5 |
-| Hold, 50 ps at both corners | 0 ns slack | not measured (no clock tree) | |
+| Core clock | 120 MHz (8.333 ns) at 1.08 V, 125 C | +0.031 ns in the flow's timing after the clock tree, with placement parasitics; -0.49 ns at global routing before repair, which route-1 leaves out; no extracted sign-off timing yet | cts-2, route-1 |
+| Hold, 50 ps at both corners | 0 ns slack | +0.031 ns in the flow's timing after the clock tree; not measured on the routed block | cts-2 |
 | Uncertainty, port delays, crossing bounds | as specified | in the constraints; early sign-off passes sdc, constrained and exceptions | place-5 early sign-off |
-| Core tree insertion and skew | 2.7 ns, 0.6 ns | not built | |
-| Lane tree insertion and skew | 2.7 ns, 0.5 ns | not built | |
-| Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | not measured (needs the routed database) | |
+| Core tree insertion and skew | 2.7 ns, 0.6 ns | 4.14 ns and 1.47 ns slow, 2.29 ns and 0.93 ns fast, placement parasitics (miss) | cts-2 |
+| Lane tree insertion and skew | 2.7 ns, 0.5 ns | up to 2.04 ns and 0.15 to 0.49 ns slow, up to 0.99 ns and 0.07 to 0.30 ns fast, placement parasitics | cts-2 |
+| Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | at most 0.24 ns and 0.52 ns slow, 0.13 ns and 0.22 ns fast, placement parasitics on the clock-tree database; not measured on the routed block | cts-2 |
 | Deskew latency, last marker to channelizer | 14 core cycles | 9 to 10 | `tests/unit/lane/run.sh` |
-| Outline | 4.5:1 at 53% | 4,479.36 x 995.40 um, 53.0% with scan flops | place-5 |
+| Outline | 4.5:1 at 53% | 4,479.36 x 995.40 um (4,458,755 um2), 53.0% starting utilization with scan flops | place-5, place-6 |
 | Static IR drop | 3% a rail | not analysed | |
 | Acquisition grid | 80,000 cycles | 58,792 | bench run `workload` |
 | Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | bit-exact in four runs that cover every skew difference | bench runs `sweep_*` |
-| Size | about 31,000 instances | 81,714 cells after synthesis, 96,538 instances after placement | synth-1, place-5 |
-| Sign-off | SIGNOFF PASS | design, bench and mutants pass (26 of 30 mutants over all modules); the full run has not been made | CI |
+| Scan | eight chains, full scan | 12,417 scan flops in eight chains of 1,552 or 1,553, 36 lockup latches; shift run passes on the stitched netlist of the trial stitch | cts-2, `tests/scan/run.sh` |
+| Size | about 31,000 instances | 81,714 cells after synthesis, about 103,000 instances after the clock tree | synth-1, cts-2 |
+| Sign-off | SIGNOFF PASS | lock, design, size, bench and coverage pass at this commit; the routed block has not been signed off | sign-off of the sources |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface and review table, a bit-exact reference model and its tests, and the whole RTL at full size with two acquisition pipes.
-- Self-checking testbench of ten runs, all bit-exact against the model (`signoff run signoff/brx.toml --only design,bench,mutants`: PASS, 186 s of simulation).
-- Unit testbenches of every unit, each shown to fail on a bad input.
-- Constraints for `func` and `shift`, the designed floorplan, pins, power grid, scan replacement and placement, rebuilt by `make place`, meeting setup at placement.
+- Specification, interface and review table, a bit-exact reference model and its tests, and the whole RTL at full size with two acquisition pipes. The RTL is frozen (see the specification's budgets for the outline).
+- Self-checking testbench of ten runs, all bit-exact against the model, with 90% line and branch coverage.
+- Unit testbenches of every unit, each shown to fail on a bad input, among them the deskew latency check.
+- Constraints for `func` and `shift`, the designed floorplan, pins, power grid, scan replacement and placement, scan stitching by location with lockup latches, clock trees, and global routing with no overflow, rebuilt by `make`.
+- Own checks for scan shift, four-state reset, Gray buses, clock trees and utilization, each shown to fail on a bad input.
 
 Open:
 
+- Detailed routing, GDS and the sign-off run of the routed block, and with them extracted timing in both modes, IR drop, DRC and LVS.
+- The core clock tree misses its insertion and skew limits (cts-2).
+- Timing repair at global routing, and the ECO stage on the routed database, which should take up what setup and hold leave.
 - The block is 2.6 times the planned size of about 31,000 instances (see synth-1), so its die is larger than the plan's 3.8 by 0.84 mm (4.48 by 1.00 mm).
-- Scan chains are not stitched, and no clock tree, routing, GDS, IR-drop analysis or Gray bus report exists yet.
-- The bench takes 186 s, over the 40 s that keeps gate simulation and mutants quick, and four mutants over all modules survive (listed in the verification chapter).
-- Coverage is not measured before RTL freeze. Open sign-off items are listed in `signoff/pending`.
+- The bench takes 206 s, over the 40 s that keeps gate simulation and mutants quick, and four mutants over all modules survived at the last mutant run (listed in the verification chapter).
+- Open sign-off items are listed in `signoff/pending`.
 
 ## Building and testing
 
