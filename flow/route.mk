@@ -1,9 +1,10 @@
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BRX_FLOW)/route_global.tcl
 
-# fill cells go in ahead of detailed routing, so that the router works
-# around them
-export PRE_DETAIL_ROUTE_TCL = $(BRX_FLOW)/route_fill.tcl
+# fill without decap cells, placed after detailed routing, because antenna
+# repair after routing needs room for its diodes (DPL-0036 with fill placed
+# first)
+export FILL_CELLS = sg13g2_fill_1 sg13g2_fill_2
 
 # ten iterations left 18 gcells in overflow beside the south row's centre
 # gap, and thirty cleared them in three and a half minutes. A run that still

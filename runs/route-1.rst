@@ -24,3 +24,32 @@ Global routing of cts-2 took three attempts. In the first, the router took the t
      - 10.4 minutes with pin access on twelve threads
 
 Global routing used 28.7% of the derated capacity. Antenna repair at global routing inserted 125 diodes, beside the 2,302 put at the SRAM pins before it.
+
+Detailed routing on twelve threads converged in five iterations and 44 minutes, after 11 minutes of pin access (``route-1/detailed_route.txt``). The first iteration left 25,354 violations, mostly Metal2 spacing and shorts, and the fifth none.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Iteration
+     - Violations
+     - Minutes
+   * - 0
+     - 25,354
+     - 14.4
+   * - 1
+     - 5,864
+     - 13.4
+   * - 2
+     - 5,229
+     - 9.5
+   * - 3
+     - 144
+     - 6.0
+   * - 4
+     - 3
+     - 0.5
+   * - 5
+     - 0
+     - 0.0
+
+The run then stopped. Antenna repair after routing found 10 violations and inserted 14 diodes, but the fill cells had been placed ahead of detailed routing, so the detailed placer found no room for the diodes (DPL-0036), and the routed database was not written. The fill cells now go in after routing, as in the stock flow, and detailed routing was started again from the same global routing. That run had not ended when these records were written, so this run has no routed database, GDS, extracted timing or sign-off result.

@@ -1,3 +1,0 @@
-# fill cells
-filler_placement $::env(FILL_CELLS)
-check_placement
