@@ -96,3 +96,21 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 18 gcells after the lane trees lost their non-default rule
      - not run
      - 
+   * - route-1
+     - ``317f61c``
+     - detailed routing, stopped at antenna repair
+     - 
+     - 
+     - 
+     - none
+     - 0 before antenna repair
+     - 
+   * - signoff-1
+     - ``3ebfc79``
+     - sign-off of the sources
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 81,705
