@@ -106,7 +106,7 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 0 before antenna repair
      - 
    * - signoff-1
-     - ``3ebfc79``
+     - ``bd63372``
      - sign-off of the sources
      - 
      - 

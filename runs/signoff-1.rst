@@ -1,7 +1,7 @@
 signoff-1: sign-off of the sources
 ==================================
 
-``signoff run signoff/brx.toml --only lock,design,bench,coverage,mutants,size --record`` at the commit that records cts-2 (``signoff-1/sources.txt``). These checks need only the RTL, the bench and the synthesized netlist, and they ran while the block was routed. All six pass, and their figures are the first rows of ``runs/signoff.csv``.
+``signoff run signoff/brx.toml --only lock,design,bench,coverage,mutants,size --record`` at commit ``bd63372`` (``signoff-1/sources.txt``). These checks need only the RTL, the bench and the synthesized netlist, and they ran while the block was routed. All six pass, and their figures are the first rows of ``runs/signoff.csv``.
 
 .. list-table::
    :header-rows: 1
