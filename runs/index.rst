@@ -97,7 +97,7 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - not run
      - 
    * - route-1
-     - ``317f61c``
+     - ``bd63372``
      - detailed routing, stopped at antenna repair
      - 
      - 
