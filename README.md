@@ -23,14 +23,14 @@ The design is not signed off. The RTL is frozen at the full design, and the layo
 | Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | bit-exact in four runs that cover every skew difference | bench runs `sweep_*` |
 | Scan | eight chains, full scan | 12,417 scan flops in eight chains of 1,552 or 1,553, 36 lockup latches; shift run passes on the stitched netlist of the trial stitch | cts-2, `tests/scan/run.sh` |
 | Size | about 31,000 instances | 81,714 cells after synthesis, about 103,000 instances after the clock tree | synth-1, cts-2 |
-| Sign-off | SIGNOFF PASS | lock, design, size, bench and coverage pass at this commit; the routed block has not been signed off | sign-off of the sources |
+| Sign-off | SIGNOFF PASS | lock, design, size, bench, coverage (98.1% of lines, 97.0% of branches) and mutants (26 of 30, and 18 of 20 in control logic) pass; the routed block has not been signed off | signoff-1 |
 
 ## Closed and open
 
 Closed:
 
 - Specification, interface and review table, a bit-exact reference model and its tests, and the whole RTL at full size with two acquisition pipes. The RTL is frozen (see the specification's budgets for the outline).
-- Self-checking testbench of ten runs, all bit-exact against the model, with 90% line and branch coverage.
+- Self-checking testbench of ten runs, all bit-exact against the model, with 98.1% line and 97.0% branch coverage, passing the mutant bars (signoff-1).
 - Unit testbenches of every unit, each shown to fail on a bad input, among them the deskew latency check.
 - Constraints for `func` and `shift`, the designed floorplan, pins, power grid, scan replacement and placement, scan stitching by location with lockup latches, clock trees, and global routing with no overflow, rebuilt by `make`.
 - Own checks for scan shift, four-state reset, Gray buses, clock trees and utilization, each shown to fail on a bad input.
@@ -41,7 +41,7 @@ Open:
 - The core clock tree misses its insertion and skew limits (cts-2).
 - Timing repair at global routing, and the ECO stage on the routed database, which should take up what setup and hold leave.
 - The block is 2.6 times the planned size of about 31,000 instances (see synth-1), so its die is larger than the plan's 3.8 by 0.84 mm (4.48 by 1.00 mm).
-- The bench takes 206 s, over the 40 s that keeps gate simulation and mutants quick, and four mutants over all modules survived at the last mutant run (listed in the verification chapter).
+- The bench takes 206 s, over the 40 s that keeps gate simulation and mutants quick, and four mutants over all modules and two in control logic survive (signoff-1, listed in the verification chapter).
 - Open sign-off items are listed in `signoff/pending`.
 
 ## Building and testing
