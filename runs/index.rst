@@ -97,14 +97,14 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - not run
      - 
    * - route-1
-     - ``bd63372``
-     - detailed routing, stopped at antenna repair
-     - 
-     - 
-     - 
+     - ``317f61c``
+     - detailed routing, fill, final database
+     - -2.81 (extracted)
+     - -83.85
+     - -0.49 (extracted)
      - none
-     - 0 before antenna repair
-     - 
+     - 0 (router)
+     - 105,428 instances, fill aside
    * - signoff-1
      - ``bd63372``
      - sign-off of the sources

@@ -52,4 +52,33 @@ Detailed routing on twelve threads converged in five iterations and 44 minutes, 
      - 0
      - 0.0
 
-The run then stopped. Antenna repair after routing found 10 violations and inserted 14 diodes, but the fill cells had been placed ahead of detailed routing, so the detailed placer found no room for the diodes (DPL-0036), and the routed database was not written. The fill cells now go in after routing, as in the stock flow, and detailed routing was started again from the same global routing. That run had not ended when these records were written, so this run has no routed database, GDS, extracted timing or sign-off result.
+The run then stopped. Antenna repair after routing found 10 violations and inserted 14 diodes, but the fill cells had been placed ahead of detailed routing, so the detailed placer found no room for the diodes (DPL-0036), and the routed database was not written. The fill cells (``sg13g2_fill_1`` and ``sg13g2_fill_2``, no decap) now go in after routing, as in the stock flow, and detailed routing was run again from the same global routing at commit ``317f61c``. It converged to no violations in the same five iterations, and two rounds of antenna repair left no antenna violation. Routing took 58 minutes in all. The final database holds 545,352 instances, 439,924 of them fill, and the cells take 59.7% of the core (``route-1/utilization.txt``).
+
+.. image:: route-1/layout.jpg
+
+Parts of sign-off ran on the routed database before this record was written (``route-1/signoff_excerpt.txt``). Placement, antenna, structure, parasitics and corners pass. Slack, electrical and crossings fail, and the remaining checks had not ended or had not been started.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Mode, corner
+     - Setup slack (ns)
+     - Hold slack (ns)
+   * - ``func``, slow
+     - -2.81 (236 endpoints)
+     - -0.49 (47 endpoints)
+   * - ``func``, fast
+     - +2.82
+     - -0.32 (238 endpoints)
+   * - ``shift``, slow
+     - +16.76
+     - -0.50 (70 endpoints)
+   * - ``shift``, fast
+     - +18.01
+     - -0.39 (309 endpoints)
+
+The worst path of each is in ``route-1/paths``. Setup fails on the channelizer's accumulators, whose long nets keep slews of up to 4.3 ns because global routing went without ``repair_design`` and timing repair. Hold fails on scan hops inside lane 2 and, in ``shift``, on the lanes' Gray pointers into their first synchronizer stages, which are same-clock paths when ``scan_clk`` drives both trees. Crossings finds that bit 4 of each write pointer is launched by ``write_binary[4]``, which the crossing entry does not name, and that two chains pass from a synchronizer's first stage into a lockup latch. All of these are for an ECO round and a change to the stitching, and none was made.
+
+The scan shift run on the final netlist passes through all eight chains (``route-1/scan_run.txt``), and so does the four-state reset run (``route-1/xprop_run.txt``).
+
+Not run on this database: gate simulation, equivalence, the RTL comparison, power, IR drop, DRC and LVS, the Gray bus and tree reports with extracted parasitics. The macros, grid, routing, clocks, sdc, constrained and exceptions checks had not ended.
