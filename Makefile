@@ -77,7 +77,7 @@ $(STAMPS)/route-$(ROUTE_KEY): $(STAMPS)/grt-$(GRT_KEY)
 
 $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	rm -f $(STAMPS)/final-*
-	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish
+	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish do-gds
 	touch $@
 
 clean:
