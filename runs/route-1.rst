@@ -56,7 +56,7 @@ The run then stopped. Antenna repair after routing found 10 violations and inser
 
 .. image:: route-1/layout.jpg
 
-Parts of sign-off ran on the routed database before this record was written (``route-1/signoff_excerpt.txt``). Placement, antenna, structure, parasitics and corners pass. Slack, electrical and crossings fail, and the remaining checks had not ended or had not been started.
+Parts of sign-off ran on the routed database before this record was written (``route-1/signoff_excerpt.txt``). Placement, grid, antenna, structure, parasitics and corners pass. Slack, electrical and crossings fail, and the remaining checks had not ended or had not been started.
 
 .. list-table::
    :header-rows: 1
@@ -81,4 +81,4 @@ The worst path of each is in ``route-1/paths``. Setup fails on the channelizer's
 
 The scan shift run on the final netlist passes through all eight chains (``route-1/scan_run.txt``), and so does the four-state reset run (``route-1/xprop_run.txt``).
 
-Not run on this database: gate simulation, equivalence, the RTL comparison, power, IR drop, DRC and LVS, the Gray bus and tree reports with extracted parasitics. The macros, grid, routing, clocks, sdc, constrained and exceptions checks had not ended.
+Not run on this database: gate simulation, equivalence, the RTL comparison, power, IR drop, DRC and LVS, the Gray bus and tree reports with extracted parasitics. The macros, routing, clocks, sdc, constrained and exceptions checks had not ended.

@@ -23,7 +23,7 @@ The design is not signed off. The RTL is frozen at the full design, and the layo
 | Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | bit-exact in four runs that cover every skew difference | bench runs `sweep_*` |
 | Scan | eight chains, full scan | 12,417 scan flops in eight chains of 1,552 or 1,553, 36 lockup latches; the shift run passes on the final netlist | cts-2, route-1 |
 | Size | about 31,000 instances | 81,705 cells after synthesis, buffers and ties aside; 105,428 instances after routing, fill aside | signoff-1, route-1 |
-| Sign-off | SIGNOFF PASS | lock, design, size, bench, coverage (98.1% of lines, 97.0% of branches) and mutants (26 of 30, and 18 of 20 in control logic) pass; on the routed block placement, antenna, structure, parasitics and corners pass, slack, electrical and crossings fail, and the rest was not finished | signoff-1, route-1 |
+| Sign-off | SIGNOFF PASS | lock, design, size, bench, coverage (98.1% of lines, 97.0% of branches) and mutants (26 of 30, and 18 of 20 in control logic) pass; on the routed block placement, grid, antenna, structure, parasitics and corners pass, slack, electrical and crossings fail, and the rest was not finished | signoff-1, route-1 |
 
 ## Closed and open
 
