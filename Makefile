@@ -21,7 +21,7 @@ SYNTH_INPUTS = $(RTL) flow/config.mk flow/brx_func.sdc flow/synth_keep.tcl
 FLOORPLAN_INPUTS = flow/outline.tcl flow/rows.tcl flow/pins.tcl flow/macros.tcl flow/tracks.tcl \
                    flow/layers.tcl flow/grid.tcl flow/scan.tcl
 PLACE_INPUTS = flow/regions.tcl
-CTS_INPUTS = flow/cts.mk $(wildcard flow/cts*.tcl) flow/lane_groups.tcl
+CTS_INPUTS = flow/cts.mk $(wildcard flow/cts*.tcl) flow/core_tree.tcl flow/lane_groups.tcl
 ROUTE_INPUTS = flow/route.mk $(wildcard flow/route*.tcl)
 ECO_INPUTS = flow/eco.tcl
 VIEWS_INPUTS = $(wildcard flow/views*.tcl) flow/brx_scan_ports.sdc flow/brx_shift.sdc

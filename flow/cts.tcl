@@ -1,3 +1,7 @@
+# SRAM clock branches of the core tree, held back while the builder balanced
+# the registers (flow/core_tree.tcl)
+::core_tree_connect_srams
+
 # a tree buffer drives at most eight loads, the kit's fanout limit. The
 # builder leaves the roots of some compact gated branches driving all of
 # their leaf buffers (32 under the channelizer's integrator clock, 16 under

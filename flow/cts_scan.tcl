@@ -237,3 +237,8 @@ unset_case_analysis [get_ports scan_en]
 estimate_parasitics -placement
 repair_design
 detailed_placement
+
+# the planned core tree: trunk, taps, gate copies and SRAM branches
+# (Floorplan, Planned core tree); the tree builder grows the leaf clusters
+# under the taps, and flow/cts.tcl connects the SRAM branches after it
+source $::env(BRX_FLOW)/core_tree.tcl

@@ -90,6 +90,43 @@ log_cmd global_route -start_incremental
 
 repair_design_helper
 ::eco_report "after repair_design"
+
+# SRAM inputs over their slew limit
+# repair_design reported eight data inputs of the delay line over the
+# macro's 0.595 ns limit at slow and left them (eco-2, up to 0.814 ns): each
+# is driven by a small buffer that repair put far from the macro, over a
+# wire of about 0.1 pF. Each SRAM input over 0.5 ns gets a stronger driver:
+# a buffer driving it is sized up to sg13g2_buf_8, and any other driver gets
+# an sg13g2_buf_8 beside the pin.
+set strong 0
+foreach macro [$block getInsts] {
+  if {![[$macro getMaster] isBlock]} continue
+  foreach iterm [$macro getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    if {[[$iterm getNet] getSigType] ne "SIGNAL"} continue
+    set pin [get_pins [$macro getName]/[[$iterm getMTerm] getName]]
+    set slew [get_property $pin slew_max]
+    if {$slew eq "" || $slew <= 0.5} continue
+    set driver ""
+    foreach other [[$iterm getNet] getITerms] {
+      if {[$other isOutputSignal]} { set driver [$other getInst] }
+    }
+    if {$driver ne "" && [regexp {^sg13g2_buf_[124]$} [[$driver getMaster] getName]]} {
+      log_cmd replace_cell [$driver getName] sg13g2_buf_8
+    } else {
+      lassign [$iterm getAvgXY] ok x y
+      set box [$macro getBBox]
+      set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [ord::microns_to_dbu 6.0] : [$box yMax] + [ord::microns_to_dbu 6.0]}]
+      insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pin \
+        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+        -buffer_name "eco_sram_slew_$strong" -net_name "eco_sram_slew_${strong}_net"
+    }
+    puts [format "eco: %s/%s at %.3f ns gets a stronger driver" [$macro getName] [[$iterm getMTerm] getName] $slew]
+    incr strong
+  }
+}
+puts "eco: $strong SRAM inputs over 0.5 ns given a stronger driver"
+::eco_report "after the SRAM input drivers"
 repair_timing_helper
 ::eco_report "after repair_timing"
 
@@ -157,6 +194,8 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
   repair_antennas
   log_cmd detailed_route {*}$arguments
 }
+# diodes of lane nets back into their lanes (flow/lane_groups.tcl)
+::brx_route_lane_diodes $arguments
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 

@@ -90,3 +90,88 @@ proc ::brx_join_lane_groups {} {
   puts "lane groups: $joined cells joined their lane's region"
   return $joined
 }
+
+# cells of a lane's group that stand outside its region
+proc ::brx_lane_strays {} {
+  set block [ord::get_db_block]
+  set strays {}
+  foreach group [$block getGroups] {
+    if {![string match lane* [$group getName]] || [$group getRegion] eq "NULL"} continue
+    set boxes [[$group getRegion] getBoundaries]
+    foreach inst [$group getInsts] {
+      set box [$inst getBBox]
+      set inside 0
+      foreach region $boxes {
+        if {[$box xMin] >= [$region xMin] && [$box xMax] <= [$region xMax] &&
+            [$box yMin] >= [$region yMin] && [$box yMax] <= [$region yMax]} {
+          set inside 1
+          break
+        }
+      }
+      if {!$inside} { lappend strays $inst }
+    }
+  }
+  return $strays
+}
+
+# antenna diodes of lane nets after routing
+# The router's antenna repair puts a diode beside the gate that it protects
+# and legalizes it, and a diode of no group may not stand in a region, so
+# the diodes of lane nets were pushed out of their lanes (seven in eco-2, one
+# of them 203.7 um from lane 2). Here each joins its lane's group, goes back
+# beside the gate on its net nearest to it, and is legalized with every
+# other cell held, and the nets of the moved diodes are routed again with
+# the given arguments. Repair of the new wires can add diodes of its own,
+# which take the same way, up to three rounds.
+proc ::brx_route_lane_diodes {route_arguments} {
+  set block [ord::get_db_block]
+  for {set round 1} {$round <= 3} {incr round} {
+    ::brx_join_lane_groups
+    set strays [::brx_lane_strays]
+    set diodes {}
+    foreach inst $strays {
+      if {[string match sg13g2_antenna* [[$inst getMaster] getName]]} {
+        lappend diodes $inst
+      } else {
+        puts "lane diodes: [$inst getName] ([[$inst getMaster] getName]) stands outside its lane's region"
+      }
+    }
+    puts "lane diodes: round $round, [llength $diodes] diodes outside their lane's region"
+    if {![llength $diodes]} { return }
+    set nets {}
+    foreach diode $diodes {
+      set net [[$diode findITerm A] getNet]
+      lassign [$diode getLocation] x y
+      set best ""
+      foreach iterm [$net getITerms] {
+        set other [$iterm getInst]
+        if {$other eq $diode || ![$iterm isInputSignal]} continue
+        if {[string match sg13g2_antenna* [[$other getMaster] getName]]} continue
+        lassign [$other getLocation] ox oy
+        set distance [expr {abs($ox - $x) + abs($oy - $y)}]
+        if {$best eq "" || $distance < [lindex $best 0]} { set best [list $distance $ox $oy] }
+      }
+      if {$best ne ""} { $diode setLocation [lindex $best 1] [lindex $best 2] }
+      dict set nets [$net getName] $net
+    }
+    set held {}
+    foreach inst [$block getInsts] {
+      if {[$inst getPlacementStatus] eq "PLACED" && $inst ni $diodes} {
+        $inst setPlacementStatus LOCKED
+        lappend held $inst
+      }
+    }
+    detailed_placement
+    foreach inst $held { $inst setPlacementStatus PLACED }
+    dict for {name net} $nets {
+      if {[$net getWire] ne "NULL"} { odb::dbWire_destroy [$net getWire] }
+    }
+    detailed_route {*}$route_arguments
+    if {[check_antennas]} {
+      repair_antennas
+      detailed_route {*}$route_arguments
+    }
+  }
+  set strays [::brx_lane_strays]
+  if {[llength $strays]} { puts "lane diodes: [llength $strays] cells still outside their lane's region" }
+}

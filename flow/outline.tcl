@@ -36,10 +36,17 @@ if {$row_width > $width} {
 }
 set width [expr {ceil($width / 0.48) * 0.48}]
 set height [expr {round($width / $aspect / 0.42) * 0.42}]
+puts [format "outline: derived from the netlist %.2f x %.2f um" $width $height]
+
+# the outline is frozen with the RTL (Floorplan, Outline): the derivation
+# above is printed for comparison, and the die keeps the frozen figures,
+# so that every pin stays where the chip expects it
+set width 4479.36
+set height 995.40
 
 set ::env(DIE_AREA) "0 0 $width $height"
 set ::env(CORE_AREA) "$margin $margin [expr {$width - $margin}] [expr {$height - $margin}]"
 puts [format "outline: cells %.0f um2, macros %.0f um2, core %.0f um2 at %.0f%%, row %.1f um" \
   $cell_area $macro_area $core_area [expr {100.0 * $::env(BRX_UTILIZATION)}] $row_width]
-puts [format "outline: die %.2f x %.2f um, utilization %.1f%%" $width $height \
+puts [format "outline: frozen die %.2f x %.2f um, utilization %.1f%%" $width $height \
   [expr {100.0 * ($cell_area + $macro_area) / (($width - 2 * $margin) * ($height - 2 * $margin))}]]

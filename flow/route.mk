@@ -1,5 +1,6 @@
 # routing
 export PRE_GLOBAL_ROUTE_TCL = $(BRX_FLOW)/route_global.tcl
+export POST_DETAIL_ROUTE_TCL = $(BRX_FLOW)/route_diodes.tcl
 
 # fill without decap cells, placed after detailed routing, because antenna
 # repair after routing needs room for its diodes (DPL-0036 with fill placed
