@@ -43,7 +43,7 @@ The macros occupy 889,350 um2 together. Their pins are all on one long edge. The
 Die and core
 ------------
 
-The core margin is 10.08 um on every side. The core area is the cell area of the synthesized netlist (synthesis buffers and tie cells excluded, every flop counted at the area of the scan twin that replaces it) plus the macro area, divided by the starting utilization of 53%. The die height H then follows from (4.5 H - 2 m)(H - 2 m) = core area, with m the margin, and the width is 4.5 H. At the planned 0.80 mm2 of cells this gives a die of about 3.84 mm by 0.854 mm. The full RTL with its scan flops holds 1.41 mm2 of cells, which gives a die of 4,479.36 um by 995.40 um (run place-5). ``flow/outline.tcl`` repeats the calculation at every run from the netlist being placed, rounds the width up to the 0.48 um column grid, and prints both figures.
+The core margin is 10.08 um on every side. The core area is the cell area of the synthesized netlist (synthesis buffers and tie cells excluded, every flop counted at the area of the scan twin that replaces it) plus the macro area, divided by the starting utilization of 53%. The die height H then follows from (4.5 H - 2 m)(H - 2 m) = core area, with m the margin, and the width is 4.5 H. At the planned 0.80 mm2 of cells this gives a die of about 3.84 mm by 0.854 mm. The full RTL with its scan flops holds 1.41 mm2 of cells, which gives a die of 4,479.36 um by 995.40 um (run place-5). This outline is frozen with the RTL. ``flow/outline.tcl`` repeats the calculation at every run from the netlist being placed, rounds the width up to the 0.48 um column grid and prints the result for comparison, and then makes the die the frozen 4,479.36 um by 995.40 um. Until route-4 it took the derived figures, which moved the die by up to 2.4 um when the netlist changed (Design review, L8). With the dechirp rotators kept as modules (Design review, L4) the derivation gives 4,514.88 um by 1,003.38 um, and the frozen die starts at 53.9% (run route-5).
 
 The width is at least the length that the north row needs, because the die could otherwise hold the cells and not the row. The west half of the north row holds the path memory and both magnitude tiles with two channels of 40 um (1,697.76 um), the east half the two work RAMs with one channel (1,410.98 um), and the pin gap is 250 um. The gap sits as near the die centre as the west half allows, and at most 150 um east of it. The shortest core that holds the row is then 3,358.74 um long with the gap 143.4 um east of the centre, so the die is never narrower than 3,378.9 um. If the row sets the width, the height is still the width divided by 4.5 and the starting utilization falls below 53%.
 
@@ -176,7 +176,7 @@ The tree builder leaves the roots of two compact gated branches driving all thei
 Planned core tree
 ~~~~~~~~~~~~~~~~~
 
-The core tree of the plan is built by ``flow/core_tree.tcl``, which runs after scan stitching and before the tree builder. It was judged at the tree stage in run cts-3 on the placement of place-6, and it misses the insertion limit, so the flow does not source it yet and the layout of route-4 has the tree builder's tree. Its trunk is a balanced binary tree of ``sg13g2_buf_16`` laid along one line through the middle of the logic band, at y = 541.7 um, halfway between the top of the south row (323.6 um) and the bottom of the north row (759.8 um). A root buffer beside ``u_core_clk_mux`` in the pin gap drives a drop of about 410 um to the centre buffer at x = 2,239.7 um. Each node of the trunk drives the centres of the two halves of its span, so the wires from the centre outwards are 1,119.8, 559.9, 280.0 and 140.0 um long. The 16 taps stand 280 um apart, from x = 140 um to 4,339 um, and every tap is reached through the same six buffers and about 2,510 um of wire. The trunk and branch nets carry the rule ``core_trunk``, twice the width and twice the spacing on Metal3 to Metal5.
+The core tree of the plan is built by ``flow/core_tree.tcl``, which runs after scan stitching and before the tree builder. It was judged at the tree stage in run cts-3 on the placement of place-6, where it missed the insertion limit but cut the skew to 0.38 ns, against the builder's 1.47 ns. The flow sources it from route-5 on, and the layout of route-4 has the tree builder's tree. Its trunk is a balanced binary tree of ``sg13g2_buf_16`` laid along one line through the middle of the logic band, at y = 541.7 um, halfway between the top of the south row (323.6 um) and the bottom of the north row (759.8 um). A root buffer beside ``u_core_clk_mux`` in the pin gap drives a drop of about 410 um to the centre buffer at x = 2,239.7 um. Each node of the trunk drives the centres of the two halves of its span, so the wires from the centre outwards are 1,119.8, 559.9, 280.0 and 140.0 um long. The 16 taps stand 280 um apart, from x = 140 um to 4,339 um, and every tap is reached through the same six buffers and about 2,510 um of wire. The trunk and branch nets carry the rule ``core_trunk``, twice the width and twice the spacing on Metal3 to Metal5.
 
 Every ``core_clk`` register is connected to the tap of its 280 um column, and the tree builder grows its leaf clusters under each tap. The trunk buffers are marked as timing buffers, which the builder passes through without building on their nets. A clock gate whose registers lie in several columns is copied once for each column, and each copy is placed at the centre of its registers and clocked from that column's tap, so that no gated branch is wider than a column. On the placement of place-6 the 17 gates of the core got 43 copies.
 
