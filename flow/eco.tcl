@@ -91,6 +91,76 @@ log_cmd global_route -start_incremental
 repair_design_helper
 ::eco_report "after repair_design"
 
+# nets over the fanout limit that repair leaves
+# The acquisition rotators, kept as modules (Design review, L4), hold
+# constants of their own, and a tie cell or an inverter of one drives up to
+# 82 pins there (route-5). repair_design skips constant nets, and the kit's
+# fanout limit of 8 holds for them too. The loads of every signal net still
+# over 8 (antenna diodes aside) are split by location into groups of at most
+# eight, each behind an sg13g2_buf_2 at its centre, level by level, until the
+# driver has at most eight.
+proc ::eco_split_fanout {limit} {
+  set block [ord::get_db_block]
+  set buffers 0
+  set split 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "SIGNAL" || [$net isSpecial]} continue
+    set driver ""
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} { set driver $iterm; continue }
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+      if {[$iterm isInputSignal]} { lappend loads $iterm }
+    }
+    if {$driver eq "" || [llength $loads] <= $limit} continue
+    puts "eco: [$net getName] drives [llength $loads] loads from [[$driver getInst] getName]"
+    incr split
+    while {[llength $loads] > $limit} {
+      set placed {}
+      foreach iterm $loads {
+        lassign [$iterm getAvgXY] ok x y
+        lappend placed [list $iterm $x $y]
+      }
+      set placed [lsort -integer -index 1 $placed]
+      set groups [expr {([llength $placed] + $limit - 1) / $limit}]
+      set size [expr {([llength $placed] + $groups - 1) / $groups}]
+      set next {}
+      for {set group 0} {$group < $groups} {incr group} {
+        set members [lrange $placed [expr {$group * $size}] [expr {($group + 1) * $size - 1}]]
+        set pins {}
+        set sx 0
+        set sy 0
+        foreach member $members {
+          lassign $member iterm x y
+          lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+          incr sx $x
+          incr sy $y
+        }
+        set name "eco_fanout_$buffers"
+        insert_buffer -buffer_cell sg13g2_buf_2 -load_pins $pins \
+          -location [list [ord::dbu_to_microns [expr {$sx / [llength $members]}]] \
+                          [ord::dbu_to_microns [expr {$sy / [llength $members]}]]] \
+          -buffer_name $name -net_name "${name}_net"
+        # insert_buffer may add a number to the names given, so the buffer
+        # is found as the new driver of the group's first load
+        set buffer ""
+        foreach iterm [[[lindex $members 0 0] getNet] getITerms] {
+          if {[$iterm isOutputSignal]} { set buffer [$iterm getInst] }
+        }
+        if {$buffer eq "" || [$buffer getName] eq [[$driver getInst] getName]} {
+          error "eco: no buffer found for the loads of [$net getName]"
+        }
+        lappend next [$buffer findITerm A]
+        incr buffers
+      }
+      set loads $next
+    }
+  }
+  puts "eco: $split nets over $limit loads split with $buffers buffers"
+}
+::eco_split_fanout 8
+::eco_report "after the fanout split"
+
 # SRAM inputs over their slew limit
 # repair_design reported eight data inputs of the delay line over the
 # macro's 0.595 ns limit at slow and left them (eco-2, up to 0.814 ns): each
