@@ -169,7 +169,7 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
    * - L1
      - The core tree is the tree builder's own tree, with the builder's non-default rule on its upper levels, and not the trunk along the logic band that the plan gives. The builder balances the register tree against the gated branches with a chain of twelve delay buffers at its root, and the gated branches spread over up to 1.4 mm. With extracted parasitics in eco-1 the tree reads 3.91 ns of insertion and 1.48 ns of skew at the slow corner, against 2.7 ns and 0.6 ns.
      - serious
-     - An own trunk from the ``core_clk`` mux east and west along the logic band, with branches to both SRAM rows and through the centre channel to the lane band, as the Floorplan chapter gives it (Planned core tree). ``flow/core_tree.tcl`` builds it, and at the tree stage it reads 2.97 ns and 0.38 ns at slow (cts-3), still over the insertion limit, so the flow does not source it yet. eco-2 has the builder's tree, at 3.733 ns and 1.201 ns extracted. Open.
+     - An own trunk from the ``core_clk`` mux east and west along the logic band, with branches to both SRAM rows and through the centre channel to the lane band, as the Floorplan chapter gives it (Planned core tree). ``flow/core_tree.tcl`` builds it, and at the tree stage it reads 2.97 ns and 0.38 ns at slow (cts-3), still over the insertion limit. eco-2 has the builder's tree, at 3.733 ns and 1.201 ns extracted. The flow sources the script from route-5 on: at its tree stage the core tree reads 3.058 ns and 0.348 ns at slow, and eco-3 has it; its extracted figures come from the own tree check of the next whole sign-off run. A second attempt (cts-4) took the builder's level out of the gated branches and gave each gate copy at most 64 registers; it read 2.955 ns and 0.594 ns and was rejected. Insertion is open.
      - ``scripts/report_clock_trees.tcl`` at both corners with extracted parasitics; sign-off clocks check
    * - L2
      - Lane cells added after the regions were made were legalized outside their region. In eco-1, 31 of lane 2's 68 tree buffers and the hold cells that the ECO round gave lane 2 stand above the FFT buffer, 200 um from their pins, although the region is only 61% full. The detailed placer keeps cells of no group out of every region, and the tree builder and repair put their cells in no group. Lane 2's tree reads 4.12 ns and 2.47 ns at the slow corner, 85 of its endpoints miss setup, and its hold cells break the slew and capacitance limits.
@@ -184,7 +184,7 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
    * - L4
      - The sign-off rtl check cannot match 446 registers of the final netlist to the RTL (signoff-2). Synthesis merged the output registers of the acquisition sine tables into the ROM read port and moved them to the address, and listing the moved registers as retimed did not cover the registers that follow them.
      - serious
-     - Synthesis runs with memory read-port register merging disabled (Yosys ``-nordff``), so those registers keep their names, and the retimed list is removed. In signoff-3 equiv passes and rtl matches them, and 64 registers still differ through four that synthesis removed (``saved_real[27]`` and ``saved_imag[27]`` of both dechirp rotators). Open for those four.
+     - Synthesis runs with memory read-port register merging disabled (Yosys ``-nordff``), so those registers keep their names, and the retimed list is removed. In signoff-3 equiv passes and rtl matches them, and 64 registers still differ through four that synthesis removed (``saved_real[27]`` and ``saved_imag[27]`` of both dechirp rotators). Constants at the dechirp rotators' inputs made the top bit of the saved sum constant after one cycle, and the rtl check starts the RTL's copy from any value. From route-5 on, synthesis keeps ``brx_acq_rotator`` as a module, so that no constant crosses into it and the four registers stay (4,381 more cells and 39,564 um2 more area in acquisition). The rtl check of eco-3's netlist is still to be run.
      - sign-off rtl and equiv checks
    * - L5
      - The static IR drop of signoff-2, 0.11%, fed every TopMetal1 pin shape along its whole length. The chip feeds the block only where its TopMetal2 straps cross those pins, so the figure is optimistic.
@@ -204,10 +204,20 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
    * - L8
      - In route-4 the die is 4,476.96 um by 994.98 um, not the frozen 4,479.36 um by 995.40 um, so every pin stands up to 2.4 um from its frozen place. ``flow/outline.tcl`` sizes the die from the synthesized cell area at every run, and synthesis with the memory read-port registers kept gave a slightly smaller netlist. The area, 4,454,535 um2, stays inside the locked goal.
      - serious
-     - The outline must be taken as the frozen figures, not recomputed, which changes the layout and is left for the next pass.
-     - sign-off goals check (area only); README targets table
+     - ``flow/outline.tcl`` makes the die the frozen 4,479.36 um by 995.40 um and prints the derived figures beside them. route-5 has the frozen outline, and the IR feed list was written again for it.
+     - sign-off goals check (area only); own utilization and outline check; README targets table
    * - L9
      - In eco-2, 7 antenna diodes added by the router's antenna repair belong to no group, so the detailed placer keeps them out of the lane regions. The one on lane 2's ``captured[3]`` input stands 203.7 um away above the FFT buffer.
      - minor
-     - Join the diodes to their lane's group before the router's legalization, as ``flow/lane_groups.tcl`` does for the other added cells. Open.
+     - After detailed routing and its antenna repair, and after the ECO round's, ``flow/lane_groups.tcl`` joins each diode of a lane net to the lane's group, puts it back beside the gate on its net, legalizes it with every other cell held, and routes its net again. In route-5 the step moved 3 diodes back into their lanes, and the floorplan check passes on route-5's final database.
      - floorplan check (``scripts/check_floorplan.tcl``)
+   * - L10
+     - In signoff-3, 8 data inputs of the channelizer's delay line exceed the macro's 0.595 ns slew limit at slow, up to 0.814 ns. Each is driven by an ``sg13g2_buf_1`` that repair placed far from the macro, over about 0.1 pF of wire, and the ECO round's repair_design reported them and left them.
+     - minor
+     - The ECO round sizes the driver of every SRAM input over 0.5 ns up to ``sg13g2_buf_8``, or puts an ``sg13g2_buf_8`` beside the pin where the driver is no buffer. On eco-2's routed database this cleared every SRAM slew violation at both corners (28 pins given a stronger driver).
+     - sign-off electrical check
+   * - L11
+     - In signoff-3, 43 elastic-buffer reads (entry to ``head_data``) miss their 4.0 ns crossing bound in ``func`` at slow, by up to 1.784 ns. In ``shift``, ``scan_clk`` drives both the lane trees and the core tree, so these crossings become paths of one clock with a hold check, and the core tree (the builder's, about 4.6 ns from the port at slow in ``shift``) arrived up to 1.3 ns after the lane trees. The ECO round's hold cells for ``shift`` on those paths broke the bound in ``func``.
+     - serious
+     - The planned core tree (L1) brings the core registers to within about 0.6 ns of the lane registers in ``shift`` at the tree stage (3.61 to 3.96 ns against 3.36 to 3.76 ns at slow, route-5), so the hold that the crossings need in ``shift`` shrinks accordingly. In eco-3 the ECO round found 37 hold misses before repair, at worst -0.250 ns, and added 39 hold buffers (eco-2: -1.462 ns at 288 endpoints, 855 buffers).
+     - sign-off slack check (setup in ``func``, hold in ``shift``)

@@ -6,6 +6,8 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 Release 1.0 is the layout that commit `511663f` rebuilds (runs route-4 and eco-2). **It is not signed off.** Its whole sign-off run, signoff-3, ended in SIGNOFF FAIL. The bench, coverage, mutants, gate simulation, equivalence with the synthesized netlist, crossings, the layout checks, DRC and LVS pass. What fails is setup at the slow corner, slew at eight pins, the skew at two clocks' port registers, the rtl check on 64 registers, and two items that runs after signoff-3 settle (constrained in signoff-3a, IR drop in signoff-3b). The core tree and the outline miss their targets too. Each open item is listed below with its best figure.
 
+The layout that HEAD rebuilds is newer than release 1.0 (runs route-5 and eco-3). It takes the frozen outline, the planned core tree, synthesis that keeps the dechirp rotators' registers, diodes of lane nets back in their lanes, stronger drivers for SRAM inputs and a split of nets over the fanout limit. Its ECO round met setup (+0.022 ns) and hold (+0.031 ns) in its own extracted timing, with 39 hold buffers instead of 855. The table below gives release 1.0's figures until a whole sign-off run of the new layout is recorded.
+
 ## Targets and results
 
 Figures are from signoff-3 (`make signoff` at commit `511663f`, recorded in `runs/signoff.csv`) on the layout of eco-2, and from the own checks of that run, unless the run column names another. The layout's flow inputs are those of commit `7697abd`, and no input of a stage up to the ECO round has changed since.
