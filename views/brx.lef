@@ -8,13 +8,13 @@ END UNITS
 MACRO brx
   FOREIGN brx 0 0 ;
   CLASS BLOCK ;
-  SIZE 4476.96 BY 994.98 ;
+  SIZE 4479.36 BY 995.4 ;
   PIN cmd_data[0]
     DIRECTION INPUT ;
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2188.17 993.98 2188.47 994.98 ;
+        RECT  2189.13 994.4 2189.43 995.4 ;
     END
   END cmd_data[0]
   PIN cmd_data[10]
@@ -22,7 +22,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2202.57 993.98 2202.87 994.98 ;
+        RECT  2203.53 994.4 2203.83 995.4 ;
     END
   END cmd_data[10]
   PIN cmd_data[11]
@@ -30,7 +30,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2204.01 993.98 2204.31 994.98 ;
+        RECT  2204.97 994.4 2205.27 995.4 ;
     END
   END cmd_data[11]
   PIN cmd_data[12]
@@ -38,7 +38,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2205.45 993.98 2205.75 994.98 ;
+        RECT  2206.41 994.4 2206.71 995.4 ;
     END
   END cmd_data[12]
   PIN cmd_data[13]
@@ -46,7 +46,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2206.89 993.98 2207.19 994.98 ;
+        RECT  2207.85 994.4 2208.15 995.4 ;
     END
   END cmd_data[13]
   PIN cmd_data[14]
@@ -54,7 +54,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2208.33 993.98 2208.63 994.98 ;
+        RECT  2209.29 994.4 2209.59 995.4 ;
     END
   END cmd_data[14]
   PIN cmd_data[15]
@@ -62,7 +62,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2209.77 993.98 2210.07 994.98 ;
+        RECT  2210.73 994.4 2211.03 995.4 ;
     END
   END cmd_data[15]
   PIN cmd_data[16]
@@ -70,7 +70,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2211.21 993.98 2211.51 994.98 ;
+        RECT  2212.17 994.4 2212.47 995.4 ;
     END
   END cmd_data[16]
   PIN cmd_data[17]
@@ -78,7 +78,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2212.65 993.98 2212.95 994.98 ;
+        RECT  2213.61 994.4 2213.91 995.4 ;
     END
   END cmd_data[17]
   PIN cmd_data[18]
@@ -86,7 +86,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2214.09 993.98 2214.39 994.98 ;
+        RECT  2215.05 994.4 2215.35 995.4 ;
     END
   END cmd_data[18]
   PIN cmd_data[19]
@@ -94,7 +94,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2215.53 993.98 2215.83 994.98 ;
+        RECT  2216.49 994.4 2216.79 995.4 ;
     END
   END cmd_data[19]
   PIN cmd_data[1]
@@ -102,7 +102,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2189.61 993.98 2189.91 994.98 ;
+        RECT  2190.57 994.4 2190.87 995.4 ;
     END
   END cmd_data[1]
   PIN cmd_data[20]
@@ -110,7 +110,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2216.97 993.98 2217.27 994.98 ;
+        RECT  2217.93 994.4 2218.23 995.4 ;
     END
   END cmd_data[20]
   PIN cmd_data[21]
@@ -118,7 +118,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2218.41 993.98 2218.71 994.98 ;
+        RECT  2219.37 994.4 2219.67 995.4 ;
     END
   END cmd_data[21]
   PIN cmd_data[22]
@@ -126,7 +126,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2219.85 993.98 2220.15 994.98 ;
+        RECT  2220.81 994.4 2221.11 995.4 ;
     END
   END cmd_data[22]
   PIN cmd_data[23]
@@ -134,7 +134,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2221.29 993.98 2221.59 994.98 ;
+        RECT  2222.25 994.4 2222.55 995.4 ;
     END
   END cmd_data[23]
   PIN cmd_data[24]
@@ -142,7 +142,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2222.73 993.98 2223.03 994.98 ;
+        RECT  2223.69 994.4 2223.99 995.4 ;
     END
   END cmd_data[24]
   PIN cmd_data[25]
@@ -150,7 +150,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2224.17 993.98 2224.47 994.98 ;
+        RECT  2225.13 994.4 2225.43 995.4 ;
     END
   END cmd_data[25]
   PIN cmd_data[26]
@@ -158,7 +158,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2225.61 993.98 2225.91 994.98 ;
+        RECT  2226.57 994.4 2226.87 995.4 ;
     END
   END cmd_data[26]
   PIN cmd_data[27]
@@ -166,7 +166,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2227.05 993.98 2227.35 994.98 ;
+        RECT  2228.01 994.4 2228.31 995.4 ;
     END
   END cmd_data[27]
   PIN cmd_data[28]
@@ -174,7 +174,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2228.49 993.98 2228.79 994.98 ;
+        RECT  2229.45 994.4 2229.75 995.4 ;
     END
   END cmd_data[28]
   PIN cmd_data[29]
@@ -182,7 +182,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2229.93 993.98 2230.23 994.98 ;
+        RECT  2230.89 994.4 2231.19 995.4 ;
     END
   END cmd_data[29]
   PIN cmd_data[2]
@@ -190,7 +190,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2191.05 993.98 2191.35 994.98 ;
+        RECT  2192.01 994.4 2192.31 995.4 ;
     END
   END cmd_data[2]
   PIN cmd_data[30]
@@ -198,7 +198,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2231.37 993.98 2231.67 994.98 ;
+        RECT  2232.33 994.4 2232.63 995.4 ;
     END
   END cmd_data[30]
   PIN cmd_data[31]
@@ -206,7 +206,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2232.81 993.98 2233.11 994.98 ;
+        RECT  2233.77 994.4 2234.07 995.4 ;
     END
   END cmd_data[31]
   PIN cmd_data[3]
@@ -214,7 +214,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2192.49 993.98 2192.79 994.98 ;
+        RECT  2193.45 994.4 2193.75 995.4 ;
     END
   END cmd_data[3]
   PIN cmd_data[4]
@@ -222,7 +222,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2193.93 993.98 2194.23 994.98 ;
+        RECT  2194.89 994.4 2195.19 995.4 ;
     END
   END cmd_data[4]
   PIN cmd_data[5]
@@ -230,7 +230,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2195.37 993.98 2195.67 994.98 ;
+        RECT  2196.33 994.4 2196.63 995.4 ;
     END
   END cmd_data[5]
   PIN cmd_data[6]
@@ -238,7 +238,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2196.81 993.98 2197.11 994.98 ;
+        RECT  2197.77 994.4 2198.07 995.4 ;
     END
   END cmd_data[6]
   PIN cmd_data[7]
@@ -246,7 +246,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2198.25 993.98 2198.55 994.98 ;
+        RECT  2199.21 994.4 2199.51 995.4 ;
     END
   END cmd_data[7]
   PIN cmd_data[8]
@@ -254,7 +254,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2199.69 993.98 2199.99 994.98 ;
+        RECT  2200.65 994.4 2200.95 995.4 ;
     END
   END cmd_data[8]
   PIN cmd_data[9]
@@ -262,7 +262,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2201.13 993.98 2201.43 994.98 ;
+        RECT  2202.09 994.4 2202.39 995.4 ;
     END
   END cmd_data[9]
   PIN cmd_ready
@@ -270,7 +270,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2235.69 993.98 2235.99 994.98 ;
+        RECT  2236.65 994.4 2236.95 995.4 ;
     END
   END cmd_ready
   PIN cmd_valid
@@ -278,7 +278,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2234.25 993.98 2234.55 994.98 ;
+        RECT  2235.21 994.4 2235.51 995.4 ;
     END
   END cmd_valid
   PIN core_clk
@@ -286,7 +286,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2238.57 993.98 2238.87 994.98 ;
+        RECT  2239.53 994.4 2239.83 995.4 ;
     END
   END core_clk
   PIN lane0_data[0]
@@ -294,7 +294,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  551.37 0 551.67 1 ;
+        RECT  551.85 0 552.15 1 ;
     END
   END lane0_data[0]
   PIN lane0_data[1]
@@ -302,7 +302,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  552.81 0 553.11 1 ;
+        RECT  553.29 0 553.59 1 ;
     END
   END lane0_data[1]
   PIN lane0_data[2]
@@ -310,7 +310,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  554.25 0 554.55 1 ;
+        RECT  554.73 0 555.03 1 ;
     END
   END lane0_data[2]
   PIN lane0_data[3]
@@ -318,7 +318,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  555.69 0 555.99 1 ;
+        RECT  556.17 0 556.47 1 ;
     END
   END lane0_data[3]
   PIN lane0_data[4]
@@ -326,7 +326,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  557.13 0 557.43 1 ;
+        RECT  557.61 0 557.91 1 ;
     END
   END lane0_data[4]
   PIN lane0_data[5]
@@ -334,7 +334,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  560.01 0 560.31 1 ;
+        RECT  560.49 0 560.79 1 ;
     END
   END lane0_data[5]
   PIN lane0_data[6]
@@ -342,7 +342,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  561.45 0 561.75 1 ;
+        RECT  561.93 0 562.23 1 ;
     END
   END lane0_data[6]
   PIN lane0_data[7]
@@ -350,7 +350,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  562.89 0 563.19 1 ;
+        RECT  563.37 0 563.67 1 ;
     END
   END lane0_data[7]
   PIN lane0_data[8]
@@ -358,7 +358,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  564.33 0 564.63 1 ;
+        RECT  564.81 0 565.11 1 ;
     END
   END lane0_data[8]
   PIN lane0_data[9]
@@ -366,7 +366,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  565.77 0 566.07 1 ;
+        RECT  566.25 0 566.55 1 ;
     END
   END lane0_data[9]
   PIN lane0_rst_n
@@ -374,7 +374,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  567.21 0 567.51 1 ;
+        RECT  567.69 0 567.99 1 ;
     END
   END lane0_rst_n
   PIN lane1_data[0]
@@ -382,7 +382,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1670.73 0 1671.03 1 ;
+        RECT  1671.69 0 1671.99 1 ;
     END
   END lane1_data[0]
   PIN lane1_data[1]
@@ -390,7 +390,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1672.17 0 1672.47 1 ;
+        RECT  1673.13 0 1673.43 1 ;
     END
   END lane1_data[1]
   PIN lane1_data[2]
@@ -398,7 +398,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1673.61 0 1673.91 1 ;
+        RECT  1674.57 0 1674.87 1 ;
     END
   END lane1_data[2]
   PIN lane1_data[3]
@@ -406,7 +406,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1675.05 0 1675.35 1 ;
+        RECT  1676.01 0 1676.31 1 ;
     END
   END lane1_data[3]
   PIN lane1_data[4]
@@ -414,7 +414,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1676.49 0 1676.79 1 ;
+        RECT  1677.45 0 1677.75 1 ;
     END
   END lane1_data[4]
   PIN lane1_data[5]
@@ -422,7 +422,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1679.37 0 1679.67 1 ;
+        RECT  1680.33 0 1680.63 1 ;
     END
   END lane1_data[5]
   PIN lane1_data[6]
@@ -430,7 +430,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1680.81 0 1681.11 1 ;
+        RECT  1681.77 0 1682.07 1 ;
     END
   END lane1_data[6]
   PIN lane1_data[7]
@@ -438,7 +438,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1682.25 0 1682.55 1 ;
+        RECT  1683.21 0 1683.51 1 ;
     END
   END lane1_data[7]
   PIN lane1_data[8]
@@ -446,7 +446,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1683.69 0 1683.99 1 ;
+        RECT  1684.65 0 1684.95 1 ;
     END
   END lane1_data[8]
   PIN lane1_data[9]
@@ -454,7 +454,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1685.13 0 1685.43 1 ;
+        RECT  1686.09 0 1686.39 1 ;
     END
   END lane1_data[9]
   PIN lane1_rst_n
@@ -462,7 +462,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1686.57 0 1686.87 1 ;
+        RECT  1687.53 0 1687.83 1 ;
     END
   END lane1_rst_n
   PIN lane2_data[0]
@@ -470,7 +470,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2790.09 0 2790.39 1 ;
+        RECT  2791.53 0 2791.83 1 ;
     END
   END lane2_data[0]
   PIN lane2_data[1]
@@ -478,7 +478,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2791.53 0 2791.83 1 ;
+        RECT  2792.97 0 2793.27 1 ;
     END
   END lane2_data[1]
   PIN lane2_data[2]
@@ -486,7 +486,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2792.97 0 2793.27 1 ;
+        RECT  2794.41 0 2794.71 1 ;
     END
   END lane2_data[2]
   PIN lane2_data[3]
@@ -494,7 +494,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2794.41 0 2794.71 1 ;
+        RECT  2795.85 0 2796.15 1 ;
     END
   END lane2_data[3]
   PIN lane2_data[4]
@@ -502,7 +502,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2795.85 0 2796.15 1 ;
+        RECT  2797.29 0 2797.59 1 ;
     END
   END lane2_data[4]
   PIN lane2_data[5]
@@ -510,7 +510,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2798.73 0 2799.03 1 ;
+        RECT  2800.17 0 2800.47 1 ;
     END
   END lane2_data[5]
   PIN lane2_data[6]
@@ -518,7 +518,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2800.17 0 2800.47 1 ;
+        RECT  2801.61 0 2801.91 1 ;
     END
   END lane2_data[6]
   PIN lane2_data[7]
@@ -526,7 +526,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2801.61 0 2801.91 1 ;
+        RECT  2803.05 0 2803.35 1 ;
     END
   END lane2_data[7]
   PIN lane2_data[8]
@@ -534,7 +534,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2803.05 0 2803.35 1 ;
+        RECT  2804.49 0 2804.79 1 ;
     END
   END lane2_data[8]
   PIN lane2_data[9]
@@ -542,7 +542,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2804.49 0 2804.79 1 ;
+        RECT  2805.93 0 2806.23 1 ;
     END
   END lane2_data[9]
   PIN lane2_rst_n
@@ -550,7 +550,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2805.93 0 2806.23 1 ;
+        RECT  2807.37 0 2807.67 1 ;
     END
   END lane2_rst_n
   PIN lane3_data[0]
@@ -558,7 +558,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3909.45 0 3909.75 1 ;
+        RECT  3911.37 0 3911.67 1 ;
     END
   END lane3_data[0]
   PIN lane3_data[1]
@@ -566,7 +566,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3910.89 0 3911.19 1 ;
+        RECT  3912.81 0 3913.11 1 ;
     END
   END lane3_data[1]
   PIN lane3_data[2]
@@ -574,7 +574,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3912.33 0 3912.63 1 ;
+        RECT  3914.25 0 3914.55 1 ;
     END
   END lane3_data[2]
   PIN lane3_data[3]
@@ -582,7 +582,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3913.77 0 3914.07 1 ;
+        RECT  3915.69 0 3915.99 1 ;
     END
   END lane3_data[3]
   PIN lane3_data[4]
@@ -590,7 +590,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3915.21 0 3915.51 1 ;
+        RECT  3917.13 0 3917.43 1 ;
     END
   END lane3_data[4]
   PIN lane3_data[5]
@@ -598,7 +598,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3918.09 0 3918.39 1 ;
+        RECT  3920.01 0 3920.31 1 ;
     END
   END lane3_data[5]
   PIN lane3_data[6]
@@ -606,7 +606,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3919.53 0 3919.83 1 ;
+        RECT  3921.45 0 3921.75 1 ;
     END
   END lane3_data[6]
   PIN lane3_data[7]
@@ -614,7 +614,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3920.97 0 3921.27 1 ;
+        RECT  3922.89 0 3923.19 1 ;
     END
   END lane3_data[7]
   PIN lane3_data[8]
@@ -622,7 +622,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3922.41 0 3922.71 1 ;
+        RECT  3924.33 0 3924.63 1 ;
     END
   END lane3_data[8]
   PIN lane3_data[9]
@@ -630,7 +630,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3923.85 0 3924.15 1 ;
+        RECT  3925.77 0 3926.07 1 ;
     END
   END lane3_data[9]
   PIN lane3_rst_n
@@ -638,7 +638,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3925.29 0 3925.59 1 ;
+        RECT  3927.21 0 3927.51 1 ;
     END
   END lane3_rst_n
   PIN msg_data[0]
@@ -646,7 +646,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2244.33 993.98 2244.63 994.98 ;
+        RECT  2245.29 994.4 2245.59 995.4 ;
     END
   END msg_data[0]
   PIN msg_data[10]
@@ -654,7 +654,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2258.73 993.98 2259.03 994.98 ;
+        RECT  2259.69 994.4 2259.99 995.4 ;
     END
   END msg_data[10]
   PIN msg_data[11]
@@ -662,7 +662,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2260.17 993.98 2260.47 994.98 ;
+        RECT  2261.13 994.4 2261.43 995.4 ;
     END
   END msg_data[11]
   PIN msg_data[12]
@@ -670,7 +670,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2261.61 993.98 2261.91 994.98 ;
+        RECT  2262.57 994.4 2262.87 995.4 ;
     END
   END msg_data[12]
   PIN msg_data[13]
@@ -678,7 +678,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2263.05 993.98 2263.35 994.98 ;
+        RECT  2264.01 994.4 2264.31 995.4 ;
     END
   END msg_data[13]
   PIN msg_data[14]
@@ -686,7 +686,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2264.49 993.98 2264.79 994.98 ;
+        RECT  2265.45 994.4 2265.75 995.4 ;
     END
   END msg_data[14]
   PIN msg_data[15]
@@ -694,7 +694,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2265.93 993.98 2266.23 994.98 ;
+        RECT  2266.89 994.4 2267.19 995.4 ;
     END
   END msg_data[15]
   PIN msg_data[16]
@@ -702,7 +702,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2267.37 993.98 2267.67 994.98 ;
+        RECT  2268.33 994.4 2268.63 995.4 ;
     END
   END msg_data[16]
   PIN msg_data[17]
@@ -710,7 +710,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2268.81 993.98 2269.11 994.98 ;
+        RECT  2269.77 994.4 2270.07 995.4 ;
     END
   END msg_data[17]
   PIN msg_data[18]
@@ -718,7 +718,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2270.25 993.98 2270.55 994.98 ;
+        RECT  2271.21 994.4 2271.51 995.4 ;
     END
   END msg_data[18]
   PIN msg_data[19]
@@ -726,7 +726,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2271.69 993.98 2271.99 994.98 ;
+        RECT  2272.65 994.4 2272.95 995.4 ;
     END
   END msg_data[19]
   PIN msg_data[1]
@@ -734,7 +734,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2245.77 993.98 2246.07 994.98 ;
+        RECT  2246.73 994.4 2247.03 995.4 ;
     END
   END msg_data[1]
   PIN msg_data[20]
@@ -742,7 +742,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2273.13 993.98 2273.43 994.98 ;
+        RECT  2274.09 994.4 2274.39 995.4 ;
     END
   END msg_data[20]
   PIN msg_data[21]
@@ -750,7 +750,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2274.57 993.98 2274.87 994.98 ;
+        RECT  2275.53 994.4 2275.83 995.4 ;
     END
   END msg_data[21]
   PIN msg_data[22]
@@ -758,7 +758,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2276.01 993.98 2276.31 994.98 ;
+        RECT  2276.97 994.4 2277.27 995.4 ;
     END
   END msg_data[22]
   PIN msg_data[23]
@@ -766,7 +766,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2277.45 993.98 2277.75 994.98 ;
+        RECT  2278.41 994.4 2278.71 995.4 ;
     END
   END msg_data[23]
   PIN msg_data[24]
@@ -774,7 +774,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2278.89 993.98 2279.19 994.98 ;
+        RECT  2279.85 994.4 2280.15 995.4 ;
     END
   END msg_data[24]
   PIN msg_data[25]
@@ -782,7 +782,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2280.33 993.98 2280.63 994.98 ;
+        RECT  2281.29 994.4 2281.59 995.4 ;
     END
   END msg_data[25]
   PIN msg_data[26]
@@ -790,7 +790,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2281.77 993.98 2282.07 994.98 ;
+        RECT  2282.73 994.4 2283.03 995.4 ;
     END
   END msg_data[26]
   PIN msg_data[27]
@@ -798,7 +798,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2283.21 993.98 2283.51 994.98 ;
+        RECT  2284.17 994.4 2284.47 995.4 ;
     END
   END msg_data[27]
   PIN msg_data[28]
@@ -806,7 +806,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2284.65 993.98 2284.95 994.98 ;
+        RECT  2285.61 994.4 2285.91 995.4 ;
     END
   END msg_data[28]
   PIN msg_data[29]
@@ -814,7 +814,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2286.09 993.98 2286.39 994.98 ;
+        RECT  2287.05 994.4 2287.35 995.4 ;
     END
   END msg_data[29]
   PIN msg_data[2]
@@ -822,7 +822,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2247.21 993.98 2247.51 994.98 ;
+        RECT  2248.17 994.4 2248.47 995.4 ;
     END
   END msg_data[2]
   PIN msg_data[30]
@@ -830,7 +830,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2287.53 993.98 2287.83 994.98 ;
+        RECT  2288.49 994.4 2288.79 995.4 ;
     END
   END msg_data[30]
   PIN msg_data[31]
@@ -838,7 +838,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2288.97 993.98 2289.27 994.98 ;
+        RECT  2289.93 994.4 2290.23 995.4 ;
     END
   END msg_data[31]
   PIN msg_data[32]
@@ -846,7 +846,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2290.41 993.98 2290.71 994.98 ;
+        RECT  2291.37 994.4 2291.67 995.4 ;
     END
   END msg_data[32]
   PIN msg_data[33]
@@ -854,7 +854,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2291.85 993.98 2292.15 994.98 ;
+        RECT  2292.81 994.4 2293.11 995.4 ;
     END
   END msg_data[33]
   PIN msg_data[34]
@@ -862,7 +862,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2293.29 993.98 2293.59 994.98 ;
+        RECT  2294.25 994.4 2294.55 995.4 ;
     END
   END msg_data[34]
   PIN msg_data[35]
@@ -870,7 +870,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2294.73 993.98 2295.03 994.98 ;
+        RECT  2295.69 994.4 2295.99 995.4 ;
     END
   END msg_data[35]
   PIN msg_data[36]
@@ -878,7 +878,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2296.17 993.98 2296.47 994.98 ;
+        RECT  2297.13 994.4 2297.43 995.4 ;
     END
   END msg_data[36]
   PIN msg_data[37]
@@ -886,7 +886,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2297.61 993.98 2297.91 994.98 ;
+        RECT  2298.57 994.4 2298.87 995.4 ;
     END
   END msg_data[37]
   PIN msg_data[38]
@@ -894,7 +894,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2299.05 993.98 2299.35 994.98 ;
+        RECT  2300.01 994.4 2300.31 995.4 ;
     END
   END msg_data[38]
   PIN msg_data[39]
@@ -902,7 +902,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2300.49 993.98 2300.79 994.98 ;
+        RECT  2301.45 994.4 2301.75 995.4 ;
     END
   END msg_data[39]
   PIN msg_data[3]
@@ -910,7 +910,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2248.65 993.98 2248.95 994.98 ;
+        RECT  2249.61 994.4 2249.91 995.4 ;
     END
   END msg_data[3]
   PIN msg_data[40]
@@ -918,7 +918,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2301.93 993.98 2302.23 994.98 ;
+        RECT  2302.89 994.4 2303.19 995.4 ;
     END
   END msg_data[40]
   PIN msg_data[41]
@@ -926,7 +926,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2303.37 993.98 2303.67 994.98 ;
+        RECT  2304.33 994.4 2304.63 995.4 ;
     END
   END msg_data[41]
   PIN msg_data[42]
@@ -934,7 +934,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2304.81 993.98 2305.11 994.98 ;
+        RECT  2305.77 994.4 2306.07 995.4 ;
     END
   END msg_data[42]
   PIN msg_data[43]
@@ -942,7 +942,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2306.25 993.98 2306.55 994.98 ;
+        RECT  2307.21 994.4 2307.51 995.4 ;
     END
   END msg_data[43]
   PIN msg_data[44]
@@ -950,7 +950,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2307.69 993.98 2307.99 994.98 ;
+        RECT  2308.65 994.4 2308.95 995.4 ;
     END
   END msg_data[44]
   PIN msg_data[45]
@@ -958,7 +958,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2309.13 993.98 2309.43 994.98 ;
+        RECT  2310.09 994.4 2310.39 995.4 ;
     END
   END msg_data[45]
   PIN msg_data[46]
@@ -966,7 +966,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2310.57 993.98 2310.87 994.98 ;
+        RECT  2311.53 994.4 2311.83 995.4 ;
     END
   END msg_data[46]
   PIN msg_data[47]
@@ -974,7 +974,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2312.01 993.98 2312.31 994.98 ;
+        RECT  2312.97 994.4 2313.27 995.4 ;
     END
   END msg_data[47]
   PIN msg_data[48]
@@ -982,7 +982,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2313.45 993.98 2313.75 994.98 ;
+        RECT  2314.41 994.4 2314.71 995.4 ;
     END
   END msg_data[48]
   PIN msg_data[49]
@@ -990,7 +990,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2314.89 993.98 2315.19 994.98 ;
+        RECT  2315.85 994.4 2316.15 995.4 ;
     END
   END msg_data[49]
   PIN msg_data[4]
@@ -998,7 +998,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2250.09 993.98 2250.39 994.98 ;
+        RECT  2251.05 994.4 2251.35 995.4 ;
     END
   END msg_data[4]
   PIN msg_data[50]
@@ -1006,7 +1006,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2316.33 993.98 2316.63 994.98 ;
+        RECT  2317.29 994.4 2317.59 995.4 ;
     END
   END msg_data[50]
   PIN msg_data[51]
@@ -1014,7 +1014,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2317.77 993.98 2318.07 994.98 ;
+        RECT  2318.73 994.4 2319.03 995.4 ;
     END
   END msg_data[51]
   PIN msg_data[52]
@@ -1022,7 +1022,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2319.21 993.98 2319.51 994.98 ;
+        RECT  2320.17 994.4 2320.47 995.4 ;
     END
   END msg_data[52]
   PIN msg_data[53]
@@ -1030,7 +1030,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2320.65 993.98 2320.95 994.98 ;
+        RECT  2321.61 994.4 2321.91 995.4 ;
     END
   END msg_data[53]
   PIN msg_data[54]
@@ -1038,7 +1038,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2322.09 993.98 2322.39 994.98 ;
+        RECT  2323.05 994.4 2323.35 995.4 ;
     END
   END msg_data[54]
   PIN msg_data[55]
@@ -1046,7 +1046,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2323.53 993.98 2323.83 994.98 ;
+        RECT  2324.49 994.4 2324.79 995.4 ;
     END
   END msg_data[55]
   PIN msg_data[56]
@@ -1054,7 +1054,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2324.97 993.98 2325.27 994.98 ;
+        RECT  2325.93 994.4 2326.23 995.4 ;
     END
   END msg_data[56]
   PIN msg_data[57]
@@ -1062,7 +1062,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2326.41 993.98 2326.71 994.98 ;
+        RECT  2327.37 994.4 2327.67 995.4 ;
     END
   END msg_data[57]
   PIN msg_data[58]
@@ -1070,7 +1070,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2327.85 993.98 2328.15 994.98 ;
+        RECT  2328.81 994.4 2329.11 995.4 ;
     END
   END msg_data[58]
   PIN msg_data[59]
@@ -1078,7 +1078,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2329.29 993.98 2329.59 994.98 ;
+        RECT  2330.25 994.4 2330.55 995.4 ;
     END
   END msg_data[59]
   PIN msg_data[5]
@@ -1086,7 +1086,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2251.53 993.98 2251.83 994.98 ;
+        RECT  2252.49 994.4 2252.79 995.4 ;
     END
   END msg_data[5]
   PIN msg_data[60]
@@ -1094,7 +1094,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2330.73 993.98 2331.03 994.98 ;
+        RECT  2331.69 994.4 2331.99 995.4 ;
     END
   END msg_data[60]
   PIN msg_data[61]
@@ -1102,7 +1102,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2332.17 993.98 2332.47 994.98 ;
+        RECT  2333.13 994.4 2333.43 995.4 ;
     END
   END msg_data[61]
   PIN msg_data[62]
@@ -1110,7 +1110,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2333.61 993.98 2333.91 994.98 ;
+        RECT  2334.57 994.4 2334.87 995.4 ;
     END
   END msg_data[62]
   PIN msg_data[63]
@@ -1118,7 +1118,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2335.05 993.98 2335.35 994.98 ;
+        RECT  2336.01 994.4 2336.31 995.4 ;
     END
   END msg_data[63]
   PIN msg_data[6]
@@ -1126,7 +1126,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2252.97 993.98 2253.27 994.98 ;
+        RECT  2253.93 994.4 2254.23 995.4 ;
     END
   END msg_data[6]
   PIN msg_data[7]
@@ -1134,7 +1134,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2254.41 993.98 2254.71 994.98 ;
+        RECT  2255.37 994.4 2255.67 995.4 ;
     END
   END msg_data[7]
   PIN msg_data[8]
@@ -1142,7 +1142,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2255.85 993.98 2256.15 994.98 ;
+        RECT  2256.81 994.4 2257.11 995.4 ;
     END
   END msg_data[8]
   PIN msg_data[9]
@@ -1150,7 +1150,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2257.29 993.98 2257.59 994.98 ;
+        RECT  2258.25 994.4 2258.55 995.4 ;
     END
   END msg_data[9]
   PIN msg_last
@@ -1158,7 +1158,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2242.89 993.98 2243.19 994.98 ;
+        RECT  2243.85 994.4 2244.15 995.4 ;
     END
   END msg_last
   PIN msg_ready
@@ -1166,7 +1166,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2240.97 993.98 2241.27 994.98 ;
+        RECT  2242.41 994.4 2242.71 995.4 ;
     END
   END msg_ready
   PIN msg_valid
@@ -1174,7 +1174,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2239.53 993.98 2239.83 994.98 ;
+        RECT  2240.97 994.4 2241.27 995.4 ;
     END
   END msg_valid
   PIN rst_n
@@ -1182,7 +1182,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2237.13 993.98 2237.43 994.98 ;
+        RECT  2238.09 994.4 2238.39 995.4 ;
     END
   END rst_n
   PIN rx_clk0
@@ -1190,7 +1190,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  558.57 0 558.87 1 ;
+        RECT  559.05 0 559.35 1 ;
     END
   END rx_clk0
   PIN rx_clk1
@@ -1198,7 +1198,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  1677.93 0 1678.23 1 ;
+        RECT  1678.89 0 1679.19 1 ;
     END
   END rx_clk1
   PIN rx_clk2
@@ -1206,7 +1206,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2797.29 0 2797.59 1 ;
+        RECT  2798.73 0 2799.03 1 ;
     END
   END rx_clk2
   PIN rx_clk3
@@ -1214,7 +1214,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  3916.65 0 3916.95 1 ;
+        RECT  3918.57 0 3918.87 1 ;
     END
   END rx_clk3
   PIN scan_clk
@@ -1222,7 +1222,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2183.85 993.98 2184.15 994.98 ;
+        RECT  2184.81 994.4 2185.11 995.4 ;
     END
   END scan_clk
   PIN scan_en
@@ -1230,7 +1230,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2185.29 993.98 2185.59 994.98 ;
+        RECT  2186.25 994.4 2186.55 995.4 ;
     END
   END scan_en
   PIN scan_in[0]
@@ -1238,7 +1238,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2172.33 993.98 2172.63 994.98 ;
+        RECT  2173.29 994.4 2173.59 995.4 ;
     END
   END scan_in[0]
   PIN scan_in[1]
@@ -1246,7 +1246,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2173.77 993.98 2174.07 994.98 ;
+        RECT  2174.73 994.4 2175.03 995.4 ;
     END
   END scan_in[1]
   PIN scan_in[2]
@@ -1254,7 +1254,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2175.21 993.98 2175.51 994.98 ;
+        RECT  2176.17 994.4 2176.47 995.4 ;
     END
   END scan_in[2]
   PIN scan_in[3]
@@ -1262,7 +1262,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2176.65 993.98 2176.95 994.98 ;
+        RECT  2177.61 994.4 2177.91 995.4 ;
     END
   END scan_in[3]
   PIN scan_in[4]
@@ -1270,7 +1270,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2178.09 993.98 2178.39 994.98 ;
+        RECT  2179.05 994.4 2179.35 995.4 ;
     END
   END scan_in[4]
   PIN scan_in[5]
@@ -1278,7 +1278,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2179.53 993.98 2179.83 994.98 ;
+        RECT  2180.49 994.4 2180.79 995.4 ;
     END
   END scan_in[5]
   PIN scan_in[6]
@@ -1286,7 +1286,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2180.97 993.98 2181.27 994.98 ;
+        RECT  2181.93 994.4 2182.23 995.4 ;
     END
   END scan_in[6]
   PIN scan_in[7]
@@ -1294,7 +1294,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2182.41 993.98 2182.71 994.98 ;
+        RECT  2183.37 994.4 2183.67 995.4 ;
     END
   END scan_in[7]
   PIN scan_out[0]
@@ -1302,7 +1302,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2336.49 993.98 2336.79 994.98 ;
+        RECT  2337.45 994.4 2337.75 995.4 ;
     END
   END scan_out[0]
   PIN scan_out[1]
@@ -1310,7 +1310,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2337.93 993.98 2338.23 994.98 ;
+        RECT  2338.89 994.4 2339.19 995.4 ;
     END
   END scan_out[1]
   PIN scan_out[2]
@@ -1318,7 +1318,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2339.37 993.98 2339.67 994.98 ;
+        RECT  2340.33 994.4 2340.63 995.4 ;
     END
   END scan_out[2]
   PIN scan_out[3]
@@ -1326,7 +1326,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2340.81 993.98 2341.11 994.98 ;
+        RECT  2341.77 994.4 2342.07 995.4 ;
     END
   END scan_out[3]
   PIN scan_out[4]
@@ -1334,7 +1334,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2342.25 993.98 2342.55 994.98 ;
+        RECT  2343.21 994.4 2343.51 995.4 ;
     END
   END scan_out[4]
   PIN scan_out[5]
@@ -1342,7 +1342,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2343.69 993.98 2343.99 994.98 ;
+        RECT  2344.65 994.4 2344.95 995.4 ;
     END
   END scan_out[5]
   PIN scan_out[6]
@@ -1350,7 +1350,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2345.13 993.98 2345.43 994.98 ;
+        RECT  2346.09 994.4 2346.39 995.4 ;
     END
   END scan_out[6]
   PIN scan_out[7]
@@ -1358,7 +1358,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2346.57 993.98 2346.87 994.98 ;
+        RECT  2347.53 994.4 2347.83 995.4 ;
     END
   END scan_out[7]
   PIN sync_n
@@ -1366,7 +1366,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2238.57 0 2238.87 1 ;
+        RECT  2239.53 0 2239.83 1 ;
     END
   END sync_n
   PIN test_mode
@@ -1374,7 +1374,7 @@ MACRO brx
     USE SIGNAL ;
     PORT
       LAYER Metal4 ;
-        RECT  2186.73 993.98 2187.03 994.98 ;
+        RECT  2187.69 994.4 2187.99 995.4 ;
     END
   END test_mode
   PIN VSS
@@ -1382,8 +1382,7 @@ MACRO brx
     USE GROUND ;
     PORT
       LAYER TopMetal1 ;
-        RECT  3066.06 751.59 3070.06 983.02 ;
-        RECT  1668.42 781.83 1672.42 983.02 ;
+        RECT  3068.34 751.59 3072.34 983.02 ;
         RECT  1214.7 854.06 1218.7 983.02 ;
         RECT  4411.78 10.71 4415.78 983.02 ;
         RECT  4336.18 10.71 4340.18 983.02 ;
@@ -1452,10 +1451,10 @@ MACRO brx
     PORT
       LAYER TopMetal1 ;
         RECT  3442.26 127.89 3446.26 333.27 ;
-        RECT  3072.9 752 3076.9 983.43 ;
-        RECT  2983.98 127.89 2987.98 272.79 ;
+        RECT  3075.18 752 3079.18 983.43 ;
+        RECT  2986.26 127.89 2990.26 272.79 ;
         RECT  2245.26 263.97 2249.26 280.35 ;
-        RECT  1675.26 782.24 1679.26 983.43 ;
+        RECT  1677.54 785.61 1681.54 983.43 ;
         RECT  2233.86 127.89 2237.86 264.38 ;
         RECT  1221.54 853.65 1225.54 983.43 ;
         RECT  4449.58 11.12 4453.58 983.43 ;
@@ -1521,17 +1520,17 @@ MACRO brx
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  9.935 0 4466.88 994.98 ;
+     RECT  9.455 0 4469.425 995.4 ;
     LAYER Metal2 ;
-     RECT  9.935 0 4466.88 994.98 ;
+     RECT  9.455 0 4469.425 995.4 ;
     LAYER Metal3 ;
-     RECT  9.935 0 4466.88 994.98 ;
+     RECT  9.455 0 4469.425 995.4 ;
     LAYER Metal4 ;
-     RECT  9.935 0 4466.88 994.98 ;
+     RECT  9.455 0 4469.425 995.4 ;
     LAYER Metal5 ;
-     RECT  9.935 0 4466.88 994.98 ;
+     RECT  9.455 0 4469.425 995.4 ;
     LAYER TopMetal1 ;
-     RECT  9.935 0 4466.88 994.98 ;
+     RECT  9.455 0 4469.425 995.4 ;
   END
 END brx
 END LIBRARY
