@@ -169,7 +169,7 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
    * - L1
      - The core tree is the tree builder's own tree, with the builder's non-default rule on its upper levels, and not the trunk along the logic band that the plan gives. The builder balances the register tree against the gated branches with a chain of twelve delay buffers at its root, and the gated branches spread over up to 1.4 mm. With extracted parasitics in eco-1 the tree reads 3.91 ns of insertion and 1.48 ns of skew at the slow corner, against 2.7 ns and 0.6 ns.
      - serious
-     - An own trunk from the ``core_clk`` mux east and west along the logic band, with branches to both SRAM rows and through the centre channel to the lane band, as the Floorplan chapter gives it (Planned core tree). ``flow/core_tree.tcl`` builds it, and at the tree stage it reads 2.97 ns and 0.38 ns at slow (cts-3), still over the insertion limit. eco-2 has the builder's tree, at 3.733 ns and 1.201 ns extracted. The flow sources the script from route-5 on: at its tree stage the core tree reads 3.058 ns and 0.348 ns at slow, and eco-3 has it; its extracted figures come from the own tree check of the next whole sign-off run. A second attempt (cts-4) took the builder's level out of the gated branches and gave each gate copy at most 64 registers; it read 2.955 ns and 0.594 ns and was rejected. Insertion is open.
+     - An own trunk from the ``core_clk`` mux east and west along the logic band, with branches to both SRAM rows and through the centre channel to the lane band, as the Floorplan chapter gives it (Planned core tree). ``flow/core_tree.tcl`` builds it, and at the tree stage it reads 2.97 ns and 0.38 ns at slow (cts-3), still over the insertion limit. eco-2 has the builder's tree, at 3.733 ns and 1.201 ns extracted. The flow sources the script from route-5 on: at its tree stage the core tree reads 3.058 ns and 0.348 ns at slow, and in eco-3 it reads 2.733 ns and 0.524 ns at slow and 1.227 ns and 0.257 ns at fast, extracted, on parasitics that lack part of four trunk nets, which are open (L12). A second attempt (cts-4) took the builder's level out of the gated branches and gave each gate copy at most 64 registers; it read 2.955 ns and 0.594 ns and was rejected. Insertion is open.
      - ``scripts/report_clock_trees.tcl`` at both corners with extracted parasitics; sign-off clocks check
    * - L2
      - Lane cells added after the regions were made were legalized outside their region. In eco-1, 31 of lane 2's 68 tree buffers and the hold cells that the ECO round gave lane 2 stand above the FFT buffer, 200 um from their pins, although the region is only 61% full. The detailed placer keeps cells of no group out of every region, and the tree builder and repair put their cells in no group. Lane 2's tree reads 4.12 ns and 2.47 ns at the slow corner, 85 of its endpoints miss setup, and its hold cells break the slew and capacitance limits.
@@ -184,7 +184,7 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
    * - L4
      - The sign-off rtl check cannot match 446 registers of the final netlist to the RTL (signoff-2). Synthesis merged the output registers of the acquisition sine tables into the ROM read port and moved them to the address, and listing the moved registers as retimed did not cover the registers that follow them.
      - serious
-     - Synthesis runs with memory read-port register merging disabled (Yosys ``-nordff``), so those registers keep their names, and the retimed list is removed. In signoff-3 equiv passes and rtl matches them, and 64 registers still differ through four that synthesis removed (``saved_real[27]`` and ``saved_imag[27]`` of both dechirp rotators). Constants at the dechirp rotators' inputs made the top bit of the saved sum constant after one cycle, and the rtl check starts the RTL's copy from any value. From route-5 on, synthesis keeps ``brx_acq_rotator`` as a module, so that no constant crosses into it and the four registers stay (4,381 more cells and 39,564 um2 more area in acquisition). The rtl check of eco-3's netlist is still to be run.
+     - Synthesis runs with memory read-port register merging disabled (Yosys ``-nordff``), so those registers keep their names, and the retimed list is removed. In signoff-3 equiv passes and rtl matches them, and 64 registers still differ through four that synthesis removed (``saved_real[27]`` and ``saved_imag[27]`` of both dechirp rotators). Constants at the dechirp rotators' inputs made the top bit of the saved sum constant after one cycle, and the rtl check starts the RTL's copy from any value. From route-5 on, synthesis keeps ``brx_acq_rotator`` as a module, so that no constant crosses into it and the four registers stay (4,381 more cells and 39,564 um2 more area in acquisition). In signoff-4 the rtl check matches every register of eco-3's netlist, and equiv passes. The rotators' own constants then reach nets of up to 82 loads, which the ECO round splits for the fanout limit (eco-3). Closed.
      - sign-off rtl and equiv checks
    * - L5
      - The static IR drop of signoff-2, 0.11%, fed every TopMetal1 pin shape along its whole length. The chip feeds the block only where its TopMetal2 straps cross those pins, so the figure is optimistic.
@@ -221,3 +221,8 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
      - serious
      - The planned core tree (L1) brings the core registers to within about 0.6 ns of the lane registers in ``shift`` at the tree stage (3.61 to 3.96 ns against 3.36 to 3.76 ns at slow, route-5), so the hold that the crossings need in ``shift`` shrinks accordingly. In eco-3 the ECO round found 37 hold misses before repair, at worst -0.250 ns, and added 39 hold buffers (eco-2: -1.462 ns at 288 endpoints, 855 buffers).
      - sign-off slack check (setup in ``func``, hold in ``shift``)
+   * - L12
+     - In signoff-4 four nets of the core trunk are open (``core_trunk_1_0_net``, ``core_trunk_1_1_net``, ``core_trunk_3_6_net``, ``delaynet_102_core_clk``): the input pin of the next trunk buffer or tap does not reach the driver. The routing and LVS checks both find them, the extraction of those nets is partial, and routing marks 7 minimum-area shapes on two of them. The nets carry the trunk's rule ``core_trunk``, twice the width and spacing on Metal3 to Metal5. The router reported 0 violations in route-5 and eco-3.
+     - critical
+     - Not found yet. To be read first: the router's guides and the wires of these nets against the pin shapes of the trunk buffers, and whether the rule's width on Metal3 to Metal5 leaves the pins reachable. Open.
+     - sign-off routing, lvs and parasitics checks

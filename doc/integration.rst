@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.0 (layout of run eco-2) is 4,476.96 um by 994.98 um, 2.4 um narrower and 0.42 um lower than the frozen outline of 4,479.36 um by 995.40 um, to which the next layout returns (Design review, L8). Its pins therefore stand up to 2.4 um from their frozen places, and ``views/brx_pins.csv`` gives those of the release. The ADC link PHY abuts its south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on its north edge. Nothing connects on the east and west edges. The layout is not yet signed off, and the README lists what is open. Figures below are those of release 1.0 unless another source is named.
+BRX is delivered as a hard block for the payload chip. The layout that the repository now rebuilds (run eco-3) has the frozen outline of 4,479.36 um by 995.40 um, and ``views/brx_pins.csv`` and the other committed views are those of eco-3. It is not signed off: four nets of its core clock trunk are open (README, Open), so its clock figures are not final. Release 1.0 (layout of run eco-2) was 4,476.96 um by 994.98 um, 2.4 um narrower and 0.42 um lower, so its pins stood up to 2.4 um from their frozen places. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of release 1.0 unless another source is named.
 
 Pins
 ----

@@ -32,3 +32,12 @@ Repair
      - +0.031 ns, 39 hold buffers
 
 The hold misses before repair are again on the Gray pointers into the synchronizers' first stages and on the elastic buffer reads, which in ``shift`` are launched and captured by ``scan_clk`` through a lane tree and the core tree. With the planned core tree those now differ by a few tenths of a nanosecond at slow instead of about 2.5 ns (review table, L11), so repair needed 39 hold buffers instead of 855. repair_design added 27 buffers for slew and fanout, the fanout split 130, and 28 SRAM inputs got a stronger driver (``sg13g2_buf_8``). Setup repair resized 10 cells; ``RSZ-0075`` (``makeBufferedNet failed``) was reported for drivers in the deskew unit, whose nets were left as they were. The session's last report still lists two pins over the 0.30 pF capacitance limit (``place29205``, a reset buffer, 0.33 pF, and ``u_acq/u_peak.magnitude[14]``, 0.31 pF), which repair_design did not clear, and a lane-free clock buffer with 12 loads of which 4 are antenna diodes.
+
+Routing and after
+-----------------
+
+Repair changed 1,183 cells (new, resized or moved) and removed none; 36 cells joined their lane's region before legalization, and the wires of 4,058 of the 4,362 touched nets were taken up. The router ended with 0 violations after one antenna round (6 violations, 14 diodes), and the diode step found no diode of a lane net outside its lane. The stage, with its extraction, final report and GDS, took 74 minutes on 12 threads. The floorplan check passes on the final database.
+
+The whole sign-off run of this layout is signoff-4. Its routing check finds four nets of the core trunk open, which neither the router nor the ECO round reported (``signoff-4.rst``).
+
+.. image:: eco-3/layout.jpg

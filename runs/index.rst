@@ -213,5 +213,50 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - cts-4
+     - ``57a2b62``
+     - tree stage of a second core tree attempt on route-5's placement
+     - 
+     - 
+     - 194 hold buffers
+     - 
+     - 
+     - core tree 2.955 / 0.594 ns at slow, rejected
+   * - route-5
+     - ``57a2b62``
+     - frozen outline, planned core tree, rotators kept, lane diodes, to the routed database
+     - +0.023 (global routing)
+     - 0.0
+     - +0.031 (global routing)
+     - none
+     - 0 (router)
+     - 86,032
+   * - eco-3
+     - ``53bc1cc``
+     - ECO round on route-5, GDS, views
+     - -0.126 (signoff-4)
+     - -0.184
+     - -0.091 (signoff-4)
+     - none
+     - 0 (router), 0 (deck); 4 open nets
+     - 110,015 placed cells
+   * - signoff-4
+     - ``53bc1cc``
+     - whole sign-off run of eco-3 and own checks
+     - -0.126
+     - -0.184
+     - -0.091
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
+   * - signoff-4a
+     - ``b740537``
+     - rebuilt check alone, with eco-3's views committed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
