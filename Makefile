@@ -23,7 +23,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/rows.tcl flow/pins.tcl flow/macros.tcl 
 PLACE_INPUTS = flow/regions.tcl
 CTS_INPUTS = flow/cts.mk $(wildcard flow/cts*.tcl) flow/core_tree.tcl flow/lane_groups.tcl
 ROUTE_INPUTS = flow/route.mk $(wildcard flow/route*.tcl)
-ECO_INPUTS = flow/eco.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_ndr.tcl
 VIEWS_INPUTS = $(wildcard flow/views*.tcl) flow/brx_scan_ports.sdc flow/brx_shift.sdc
 
 SYNTH_KEY := $(call chain,$(RTL),$(SYNTH_INPUTS))

@@ -65,6 +65,14 @@ foreach inst [$block getInsts] {
 set_false_path -setup -from [get_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}] -to $scan_data_pins
 
 # extracted parasitics
+# Placement estimates come first, for the nets that repair makes: without
+# them a new net has no wire at all. In eco-3 a buffer that repair put
+# 380 um from an SRAM address pin read 0.13 ns of slew here and 0.81 ns at
+# sign-off, and the test_mode and scan_en fanout buffers were left at
+# sg13g2_buf_1 under a 2.81 ns slew. The extracted parasitics then replace
+# the estimates of every routed net, and repair estimates again only the
+# nets that it changes.
+log_cmd estimate_parasitics -placement
 foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
   log_cmd read_spef -corner $corner $::env(BRX_SPEF_DIR)/$file
 }
@@ -161,6 +169,50 @@ proc ::eco_split_fanout {limit} {
 ::eco_split_fanout 8
 ::eco_report "after the fanout split"
 
+# drivers still over their capacitance limit
+# repair_design left two in eco-3, among them u_peak.magnitude[14], a flop
+# whose Q runs 1 mm to a gate (306.9 fF at sign-off against 300). Each gets
+# an sg13g2_buf_8 halfway between it and its loads' centre, and the buffer
+# drives them all.
+proc ::eco_split_heavy {} {
+  set block [ord::get_db_block]
+  sta::redirect_string_begin
+  report_check_types -max_capacitance -violators
+  set text [sta::redirect_string_end]
+  set count 0
+  foreach line [split $text "\n"] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> name port]} continue
+    if {[info exists done($name/$port)]} continue
+    set done($name/$port) 1
+    set inst [$block findInst [string map {[ \\[ ] \\]} $name]]
+    if {$inst eq "NULL"} { error "eco: no instance $name over its capacitance limit" }
+    set net [[$inst findITerm $port] getNet]
+    lassign [[$inst findITerm $port] getAvgXY] ok dx dy
+    set pins {}
+    set sx 0
+    set sy 0
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} continue
+      if {[string match sg13g2_antenna* [[[$iterm getInst] getMaster] getName]]} continue
+      lappend pins [get_pins [[$iterm getInst] getName]/[[$iterm getMTerm] getName]]
+      lassign [$iterm getAvgXY] ok x y
+      incr sx $x
+      incr sy $y
+    }
+    if {![llength $pins]} continue
+    set x [expr {($dx + $sx / [llength $pins]) / 2}]
+    set y [expr {($dy + $sy / [llength $pins]) / 2}]
+    insert_buffer -buffer_cell sg13g2_buf_8 -load_pins $pins \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name "eco_heavy_$count" -net_name "eco_heavy_${count}_net"
+    puts "eco: $name/$port over its capacitance limit, [llength $pins] loads behind a buffer"
+    incr count
+  }
+  puts "eco: $count drivers over their capacitance limit given a buffer"
+}
+::eco_split_heavy
+::eco_report "after the capacitance buffers"
+
 # SRAM inputs over their slew limit
 # repair_design reported eight data inputs of the delay line over the
 # macro's 0.595 ns limit at slow and left them (eco-2, up to 0.814 ns): each
@@ -197,6 +249,11 @@ foreach macro [$block getInsts] {
 }
 puts "eco: $strong SRAM inputs over 0.5 ns given a stronger driver"
 ::eco_report "after the SRAM input drivers"
+# margins for what rerouting changes: the rerouted nets' wires differ from
+# their estimates (eco-3 read +0.022 ns of setup here and -0.126 ns at
+# sign-off), and a hold margin of 0.03 ns left none at sign-off
+set ::env(SETUP_SLACK_MARGIN) 0.05
+set ::env(HOLD_SLACK_MARGIN) 0.05
 repair_timing_helper
 ::eco_report "after repair_timing"
 
@@ -266,6 +323,30 @@ for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
 }
 # diodes of lane nets back into their lanes (flow/lane_groups.tcl)
 ::brx_route_lane_diodes $arguments
+
+# non-default-rule nets that routing left in pieces are routed again whole
+# (flow/eco_ndr.tcl)
+source $::env(BRX_FLOW)/eco_ndr.tcl
+for {set round 0} {1} {incr round} {
+  set open [::ndr_open_nets $block]
+  puts "eco: round $round: [llength $open] non-default-rule nets in pieces\
+    [lmap net $open {$net getName}]"
+  if {![llength $open]} break
+  if {$round == 3} {
+    # left for sign-off's routing and LVS checks to report
+    puts "eco: [llength $open] non-default-rule nets still in pieces after 3 rounds"
+    break
+  }
+  log_cmd global_route -start_incremental
+  foreach net $open { odb::dbWire_destroy [$net getWire] }
+  log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 30
+  log_cmd detailed_route {*}$arguments
+  if {[check_antennas]} {
+    repair_antennas
+    log_cmd detailed_route {*}$arguments
+    ::brx_route_lane_diodes $arguments
+  }
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_eco_antennas.log
 if {![design_is_routed]} { error "eco: the design has unrouted nets" }
 
