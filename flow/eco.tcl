@@ -65,17 +65,12 @@ foreach inst [$block getInsts] {
 set_false_path -setup -from [get_clocks {core_clk rx_clk0 rx_clk1 rx_clk2 rx_clk3}] -to $scan_data_pins
 
 # extracted parasitics
-# Placement estimates come first, for the nets that repair makes: without
-# them a new net has no wire at all. In eco-3 a buffer that repair put
-# 380 um from an SRAM address pin read 0.13 ns of slew here and 0.81 ns at
-# sign-off, and the test_mode and scan_en fanout buffers were left at
-# sg13g2_buf_1 under a 2.81 ns slew. The extracted parasitics then replace
-# the estimates of every routed net, and repair estimates again only the
-# nets that it changes.
-log_cmd estimate_parasitics -placement
-foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
-  log_cmd read_spef -corner $corner $::env(BRX_SPEF_DIR)/$file
+proc ::eco_read_spef {} {
+  foreach {corner file} {slow slow_1p08V_125C.spef fast fast_1p32V_m40C.spef} {
+    log_cmd read_spef -corner $corner $::env(BRX_SPEF_DIR)/$file
+  }
 }
+::eco_read_spef
 ::eco_report "routed database, extracted"
 
 # what each cell is and where it stands, to find the nets that repair touches
@@ -95,6 +90,17 @@ proc ::eco_state {block} {
 log_cmd remove_fillers
 set before [::eco_state $block]
 log_cmd global_route -start_incremental
+
+# Placement estimates go under the extracted parasitics, for the nets that
+# repair makes: without them a new net has no wire at all. In eco-3 a
+# buffer that repair put 380 um from an SRAM address pin read 0.13 ns of
+# slew here and 0.81 ns at sign-off, and the test_mode and scan_en fanout
+# buffers were left at sg13g2_buf_1 under a 2.81 ns slew. The extracted
+# parasitics then replace the estimates of every routed net, and repair
+# estimates again only the nets that it changes. The estimates follow the
+# edits above, or repair stops with EST-0104 (inconsistent parasitics state).
+log_cmd estimate_parasitics -placement
+::eco_read_spef
 
 repair_design_helper
 ::eco_report "after repair_design"
