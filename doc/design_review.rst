@@ -224,5 +224,5 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
    * - L12
      - In signoff-4 four nets of the core trunk are open (``core_trunk_1_0_net``, ``core_trunk_1_1_net``, ``core_trunk_3_6_net``, ``delaynet_102_core_clk``): the input pin of the next trunk buffer or tap does not reach the driver. The routing and LVS checks both find them, the extraction of those nets is partial, and routing marks 7 minimum-area shapes on two of them. The nets carry the trunk's rule ``core_trunk``, twice the width and spacing on Metal3 to Metal5. The router reported 0 violations in route-5 and eco-3.
      - critical
-     - Not found yet. To be read first: the router's guides and the wires of these nets against the pin shapes of the trunk buffers, and whether the rule's width on Metal3 to Metal5 leaves the pins reachable. Open.
-     - sign-off routing, lvs and parasitics checks
+     - Cause: the base route and final databases and the ECO round's input had the four nets whole. The ECO round's incremental detailed routing rewrote 202 of the 389 nets with the trunk's rule, none of which repair had touched, and dropped stretches of their old wire (``core_trunk_1_0_net`` lost its Metal3 wire from x = 619.0 to 689.5 um, 856 um of wire down to 787 um). Fix: ``flow/eco_ndr.tcl`` finds every net with a non-default rule whose wires, vias and pin shapes do not form one piece, and the ECO round routes such nets again whole, up to three rounds. In eco-4 it found six such nets after routing and none after one more round, and signoff-5's routing, LVS and parasitics checks find no open net and no minimum-area marker. Closed.
+     - ``flow/eco_ndr.tcl`` in the ECO round (no net in pieces in eco-3's input, the four of signoff-4 in its output); sign-off routing, lvs and parasitics checks
