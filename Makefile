@@ -3,6 +3,7 @@ RTL ?= $(if $(wildcard design.json),$(shell python3 -c 'import json; print(" ".j
 
 WORK = $(abspath $(BUILD))/orfs
 RESULTS = $(WORK)/results/ihp-sg13g2/brx/base
+ECO1_RESULTS = $(WORK)/results/ihp-sg13g2/brx/eco_1
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/brx/eco
 STAMPS = $(abspath $(BUILD))/stamps
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
@@ -33,7 +34,8 @@ CTS_KEY := $(call chain,$(PLACE_KEY),$(CTS_INPUTS))
 GRT_KEY := $(call chain,$(CTS_KEY),$(ROUTE_INPUTS))
 ROUTE_KEY := $(call chain,$(GRT_KEY),)
 FINAL_KEY := $(call chain,$(ROUTE_KEY),)
-ECO_KEY := $(call chain,$(FINAL_KEY),$(ECO_INPUTS))
+ECO1_KEY := $(call chain,$(FINAL_KEY),$(ECO_INPUTS))
+ECO_KEY := $(call chain,$(ECO1_KEY) second,)
 VIEWS_KEY := $(call chain,$(ECO_KEY),$(VIEWS_INPUTS))
 
 .PHONY: synth floorplan place cts grt route final eco views signoff clean
@@ -89,23 +91,43 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 	$(ORFS) NUM_CORES=$(ROUTE_CORES) do-finish do-gds
 	touch $@
 
-# ECO round on the routed database (flow/eco.tcl), in the flow variant 'eco':
-# the sign-off extraction of the routed database gives each corner's
-# parasitics, repair runs in both modes, the changed nets are routed again,
-# and the flow's final report and GDS stages write the signed-off layout
-$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/final-$(FINAL_KEY)
-	rm -f $(STAMPS)/eco-*
-	rm -rf $(ECO_RESULTS) $(abspath $(BUILD))/eco_parasitics
-	mkdir -p $(ECO_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
-	cp $(RESULTS)/6_final.sdc $(ECO_RESULTS)/6_eco_in.sdc
-	cp $(RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+# ECO rounds on the routed database (flow/eco.tcl). The first, in the flow
+# variant 'eco_1', reads the sign-off extraction of the routed database for
+# each corner's parasitics, repairs both modes, routes the changed nets again,
+# and the flow's final report and GDS stages write its layout. The second, in
+# the variant 'eco', does the same from the sign-off extraction of the
+# first's layout, so that it repairs what rerouting changed; its layout is the
+# signed-off one.
+$(STAMPS)/eco1-$(ECO1_KEY): $(STAMPS)/final-$(FINAL_KEY)
+	rm -f $(STAMPS)/eco1-* $(STAMPS)/eco-*
+	rm -rf $(ECO1_RESULTS) $(abspath $(BUILD))/eco_parasitics
+	mkdir -p $(ECO1_RESULTS)
+	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_eco_in.odb
+	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_eco_in.sdc
+	cp $(RESULTS)/scan_chains.txt $(ECO1_RESULTS)/scan_chains.txt
 	-signoff run signoff/brx.toml -D variant=base --only parasitics -j $(ROUTE_CORES) \
 	  --out $(abspath $(BUILD))/eco_parasitics
 	test -s $(abspath $(BUILD))/eco_parasitics/parasitics/slow_1p08V_125C.spef
 	test -s $(abspath $(BUILD))/eco_parasitics/parasitics/fast_1p32V_m40C.spef
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	$(ORFS) FLOW_VARIANT=eco_1 NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
 	  RUN_LOG_NAME_STEM=6_eco BRX_SPEF_DIR=$(abspath $(BUILD))/eco_parasitics/parasitics run
+	test -s $(ECO1_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco_1 NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+	touch $@
+
+$(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/eco1-$(ECO1_KEY)
+	rm -f $(STAMPS)/eco-*
+	rm -rf $(ECO_RESULTS) $(abspath $(BUILD))/eco2_parasitics
+	mkdir -p $(ECO_RESULTS)
+	cp $(ECO1_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
+	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_eco_in.sdc
+	cp $(ECO1_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
+	-signoff run signoff/brx.toml -D variant=eco_1 --only parasitics -j $(ROUTE_CORES) \
+	  --out $(abspath $(BUILD))/eco2_parasitics
+	test -s $(abspath $(BUILD))/eco2_parasitics/parasitics/slow_1p08V_125C.spef
+	test -s $(abspath $(BUILD))/eco2_parasitics/parasitics/fast_1p32V_m40C.spef
+	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
+	  RUN_LOG_NAME_STEM=6_eco BRX_SPEF_DIR=$(abspath $(BUILD))/eco2_parasitics/parasitics run
 	test -s $(ECO_RESULTS)/6_1_fill.odb
 	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
 	touch $@
