@@ -239,9 +239,11 @@ The limit of 2.7 ns leaves 1.0 ns under a tap, and the gated branches need 1.17 
 
 Run cts-3 reads 2.97 ns of insertion and 0.38 ns of skew at the slow corner and 1.61 ns and 0.39 ns at the fast corner with placement parasitics, so the core tree meets its skew limit and misses its insertion limit by 0.27 ns. With the parasitics of global routing it reads 2.99 ns and 0.64 ns at the slow corner and 1.53 ns and 0.44 ns at the fast corner, and misses both limits at the slow corner. The latest registers there are channelizer registers that place-6 put in the lane band under the centre of the south row (y = 15 to 90 um), whose leaf wires cross the south row, and the earliest are spread over the logic band at 2.35 to 2.37 ns. The tree builder's own tree of run cts-2, on the same placement and measured in the same way, read 4.14 ns and 1.47 ns at the slow corner with placement parasitics and 3.76 ns and 1.25 ns with those of global routing.
 
+In the flow's tree (route-5 and route-6) every ``core_clk`` register passes at least four of the builder's delay buffers, about 0.10 ns each at the slow corner, so the builder pads the whole core tree by 0.4 to 0.5 ns to the depth of the gated branches, and the lane band taps by up to 1.4 ns. Run cts-5 drove the gate copies from the trunk node above their tap, which took the padding off most registers and the insertion to 2.886 ns at the tree stage, but left the skew at 0.625 ns, over its limit, since the builder no longer padded the ungated taps. The extracted insertion of the flow's tree is 2.762 ns at slow (signoff-5's own checks), 0.062 ns over the limit.
+
 Timing repair
 -------------
 
 Timing is repaired at both corners three times: after the clock tree with placement parasitics, after global routing with global-routing parasitics, and in an ECO round on the routed database with the sign-off extraction of each corner. The flow's constraints are the functional mode's with ``scan_en`` left free, so that hold on the scan hops is repaired in the flow. Global routing keeps ``-allow_congestion`` and thirty iterations on each incremental call after repair, since the router takes them only from the call it is given.
 
-The ECO round (``flow/eco.tcl``, ``make eco``) times both modes in one session. ``test_mode`` and ``scan_en`` are left free and ``scan_clk`` is added at its port, so that each tree carries its functional clock and ``scan_clk``, the two sets of clocks exclude each other, and the tester's port budgets are added to the functional ones. Three settings keep the functional bounds where the functional mode puts them: ``rst_n`` is held high, as in the shift mode, since with ``test_mode`` free it would reach every reset tree under the 4.0 ns bound of its way to the reset synchronizers; ``sync_n`` keeps its own bound and no tester budget; and the functional clocks time no setup at the scan data pins, so that a lane tree's lockup latch is not held to the 4.0 ns crossing bound on its way into the core. Hold is repaired in both modes, among them the lanes' Gray pointers into their first synchronizer stages, which are paths of ``scan_clk`` alone in shift. The round removes the fill, repairs slew, capacitance, setup and hold, places the new and resized cells with every other cell locked, removes the wires of each net whose pins changed or moved, routes those nets again globally and in detail, repairs antennas, fills again, and writes the database from which the flow's final report and GDS stages write the signed-off layout in the flow variant ``eco``. Repair inside the round sees the extracted parasitics of the nets that it has not touched, and no wire on the nets that it has changed, so the round's own slack figures are estimates and the sign-off run gives the measured ones.
+The ECO round (``flow/eco.tcl``, ``make eco``) times both modes in one session. ``test_mode`` and ``scan_en`` are left free and ``scan_clk`` is added at its port, so that each tree carries its functional clock and ``scan_clk``, the two sets of clocks exclude each other, and the tester's port budgets are added to the functional ones. Three settings keep the functional bounds where the functional mode puts them: ``rst_n`` is held high, as in the shift mode, since with ``test_mode`` free it would reach every reset tree under the 4.0 ns bound of its way to the reset synchronizers; ``sync_n`` keeps its own bound and no tester budget; and the functional clocks time no setup at the scan data pins, so that a lane tree's lockup latch is not held to the 4.0 ns crossing bound on its way into the core. Hold is repaired in both modes, among them the lanes' Gray pointers into their first synchronizer stages, which are paths of ``scan_clk`` alone in shift. The round removes the fill, repairs slew, capacitance, setup and hold, places the new and resized cells with every other cell locked, removes the wires of each net whose pins changed or moved, routes those nets again globally and in detail, repairs antennas, fills again, and writes the database from which the flow's final report and GDS stages write its layout. Repair inside the round sees the extracted parasitics of the nets that it has not touched and placement estimates on the nets that it makes, so the round's own slack figures are estimates and the sign-off run gives the measured ones. The incremental detailed router rewrites nets with the trunk's non-default rule that repair did not touch and can leave them in pieces, so after routing the round finds every such net whose shapes do not form one piece (``flow/eco_ndr.tcl``) and routes it again whole. Those nets then carry other wires than the ones that repair timed, so the round runs twice: the first in the flow variant ``eco_1`` on the routed database, the second in the variant ``eco`` on the first's layout with its sign-off extraction, which holds the signed-off layout (eco-4 and eco-5).

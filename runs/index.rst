@@ -258,5 +258,50 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - route-6
+     - ``0c15609``
+     - the flow of route-5 rebuilt from an empty build folder, to the routed database
+     - +0.023 (global routing)
+     - 0.0
+     - +0.031 (global routing)
+     - none
+     - 0 (router)
+     - 86,032
+   * - cts-5
+     - ``0c15609``, with a change to ``flow/core_tree.tcl`` given in its record
+     - tree stage of a third core tree attempt on route-6's placement
+     - +0.034 (flow)
+     - 0.00
+     - 25 hold buffers
+     - 
+     - 
+     - core tree 2.886 / 0.625 ns at slow, rejected
+   * - eco-4
+     - ``0c15609``
+     - first ECO round on route-6, GDS, views
+     - -0.055 (signoff-5)
+     - -0.074
+     - +0.036 (signoff-5)
+     - none
+     - 0 (router), 0 (deck); no open net
+     - 
+   * - signoff-5
+     - ``0c15609``
+     - whole sign-off run of eco-4 and own checks
+     - -0.055
+     - -0.074
+     - +0.036
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
+   * - eco-5
+     - ``feffb14``
+     - second ECO round, on eco-4's layout, GDS, views
+     - +0.027 (the round's own timing)
+     - 
+     - +0.052 (the round's own timing)
+     - none
+     - 0 (router); no net in pieces
+     - 
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
