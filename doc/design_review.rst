@@ -169,7 +169,7 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
    * - L1
      - The core tree is the tree builder's own tree, with the builder's non-default rule on its upper levels, and not the trunk along the logic band that the plan gives. The builder balances the register tree against the gated branches with a chain of twelve delay buffers at its root, and the gated branches spread over up to 1.4 mm. With extracted parasitics in eco-1 the tree reads 3.91 ns of insertion and 1.48 ns of skew at the slow corner, against 2.7 ns and 0.6 ns.
      - serious
-     - An own trunk from the ``core_clk`` mux east and west along the logic band, with branches to both SRAM rows and through the centre channel to the lane band, as the Floorplan chapter gives it (Planned core tree). ``flow/core_tree.tcl`` builds it, and at the tree stage it reads 2.97 ns and 0.38 ns at slow (cts-3), still over the insertion limit. eco-2 has the builder's tree, at 3.733 ns and 1.201 ns extracted. The flow sources the script from route-5 on: at its tree stage the core tree reads 3.058 ns and 0.348 ns at slow, and in eco-3 it reads 2.733 ns and 0.524 ns at slow and 1.227 ns and 0.257 ns at fast, extracted, on parasitics that lack part of four trunk nets, which are open (L12). A second attempt (cts-4) took the builder's level out of the gated branches and gave each gate copy at most 64 registers; it read 2.955 ns and 0.594 ns and was rejected. Insertion is open.
+     - An own trunk from the ``core_clk`` mux east and west along the logic band, with branches to both SRAM rows and through the centre channel to the lane band, as the Floorplan chapter gives it (Planned core tree). ``flow/core_tree.tcl`` builds it, and at the tree stage it reads 2.97 ns and 0.38 ns at slow (cts-3), still over the insertion limit. eco-2 has the builder's tree, at 3.733 ns and 1.201 ns extracted. The flow sources the script from route-5 on: at its tree stage the core tree reads 3.058 ns and 0.348 ns at slow, and in eco-3 it reads 2.733 ns and 0.524 ns at slow and 1.227 ns and 0.257 ns at fast, extracted, on parasitics that lack part of four trunk nets, which are open (L12). A second attempt (cts-4) took the builder's level out of the gated branches and gave each gate copy at most 64 registers; it read 2.955 ns and 0.594 ns and was rejected. With the trunk whole (L12) the tree reads 2.763 ns and 0.476 ns at slow and 1.228 ns and 0.220 ns at fast in eco-5, extracted. The builder pads every ungated register with four or more delay buffers, 0.4 to 0.5 ns at slow, to the depth of the gated branches. A third attempt (cts-5) drove the gate copies from the trunk node above their tap, which read 2.886 ns and 0.625 ns at the tree stage and was rejected for skew. Insertion is open, 0.063 ns over its limit, after three attempts.
      - ``scripts/report_clock_trees.tcl`` at both corners with extracted parasitics; sign-off clocks check
    * - L2
      - Lane cells added after the regions were made were legalized outside their region. In eco-1, 31 of lane 2's 68 tree buffers and the hold cells that the ECO round gave lane 2 stand above the FFT buffer, 200 um from their pins, although the region is only 61% full. The detailed placer keeps cells of no group out of every region, and the tree builder and repair put their cells in no group. Lane 2's tree reads 4.12 ns and 2.47 ns at the slow corner, 85 of its endpoints miss setup, and its hold cells break the slew and capacitance limits.
@@ -224,5 +224,5 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
    * - L12
      - In signoff-4 four nets of the core trunk are open (``core_trunk_1_0_net``, ``core_trunk_1_1_net``, ``core_trunk_3_6_net``, ``delaynet_102_core_clk``): the input pin of the next trunk buffer or tap does not reach the driver. The routing and LVS checks both find them, the extraction of those nets is partial, and routing marks 7 minimum-area shapes on two of them. The nets carry the trunk's rule ``core_trunk``, twice the width and spacing on Metal3 to Metal5. The router reported 0 violations in route-5 and eco-3.
      - critical
-     - Cause: the base route and final databases and the ECO round's input had the four nets whole. The ECO round's incremental detailed routing rewrote 202 of the 389 nets with the trunk's rule, none of which repair had touched, and dropped stretches of their old wire (``core_trunk_1_0_net`` lost its Metal3 wire from x = 619.0 to 689.5 um, 856 um of wire down to 787 um). Fix: ``flow/eco_ndr.tcl`` finds every net with a non-default rule whose wires, vias and pin shapes do not form one piece, and the ECO round routes such nets again whole, up to three rounds. In eco-4 it found six such nets after routing and none after one more round, and signoff-5's routing, LVS and parasitics checks find no open net and no minimum-area marker. Closed.
+     - Cause: the base route and final databases and the ECO round's input had the four nets whole. The ECO round's incremental detailed routing rewrote 202 of the 389 nets with the trunk's rule, none of which repair had touched, and dropped stretches of their old wire (``core_trunk_1_0_net`` lost its Metal3 wire from x = 619.0 to 689.5 um, 856 um of wire down to 787 um). Fix: ``flow/eco_ndr.tcl`` finds every net with a non-default rule whose wires, vias and pin shapes do not form one piece, and the ECO round routes such nets again whole, up to three rounds. In eco-4 it found six such nets after routing and in eco-5 five, none after one more round each, and signoff-5 to signoff-7's routing, LVS and parasitics checks find no open net and no minimum-area marker. Closed.
      - ``flow/eco_ndr.tcl`` in the ECO round (no net in pieces in eco-3's input, the four of signoff-4 in its output); sign-off routing, lvs and parasitics checks
