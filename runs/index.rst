@@ -303,5 +303,32 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - none
      - 0 (router); no net in pieces
      - 
+   * - signoff-6
+     - ``feffb14``
+     - whole sign-off run of eco-5 and own checks, beside the views
+     - +0.020
+     - 0.00
+     - +0.051
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
+   * - signoff-6a
+     - ``d1ad0ff``
+     - rebuilt check alone, with eco-5's views committed
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-7
+     - ``d1ad0ff``
+     - whole sign-off run of eco-5 with its views: SIGNOFF PASS
+     - +0.020
+     - 0.00
+     - +0.051
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
