@@ -98,38 +98,29 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 # the variant 'eco', does the same from the sign-off extraction of the
 # first's layout, so that it repairs what rerouting changed; its layout is the
 # signed-off one.
+# eco_round: variant, input results, input SDC, variant that sign-off extracts
+define eco_round
+rm -rf $(WORK)/results/ihp-sg13g2/brx/$(1) $(abspath $(BUILD))/$(1)_parasitics
+mkdir -p $(WORK)/results/ihp-sg13g2/brx/$(1)
+cp $(2)/6_final.odb $(WORK)/results/ihp-sg13g2/brx/$(1)/6_eco_in.odb
+cp $(3) $(WORK)/results/ihp-sg13g2/brx/$(1)/6_eco_in.sdc
+cp $(2)/scan_chains.txt $(WORK)/results/ihp-sg13g2/brx/$(1)/scan_chains.txt
+-signoff run signoff/brx.toml -D variant=$(4) --only parasitics -j $(ROUTE_CORES) --out $(abspath $(BUILD))/$(1)_parasitics
+test -s $(abspath $(BUILD))/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
+test -s $(abspath $(BUILD))/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
+$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco BRX_SPEF_DIR=$(abspath $(BUILD))/$(1)_parasitics/parasitics run
+test -s $(WORK)/results/ihp-sg13g2/brx/$(1)/6_1_fill.odb
+$(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+endef
+
 $(STAMPS)/eco1-$(ECO1_KEY): $(STAMPS)/final-$(FINAL_KEY)
 	rm -f $(STAMPS)/eco1-* $(STAMPS)/eco-*
-	rm -rf $(ECO1_RESULTS) $(abspath $(BUILD))/eco_parasitics
-	mkdir -p $(ECO1_RESULTS)
-	cp $(RESULTS)/6_final.odb $(ECO1_RESULTS)/6_eco_in.odb
-	cp $(RESULTS)/6_final.sdc $(ECO1_RESULTS)/6_eco_in.sdc
-	cp $(RESULTS)/scan_chains.txt $(ECO1_RESULTS)/scan_chains.txt
-	-signoff run signoff/brx.toml -D variant=base --only parasitics -j $(ROUTE_CORES) \
-	  --out $(abspath $(BUILD))/eco_parasitics
-	test -s $(abspath $(BUILD))/eco_parasitics/parasitics/slow_1p08V_125C.spef
-	test -s $(abspath $(BUILD))/eco_parasitics/parasitics/fast_1p32V_m40C.spef
-	$(ORFS) FLOW_VARIANT=eco_1 NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco BRX_SPEF_DIR=$(abspath $(BUILD))/eco_parasitics/parasitics run
-	test -s $(ECO1_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco_1 NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+	$(call eco_round,eco_1,$(RESULTS),$(RESULTS)/6_final.sdc,base)
 	touch $@
 
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/eco1-$(ECO1_KEY)
 	rm -f $(STAMPS)/eco-*
-	rm -rf $(ECO_RESULTS) $(abspath $(BUILD))/eco2_parasitics
-	mkdir -p $(ECO_RESULTS)
-	cp $(ECO1_RESULTS)/6_final.odb $(ECO_RESULTS)/6_eco_in.odb
-	cp $(ECO1_RESULTS)/6_1_fill.sdc $(ECO_RESULTS)/6_eco_in.sdc
-	cp $(ECO1_RESULTS)/scan_chains.txt $(ECO_RESULTS)/scan_chains.txt
-	-signoff run signoff/brx.toml -D variant=eco_1 --only parasitics -j $(ROUTE_CORES) \
-	  --out $(abspath $(BUILD))/eco2_parasitics
-	test -s $(abspath $(BUILD))/eco2_parasitics/parasitics/slow_1p08V_125C.spef
-	test -s $(abspath $(BUILD))/eco2_parasitics/parasitics/fast_1p32V_m40C.spef
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl \
-	  RUN_LOG_NAME_STEM=6_eco BRX_SPEF_DIR=$(abspath $(BUILD))/eco2_parasitics/parasitics run
-	test -s $(ECO_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+	$(call eco_round,eco,$(ECO1_RESULTS),$(ECO1_RESULTS)/6_1_fill.sdc,eco_1)
 	touch $@
 
 # hand-over views of the signed-off layout in one folder: abstract LEF, a

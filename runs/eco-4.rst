@@ -47,7 +47,7 @@ The first detailed route took 742 s and ended with 0 violations; antenna repair 
    eco: round 0: 6 non-default-rule nets in pieces core_trunk_1_0_net core_trunk_1_1_net core_trunk_3_1_net core_trunk_3_6_net delaynet_43_core_clk delaynet_102_core_clk
    eco: round 1: 0 non-default-rule nets in pieces
 
-Their second route (516 s) ended with 0 violations and no antenna violation. The layout has 757,895 vias. The stage, with its extraction, final report and GDS, took 49 minutes on 12 threads (74 minutes for eco-3 on the earlier machine).
+Their second route (516 s) ended with 0 violations and no antenna violation. The layout has 757,895 vias. The stage, with its extraction, final report and GDS, took 49 minutes on 12 threads (74 minutes for eco-3, in an earlier session).
 
 The whole sign-off run of this layout is signoff-5.
 
