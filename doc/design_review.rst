@@ -226,3 +226,8 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
      - critical
      - Cause: the base route and final databases and the ECO round's input had the four nets whole. The ECO round's incremental detailed routing rewrote 202 of the 389 nets with the trunk's rule, none of which repair had touched, and dropped stretches of their old wire (``core_trunk_1_0_net`` lost its Metal3 wire from x = 619.0 to 689.5 um, 856 um of wire down to 787 um). Fix: ``flow/eco_ndr.tcl`` finds every net with a non-default rule whose wires, vias and pin shapes do not form one piece, and the ECO round routes such nets again whole, up to three rounds. In eco-4 it found six such nets after routing and in eco-5 five, none after one more round each, and signoff-5 to signoff-7's routing, LVS and parasitics checks find no open net and no minimum-area marker. Closed.
      - ``flow/eco_ndr.tcl`` in the ECO round (no net in pieces in eco-3's input, the four of signoff-4 in its output); sign-off routing, lvs and parasitics checks
+   * - L13
+     - In signoff-5 setup misses by 0.055 ns at slow on 2 deskew queue endpoints (``g_queue[0].count[0]`` to ``g_queue[2].first[1]``), which the ECO round had repaired to +0.050 ns by its own timing. The round's routing breaks trunk nets and routes them again (L12), so their wires, and the clock arrivals that sign-off reads, are not the ones that repair timed. Before, the nets that repair made had no wire at all in the round's timing, and 24 pins failed slew in signoff-4.
+     - serious
+     - The round times the nets that it makes on placement estimates (eco-4), and the ECO stage runs the round twice, the second time from the sign-off extraction of the first's layout. In eco-5 the second round read exactly signoff-5's -0.055 ns, repaired it to +0.027 ns with 4 cells changed and 12 hold buffers, and signoff-7 reads +0.020 ns of setup and +0.051 ns of hold at worst, with no slew or capacitance violation. Closed.
+     - sign-off slack and electrical checks
