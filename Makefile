@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/rows.tcl flow/pins.tcl flow/macros.tcl 
 PLACE_INPUTS = flow/regions.tcl
 CTS_INPUTS = flow/cts.mk $(wildcard flow/cts*.tcl) flow/core_tree.tcl flow/lane_groups.tcl
 ROUTE_INPUTS = flow/route.mk $(wildcard flow/route*.tcl)
-ECO_INPUTS = flow/eco.tcl flow/eco_ndr.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_ndr.tcl flow/eco_trim.tcl
 VIEWS_INPUTS = $(wildcard flow/views*.tcl) flow/brx_scan_ports.sdc flow/brx_shift.sdc
 
 SYNTH_KEY := $(call chain,$(RTL),$(SYNTH_INPUTS))
@@ -98,7 +98,10 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 # the variant 'eco', does the same from the sign-off extraction of the
 # first's layout, so that it repairs what rerouting changed; its layout is the
 # signed-off one.
-# eco_round: variant, input results, input SDC, variant that sign-off extracts
+# The first round also takes the core tree's late delay buffers out, as
+# flow/eco_trim.tcl picks them from the extraction at the slow corner.
+# eco_round: variant, input results, input SDC, variant that sign-off
+# extracts, and whether to trim the core tree
 define eco_round
 rm -rf $(WORK)/results/ihp-sg13g2/brx/$(1) $(abspath $(BUILD))/$(1)_parasitics
 mkdir -p $(WORK)/results/ihp-sg13g2/brx/$(1)
@@ -108,6 +111,12 @@ cp $(2)/scan_chains.txt $(WORK)/results/ihp-sg13g2/brx/$(1)/scan_chains.txt
 -signoff run signoff/brx.toml -D variant=$(4) --only parasitics -j $(ROUTE_CORES) --out $(abspath $(BUILD))/$(1)_parasitics
 test -s $(abspath $(BUILD))/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
 test -s $(abspath $(BUILD))/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
+$(if $(5),BRX_ODB=$(2)/6_final.odb BRX_SPEF=$(abspath $(BUILD))/$(1)_parasitics/parasitics/slow_1p08V_125C.spef \
+  BRX_TRIM_OUT=$(WORK)/results/ihp-sg13g2/brx/$(1)/core_trim.txt \
+  openroad -exit -no_init -no_splash -threads 1 flow/eco_trim.tcl > $(abspath $(BUILD))/$(1)_trim.log 2>&1)
+$(if $(5),grep '^eco trim' $(abspath $(BUILD))/$(1)_trim.log)
+$(if $(5),test -f $(WORK)/results/ihp-sg13g2/brx/$(1)/core_trim.txt)
+$(if $(5),BRX_TRIM_FILE=$(WORK)/results/ihp-sg13g2/brx/$(1)/core_trim.txt) \
 $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco BRX_SPEF_DIR=$(abspath $(BUILD))/$(1)_parasitics/parasitics run
 test -s $(WORK)/results/ihp-sg13g2/brx/$(1)/6_1_fill.odb
 $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
@@ -115,7 +124,7 @@ endef
 
 $(STAMPS)/eco1-$(ECO1_KEY): $(STAMPS)/final-$(FINAL_KEY)
 	rm -f $(STAMPS)/eco1-* $(STAMPS)/eco-*
-	$(call eco_round,eco_1,$(RESULTS),$(RESULTS)/6_final.sdc,base)
+	$(call eco_round,eco_1,$(RESULTS),$(RESULTS)/6_final.sdc,base,trim)
 	touch $@
 
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/eco1-$(ECO1_KEY)
