@@ -357,5 +357,14 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 0
      - 93,069 (synthesized netlist)
+   * - signoff-10
+     - ``db4144c``
+     - fifth core tree run: the trim in the flow (``246b386``), ``make views`` on signoff-8's build from route-7 (eco-8 with six delay buffers out, eco-9), eco-9's views committed, ``make signoff``: SIGNOFF PASS, every own check passes (core tree 2.673 ns and 0.397 ns at slow)
+     - +0.084
+     - 0.00
+     - +0.047
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
