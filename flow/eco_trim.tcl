@@ -3,8 +3,8 @@
 # The tree builder balances the core tree's branches with delay buffers
 # (delaybuf_*_core_clk), sized on the tree stage's wire estimate. After
 # routing, a few branches come out later than estimated, and their registers
-# pass the 2.7 ns insertion limit at the slow corner (Floorplan and physical
-# design, clocking). This session reads the routed database with the
+# pass the 2.7 ns insertion limit at the slow corner (Floorplan, Stage count
+# and insertion). This session reads the routed database with the
 # sign-off extraction at the slow corner and the functional constraints,
 # groups the core_clk registers by the lowest delay buffer on their clock
 # path, and names that buffer for each group whose latest register arrives
