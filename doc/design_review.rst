@@ -169,7 +169,7 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
    * - L1
      - The core tree is the tree builder's own tree, with the builder's non-default rule on its upper levels, and not the trunk along the logic band that the plan gives. The builder balances the register tree against the gated branches with a chain of twelve delay buffers at its root, and the gated branches spread over up to 1.4 mm. With extracted parasitics in eco-1 the tree reads 3.91 ns of insertion and 1.48 ns of skew at the slow corner, against 2.7 ns and 0.6 ns.
      - serious
-     - An own trunk from the ``core_clk`` mux east and west along the logic band, with branches to both SRAM rows and through the centre channel to the lane band, as the Floorplan chapter gives it (Planned core tree). ``flow/core_tree.tcl`` builds it, and at the tree stage it reads 2.97 ns and 0.38 ns at slow (cts-3), still over the insertion limit. eco-2 has the builder's tree, at 3.733 ns and 1.201 ns extracted. The flow sources the script from route-5 on: at its tree stage the core tree reads 3.058 ns and 0.348 ns at slow, and in eco-3 it reads 2.733 ns and 0.524 ns at slow and 1.227 ns and 0.257 ns at fast, extracted, on parasitics that lack part of four trunk nets, which are open (L12). A second attempt (cts-4) took the builder's level out of the gated branches and gave each gate copy at most 64 registers; it read 2.955 ns and 0.594 ns and was rejected. With the trunk whole (L12) the tree reads 2.763 ns and 0.476 ns at slow and 1.228 ns and 0.220 ns at fast in eco-5, extracted. The builder pads every ungated register with four or more delay buffers, 0.4 to 0.5 ns at slow, to the depth of the gated branches. A third attempt (cts-5) drove the gate copies from the trunk node above their tap, which read 2.886 ns and 0.625 ns at the tree stage and was rejected for skew. On eco-7, release 1.0, it reads 2.777 ns and 0.494 ns at slow. Insertion is open, 0.077 ns over its limit, after three attempts at the tree stage. A fourth (trim-1) takes four of the builder's delay buffers out of the clock path in the first ECO round, chosen from the extracted arrivals, and reads 2.665 ns and 0.378 ns at slow on route-6's layout, with slack passing; it is not yet in the flow.
+     - An own trunk from the ``core_clk`` mux east and west along the logic band, with branches to both SRAM rows and through the centre channel to the lane band, as the Floorplan chapter gives it (Planned core tree). ``flow/core_tree.tcl`` builds it, and at the tree stage it reads 2.97 ns and 0.38 ns at slow (cts-3), still over the insertion limit. eco-2 has the builder's tree, at 3.733 ns and 1.201 ns extracted. The flow sources the script from route-5 on: at its tree stage the core tree reads 3.058 ns and 0.348 ns at slow, and in eco-3 it reads 2.733 ns and 0.524 ns at slow and 1.227 ns and 0.257 ns at fast, extracted, on parasitics that lack part of four trunk nets, which are open (L12). A second attempt (cts-4) took the builder's level out of the gated branches and gave each gate copy at most 64 registers; it read 2.955 ns and 0.594 ns and was rejected. With the trunk whole (L12) the tree reads 2.763 ns and 0.476 ns at slow and 1.228 ns and 0.220 ns at fast in eco-5, extracted. The builder pads every ungated register with four or more delay buffers, 0.4 to 0.5 ns at slow, to the depth of the gated branches. A third attempt (cts-5) drove the gate copies from the trunk node above their tap, which read 2.886 ns and 0.625 ns at the tree stage and was rejected for skew. On eco-7, release 1.0, it read 2.777 ns and 0.494 ns at slow, 0.077 ns over the insertion limit after three attempts at the tree stage. A fourth (trim-1) takes four of the builder's delay buffers out of the clock path in the first ECO round, chosen from the extracted arrivals, and reads 2.665 ns and 0.378 ns at slow on route-6's layout, with slack passing. The flow takes that step from eco-8 on, with the buffers picked by ``flow/eco_trim.tcl`` (Floorplan, Stage count and insertion): on eco-9, release 1.1, six buffers are out and the tree reads 2.673 ns and 0.397 ns at slow and 1.197 ns and 0.195 ns at fast, extracted, within both limits (signoff-10, own checks).
      - ``scripts/report_clock_trees.tcl`` at both corners with extracted parasitics; sign-off clocks check
    * - L2
      - Lane cells added after the regions were made were legalized outside their region. In eco-1, 31 of lane 2's 68 tree buffers and the hold cells that the ECO round gave lane 2 stand above the FFT buffer, 200 um from their pins, although the region is only 61% full. The detailed placer keeps cells of no group out of every region, and the tree builder and repair put their cells in no group. Lane 2's tree reads 4.12 ns and 2.47 ns at the slow corner, 85 of its endpoints miss setup, and its hold cells break the slew and capacitance limits.

@@ -239,7 +239,9 @@ The limit of 2.7 ns leaves 1.0 ns under a tap, and the gated branches need 1.17 
 
 Run cts-3 reads 2.97 ns of insertion and 0.38 ns of skew at the slow corner and 1.61 ns and 0.39 ns at the fast corner with placement parasitics, so the core tree meets its skew limit and misses its insertion limit by 0.27 ns. With the parasitics of global routing it reads 2.99 ns and 0.64 ns at the slow corner and 1.53 ns and 0.44 ns at the fast corner, and misses both limits at the slow corner. The latest registers there are channelizer registers that place-6 put in the lane band under the centre of the south row (y = 15 to 90 um), whose leaf wires cross the south row, and the earliest are spread over the logic band at 2.35 to 2.37 ns. The tree builder's own tree of run cts-2, on the same placement and measured in the same way, read 4.14 ns and 1.47 ns at the slow corner with placement parasitics and 3.76 ns and 1.25 ns with those of global routing.
 
-In the flow's tree (route-5 and route-6) every ``core_clk`` register passes at least four of the builder's delay buffers, about 0.10 ns each at the slow corner, so the builder pads the whole core tree by 0.4 to 0.5 ns to the depth of the gated branches, and the lane band taps by up to 1.4 ns. Run cts-5 drove the gate copies from the trunk node above their tap, which took the padding off most registers and the insertion to 2.886 ns at the tree stage, but left the skew at 0.625 ns, over its limit, since the builder no longer padded the ungated taps. The extracted insertion of the flow's tree is 2.763 ns at slow on the layout of eco-5 (signoff-6's own checks) and 2.777 ns on eco-7, release 1.0 (signoff-9's), 0.077 ns over the limit. Only 56 registers lie over 2.7 ns on eco-5, under ``core_tap_9`` and in the lane 2 band: the builder sizes its delay buffers on the tree stage's wire estimate, and after routing those branches come out later than it estimated. Run trim-1 took the lowest delay buffer above each group of registers over 2.65 ns out of the clock path in the first ECO round, four buffers in all, and on route-6's layout the tree then read 2.665 ns and 0.378 ns at slow, extracted, with slack passing in sign-off. That step is not yet in the flow.
+In the flow's tree (route-5 and route-6) every ``core_clk`` register passes at least four of the builder's delay buffers, about 0.10 ns each at the slow corner, so the builder pads the whole core tree by 0.4 to 0.5 ns to the depth of the gated branches, and the lane band taps by up to 1.4 ns. Run cts-5 drove the gate copies from the trunk node above their tap, which took the padding off most registers and the insertion to 2.886 ns at the tree stage, but left the skew at 0.625 ns, over its limit, since the builder no longer padded the ungated taps. The extracted insertion of the flow's tree is 2.763 ns at slow on the layout of eco-5 (signoff-6's own checks) and 2.777 ns on eco-7, release 1.0 (signoff-9's), 0.077 ns over the limit. Only 56 registers lie over 2.7 ns on eco-5, under ``core_tap_9`` and in the lane 2 band: the builder sizes its delay buffers on the tree stage's wire estimate, and after routing those branches come out later than it estimated. Run trim-1 took the lowest delay buffer above each group of registers over 2.65 ns out of the clock path in the first ECO round, four buffers in all, and on route-6's layout the tree then read 2.665 ns and 0.378 ns at slow, extracted, with slack passing in sign-off.
+
+That step is in the flow from the layout of eco-8 on. ``flow/eco_trim.tcl`` reads the routed database with the sign-off extraction at the slow corner, groups the ``core_clk`` registers by the lowest delay buffer on their clock path, and names that buffer for each group whose latest register arrives after 2.65 ns. The 0.05 ns under the limit is left for what the two ECO rounds and their routing move. The first ECO round then joins each named buffer's loads to its input net and removes it, which takes one delay buffer, about 0.10 to 0.12 ns, off the group. A group's earliest registers stay later than the tree's earliest (2.28 ns at slow), so skew falls. On route-7 it named six buffers: under ``core_tap_9`` (two), ``core_tap_8``, ``core_tap_11``, ``core_tap_13`` and the lane 2 band (run signoff-10). The tree of eco-9 then reads 2.276 ns, 2.673 ns and 0.397 ns (earliest, insertion and skew) at slow and 1.002, 1.197 and 0.195 ns at fast, extracted, and meets both limits. The trimmed buffers were all at a group's foot, below the taps, so the trunk and the taps keep the structure given above.
 
 Timing repair
 -------------

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.0 is the layout of run eco-7, which ``make signoff`` rebuilt from a clean checkout (runs signoff-8 and signoff-9; README, Release 1.0). It has the frozen outline of 4,479.36 um by 995.40 um, and ``views/brx_pins.csv`` and the other committed views are those of eco-7. It passes the whole sign-off (signoff-9) and misses one target, the core tree's insertion (README, Open), so the chip's core tree must allow for the insertion given below. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, 2.4 um narrower and 0.42 um lower, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-7 unless another source is named.
+BRX is delivered as a hard block for the payload chip. Release 1.1 is the layout of run eco-9 (runs signoff-10 and release-1; README, Releases). It has the frozen outline of 4,479.36 um by 995.40 um, and ``views/brx_pins.csv`` and the other committed views are those of eco-9. It passes the whole sign-off and meets the clock tree targets, the core tree's insertion among them, so the chip's core tree balances against the insertion given below. Release 1.0 (run eco-7) had the same outline, pins, LEF and pin order, and a core tree 0.077 ns over its insertion limit; its Liberty views differ from 1.1's. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, 2.4 um narrower and 0.42 um lower, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-9 unless another source is named.
 
 Pins
 ----
@@ -81,7 +81,7 @@ Data crosses between a lane clock and ``core_clk`` only through the lane's elast
 
 The muxes switch without glitch protection, and the flops hold scan data after a shift, so the block must be reset after ``test_mode`` falls.
 
-The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-7 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-7/clock_trees_slow.txt`` and ``_fast.txt``). The SRAM clock pins of the core tree are early by design, at 1.41 to 1.88 ns slow and 0.61 to 0.81 ns fast.
+The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-9 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-9/clock_trees_slow.txt`` and ``_fast.txt``). The SRAM clock pins of the core tree are early by design, at 1.41 to 1.88 ns slow and 0.61 to 0.81 ns fast.
 
 .. list-table::
    :header-rows: 1
@@ -90,8 +90,8 @@ The chip's ``core_clk`` tree must be balanced against the block's insertion, whi
      - Slow, earliest and latest (ns)
      - Fast, earliest and latest (ns)
    * - ``core_clk``
-     - 2.28, 2.78
-     - 1.01, 1.25
+     - 2.28, 2.67
+     - 1.00, 1.20
    * - ``rx_clk0``
      - 1.22, 1.39
      - 0.52, 0.58
@@ -100,12 +100,12 @@ The chip's ``core_clk`` tree must be balanced against the block's insertion, whi
      - 0.53, 0.59
    * - ``rx_clk2``
      - 1.33, 1.68
-     - 0.56, 0.71
+     - 0.56, 0.70
    * - ``rx_clk3``
      - 1.30, 1.39
      - 0.55, 0.59
 
-The core tree misses its insertion limit of 2.7 ns at the slow corner by 0.077 ns and meets its skew limit, and the lane trees meet theirs (see the README's targets table).
+The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.027 ns to spare, and its skew limit, and the lane trees meet theirs (see the README's targets table). The first ECO round takes six of the tree builder's delay buffers out of the core tree (Floorplan, Stage count and insertion), so that release 1.0's latest registers arrive about 0.1 ns earlier in 1.1.
 
 Resets
 ------
@@ -235,7 +235,7 @@ The block's supply pins are TopMetal1 straps, 4.0 um wide, running north to sout
 
 The block assumes that the chip's grid has TopMetal2 straps running east to west, 10 um wide, alternating ``VDD`` and ``VSS`` every 100 um, so that each net has a strap every 200 um. ``VDD`` straps are centred 50 um + k x 200 um and ``VSS`` straps 150 um + k x 200 um above the block's south edge, which gives five of each over the die. The chip must provide at least these straps and connect them to every TopMetal1 strap of the same net that they cross. The sign-off IR run feeds each rail only where such a strap lies across one of its TopMetal1 pins, 300 points on ``VDD`` and 297 on ``VSS`` on the frozen outline (298 on ``VSS`` on eco-2's outline), listed in the sign-off configuration and written by ``scripts/power_feeds.tcl``.
 
-The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 75.8 mW on the testbench's workload run (signoff-7).
+The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 75.7 mW on the testbench's workload run (signoff-10; 75.8 mW in signoff-7 and signoff-9).
 
 Views
 -----
@@ -267,7 +267,7 @@ Scan
 
 All flops of the block are scan flops on eight chains. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, and each ``scan_out`` is driven by a buffer after the last flop. The chains are stitched by location after placement, in eight stripes of equal flop count along the die, each running down the west half of its stripe and back up the east half, so that both ends lie near the scan pins (Floorplan, Clocks). A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) follows the last flop before each change of clock tree. It is clocked by that flop's clock, transparent while the clock is low, and its reset is tied inactive. The latches add no shift cycle, so a chain's length in shifts is its flop count.
 
-.. list-table:: Chains of eco-7
+.. list-table:: Chains of eco-9
    :header-rows: 1
 
    * - Chain
@@ -301,7 +301,7 @@ All flops of the block are scan flops on eight chains. Chain N runs from ``scan_
      - 12,376
      - 40
 
-The figures are those of the chain list of eco-7, as the scan shift run on its final netlist read it (``runs/eco-7/scan_shift.txt``); eco-5's were the same. Stitching runs again on every layout, so another layout's chain lengths and latch counts are given with its run. Every ``scan_in`` port drives a buffer ahead of its chain.
+The figures are those of the chain list of eco-9, as the scan shift run on its final netlist read it (``runs/eco-9/scan_shift.txt``); eco-5's and eco-7's were the same. Stitching runs again on every layout, so another layout's chain lengths and latch counts are given with its run. Every ``scan_in`` port drives a buffer ahead of its chain.
 
 Shift procedure:
 
@@ -311,7 +311,7 @@ Shift procedure:
 
 During chip scan the PHY must hold the lane resets low, as the shift constraints assume. The recovered clocks and the lane data are free, since the lane muxes select ``scan_clk`` and the lane data inputs reach only the D pins of the capture registers, which the scan flops ignore while ``scan_en`` is high. The shift constraints still give the lane data inputs the tester's budget, which bounds only those D pins. All outputs, ``sync_n`` and ``msg_valid`` among them, carry shift data during scan, so the PHY and the data handler must ignore the block's outputs while ``test_mode`` is high.
 
-The project's scan run shifts random, all-zero, all-one and alternating patterns through all eight chains of the final netlist and compares each bit. On the final netlist of eco-7 it passed in Verilator with random initial values and two-state logic (``runs/eco-7/scan_shift.txt``). Its four-state form (Icarus) has not been recorded on that netlist.
+The project's scan run shifts random, all-zero, all-one and alternating patterns through all eight chains of the final netlist and compares each bit. On the final netlist of eco-9 it passed in Verilator with random initial values and two-state logic (``runs/eco-9/scan_shift.txt``). Its four-state form (Icarus) has not been recorded on that netlist.
 
 SRAM test pins
 --------------
@@ -341,9 +341,9 @@ The registers that take each macro's output are on the scan chains, but the arra
 Open items and limits
 ---------------------
 
-- The layout of eco-7, release 1.0, passes the whole sign-off and misses the core tree's insertion limit at the slow corner by 0.077 ns. Release 1.0 is not signed off against that target, and the README lists it. A fix is shown on an earlier layout (run trim-1) but is not yet in the flow.
+- Release 1.0 (eco-7) missed the core tree's insertion limit at the slow corner by 0.077 ns. Release 1.1 (eco-9) meets it, and a chip that was balanced against 1.0's timing models must read 1.1's again.
 - Only the functional and shift modes are timed. A capture cycle (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` edge) has no constraints of its own and has not been timed.
-- The IR-drop figure in the README uses the feed points at the assumed TopMetal2 crossings (runs ir-1 on eco-1, signoff-3b on eco-2, signoff-7 on eco-5 and signoff-9 on eco-7).
+- The IR-drop figure in the README uses the feed points at the assumed TopMetal2 crossings (runs ir-1 on eco-1, signoff-3b on eco-2, signoff-7 on eco-5, signoff-9 on eco-7 and signoff-10 on eco-9).
 - The plain port delays of the handed-over SDC belong to the final layout and are written again with each layout.
-- The sign-off left out the kit's extra DRC rules and its density rules, and treats the SRAM macros as black boxes in DRC and LVS (signoff-3 to signoff-9). The chip's checks must cover them over the block.
+- The sign-off left out the kit's extra DRC rules and its density rules, and treats the SRAM macros as black boxes in DRC and LVS (signoff-3 to signoff-10). The chip's checks must cover them over the block.
 - The SRAM arrays are tested neither by scan nor by BIST, as given above.

@@ -366,5 +366,14 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 0
      - 93,069 (synthesized netlist)
+   * - release-1
+     - ``c440c24``
+     - ``signoff run --release`` on signoff-10's layout (eco-9): SIGNOFF PASS, 32 checks, record equal to signoff-10's figures; release 1.1
+     - +0.084
+     - 0.00
+     - +0.047
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
