@@ -8,7 +8,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ## Targets and results
 
-Figures are from signoff-10 (the sign-off run of `make signoff` on eco-9, recorded in `runs/signoff.csv`) and from the own checks of the same run, unless the run column names another. The stages up to route-7 were built from a clean checkout of commit `3eec7bc` (signoff-8), whose inputs to those stages HEAD keeps, and the ECO rounds and views at commit `246b386`, whose flow HEAD keeps.
+Figures are from signoff-10 (the sign-off run of `make signoff` on eco-9 at commit `db4144c`, recorded in `runs/signoff.csv` at `c440c24`; release-1 at `c440c24` gave the same) and from the own checks of the same run, unless the run column names another. The stages up to route-7 were built from a clean checkout of commit `3eec7bc` (signoff-8), whose inputs to those stages HEAD keeps, and the ECO rounds and views at commit `246b386`, whose flow HEAD keeps.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
