@@ -375,5 +375,14 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 0
      - 93,069 (synthesized netlist)
+   * - signoff-11
+     - ``30d6aff``
+     - ``make signoff`` in a fresh clone on a copy of signoff-10's build: the ECO rounds ran again (a comment in their input), the same six buffers out, databases, netlist and views byte for byte eco-9's; SIGNOFF PASS, own checks pass
+     - +0.084
+     - 0.00
+     - +0.047
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).

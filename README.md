@@ -60,11 +60,11 @@ Open, each with its best figure:
 - The bench takes 95 s in signoff-10 and 80 s in release-1, beside the other checks (69 s in signoff-9), over the 40 s that keeps gate simulation and mutants quick. Four mutants over all modules and two in control logic survive the draw; unit tests show all but the never-reset Viterbi branch register.
 - The reject rule holds the false-acquisition rate of 1% only at the reset `RATE_STEP` of 16 and noise estimates of 32 or more. At the cases' settings it rejects almost no noise-only snapshot (Verification, Known limits).
 - The kit's extra DRC rules and its density rules are not run (`[decks]`), and the SRAM macros are black boxes in DRC and LVS.
-- The flow does not always repeat itself at a fixed thread count. From a byte-identical placement database, detailed placement legalized route-7 (signoff-8) with 287,000.7 um of displacement and route-6 with 286,998.7 um, and four more runs of that step gave route-6's figure; the cause was not found. Detailed routing then gave 756,565 vias in route-5 and route-7 and 756,412 in route-6. The layouts differ in the last digits of slack, power and wire, but the port timing of the Liberty views moves by up to 4%, past the rebuilt check's 1%, so a rebuild may need its views committed again (signoff-8).
+- The flow does not always repeat itself at a fixed thread count. From a byte-identical placement database, detailed placement legalized route-7 (signoff-8) with 287,000.7 um of displacement and route-6 with 286,998.7 um, and four more runs of that step gave route-6's figure; the cause was not found. Detailed routing then gave 756,565 vias in route-5 and route-7 and 756,412 in route-6. The layouts differ in the last digits of slack, power and wire, but the port timing of the Liberty views moves by up to 4%, past the rebuilt check's 1%, so a rebuild may need its views committed again (signoff-8). The ECO rounds and the views did repeat byte for byte (signoff-11).
 
 ## The sign-off runs of release 1.1
 
-The stages up to route-7 come from signoff-8: `git clone` at commit `3eec7bc`, `build` a link to an empty folder, then `make signoff` in one piece, 3 h 55 min (its ECO rounds eco-6 and eco-7 gave release 1.0). A copy of that build folder then ran `make views` at commit `246b386`, which adds the trim step and changes no input of the stages before the ECO rounds: the two ECO rounds (eco-8 with the trim, eco-9) and the views, 74 min. eco-9's Liberty views were committed (`db4144c`), and `make signoff` at that commit on the same build found every stage up to date and ran the sign-off with `--record` and the own checks (signoff-10, 31 min). `signoff run signoff/brx.toml --release -j 12` at `c440c24` on the same build then gave SIGNOFF PASS (release-1).
+The stages up to route-7 come from signoff-8: `git clone` at commit `3eec7bc`, `build` a link to an empty folder, then `make signoff` in one piece, 3 h 55 min (its ECO rounds eco-6 and eco-7 gave release 1.0). A copy of that build folder then ran `make views` at commit `246b386`, which adds the trim step and changes no input of the stages before the ECO rounds: the two ECO rounds (eco-8 with the trim, eco-9) and the views, 74 min. eco-9's Liberty views were committed (`db4144c`), and `make signoff` at that commit on the same build found every stage up to date and ran the sign-off with `--record` and the own checks (signoff-10, 31 min). `signoff run signoff/brx.toml --release -j 12` at `c440c24` on the same build then gave SIGNOFF PASS (release-1). At commit `30d6aff`, which changed a comment in an input of the ECO rounds, `make signoff` in a fresh clone on a copy of that build ran the ECO rounds, views, sign-off and own checks again (signoff-11, 1 h 45 min): the same six buffers came out, the databases, netlist and views were byte for byte eco-9's, and it gave SIGNOFF PASS with every own check passing.
 
 | Part of `make signoff` | signoff-9 (release 1.0, eco-7) | signoff-10 (release 1.1, eco-9) |
 |---|---|---|
