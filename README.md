@@ -4,11 +4,11 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ![Layout of run eco-9, release 1.1: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-9/layout_small.jpg)
 
-**Release 1.1 is commit `c440c24`, layout eco-9, signed off.** `make signoff` gave SIGNOFF PASS with every own check passing (signoff-10), and `signoff run signoff/brx.toml --release` on the same layout gave SIGNOFF PASS (release-1). The first ECO round now takes six of the tree builder's delay buffers out of the core tree, which brings its insertion to 2.673 ns at the slow corner, under the 2.7 ns that release 1.0 (`601fd4c`, eco-7, 2.777 ns) missed. The layout was built from route-7, the routed database of a clean checkout's `make signoff` (signoff-8), and not from a clean checkout of its own; see The sign-off run of release 1.1.
+**Release 1.1 is commit `c440c24`, layout eco-9, signed off.** `make signoff` gave SIGNOFF PASS with every own check passing (signoff-10), and `signoff run signoff/brx.toml --release` on the same layout gave SIGNOFF PASS (release-1). The first ECO round now takes six of the tree builder's delay buffers out of the core tree, which brings its insertion to 2.673 ns at the slow corner, under the 2.7 ns that release 1.0 (`601fd4c`, eco-7, 2.777 ns) missed. The layout was built from route-7, the routed database of a clean checkout's `make signoff` (signoff-8), and not from a clean checkout of its own; see The sign-off runs of release 1.1.
 
 ## Targets and results
 
-Figures are from signoff-10 (the sign-off run of `make signoff` on eco-9 at commit `db4144c`, recorded in `runs/signoff.csv` at `c440c24`; release-1 at `c440c24` gave the same) and from the own checks of the same run, unless the run column names another. The stages up to route-7 were built from a clean checkout of commit `3eec7bc` (signoff-8), whose inputs to those stages HEAD keeps, and the ECO rounds and views at commit `246b386`, whose flow HEAD keeps.
+Figures are from signoff-10 (the sign-off run of `make signoff` on eco-9 at commit `db4144c`, recorded in `runs/signoff.csv` at `c440c24`; release-1 at `c440c24` gave the same) and from the own checks of the same run, unless the run column names another. The stages up to route-7 were built from a clean checkout of commit `3eec7bc` (signoff-8), whose inputs to those stages HEAD keeps, and the ECO rounds and views at commit `246b386`, whose flow HEAD keeps but for a comment (signoff-11 repeated them at HEAD's flow, byte for byte).
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
