@@ -384,5 +384,14 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 0
      - 93,069 (synthesized netlist)
+   * - rebuild-1
+     - ``f5e345c``
+     - probe: clean checkout, ``make final`` (detailed placement and routing came out as route-6's, not route-7's), extraction and the trim step's picks (the same six buffers); no ECO round or sign-off
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).

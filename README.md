@@ -55,12 +55,12 @@ Closed:
 
 Open, each with its best figure:
 
-- The trim step picks its buffers from the routed layout's arrivals, while `[frozen]` lists them by name. A rebuild whose routed layout differs (see the item on repeatability below) may pick other buffers, and frozen then fails until `except` names them.
+- The trim step picks its buffers from the routed layout's arrivals, while `[frozen]` lists them by name. A rebuild whose routed layout differs (see the item on repeatability below) may pick other buffers, and frozen then fails until `except` names them. A clean checkout of `f5e345c` routed as route-6 did, not as route-7, and the step picked the same six buffers there, the last two within 0.012 ns of its 2.65 ns threshold (rebuild-1).
 - The block is 2.6 times the planned size of about 31,000 instances (see synth-1), so its die is larger than the plan's 3.8 by 0.84 mm.
 - The bench takes 95 s in signoff-10 and 80 s in release-1, beside the other checks (69 s in signoff-9), over the 40 s that keeps gate simulation and mutants quick. Four mutants over all modules and two in control logic survive the draw; unit tests show all but the never-reset Viterbi branch register.
 - The reject rule holds the false-acquisition rate of 1% only at the reset `RATE_STEP` of 16 and noise estimates of 32 or more. At the cases' settings it rejects almost no noise-only snapshot (Verification, Known limits).
 - The kit's extra DRC rules and its density rules are not run (`[decks]`), and the SRAM macros are black boxes in DRC and LVS.
-- The flow does not always repeat itself at a fixed thread count. From a byte-identical placement database, detailed placement legalized route-7 (signoff-8) with 287,000.7 um of displacement and route-6 with 286,998.7 um, and four more runs of that step gave route-6's figure; the cause was not found. Detailed routing then gave 756,565 vias in route-5 and route-7 and 756,412 in route-6. The layouts differ in the last digits of slack, power and wire, but the port timing of the Liberty views moves by up to 4%, past the rebuilt check's 1%, so a rebuild may need its views committed again (signoff-8). The ECO rounds and the views did repeat byte for byte (signoff-11).
+- The flow does not always repeat itself at a fixed thread count. From a byte-identical placement database, detailed placement legalized route-7 (signoff-8) with 287,000.7 um of displacement and route-6 with 286,998.7 um, and four more runs of that step gave route-6's figure; the cause was not found. Detailed routing then gave 756,565 vias in route-5 and route-7 and 756,412 in route-6. The layouts differ in the last digits of slack, power and wire, but the port timing of the Liberty views moves by up to 4%, past the rebuilt check's 1%, so a rebuild may need its views committed again (signoff-8). The ECO rounds and the views did repeat byte for byte (signoff-11). A clean checkout of `f5e345c` (rebuild-1) repeated synthesis and global placement byte for byte, but its detailed placement gave route-6's 286,998.7 um, and its routing route-6's 756,412 vias, so `make signoff` from a clean checkout of HEAD builds another layout than release 1.1's eco-9; that run was not made.
 
 ## The sign-off runs of release 1.1
 
