@@ -80,7 +80,12 @@ foreach macro [concat [north_row_west] [north_row_east] [south_row_west] [south_
     set y0 [expr {[ord::dbu_to_microns [$box yMax]] + 4.0}]
     set y1 [expr {$y0 + $strip_depth}]
   }
-  region [string map {/ _ . _ \\ {} [ {} ] {}} [file rootname [file rootname [$macro getName]]]]_read [lsort -unique $registers] $x0 $y0 $x1 $y1
+  # sorted by name, not by the objects' handles: a handle spells the cell's
+  # heap address, so an order by handle changes with the address layout
+  # (environment size, address-space randomization), and the detailed
+  # placer's result follows the group's order (probe-1)
+  set registers [lmap name [lsort -unique -dictionary [lmap inst $registers {$inst getName}]] {$block findInst $name}]
+  region [string map {/ _ . _ \\ {} [ {} ] {}} [file rootname [file rootname [$macro getName]]]]_read $registers $x0 $y0 $x1 $y1
 }
 
 # lane band gaps
