@@ -98,8 +98,10 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 # the variant 'eco', does the same from the sign-off extraction of the
 # first's layout, so that it repairs what rerouting changed; its layout is the
 # signed-off one.
-# The first round also takes the core tree's late delay buffers out, as
-# flow/eco_trim.tcl picks them from the extraction at the slow corner.
+# Each round also takes the core tree's late delay buffers out, as
+# flow/eco_trim.tcl picks them from the extraction at the slow corner. The
+# second round picks again from the first round's layout, so that a group
+# that the first round's changes pushed over the threshold is caught there.
 # eco_round: variant, input results, input SDC, variant that sign-off
 # extracts, and whether to trim the core tree
 define eco_round
@@ -129,7 +131,7 @@ $(STAMPS)/eco1-$(ECO1_KEY): $(STAMPS)/final-$(FINAL_KEY)
 
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/eco1-$(ECO1_KEY)
 	rm -f $(STAMPS)/eco-*
-	$(call eco_round,eco,$(ECO1_RESULTS),$(ECO1_RESULTS)/6_1_fill.sdc,eco_1)
+	$(call eco_round,eco,$(ECO1_RESULTS),$(ECO1_RESULTS)/6_1_fill.sdc,eco_1,trim)
 	touch $@
 
 # hand-over views of the signed-off layout in one folder: abstract LEF, a
@@ -186,7 +188,17 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
 # project's own checks on it beside it, on the cores that the sign-off leaves
 SIGNOFF_JOBS = 12
 
+# the trim step's picks in both rounds must be the cells that [frozen]
+# excepts, and the core_clk groups of the signed-off layout are tabled
+# against each round's
+TRIM_LOGS = $(abspath $(BUILD))/eco_1_trim.log $(abspath $(BUILD))/eco_trim.log
+TRIM_AFTER_LOG = $(abspath $(BUILD))/eco_trim_after.log
+
 signoff: views
+	python3 scripts/trim_check.py signoff/brx.toml $(TRIM_LOGS)
+	BRX_ODB=$(ECO_RESULTS)/6_final.odb BRX_SPEF=$(VIEWS_PARASITICS)/parasitics/slow_1p08V_125C.spef \
+	  openroad -exit -no_init -no_splash -threads 1 flow/eco_trim.tcl > $(TRIM_AFTER_LOG) 2>&1
+	for log in $(TRIM_LOGS); do python3 scripts/trim_moves.py $$log $(TRIM_AFTER_LOG) || exit 1; done
 	status=0; \
 	sh scripts/own_checks.sh $(BUILD) > $(abspath $(BUILD))/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/brx.toml --record -j $(SIGNOFF_JOBS) || status=1; \

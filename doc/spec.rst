@@ -1,7 +1,7 @@
 BRX receiver strip specification
 ================================
 
-BRX is the receiver strip of an Argos-4-class beacon payload, built in IHP SG13G2 as one flat block named ``brx``. It takes four 8b/10b lanes from the ADC link PHY on its south edge, aligns them, splits the 20 MHz IF into 64 channels, detects and acquires bursts, demodulates and decodes them, and sends message records to the payload data handler on its north edge. The core runs at 120 MHz. The block holds nine SRAM macros and about 31,000 placed instances.
+BRX is the receiver strip of an Argos-4-class beacon payload, built in IHP SG13G2 as one flat block named ``brx``. It takes four 8b/10b lanes from the ADC link PHY on its south edge, aligns them, splits the 20 MHz IF into 64 channels, detects and acquires bursts, demodulates and decodes them, and sends message records to the payload data handler on its north edge. The core runs at 120 MHz. The block holds nine SRAM macros. It was planned at about 31,000 placed instances and 0.62 mm2 of cells. Trial synthesis of the full RTL corrected that plan to about 80,000 cells after synthesis (78,911 in run synth-1) and 1.41 mm2 of cells with the scan flops, in 96,538 instances after repair (run place-5). The budgets below and the Floorplan chapter are sized on the corrected figures.
 
 The ports, command packets, records and registers are given in the Interface chapter. The floorplan, power grid and clock trees are given in the Floorplan chapter.
 

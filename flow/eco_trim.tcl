@@ -1,17 +1,19 @@
-# Core tree trim: picks the delay buffers that the first ECO round takes out
-# of the core_clk tree.
+# Core tree trim: picks the delay buffers that an ECO round takes out of the
+# core_clk tree.
 # The tree builder balances the core tree's branches with delay buffers
 # (delaybuf_*_core_clk), sized on the tree stage's wire estimate. After
 # routing, a few branches come out later than estimated, and their registers
 # pass the 2.7 ns insertion limit at the slow corner (Floorplan, Stage count
-# and insertion). This session reads the routed database with the
-# sign-off extraction at the slow corner and the functional constraints,
-# groups the core_clk registers by the lowest delay buffer on their clock
-# path, and names that buffer for each group whose latest register arrives
-# after BRX_TRIM_LIMIT (2.65 ns: 0.05 ns under the limit, for what the ECO
-# rounds and the second extraction move). flow/eco.tcl then joins each
-# named buffer's loads to its input net and removes it, which takes about
-# 0.12 ns off the group (trim-1).
+# and insertion). This session reads a routed database with the sign-off
+# extraction at the slow corner and the functional constraints, groups the
+# core_clk registers by the lowest delay buffer on their clock path, and
+# names that buffer for each group whose latest register arrives after
+# BRX_TRIM_LIMIT. flow/eco.tcl then joins each named buffer's loads to its
+# input net and removes it, which takes about 0.12 ns off the group.
+# Both ECO rounds pick, each from its own input. The threshold of 2.65 ns
+# leaves 0.05 ns for what the rounds move a group afterwards, derived from
+# the recorded runs in the Floorplan chapter (Stage count and insertion).
+# Without BRX_TRIM_OUT the table is only reported.
 #   env BRX_ODB=... BRX_SPEF=... BRX_TRIM_OUT=... openroad -exit -no_init -no_splash -threads 1 flow/eco_trim.tcl
 set kit $::env(FLOW_HOME)/platforms/ihp-sg13g2
 set sram $::env(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_sram
@@ -79,12 +81,16 @@ set table [lsort -real -decreasing -index 3 $table]
 puts "eco trim: groups by lowest delay buffer, latest first (buffer, registers, earliest, latest, tap)"
 foreach entry $table {
   lassign $entry buffer count earliest latest tap
-  if {$latest <= $limit} break
+  if {$latest <= $limit} {
+    puts [format "eco trim: %-24s %5d %.3f %.3f %s" [expr {$buffer eq "" ? "(none)" : $buffer}] $count $earliest $latest $tap]
+    continue
+  }
   if {$buffer eq ""} {
     puts "eco trim: WARNING $count registers under $tap up to [format %.3f $latest] ns have no delay buffer to take out"
     continue
   }
-  puts [format "eco trim: %-24s %5d %.3f %.3f %s  picked" $buffer $count $earliest $latest $tap]
+  puts [format "eco trim: %-24s %5d %.3f %.3f %s  %s" $buffer $count $earliest $latest $tap \
+          [expr {[info exists ::env(BRX_TRIM_OUT)] ? "picked" : "over"}]]
   lappend picked $buffer
 }
 puts [format "eco trim: %d of %d groups over %.3f ns picked" [llength $picked] [llength $table] $limit]
@@ -96,6 +102,8 @@ foreach buffer $picked {
   puts "eco trim: $buffer drives [lsort $loads]"
 }
 
-set out [open $::env(BRX_TRIM_OUT) w]
-foreach buffer $picked { puts $out $buffer }
-close $out
+if {[info exists ::env(BRX_TRIM_OUT)]} {
+  set out [open $::env(BRX_TRIM_OUT) w]
+  foreach buffer $picked { puts $out $buffer }
+  close $out
+}
