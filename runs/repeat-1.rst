@@ -1,7 +1,7 @@
 repeat-1: which steps repeat, and why detailed placement did not
 ================================================================
 
-Probes on saved databases of one build, each step run again from the same input with ``scripts/repeat_step.sh`` under changed conditions, and the output databases compared by MD5. The input databases come from a clean checkout of ``7775cc3`` (``make final``, build A). The machine has 15 cores and 47 GB. Build A's detailed routing ran beside every probe below, on 12 threads, so each probe also ran under load. OpenROAD 26Q2.
+Probes on saved databases of one build, each step run again from the same input with ``scripts/repeat_step.sh`` under changed conditions, and the output databases compared by MD5. The input databases come from a clean checkout of ``7775cc3`` (``make final``, build A). The machine has 15 cores and 47 GB. Build A's detailed routing ran beside every probe below, on 12 threads, so each probe also ran under load. Build A was stopped in its detailed routing. OpenROAD 26Q2.
 
 The conditions are the plain run, the same run with 333 more bytes in the environment (``PAD``), which moves the heap addresses as a checkout at a longer path does, and a run with address-space randomization off (``setarch -R``).
 
@@ -36,6 +36,11 @@ Results
      - same
      - plain, ``PAD``, ``setarch -R``, three side by side with build A's routing (48 threads on 15 cores)
      - one database (``d9170433``), equal to build A's own
+
+   * - detailed routing (5_2), build A's ``5_1_grt.odb``, 12 threads
+     - same
+     - plain (build A's own run) and ``PAD``, side by side with each other and with the two release builds' global routing (up to 48 threads on 15 cores)
+     - not compared to the end: both were stopped after 63 and 48 minutes to give the cores to the release builds. Up to there the two logs agree line for line (80 lines of progress and violation counts: the main routing to 0 violations and the first antenna round's iterations)
 
 Each detailed placement took 13 s, each tree stage 2.8 minutes and each global routing 10.7 minutes under that load (5.0 minutes alone in build A).
 
