@@ -265,6 +265,8 @@ def all_cases():
         sweep("sweep_minus_2", (4, 0, 1, 6), -10000, 108),
         sweep("sweep_plus_3", (6, 2, 1, 0), 10000, 111),
         sweep("sweep_minus_3", (8, 0, 3, 0), -10000, 112),
+        sweep("sweep_plus_4", (8, 0, 0, 4), 10000, 114),
+        sweep("sweep_minus_4", (4, 0, 2, 8), -10000, 119),
         reset_core(),
         reset_lane0(),
         reset_lane2(),
