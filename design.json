@@ -73,6 +73,8 @@
       "+case=sweep_minus_2",
       "+case=sweep_plus_3",
       "+case=sweep_minus_3",
+      "+case=sweep_plus_4",
+      "+case=sweep_minus_4",
       "+case=reset_core",
       "+case=reset_lane0",
       "+case=reset_lane2",
