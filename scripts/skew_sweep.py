@@ -84,6 +84,10 @@ def main():
             errors.append(str(error))
             continue
 
+        # a failed run is an error even where another run passes its points
+        if failed:
+            errors.append(f"{name} failed, line {line_number}: {line}")
+
         sign = SIGNS[ppm_centi]
         reference, spans = lane_skews(skews, phases)
         runs.append((-ppm_centi, name, sign, skews, phases, reference, spans, line_number, line))
