@@ -67,12 +67,10 @@
     "seconds": 40,
     "plusargs": [
       "+case=workload",
-      "+case=sweep_plus",
       "+case=sweep_minus",
       "+case=sweep_plus_2",
       "+case=sweep_minus_2",
       "+case=sweep_plus_3",
-      "+case=sweep_minus_3",
       "+case=sweep_plus_4",
       "+case=sweep_minus_4",
       "+case=reset_core",

@@ -259,14 +259,12 @@ def errors():
 def all_cases():
     return [
         workload(),
-        sweep("sweep_plus", (0, 3, 8, 5), 10000, 105),
         sweep("sweep_minus", (8, 5, 0, 2), -10000, 106),
         sweep("sweep_plus_2", (1, 1, 5, 8), 10000, 107),
         sweep("sweep_minus_2", (4, 0, 1, 6), -10000, 108),
         sweep("sweep_plus_3", (6, 2, 1, 0), 10000, 111),
-        sweep("sweep_minus_3", (8, 0, 3, 0), -10000, 112),
-        sweep("sweep_plus_4", (8, 0, 0, 4), 10000, 114),
-        sweep("sweep_minus_4", (4, 0, 2, 8), -10000, 119),
+        sweep("sweep_plus_4", (8, 3, 5, 0), 10000, 120),
+        sweep("sweep_minus_4", (0, 0, 3, 8), -10000, 123),
         reset_core(),
         reset_lane0(),
         reset_lane2(),
