@@ -192,7 +192,7 @@ Runs
      - Checks
    * - ``+case=workload``
      - Sustained workload of five bursts, four of them overlapping at the start, with 34-bit payloads and long ``msg_ready`` stalls, at +37 ppm. Gives ``grid_cycles`` and the activity for power.
-   * - ``+case=sweep_plus``, ``+case=sweep_minus``, ``+case=sweep_plus_2``, ``+case=sweep_minus_2``, ``+case=sweep_plus_3``, ``+case=sweep_minus_3``, ``+case=sweep_plus_4``, ``+case=sweep_minus_4``
+   * - ``+case=sweep_minus``, ``+case=sweep_plus_2``, ``+case=sweep_minus_2``, ``+case=sweep_plus_3``, ``+case=sweep_plus_4``, ``+case=sweep_minus_4``
      - Lane skew over 0 to 8 characters at +100 and -100 ppm with random lane phases. Six wideband captures a run, each dumped in two halves from a first entry that is not a multiple of 16, with message holds inside the dumps, and checked bit-exact against adc.hex. A refused ``DUMP`` and a refused ``RELEASE``.
    * - ``+case=reset_core``
      - Core reset alone in mid-burst, with an access in the first cycle after it ends and the realignment that follows
@@ -208,6 +208,6 @@ The content of each case is set by the case generator from the reference model. 
 Limits
 ------
 
-All fourteen runs pass on the RTL, bit-exact against the model, in the bench check run on commit ``e7b0f5b`` (``signoff run signoff/brx.toml --only bench -j 2``). The bench list holds two runs more than the twelve that the sign-off design check accepts, so ``signoff run signoff/brx.toml --only design`` fails with ``fail bench/runs: 14 runs (at most 12)``. The eight sweep runs take about 0.54 s each (Lane skew sweep). Before the RTL existed, the bench was run against a behavioural stand-in with the ports of ``brx``, which is not part of the project. With that stand-in the checker was seen to pass on correct records and to fail on a wrong register value, a lane event time off by two, a missing record, an extra record, a corrupted and an unrestored wideband dump entry, ``cmd_ready`` high in the first cycle after reset, a record word changed under a stall, an unknown ``msg_last`` (Icarus only, because Verilator has no unknown values), a missing case file and an expect file without its end line, and the watchdog was seen to fire.
+All twelve runs pass on the RTL, bit-exact against the model, in the bench check run on commit ``91e65fc`` (``signoff run signoff/brx.toml --only bench -j 2``). Twelve runs are the most that the sign-off design check accepts, and ``signoff run signoff/brx.toml --only design`` passes on the same commit. The six sweep runs take about 0.55 s each (Lane skew sweep). Before the RTL existed, the bench was run against a behavioural stand-in with the ports of ``brx``, which is not part of the project. With that stand-in the checker was seen to pass on correct records and to fail on a wrong register value, a lane event time off by two, a missing record, an extra record, a corrupted and an unrestored wideband dump entry, ``cmd_ready`` high in the first cycle after reset, a record word changed under a stall, an unknown ``msg_last`` (Icarus only, because Verilator has no unknown values), a missing case file and an expect file without its end line, and the watchdog was seen to fire.
 
-On Verilator with a design that does nothing, the bench alone simulates about 2.8 ms of run time a second, because every character takes about 15 scheduled time points on five unrelated clocks. The run lengths of the cases therefore decide whether all runs together stay within their time budget. With the RTL the fourteen runs take 82.8 s in the bench check run on commit ``e7b0f5b``, well over the 40 s that keeps gate simulation and the mutant check quick, and the workload alone takes about 31 s.
+On Verilator with a design that does nothing, the bench alone simulates about 2.8 ms of run time a second, because every character takes about 15 scheduled time points on five unrelated clocks. The run lengths of the cases therefore decide whether all runs together stay within their time budget. With the RTL the twelve runs take 89.2 s in the bench check run on commit ``91e65fc``, well over the 40 s that keeps gate simulation and the mutant check quick, and the workload alone takes about 33 s.

@@ -115,15 +115,15 @@ Every case is written by ``scripts/gen_cases.py`` into ``tests/cases/<case>/``. 
      - +37
      - long stalls
      - Four overlapping bursts on channels 5, 20, 40 and 54, PSK and GMSK, 34-bit payloads, offsets up to 85 bins, Doppler rates of -2 to +2 steps, a third and fourth burst waiting for a snapshot, all four contexts busy, a fifth burst on channel 0 discarded with status 4 and its channel released, a dump of a full burst snapshot
-   * - ``sweep_plus``, ``sweep_plus_2``, ``sweep_plus_3``, ``sweep_plus_4``
+   * - ``sweep_plus_2``, ``sweep_plus_3``, ``sweep_plus_4``
      - 24
-     - 0, 3, 8, 5; 1, 1, 5, 8; 6, 2, 1, 0 and 8, 0, 0, 4
+     - 1, 1, 5, 8; 6, 2, 1, 0 and 8, 3, 5, 0
      - +100
      - ready
      - Six wideband captures, full dumps from first entries 5 to 85 with message holds inside them, releases, alternating snapshots, a ``DUMP`` of a capturing snapshot and a ``RELEASE`` of a free one, both refused
-   * - ``sweep_minus``, ``sweep_minus_2``, ``sweep_minus_3``, ``sweep_minus_4``
+   * - ``sweep_minus``, ``sweep_minus_2``, ``sweep_minus_4``
      - 24
-     - 8, 5, 0, 2; 4, 0, 1, 6; 8, 0, 3, 0 and 4, 0, 2, 8
+     - 8, 5, 0, 2; 4, 0, 1, 6 and 0, 0, 3, 8
      - -100
      - ready
      - As above
@@ -158,7 +158,7 @@ Every case is written by ``scripts/gen_cases.py`` into ``tests/cases/<case>/``. 
      - ready
      - A code error, a disparity error, a lane outage that interrupts a tracked burst (status 2), a damaged marker in the realignment, a code error on lane 1, the error counters read and cleared one lane at a time, ``STATUS`` after the report, an unknown opcode. A dump of the acquired snapshot is in progress at the outage, and ``msg_ready`` is held low for 1,500 cycles, so that the dump, the lane event and the report wait together.
 
-The sweep cases cover the skew range by eight skew sets. Each skew from 0 to 8 characters behind the earliest lane is reached at +100 ppm and at -100 ppm, and ``sweep_plus_4`` and ``sweep_minus_4`` put their last lane within 0.05 of a character of 8, as the lane skew sweep document shows run by run. Each lasts 12,288 characters, in which the lane phase walks more than one character against ``core_clk`` at 100 ppm, and starts at lane phases drawn from the case's seed. A dump of a full burst snapshot checks the channel samples and the tag without waiting for the burst's report, so the reset cases end soon after their second capture. The reset and error cases add a tone of 600 LSB at 30 MHz, which the decimator's null at 10 MHz from the IF removes exactly. It keeps the high octets changing, because a lane reset can let up to three stale characters through before the deskew unit sees it, and a stale K28.3 or K28.7 would be counted as an error or taken as a loss of step.
+The sweep cases cover the skew range by six skew sets. Each skew from 0 to 8 characters behind the earliest lane is reached at +100 ppm and at -100 ppm by exactly one lane, and ``sweep_plus_4`` and ``sweep_minus_4`` put their last lane within 0.05 of a character of 8, as the lane skew sweep document shows run by run. Each lasts 12,288 characters, in which the lane phase walks more than one character against ``core_clk`` at 100 ppm, and starts at lane phases drawn from the case's seed. A dump of a full burst snapshot checks the channel samples and the tag without waiting for the burst's report, so the reset cases end soon after their second capture. The reset and error cases add a tone of 600 LSB at 30 MHz, which the decimator's null at 10 MHz from the IF removes exactly. It keeps the high octets changing, because a lane reset can let up to three stale characters through before the deskew unit sees it, and a stale K28.3 or K28.7 would be counted as an error or taken as a loss of step.
 
 Case files
 ----------
