@@ -19,7 +19,7 @@ First review
      - With F=1 and no scrambling a repeated octet arrives as K28.7, or K28.3 at a multiframe end. Restoring only K28.3 corrupts samples from the first data frame.
      - serious
      - The lane receiver restores both from its previous octet. A control character out of place is counted as an error.
-     - ``lane`` unit test with repeated octets; bench runs ``workload`` and ``sweep_plus`` (the transmitter replaces repeats)
+     - ``lane`` unit test with repeated octets; bench runs ``workload`` and ``sweep_*`` (the transmitter replaces repeats)
    * - O2
      - Three bursts in frames 0, 2 and 4 find both snapshots busy, and with edge triggering the third never triggers again.
      - serious
@@ -34,7 +34,7 @@ First review
      - A wideband capture started in ``core_clk`` time moves by up to 16 samples with skew and 8 with drift, so the model cannot tell which samples were taken.
      - serious
      - Captures start on a multiframe boundary and carry the aligned-group count of their first entry. The testbench checks each dump against the stimulus at that count.
-     - bench runs ``sweep_plus`` and ``sweep_minus``
+     - bench runs ``sweep_*``
    * - O5
      - A critically sampled bank aliases a beacon near a channel edge into two channels, which take both snapshots.
      - serious
