@@ -28,7 +28,7 @@ Figures are from signoff-10 (the sign-off run of `make signoff` on eco-9 at comm
 | Static IR drop | 3% a rail | 0.081% (0.97 mV) on VDD and 0.066% on VSS at 75.7 mW, fed only at the assumed TopMetal2 crossings (300 and 297 points) | signoff-10 |
 | Acquisition grid | 80,000 cycles | 58,792 | signoff-10 |
 | False acquisitions | 1% of noise-only snapshots at the reset settings | 5 and 6 of 1,000, bound 18 at 99% confidence | model tests |
-| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact, in eight runs; the 8-character point at 8.02 characters at +100 ppm and 8.04 at -100 ppm | signoff-10 (bench) |
+| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact, in six runs with one lane at each point; the 8-character point at 8.04 characters at both offsets, in the bench check run on commit `91e65fc` | signoff-10 (bench) |
 | Scan | eight chains, full scan | 12,376 scan flops in eight chains of 1,547, 40 lockup latches; the shift run passes on the final netlist | signoff-10 (own checks) |
 | Size | about 31,000 instances | 86,022 (buffers and ties aside), 93,069 in all cells after synthesis; 110,038 placed cells after the ECO rounds, fill aside | signoff-10 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, among them bench, coverage (98.1% lines, 97.0% branches), mutants (26 of 30, 18 of 20), gatesim, equiv, rtl, frozen, routing, LVS, DRC (0 markers), slack, electrical, clocks, power (75.7 mW), IR and rebuilt; levels, faults and record not applicable. `--release` on the same layout: SIGNOFF PASS | signoff-10, release-1 |
