@@ -160,6 +160,9 @@ The case generator writes the two runs like the other sweep cases, with the same
    * - Branch coverage
      - 96.984% (1,479 of 1,525)
      - 96.984% (1,479 of 1,525)
+   * - Mutants caught, all modules and control logic
+     - 26 of 30 and 18 of 20
+     - 26 of 30 and 18 of 20
    * - ``bench_cycles``, ``bench_min_cycles``
      - 2,688,209 and 44,848
      - 2,688,209 and 44,848
@@ -170,7 +173,7 @@ The case generator writes the two runs like the other sweep cases, with the same
      - 12 of 12
      - 12 of 12
 
-The bench figures of the first column come from ``signoff run signoff/brx.toml --only bench -j 2`` at commit ``48868a1``, whose bench list still held the replaced runs, and its coverage from the twelve-run column of the table above. The second column comes from the bench check run on commit ``91e65fc`` and from ``signoff run signoff/brx.toml --only coverage -j 2`` on the same commit. The simulation times are the runs' processor times as Verilator reports them, and the machine was shared with other jobs, so the total moves by several seconds between repeats while the cycle counts stay the same. ``signoff run signoff/brx.toml --only design -j 2`` passes on commit ``91e65fc``.
+The bench figures of the first column come from ``signoff run signoff/brx.toml --only bench -j 2`` at commit ``48868a1``, whose bench list still held the replaced runs, its coverage from the twelve-run column of the table above, and its mutants from signoff-10. The second column comes from the bench check run on commit ``91e65fc`` and from ``signoff run signoff/brx.toml -j 2`` with ``--only coverage`` and with ``--only mutants`` on the same commit. The same six mutants survive in both. Gate simulation was not run with the two new runs. The simulation times are the runs' processor times as Verilator reports them, and the machine was shared with other jobs, so the total moves by several seconds between repeats while the cycle counts stay the same. ``signoff run signoff/brx.toml --only design -j 2`` passes on commit ``91e65fc``.
 
 Known limits
 ------------
