@@ -38,7 +38,7 @@ Figures are from signoff-10 (the sign-off run of `make signoff` on eco-9 at comm
 Closed:
 
 - Specification, interface and review table, a bit-exact reference model and its tests, and the whole RTL at full size with two acquisition pipes. The RTL is frozen (see the specification's budgets for the outline).
-- Self-checking testbench of twelve runs, all bit-exact against the model, passing coverage and the mutant bars, and gate simulation of the final netlist.
+- Self-checking testbench of twelve runs, all bit-exact against the model and passing coverage and the mutant bars at commit `91e65fc`. Gate simulation of the final netlist passed in signoff-10, with `sweep_plus` and `sweep_minus_3` in place of `sweep_plus_4` and `sweep_minus_4`, and has not been run with the two new runs.
 - Unit testbenches of every unit, each shown to fail on a bad input, among them the deskew latency check and unit tests that show five of the six surviving mutants.
 - Constraints for `func` and `shift`, the designed floorplan on the frozen outline, pins, power grid, scan replacement and placement, scan stitching by location with lockup latches and a buffer behind every `scan_in` port, the planned core trunk and the lane trees, repair at global routing, detailed routing, two ECO rounds on the routed database, GDS and the hand-off views, all rebuilt by `make views`. `make signoff` adds the whole sign-off run and the own checks.
 - Setup and hold in both modes at every corner. The last misses, on deskew queue paths, were closed by the second ECO round, which starts from the extraction of the first's layout (eco-5; -0.055 ns in signoff-5, -0.126 ns in signoff-4).
