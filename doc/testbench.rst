@@ -208,6 +208,6 @@ The content of each case is set by the case generator from the reference model. 
 Limits
 ------
 
-All twelve runs pass on the RTL, bit-exact against the model, in the bench check run on commit ``91e65fc`` (``signoff run signoff/brx.toml --only bench -j 2``). Twelve runs are the most that the sign-off design check accepts, and ``signoff run signoff/brx.toml --only design`` passes on the same commit. The six sweep runs take about 0.55 s each (Lane skew sweep). Before the RTL existed, the bench was run against a behavioural stand-in with the ports of ``brx``, which is not part of the project. With that stand-in the checker was seen to pass on correct records and to fail on a wrong register value, a lane event time off by two, a missing record, an extra record, a corrupted and an unrestored wideband dump entry, ``cmd_ready`` high in the first cycle after reset, a record word changed under a stall, an unknown ``msg_last`` (Icarus only, because Verilator has no unknown values), a missing case file and an expect file without its end line, and the watchdog was seen to fire.
+All twelve runs pass on the RTL, bit-exact against the model, in the bench check run on commit ``281510b`` (``signoff run signoff/brx.toml --only bench -j 2``). Twelve runs are the most that the sign-off design check accepts, and ``signoff run signoff/brx.toml --only design`` passes on the same commit. The six sweep runs take about 0.55 s each (Lane skew sweep). Before the RTL existed, the bench was run against a behavioural stand-in with the ports of ``brx``, which is not part of the project. With that stand-in the checker was seen to pass on correct records and to fail on a wrong register value, a lane event time off by two, a missing record, an extra record, a corrupted and an unrestored wideband dump entry, ``cmd_ready`` high in the first cycle after reset, a record word changed under a stall, an unknown ``msg_last`` (Icarus only, because Verilator has no unknown values), a missing case file and an expect file without its end line, and the watchdog was seen to fire.
 
-On Verilator with a design that does nothing, the bench alone simulates about 2.8 ms of run time a second, because every character takes about 15 scheduled time points on five unrelated clocks. The run lengths of the cases therefore decide whether all runs together stay within their time budget. With the RTL the twelve runs take 89.2 s in the bench check run on commit ``91e65fc``, well over the 40 s that keeps gate simulation and the mutant check quick, and the workload alone takes about 33 s.
+On Verilator with a design that does nothing, the bench alone simulates about 2.8 ms of run time a second, because every character takes about 15 scheduled time points on five unrelated clocks. The run lengths of the cases therefore decide whether all runs together stay within their time budget. With the RTL the twelve runs take 89.2 s in the bench check run on commit ``281510b``, well over the 40 s that keeps gate simulation and the mutant check quick, and the workload alone takes about 33 s.

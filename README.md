@@ -28,7 +28,7 @@ Figures are from signoff-10 (the sign-off run of `make signoff` on eco-9 at comm
 | Static IR drop | 3% a rail | 0.081% (0.97 mV) on VDD and 0.066% on VSS at 75.7 mW, fed only at the assumed TopMetal2 crossings (300 and 297 points) | signoff-10 |
 | Acquisition grid | 80,000 cycles | 58,792 | signoff-10 |
 | False acquisitions | 1% of noise-only snapshots at the reset settings | 5 and 6 of 1,000, bound 18 at 99% confidence | model tests |
-| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact, in six runs with one lane at each point; the 8-character point at 8.04 characters at both offsets, in the bench check run on commit `91e65fc` | signoff-10 (bench) |
+| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact, in six runs with one lane at each point; the 8-character point at 8.04 characters at both offsets, in the bench check run on commit `281510b` | signoff-10 (bench) |
 | Scan | eight chains, full scan | 12,376 scan flops in eight chains of 1,547, 40 lockup latches; the shift run passes on the final netlist | signoff-10 (own checks) |
 | Size | about 31,000 instances | 86,022 (buffers and ties aside), 93,069 in all cells after synthesis; 110,038 placed cells after the ECO rounds, fill aside | signoff-10 |
 | Sign-off | SIGNOFF PASS | SIGNOFF PASS: 31 checks pass, among them bench, coverage (98.1% lines, 97.0% branches), mutants (26 of 30, 18 of 20), gatesim, equiv, rtl, frozen, routing, LVS, DRC (0 markers), slack, electrical, clocks, power (75.7 mW), IR and rebuilt; levels, faults and record not applicable. `--release` on the same layout: SIGNOFF PASS | signoff-10, release-1 |
@@ -38,7 +38,7 @@ Figures are from signoff-10 (the sign-off run of `make signoff` on eco-9 at comm
 Closed:
 
 - Specification, interface and review table, a bit-exact reference model and its tests, and the whole RTL at full size with two acquisition pipes. The RTL is frozen (see the specification's budgets for the outline).
-- Self-checking testbench of twelve runs, all bit-exact against the model and passing coverage and the mutant bars at commit `91e65fc`. Gate simulation of the final netlist passed in signoff-10, with `sweep_plus` and `sweep_minus_3` in place of `sweep_plus_4` and `sweep_minus_4`, and has not been run with the two new runs.
+- Self-checking testbench of twelve runs, all bit-exact against the model and passing coverage and the mutant bars at commit `281510b`. Gate simulation of the final netlist passed in signoff-10, with `sweep_plus` and `sweep_minus_3` in place of `sweep_plus_4` and `sweep_minus_4`, and has not been run with the two new runs.
 - Unit testbenches of every unit, each shown to fail on a bad input, among them the deskew latency check and unit tests that show five of the six surviving mutants.
 - Constraints for `func` and `shift`, the designed floorplan on the frozen outline, pins, power grid, scan replacement and placement, scan stitching by location with lockup latches and a buffer behind every `scan_in` port, the planned core trunk and the lane trees, repair at global routing, detailed routing, two ECO rounds on the routed database, GDS and the hand-off views, all rebuilt by `make views`. `make signoff` adds the whole sign-off run and the own checks.
 - Setup and hold in both modes at every corner. The last misses, on deskew queue paths, were closed by the second ECO round, which starts from the extraction of the first's layout (eco-5; -0.055 ns in signoff-5, -0.126 ns in signoff-4).
