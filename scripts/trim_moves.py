@@ -1,23 +1,29 @@
 #!/usr/bin/env python3
-"""Latest arrival of each core_clk register group before the ECO rounds and
-on the signed-off layout, from two tables of flow/eco_trim.tcl.
+"""Latest arrival of each core_clk register group in two tables of
+flow/eco_trim.tcl, such as an ECO round's input and the signed-off layout.
 
 usage: trim_moves.py BEFORE_LOG AFTER_LOG
 """
 import re
 import sys
 
-ROW = re.compile(r"eco trim: (\S+)\s+(\d+) (\d+\.\d+) (\d+\.\d+) (\S+)(?:\s+(picked|over))?$")
+# a group whose first register has no tap on its clock path prints no tap
+ROW = re.compile(r"eco trim: (\S+)\s+(\d+) (\d+\.\d+) (\d+\.\d+)(?: (\S+))?(?:\s+(picked|over))?$")
+OTHER = re.compile(r"eco trim: (\d+ core_clk registers|groups by |WARNING |\d+ of \d+ groups over |\S+ drives )")
 
 
 def read_table(path):
     table = {}
     with open(path) as log:
         for line in log:
-            match = ROW.match(line.strip())
+            if not line.startswith("eco trim: "):
+                continue
+            match = ROW.match(line.rstrip())
             if match:
                 buffer, count, earliest, latest, tap, mark = match.groups()
                 table[buffer] = (int(count), float(latest), mark)
+            elif not OTHER.match(line):
+                sys.exit(f"trim moves: unparsed line in {path}: {line.rstrip()}")
     if not table:
         sys.exit(f"trim moves: no group table in {path}")
     return table
@@ -44,7 +50,7 @@ def main():
     top = rows[0]
     print(f"largest rise {max(moves):+.3f} ns over {len(moves)} unchanged groups, "
           f"latest group before {top[2]} at {top[0]:.3f} ns, "
-          f"latest on the signed-off layout {max(r[1] for r in rows):.3f} ns")
+          f"latest after {max(r[1] for r in rows):.3f} ns")
 
 
 if __name__ == "__main__":
