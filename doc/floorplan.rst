@@ -241,7 +241,11 @@ Run cts-3 reads 2.97 ns of insertion and 0.38 ns of skew at the slow corner and 
 
 In the flow's tree (route-5 and route-6) every ``core_clk`` register passes at least four of the builder's delay buffers, about 0.10 ns each at the slow corner, so the builder pads the whole core tree by 0.4 to 0.5 ns to the depth of the gated branches, and the lane band taps by up to 1.4 ns. Run cts-5 drove the gate copies from the trunk node above their tap, which took the padding off most registers and the insertion to 2.886 ns at the tree stage, but left the skew at 0.625 ns, over its limit, since the builder no longer padded the ungated taps. The extracted insertion of the flow's tree is 2.763 ns at slow on the layout of eco-5 (signoff-6's own checks) and 2.777 ns on eco-7, release 1.0 (signoff-9's), 0.077 ns over the limit. Only 56 registers lie over 2.7 ns on eco-5, under ``core_tap_9`` and in the lane 2 band: the builder sizes its delay buffers on the tree stage's wire estimate, and after routing those branches come out later than it estimated. Run trim-1 took the lowest delay buffer above each group of registers over 2.65 ns out of the clock path in the first ECO round, four buffers in all, and on route-6's layout the tree then read 2.665 ns and 0.378 ns at slow, extracted, with slack passing in sign-off.
 
-That step is in the flow from the layout of eco-8 on. ``flow/eco_trim.tcl`` reads the routed database with the sign-off extraction at the slow corner, groups the ``core_clk`` registers by the lowest delay buffer on their clock path, and names that buffer for each group whose latest register arrives after 2.65 ns. The 0.05 ns under the limit is left for what the two ECO rounds and their routing move. The first ECO round then joins each named buffer's loads to its input net and removes it, which takes one delay buffer, about 0.10 to 0.12 ns, off the group. A group's earliest registers stay later than the tree's earliest (2.28 ns at slow), so skew falls. On route-7 it named six buffers: under ``core_tap_9`` (two), ``core_tap_8``, ``core_tap_11``, ``core_tap_13`` and the lane 2 band (run signoff-10). The tree of eco-9 then reads 2.276 ns, 2.673 ns and 0.397 ns (earliest, insertion and skew) at slow and 1.002, 1.197 and 0.195 ns at fast, extracted, and meets both limits. The trimmed buffers were all at a group's foot, below the taps, so the trunk and the taps keep the structure given above.
+That step is in the flow from the layout of eco-8 on. ``flow/eco_trim.tcl`` reads a routed database with the sign-off extraction at the slow corner, groups the ``core_clk`` registers by the lowest delay buffer on their clock path, and names that buffer for each group whose latest register arrives after 2.65 ns. The ECO round then joins each named buffer's loads to its input net and removes it, which takes one delay buffer, about 0.08 to 0.11 ns, off the group. A group's earliest registers stay later than the tree's earliest (2.28 ns at slow), so skew falls. The trimmed buffers are all at a group's foot, below the taps, so the trunk and the taps keep the structure given above.
+
+Both ECO rounds run the step, each on its own input: the first on the routed database, the second on the first round's layout with that layout's extraction. A group that one buffer does not bring under the threshold, or that the first round's changes push over it, is trimmed again in the second round. In the clean build of signoff-12 the first round named six buffers: under ``core_tap_9`` (two), ``core_tap_8``, ``core_tap_11``, ``core_tap_13`` and the lane 2 band, with the latest groups at 2.797 ns and the last pick at 2.659 ns. The group under ``delaybuf_64`` (297 registers) fell only to 2.694 ns, so the second round named the next buffer up on it, ``delaybuf_63``. ``[frozen]`` lists every trimmed buffer and the buffers that they drove under ``except``, and ``make signoff`` stops before the sign-off run when the trim steps' picks differ from that list (``scripts/trim_check.py``), naming the picks.
+
+The threshold of 2.65 ns leaves 0.05 ns under the limit for what happens to an untrimmed group after its round's pick: the round's repair, the rerouting of the nets whose pins changed, and the new extraction. The recorded runs show how far that moves the latest groups. In signoff-12's first round the 45 groups that kept their registers moved by -0.019 to +0.009 ns, and the latest untrimmed group, under ``delaybuf_70``, went from 2.649 to 2.642 ns although it took in the 52 registers of the trimmed ``delaybuf_61`` (``scripts/trim_moves.py`` on the two rounds' tables). From route-7 to eco-9 (signoff-10) the latest untrimmed group, 2.646 ns, was at most 2.673 ns on the signed-off layout, a rise of at most 0.027 ns. The largest rise seen is therefore 0.027 ns, and 0.05 ns covers it with 0.023 ns to spare. The second round's own rise is read at sign-off, where ``make signoff`` tables each round's groups against the signed-off layout.
 
 Timing repair
 -------------

@@ -95,9 +95,12 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 | `python3 scripts/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the reference model |
 | `bash tests/unit/UNIT/run.sh` | Unit testbench of `lane`, `chan`, `edet`, `acq`, `demod` or `ctrl` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages into `build/`, each restarted only when the content of its inputs changes; `make final` gives the routed `6_final.odb`, `6_final.gds` and `6_final.v` in the flow variant `base` |
-| `make eco` | Two ECO rounds on the routed database (`flow/eco.tcl`), each from the sign-off extraction of its input (through `signoff run ... --only parasitics`): repair in both modes, routing of the changed nets, and rerouting of any net with a non-default rule left in pieces (`flow/eco_ndr.tcl`). The first also takes the core tree's late delay buffers out, as `flow/eco_trim.tcl` picks them from the extraction at slow, and writes the flow variant `eco_1`; the second writes the signed-off layout in the variant `eco` |
+| `make eco` | Two ECO rounds on the routed database (`flow/eco.tcl`), each from the sign-off extraction of its input (through `signoff run ... --only parasitics`): repair in both modes, routing of the changed nets, and rerouting of any net with a non-default rule left in pieces (`flow/eco_ndr.tcl`). Each round also takes the core tree's late delay buffers out, as `flow/eco_trim.tcl` picks them from its input's extraction at slow. The first writes the flow variant `eco_1`, the second the signed-off layout in the variant `eco` |
 | `make views` | Hand-over views of the `eco` layout in `build/views/`: GDS, LEF, slow and fast Liberty, netlist, slow and fast SPEF, a plain SDC for each mode and corner, pin order; each SDC is read in OpenSTA alone |
-| `make signoff` | Every stage to the views, the whole sign-off with `--record`, then the own checks (`scripts/own_checks.sh`), one result line each |
+| `make signoff` | Every stage to the views, then a check that `[frozen]` `except` names the trim steps' picks (`scripts/trim_check.py`, which stops the run and names the picks when it does not), the core tree's groups of each ECO round against the signed-off layout (`scripts/trim_moves.py`), the whole sign-off with `--record`, and the own checks (`scripts/own_checks.sh`), one result line each |
+| `sh scripts/repeat_step.sh WORK STEP INPUTS [make arguments]` | Runs one flow step again from a copy of saved results and prints the MD5 of its output database |
+| `sh scripts/compare_builds.sh BUILD BUILD` | Compares the result files of two build folders, stage by stage |
+| `python3 scripts/gds_compare.py GDS GDS` | Compares two GDS files record by record, header dates aside |
 | `signoff run signoff/brx.toml` | Full sign-off of the routed block |
 | `sh tests/scan/run.sh [NETLIST]` | Scan shift through the eight chains of a stitched netlist (default `build/orfs/results/ihp-sg13g2/brx/base/6_final.v`, with `scan_chains.txt` beside it) in Verilator, or with four-state values in Icarus under `SIMULATOR=icarus` |
 | `sh tests/xprop/run.sh [NETLIST]` | Four-state simulation in Icarus, on the RTL or a gate netlist, in which no control output may be unknown after reset |
