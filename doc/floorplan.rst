@@ -245,7 +245,7 @@ That step is in the flow from the layout of eco-8 on. ``flow/eco_trim.tcl`` read
 
 Both ECO rounds run the step, each on its own input: the first on the routed database, the second on the first round's layout with that layout's extraction. A group that one buffer does not bring under the threshold, or that the first round's changes push over it, is trimmed again in the second round. In the clean build of signoff-12 the first round named six buffers: under ``core_tap_9`` (two), ``core_tap_8``, ``core_tap_11``, ``core_tap_13`` and the lane 2 band, with the latest groups at 2.797 ns and the last pick at 2.659 ns. The group under ``delaybuf_64`` (297 registers) fell only to 2.694 ns, so the second round named the next buffer up on it, ``delaybuf_63``. ``[frozen]`` lists every trimmed buffer and the buffers that they drove under ``except``, and ``make signoff`` stops before the sign-off run when the trim steps' picks differ from that list (``scripts/trim_check.py``), naming the picks.
 
-The threshold of 2.65 ns leaves 0.05 ns under the limit for what happens to an untrimmed group after its round's pick: the round's repair, the rerouting of the nets whose pins changed, and the new extraction. The recorded runs show how far that moves the latest groups. In signoff-12's first round the 45 groups that kept their registers moved by -0.019 to +0.009 ns, and the latest untrimmed group, under ``delaybuf_70``, went from 2.649 to 2.642 ns although it took in the 52 registers of the trimmed ``delaybuf_61`` (``scripts/trim_moves.py`` on the two rounds' tables). From route-7 to eco-9 (signoff-10) the latest untrimmed group, 2.646 ns, was at most 2.673 ns on the signed-off layout, a rise of at most 0.027 ns. The largest rise seen is therefore 0.027 ns, and 0.05 ns covers it with 0.023 ns to spare. The second round's own rise is read at sign-off, where ``make signoff`` tables each round's groups against the signed-off layout.
+The threshold of 2.65 ns leaves 0.05 ns under the limit for what happens to an untrimmed group after its round's pick: the round's repair, the rerouting of the nets whose pins changed, and the new extraction. The recorded runs show how far that moves the latest groups. In signoff-12's first round the 45 groups that kept their registers moved by -0.019 to +0.009 ns, and the latest untrimmed group, under ``delaybuf_70``, went from 2.649 to 2.642 ns although it took in the 52 registers of the trimmed ``delaybuf_61`` (``scripts/trim_moves.py`` on the two rounds' tables). From route-7 to eco-9 (signoff-10) the latest untrimmed group, 2.646 ns, was at most 2.673 ns on the signed-off layout, a rise of at most 0.027 ns. The largest rise seen is therefore 0.027 ns, and 0.05 ns covers it with 0.023 ns to spare. ``make signoff`` tables each round's groups against the signed-off layout. In signoff-12 no group that kept its registers rose by more than 0.008 ns from the first round's table and 0.001 ns from the second's, and the latest group on the signed-off layout (eco-11) arrives at 2.642 ns, 0.058 ns under the limit.
 
 Timing repair
 -------------

@@ -184,6 +184,8 @@ With ``scan_en`` low, ``scan_in`` reaches only the scan data pins of the first f
 
 These files take the mean clock arrival from the layout being timed, through a helper of the sign-off tool. The SDC handed over with the views gives the same port delays as plain numbers, computed on the final layout, so that it reads in a plain timing session. Those numbers contain that layout's clock insertion and hold for that layout only. The stream budgets count from the mean arrival at the port registers, so the timing models carry the block's clock insertion.
 
+Every stream output leaves the block from a register but ``cmd_ready``, which leaves through logic. It is decoded from the command engine's state register, its two finish-pending flags and the block enable (``rtl/brx_ctrl_command.sv``), so that it falls in the cycle after a header is taken and rises again as soon as the engine is idle. A registered copy would have to repeat the engine's next-state and finish logic, and the RTL is frozen without one. Its clock-to-output is therefore the longest of the block's outputs and moves with the layout. In the release 1.2 Liberty (run signoff-12) it is 4.710 ns rising at 1 fF and 4.817 ns at 23.4 fF at the slow corner, and 1.873 ns and 1.917 ns at the fast corner, against 2.887 ns and 1.236 ns at 1 fF for the registered ``msg_valid``. Release 1.1's layout (eco-9) had 4.453 ns and 1.793 ns, so the arc moved by 0.26 ns between two layouts of the same RTL. The chip must time ``cmd_ready`` from the Liberty of the release that it integrates, not from a figure of another layout.
+
 ADC link PHY
 ------------
 
