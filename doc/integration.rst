@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.1 is the layout of run eco-9 (runs signoff-10 and release-1; README, Releases). It has the frozen outline of 4,479.36 um by 995.40 um, and ``views/brx_pins.csv`` and the other committed views are those of eco-9. It passes the whole sign-off and meets the clock tree targets, the core tree's insertion among them, so the chip's core tree balances against the insertion given below. Release 1.0 (run eco-7) had the same outline, pins, LEF and pin order, and a core tree 0.077 ns over its insertion limit; its Liberty views differ from 1.1's. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, 2.4 um narrower and 0.42 um lower, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-9 unless another source is named.
+BRX is delivered as a hard block for the payload chip. Release 1.2 is the layout of run eco-11 (runs signoff-12 and release-2; README, Releases), which a clean checkout of its commit rebuilds. It has the frozen outline of 4,479.36 um by 995.40 um, and ``views/brx_pins.csv`` and the other committed views are those of eco-11. It passes the whole sign-off and meets the clock tree targets, the core tree's insertion among them, so the chip's core tree balances against the insertion given below. Release 1.0 (run eco-7) had the same outline, pins, LEF and pin order, and a core tree 0.077 ns over its insertion limit; its Liberty views differ from 1.1's. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, 2.4 um narrower and 0.42 um lower, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
 
 Pins
 ----
@@ -81,7 +81,7 @@ Data crosses between a lane clock and ``core_clk`` only through the lane's elast
 
 The muxes switch without glitch protection, and the flops hold scan data after a shift, so the block must be reset after ``test_mode`` falls.
 
-The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-9 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-9/clock_trees_slow.txt`` and ``_fast.txt``). The SRAM clock pins of the core tree are early by design, at 1.41 to 1.88 ns slow and 0.61 to 0.81 ns fast.
+The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-11 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-11/clock_trees_slow.txt`` and ``_fast.txt``). The SRAM clock pins of the core tree are early by design, at 1.41 to 1.88 ns slow and 0.61 to 0.81 ns fast.
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +90,22 @@ The chip's ``core_clk`` tree must be balanced against the block's insertion, whi
      - Slow, earliest and latest (ns)
      - Fast, earliest and latest (ns)
    * - ``core_clk``
-     - 2.28, 2.67
-     - 1.00, 1.20
+     - 2.29, 2.64
+     - 1.01, 1.18
    * - ``rx_clk0``
-     - 1.22, 1.39
+     - 1.22, 1.37
      - 0.52, 0.58
    * - ``rx_clk1``
-     - 1.23, 1.42
+     - 1.24, 1.43
      - 0.53, 0.59
    * - ``rx_clk2``
-     - 1.33, 1.68
-     - 0.56, 0.70
+     - 1.35, 1.70
+     - 0.57, 0.71
    * - ``rx_clk3``
-     - 1.30, 1.39
-     - 0.55, 0.59
+     - 1.30, 1.38
+     - 0.55, 0.58
 
-The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.027 ns to spare, and its skew limit, and the lane trees meet theirs (see the README's targets table). The first ECO round takes six of the tree builder's delay buffers out of the core tree (Floorplan, Stage count and insertion), so that release 1.0's latest registers arrive about 0.1 ns earlier in 1.1.
+The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.058 ns to spare, and its skew limit, and the lane trees meet theirs (see the README's targets table). The two ECO rounds take seven of the tree builder's delay buffers out of the core tree (Floorplan, Stage count and insertion), so that the latest registers arrive about 0.15 ns earlier than the routed tree had them.
 
 Resets
 ------

@@ -393,5 +393,41 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 0
      - 93,069 (synthesized netlist)
+   * - repeat-1
+     - ``7775cc3``, ``d5b4daf``
+     - probe: detailed placement, the tree stage, global routing and detailed routing run again from one build's databases under a larger environment and without address-space randomization; detailed placement followed the heap layout (three databases) until the region groups were sorted by name (one database)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-12
+     - ``8ac42ac``, ``c48735a``
+     - ``make signoff`` from a clean checkout: both ECO rounds trim (six buffers, then one), stopped by the trim check until ``c48735a`` named the seventh; SIGNOFF PASS, own checks pass, core tree 2.642 ns
+     - +0.008
+     - 0.00
+     - +0.047
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
+   * - rebuild-2
+     - ``8ac42ac``
+     - second clean checkout beside signoff-12, ``make final`` and ``make eco``: result files byte for byte signoff-12's, GDS equal but for header dates
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
+   * - release-2
+     - ``1fe0337``
+     - ``signoff run --release`` on signoff-12's layout (eco-11); release 1.2
+     - +0.008
+     - 0.00
+     - +0.047
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).

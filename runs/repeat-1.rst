@@ -45,3 +45,5 @@ Results
 Each detailed placement took 13 s, each tree stage 2.8 minutes and each global routing 10.7 minutes under that load (5.0 minutes alone in build A).
 
 This explains the records. Route-7 was placed in another checkout, whose environment differed, and gave 287,000.7 um (signoff-8). The repeats in signoff-8 and rebuild-1 that gave route-6's 286,998.7 um each had a placement database of their own, and equal displacement does not mean equal databases: the plain run and the ``setarch -R`` run above give the same figure from different databases. Everything after detailed placement then followed the placement.
+
+Two clean checkouts of ``8ac42ac``, which holds the fix, then built byte-identical databases from synthesis through both ECO rounds, side by side and at paths of different length (signoff-12, rebuild-2). That covers detailed routing, whose probe here was stopped early.
