@@ -24,7 +24,7 @@ FLOORPLAN_INPUTS = flow/outline.tcl flow/rows.tcl flow/pins.tcl flow/macros.tcl 
 PLACE_INPUTS = flow/regions.tcl
 CTS_INPUTS = flow/cts.mk $(wildcard flow/cts*.tcl) flow/core_tree.tcl flow/lane_groups.tcl
 ROUTE_INPUTS = flow/route.mk $(wildcard flow/route*.tcl)
-ECO_INPUTS = flow/eco.tcl flow/eco_ndr.tcl flow/eco_trim.tcl
+ECO_INPUTS = flow/eco.tcl flow/eco_ndr.tcl
 VIEWS_INPUTS = $(wildcard flow/views*.tcl) flow/brx_scan_ports.sdc flow/brx_shift.sdc
 
 SYNTH_KEY := $(call chain,$(RTL),$(SYNTH_INPUTS))
@@ -98,12 +98,8 @@ $(STAMPS)/final-$(FINAL_KEY): $(STAMPS)/route-$(ROUTE_KEY)
 # the variant 'eco', does the same from the sign-off extraction of the
 # first's layout, so that it repairs what rerouting changed; its layout is the
 # signed-off one.
-# Each round also takes the core tree's late delay buffers out, as
-# flow/eco_trim.tcl picks them from the extraction at the slow corner. The
-# second round picks again from the first round's layout, so that a group
-# that the first round's changes pushed over the threshold is caught there.
-# eco_round: variant, input results, input SDC, variant that sign-off
-# extracts, and whether to trim the core tree
+# eco_round: variant, input results, input SDC, and the variant that
+# sign-off extracts
 define eco_round
 rm -rf $(WORK)/results/ihp-sg13g2/brx/$(1) $(abspath $(BUILD))/$(1)_parasitics
 mkdir -p $(WORK)/results/ihp-sg13g2/brx/$(1)
@@ -113,12 +109,6 @@ cp $(2)/scan_chains.txt $(WORK)/results/ihp-sg13g2/brx/$(1)/scan_chains.txt
 -signoff run signoff/brx.toml -D variant=$(4) --only parasitics -j $(ROUTE_CORES) --out $(abspath $(BUILD))/$(1)_parasitics
 test -s $(abspath $(BUILD))/$(1)_parasitics/parasitics/slow_1p08V_125C.spef
 test -s $(abspath $(BUILD))/$(1)_parasitics/parasitics/fast_1p32V_m40C.spef
-$(if $(5),BRX_ODB=$(2)/6_final.odb BRX_SPEF=$(abspath $(BUILD))/$(1)_parasitics/parasitics/slow_1p08V_125C.spef \
-  BRX_TRIM_OUT=$(WORK)/results/ihp-sg13g2/brx/$(1)/core_trim.txt \
-  openroad -exit -no_init -no_splash -threads 1 flow/eco_trim.tcl > $(abspath $(BUILD))/$(1)_trim.log 2>&1)
-$(if $(5),grep '^eco trim' $(abspath $(BUILD))/$(1)_trim.log)
-$(if $(5),test -f $(WORK)/results/ihp-sg13g2/brx/$(1)/core_trim.txt)
-$(if $(5),BRX_TRIM_FILE=$(WORK)/results/ihp-sg13g2/brx/$(1)/core_trim.txt) \
 $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=6_eco BRX_SPEF_DIR=$(abspath $(BUILD))/$(1)_parasitics/parasitics run
 test -s $(WORK)/results/ihp-sg13g2/brx/$(1)/6_1_fill.odb
 $(ORFS) FLOW_VARIANT=$(1) NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
@@ -126,12 +116,12 @@ endef
 
 $(STAMPS)/eco1-$(ECO1_KEY): $(STAMPS)/final-$(FINAL_KEY)
 	rm -f $(STAMPS)/eco1-* $(STAMPS)/eco-*
-	$(call eco_round,eco_1,$(RESULTS),$(RESULTS)/6_final.sdc,base,trim)
+	$(call eco_round,eco_1,$(RESULTS),$(RESULTS)/6_final.sdc,base)
 	touch $@
 
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/eco1-$(ECO1_KEY)
 	rm -f $(STAMPS)/eco-*
-	$(call eco_round,eco,$(ECO1_RESULTS),$(ECO1_RESULTS)/6_1_fill.sdc,eco_1,trim)
+	$(call eco_round,eco,$(ECO1_RESULTS),$(ECO1_RESULTS)/6_1_fill.sdc,eco_1)
 	touch $@
 
 # hand-over views of the signed-off layout in one folder: abstract LEF, a
@@ -188,17 +178,7 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
 # project's own checks on it beside it, on the cores that the sign-off leaves
 SIGNOFF_JOBS = 12
 
-# the trim step's picks in both rounds must be the cells that [frozen]
-# excepts, and the core_clk groups of the signed-off layout are tabled
-# against each round's
-TRIM_LOGS = $(abspath $(BUILD))/eco_1_trim.log $(abspath $(BUILD))/eco_trim.log
-TRIM_AFTER_LOG = $(abspath $(BUILD))/eco_trim_after.log
-
 signoff: views
-	python3 scripts/trim_check.py signoff/brx.toml $(TRIM_LOGS)
-	BRX_ODB=$(ECO_RESULTS)/6_final.odb BRX_SPEF=$(VIEWS_PARASITICS)/parasitics/slow_1p08V_125C.spef \
-	  openroad -exit -no_init -no_splash -threads 1 flow/eco_trim.tcl > $(TRIM_AFTER_LOG) 2>&1
-	for log in $(TRIM_LOGS); do python3 scripts/trim_moves.py $$log $(TRIM_AFTER_LOG) || exit 1; done
 	status=0; \
 	sh scripts/own_checks.sh $(BUILD) > $(abspath $(BUILD))/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/brx.toml --record -j $(SIGNOFF_JOBS) || status=1; \

@@ -21,9 +21,9 @@ proc ::core_tree_place {inst x y} {
 # builder, which builds no tree on their nets. The trunk and branch buffers
 # are marked, the taps are not, so the builder grows its leaf clusters under
 # each tap and leaves the trunk as it is.
-proc ::core_tree_buffer {name input x y timing} {
+proc ::core_tree_buffer {name input x y timing {master sg13g2_buf_16}} {
   set block [ord::get_db_block]
-  set inst [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_16] $name]
+  set inst [odb::dbInst_create $block [[ord::get_db] findMaster $master] $name]
   if {$timing} { $inst setSourceType TIMING }
   set output [odb::dbNet_create $block "${name}_net"]
   $output setSigType CLOCK
@@ -226,7 +226,7 @@ dict for {group_name members} $band_registers {
     set size [expr {([llength $members] + $count - 1) / $count}]
     for {set index 0} {$index < $count} {incr index} {
       set leaf [lmap member [lrange $members [expr {$index * $size}] [expr {($index + 1) * $size - 1}]] { lindex $member 0 }]
-      set net [::core_tree_buffer "core_leaf_${group_name}_$index" $tap {*}[::core_tree_centre $leaf] 1]
+      set net [::core_tree_buffer "core_leaf_${group_name}_$index" $tap {*}[::core_tree_centre $leaf] 1 sg13g2_buf_4]
       $group addInst [[$net getFirstOutput] getInst]
       foreach iterm $leaf { dict set band_leaves $iterm $net }
     }
@@ -302,7 +302,7 @@ proc ::core_tree_connect_srams {} {
   foreach sram $::core_tree_srams {
     lassign $sram gate pins source location
     if {$gate eq ""} {
-      set net [::core_tree_buffer "core_sram_$index" [$block findNet $source] {*}$location 1]
+      set net [::core_tree_buffer "core_sram_$index" [$block findNet $source] {*}$location 1 sg13g2_buf_4]
     } else {
       set original [$block findInst $gate]
       set copy [odb::dbInst_create $block [$original getMaster] "${gate}_sram_$index"]
@@ -330,7 +330,9 @@ proc ::core_tree_connect_srams {} {
 # clock gates
 # a gate whose registers lie under several taps is cloned, one copy for each
 # tap, so that no gated branch spans more than a tap's own column. SRAM pins
-# behind a gate get a copy of their own on the SRAM branch.
+# behind a gate get a copy of their own on the SRAM branch. Each copy is
+# clocked from the trunk node that drives its tap, so that the gate's own
+# delay takes the place of the tap and the builder's upper levels.
 set clones 0
 foreach gate $gates {
   set output [[$gate findITerm GCLK] getNet]
@@ -376,7 +378,8 @@ foreach gate $gates {
       }
       incr clones
     }
-    [$copy findITerm CLK] connect $destination
+    set feed [[[[$destination getFirstOutput] getInst] findITerm A] getNet]
+    [$copy findITerm CLK] connect $feed
     ::core_tree_place $copy {*}[::core_tree_centre $members]
   }
 }

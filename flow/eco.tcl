@@ -91,40 +91,6 @@ log_cmd remove_fillers
 set before [::eco_state $block]
 log_cmd global_route -start_incremental
 
-# core tree trim (first round only)
-# BRX_TRIM_FILE names the tree builder's delay buffers that flow/eco_trim.tcl
-# picked from the sign-off extraction of the routed database. Each one's
-# loads join its input net and the buffer goes; the nets whose pins changed
-# are routed again with the rest.
-if {[info exists ::env(BRX_TRIM_FILE)]} {
-  set in [open $::env(BRX_TRIM_FILE)]
-  set trim [read $in]
-  close $in
-  foreach name $trim {
-    set inst [$block findInst $name]
-    if {$inst eq "NULL"} { error "eco trim: no instance $name" }
-    if {![string match delaybuf_*_core_clk $name] || ![string match sg13g2_buf_* [[$inst getMaster] getName]]} {
-      error "eco trim: $name ([[$inst getMaster] getName]) is no delay buffer of the core tree"
-    }
-    set in_net [[$inst findITerm A] getNet]
-    set out_net [[$inst findITerm X] getNet]
-    set loads {}
-    foreach iterm [$out_net getITerms] {
-      if {[$iterm getInst] ne $inst} { lappend loads $iterm }
-    }
-    [$inst findITerm A] disconnect
-    [$inst findITerm X] disconnect
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $in_net
-    }
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $out_net
-    puts "eco trim: $name bypassed, [llength $loads] loads moved to [$in_net getName]"
-  }
-  puts "eco trim: [llength $trim] delay buffers taken out"
-}
-
 # Placement estimates go under the extracted parasitics, for the nets that
 # repair makes: without them a new net has no wire at all. In eco-3 a
 # buffer that repair put 380 um from an SRAM address pin read 0.13 ns of

@@ -17,15 +17,7 @@ gds = "build/orfs/results/ihp-sg13g2/brx/$variant/6_final.gds"
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/brx/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO round repairs slew, capacitance, setup and hold by sizing and buffering, on the routed database; each round also takes the tree builder's delay buffers out of the core tree where flow/eco_trim.tcl, from the extraction of the round's input at slow, finds their registers arriving after 2.65 ns against the 2.7 ns insertion limit (six in the first round, and in the second the next buffer up on the largest of those groups), and the buffers that they drove move up to their input nets"
-except = [
-  "delaybuf_24_core_clk", "clkbuf_regs_1_core_clk",
-  "delaybuf_51_core_clk", "clkbuf_regs_3_core_clk",
-  "delaybuf_61_core_clk", "clkbuf_1_0__f_core_tap_9_net",
-  "delaybuf_64_core_clk", "delaybuf_63_core_clk", "clkbuf_regs_5_core_clk",
-  "delaybuf_68_core_clk", "clkbuf_regs_6_core_clk",
-  "delaybuf_172_core_clk", "core_band_lane2_1",
-]
+reason = "the ECO round repairs slew, capacitance, setup and hold by sizing and buffering, on the routed database"
 
 [[mode]]
 name = "func"
