@@ -167,85 +167,140 @@ Each ``rx_clkN`` enters in the middle of its lane group and has its own ``brx_cl
 
 ``scan_clk`` reaches every tree through the same muxes when ``test_mode`` is high. The clock gates are ``sg13g2_slgcp_1`` behind ``brx_clock_gate``, with the test enable on ``scan_en``.
 
-The trees are built by the flow's tree builder with sink clusters of 8 and buffers every 300 um, and the SRAM clock pins hang on the same tree as the clock gates, ahead of the registers. Measured with placement parasitics in run cts-2, the lane trees meet their limits (insertion up to 2.04 ns, skew 0.15 to 0.49 ns at the slow corner), and the core tree misses both (4.14 ns and 1.47 ns slow, 2.29 ns and 0.93 ns fast). The tree builder balances the register tree against the gated branches by a chain of twelve delay buffers at its root, and the gated branches of the Viterbi path metrics and the phase ring spread over up to 1.4 mm. The two acquisition pipes' gated branches arrive first and set the skew. With extracted parasitics on the layout of eco-1, the core tree reads 3.91 ns and 1.48 ns at the slow corner, lanes 0, 1 and 3 stay within 1.65 ns and 0.31 ns, and lane 2 reads 4.12 ns and 2.47 ns, because 31 of its tree buffers were legalized outside its region (see Placement regions).
+The trees below the core trunk and the lane trees are built by the flow's tree builder with sink clusters of 8 and buffers every 300 um, from ``sg13g2_buf_2``, ``buf_4``, ``buf_8`` and ``buf_16``. Its roots and tree buffers are ``sg13g2_buf_8`` and its leaf buffers ``sg13g2_buf_4``. It adds no dummy loads and does no latency balancing. The early branches are padded after the tree is built, as given under Clock cells and power. The sizing replaced a tree of ``sg13g2_buf_16`` only, which release 1.2 used and which took half of the block's power (power-1).
 
 Scan chains are stitched after placement, in eight stripes of equal count along the die, each running down the west half of its stripe and back up the east half, so that both ends lie near the scan pins. A lockup latch (``sg13g2_dllrq_1``, clocked by the tree it leaves) is put wherever a chain passes between the core tree and a lane tree, and no chain ends on a synchronizer's first stage. No first stage drives a lockup latch either, since the latch's input is a load in every mode and the stage would then feed more than its second stage: where a chain would change tree right after a first stage, the stage trades places with a flop of its own tree that is not one.
 
-The tree builder leaves the roots of two compact gated branches driving all their leaf buffers, 32 under the channelizer's integrator clock and 16 under the demodulator's context tail clock, against the kit's fanout limit of 8. After the tree is built, the loads of any such net are split by location into groups of eight, each behind a buffer of its own (``clock_split_*``).
+The tree builder leaves the roots of some compact gated branches driving all their leaf buffers (32 under the channelizer's integrator clock, 16 under the demodulator's context tail clock), and a level-3 trunk node drives its two taps and the gate copies of both columns, against the kit's fanout limit of 8. After the tree is built, the loads of any such net are split by location into groups of eight, each behind an ``sg13g2_buf_8`` of its own (``clock_split_*``).
 
 Planned core tree
 ~~~~~~~~~~~~~~~~~
 
 The core tree of the plan is built by ``flow/core_tree.tcl``, which runs after scan stitching and before the tree builder. It was judged at the tree stage in run cts-3 on the placement of place-6, where it missed the insertion limit but cut the skew to 0.38 ns, against the builder's 1.47 ns. The flow sources it from route-5 on, and the layout of route-4 has the tree builder's tree. Its trunk is a balanced binary tree of ``sg13g2_buf_16`` laid along one line through the middle of the logic band, at y = 541.7 um, halfway between the top of the south row (323.6 um) and the bottom of the north row (759.8 um). A root buffer beside ``u_core_clk_mux`` in the pin gap drives a drop of about 410 um to the centre buffer at x = 2,239.7 um. Each node of the trunk drives the centres of the two halves of its span, so the wires from the centre outwards are 1,119.8, 559.9, 280.0 and 140.0 um long. The 16 taps stand 280 um apart, from x = 140 um to 4,339 um, and every tap is reached through the same six buffers and about 2,510 um of wire. The trunk and branch nets carry the rule ``core_trunk``, twice the width and twice the spacing on Metal3 to Metal5.
 
-Every ``core_clk`` register is connected to the tap of its 280 um column, and the tree builder grows its leaf clusters under each tap. The trunk buffers are marked as timing buffers, which the builder passes through without building on their nets. A clock gate whose registers lie in several columns is copied once for each column, and each copy is placed at the centre of its registers and clocked from that column's tap, so that no gated branch is wider than a column. On the placement of place-6 the 17 gates of the core got 43 copies.
+Every ``core_clk`` register is connected to the tap of its 280 um column, and the tree builder grows its leaf clusters under each tap. The trunk buffers are marked as timing buffers, which the builder passes through without building on their nets. A clock gate whose registers lie in several columns is copied once for each column, and each copy is placed at the centre of its registers, so that no gated branch is wider than a column. Each copy is clocked from the level-3 node that drives its column's tap, not from the tap. The gate (about 0.3 ns at the slow corner) then stands in for the tap and the builder's upper levels, and a gated register arrives with the ungated registers of its column. On the placement of place-6 the 17 gates of the core got 38 copies.
 
-The lane regions and the deskew span hold ``core_clk`` registers under the south row. Each region gets a tap of its own at the stage of the trunk taps, placed inside the region. Lanes 0, 1 and 3 are reached by a drop from the nearest level-2 node of the trunk, beside the ends of the south row. Lane 2 lies under the FFT buffer and is reached from the centre buffer through the centre channel. A region of at most 64 registers (37 in each lane) also gets its leaf buffers from the script, in groups of eight by x. The builder's own buffers belong to no group when they are first legalized, so they leave the region and come back to its edge, which put 0.3 ns of detours into lane 2.
+The lane regions and the deskew span hold ``core_clk`` registers under the south row. Each region gets a tap of its own at the stage of the trunk taps, placed inside the region. Lanes 0, 1 and 3 are reached by a drop from the nearest level-2 node of the trunk, beside the ends of the south row. Lane 2 lies under the FFT buffer and is reached from the centre buffer through the centre channel. A region of at most 64 registers (37 in each lane) also gets its leaf buffers (``sg13g2_buf_4``) from the script, in groups of eight by x. The builder's own buffers belong to no group when they are first legalized, so they leave the region and come back to its edge, which put 0.3 ns of detours into lane 2.
 
-The SRAM clock pins are connected after the builder has balanced the tree, because its latency balancing pads every sink up to the latest one. Each macro's pins then hang on a buffer of their own at the pin edge, driven from the level-3 trunk node above the nearest taps. The two work RAMs, which are clocked through the pipe clock gates, get a copy of their gate in the same place. The pins thereby arrive at the stage of the taps, ahead of the registers by the leaf levels. In run cts-3 they arrive at 1.70 to 1.96 ns at the slow corner, at least 0.63 ns before the earliest register and 0.9 to 1.1 ns before the mean register arrival (2.82 ns). The read path gains that time, and address and control give it up from their 5 ns of slack.
+The SRAM clock pins are connected after the builder has built the tree, so that it builds no branch for them. Each macro's pins then hang on an ``sg13g2_buf_4`` of their own at the pin edge, driven from the level-3 trunk node above the nearest taps. The two work RAMs, which are clocked through the pipe clock gates, get a copy of their gate in the same place. The pins thereby arrive at the stage of the taps, ahead of the registers by the leaf levels. In run cts-3 they arrive at 1.70 to 1.96 ns at the slow corner, at least 0.63 ns before the earliest register and 0.9 to 1.1 ns before the mean register arrival (2.82 ns). The read path gains that time, and address and control give it up from their 5 ns of slack.
 
 The kit estimates clock wires at 2.49 ohm/um, and global routing gives the trunk nets about 0.8 ohm/um on Metal4 and Metal5 (0.9 kohm over the 1,120 um of a level-1 net). The tree stage therefore estimates its clock wires on Metal4, so that the builder does not pad short branches for wire delay that the routed tree does not have.
+
+Clock cells and power
+~~~~~~~~~~~~~~~~~~~~~
+
+Each clock cell is the smallest that drives its load within the slew limit of 0.15 ns at the typical corner and within its level's share of the insertion. The figures below are the kit's typical and slow tables at an input slew of 0.1 ns.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Level
+     - Load
+     - Cell
+     - Slew, typical (ns)
+     - Delay, slow (ns)
+   * - Trunk, root drop and taps
+     - 140 to 1,120 um of wire at twice the width, about 0.1 to 0.45 pF
+     - ``sg13g2_buf_16``
+     - 0.04 to 0.09
+     - 0.13 to 0.33
+   * - Builder's roots and tree buffers
+     - up to eight buffers and 300 um of wire, about 0.05 to 0.19 pF
+     - ``sg13g2_buf_8``
+     - 0.04 to 0.10
+     - 0.14 to 0.21
+   * - Fanout splits
+     - eight buffers or gates, about 0.18 pF
+     - ``sg13g2_buf_8``
+     - 0.10
+     - 0.21
+   * - Leaf buffers
+     - eight flops (23 fF of pins) within a 50 um cluster, about 40 fF
+     - ``sg13g2_buf_4``
+     - 0.06
+     - 0.21
+   * - SRAM clock buffers
+     - one or two macro clock pins (3.8 fF each) 22 um away
+     - ``sg13g2_buf_4``
+     - 0.03
+     - 0.17
+   * - Padding
+     - the next cell of its chain, 5 to 20 fF
+     - ``sg13g2_buf_2``
+     - 0.04 to 0.06
+     - 0.15 to 0.18
+
+An ``sg13g2_buf_16`` has 17 fF of input and spends about four times the internal energy of an ``sg13g2_buf_4`` (3.7 fF) on each edge, so a leaf of ``sg13g2_buf_16`` costs about four times the power for a delay only 0.07 ns shorter. On release 1.2's layout the 2,015 leaf buffers, all ``sg13g2_buf_16``, took 21.18 mW and the 616 branch buffers 10.04 mW of the clock network's 38.02 mW (power-1). The trunk keeps ``sg13g2_buf_16`` because its nets are long: a level-1 net has 1,120 um of wire, about 0.9 kohm and 0.25 pF, and an ``sg13g2_buf_8`` there would be 0.08 ns slower with twice the slew. The trunk, drops and taps took 1.34 mW in power-1.
+
+The tree builder's latency balancing is off. It balanced each register tree against the gated branches with delay buffers of its own buffer size, 190 of them in power-1 (3.68 mW), and with the smaller cells it overshot the latest arrival by 0.3 to 0.4 ns (tree-3). Its 803 dummy loads drove nothing and took 1.41 mW. Balance comes instead from the structure and from padding. The gate copies hang on the node above their tap (Planned core tree). After the tree is built, ``flow/cts.tcl`` reads each register's arrival at the slow corner and pads every branch whose registers arrive more than 0.30 ns before the latest core register (0.25 ns in a lane tree) by a chain of ``sg13g2_buf_2`` in front of the highest cell whose registers are all early, so long as the chain does not take that cell's latest register past the tree's latest. Otherwise its early children and registers are padded. A second pass pads what the first left short, since a chain's delay depends on its load. The trunk, the band drops and the clock muxes are never padded. In tree-7 the step added 130 buffers to the core tree and 208 to the four lane trees, at about 0.15 ns each. The branches that it pads are the lane band leaves (three to four stages fewer than a tap's column), gate copies with a few registers in a column, the taps of columns with few registers, and each lane's ungated registers, which sit two levels above the lane's gated entries.
 
 Stage count and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stage count and the insertion at the slow corner are derived below from the delays that run cts-3 measured with placement parasitics. The latest registers are those behind clock gates, so the gated path is the one that the budget must hold.
+The stages and the insertion at the slow corner are given below for the latest register of tree-7 (``u_chan/u_fft_buffer.read_data[12]`` under ``core_tap_8``), with clock wires estimated on Metal4 and placement parasitics. The power of each level is the sign-off power check's, at the typical corner on the workload, for release 1.2 (power-1) and release 1.3.
 
 .. list-table::
    :header-rows: 1
 
    * - Part
      - Cells
-     - Wire (um)
      - Delay (ns)
+     - Power 1.2 (mW)
+     - Power 1.3 (mW)
    * - Clock mux
      - ``sg13g2_mux2_2``
+     - 0.21
+     - 0.02
      - 
-     - 0.22
    * - Root buffer and drop to the centre
-     - 2 buffers
-     - 410
-     - 0.38
+     - 2 ``buf_16``
+     - 0.39
+     - 0.76 with the trunk
+     - 
    * - Trunk levels 1, 2 and 3
-     - 3 buffers
-     - 1,120, 560 and 280
-     - 0.51, 0.26 and 0.17
+     - 3 ``buf_16``
+     - 0.33, 0.20 and 0.14
+     - 
+     - 
+   * - Fanout split and padding
+     - ``buf_8``, ``buf_2``
+     - 0.21 and 0.21
+     - none
+     - 
    * - Tap
-     - 1 buffer
-     - 140
+     - ``buf_16``
      - 0.13
-   * - Mux to tap
-     - mux and 6 buffers
-     - about 2,510
-     - 1.66 to 1.71
-   * - Builder's tree above the gates
-     - 2 buffers
+     - 0.57
      - 
-     - 0.25
-   * - Clock gate copy
+   * - Builder's root and tree buffers
+     - 3 ``buf_8``
+     - 0.20, 0.19 and 0.14
+     - 10.04
+     - 
+   * - Leaf buffer
+     - ``buf_4``
+     - 0.19
+     - 21.18
+     - 
+   * - Mux to register
+     - 12 cells
+     - 2.57
+     - 
+     - 
+   * - Clock gates and copies
      - ``sg13g2_slgcp_1``
+     - 0.18 to 0.30
+     - 0.23
      - 
-     - 0.26 to 0.29
-   * - Gated tree
-     - root, 1 to 2 levels and the leaf buffer, with a fanout split where the root drove 16 or 32 loads
-     - up to 280 by 500 across a column
-     - 0.65 to 0.66
-   * - Mux to gated register
-     - 12 to 13 cells after the mux
+   * - Delay buffers and dummy loads
+     - none in 1.3
      - 
-     - 2.84 to 2.91
+     - 3.68 and 1.41
+     - 
 
-The limit of 2.7 ns leaves 1.0 ns under a tap, and the gated branches need 1.17 to 1.20 ns, so the gated path alone is 0.13 to 0.21 ns over the limit at the slow corner with placement parasitics. Register trees need 0.45 ns (a column of 228 registers) to about 0.8 ns, and the builder pads each of them with delay buffers until its mean arrival meets that of the gated branches (seven delay buffers, 0.70 ns, under the tap of the 228 registers). The latest registers of a padded tree overshoot the gated ones by part of its own spread.
+A gated register passes the level-3 node, the gate, the builder's root and one to three further levels, and arrives with the registers of its column. In tree-7 the core tree reads 2.253 to 2.566 ns at the slow corner and 1.011 to 1.145 ns at the fast corner (``scripts/report_clock_trees.tcl`` with Metal4 clock wires), and the lane trees at most 1.384 ns and 0.210 ns. Release 1.2's tree, read the same way on its tree-stage database, gave 2.395 to 2.785 ns at slow, and its routed layout gave 2.797 ns extracted for the latest register before the ECO rounds (signoff-12). The tree stage thus read the routed insertion within 0.012 ns there.
 
-Run cts-3 reads 2.97 ns of insertion and 0.38 ns of skew at the slow corner and 1.61 ns and 0.39 ns at the fast corner with placement parasitics, so the core tree meets its skew limit and misses its insertion limit by 0.27 ns. With the parasitics of global routing it reads 2.99 ns and 0.64 ns at the slow corner and 1.53 ns and 0.44 ns at the fast corner, and misses both limits at the slow corner. The latest registers there are channelizer registers that place-6 put in the lane band under the centre of the south row (y = 15 to 90 um), whose leaf wires cross the south row, and the earliest are spread over the logic band at 2.35 to 2.37 ns. The tree builder's own tree of run cts-2, on the same placement and measured in the same way, read 4.14 ns and 1.47 ns at the slow corner with placement parasitics and 3.76 ns and 1.25 ns with those of global routing.
-
-In the flow's tree (route-5 and route-6) every ``core_clk`` register passes at least four of the builder's delay buffers, about 0.10 ns each at the slow corner, so the builder pads the whole core tree by 0.4 to 0.5 ns to the depth of the gated branches, and the lane band taps by up to 1.4 ns. Run cts-5 drove the gate copies from the trunk node above their tap, which took the padding off most registers and the insertion to 2.886 ns at the tree stage, but left the skew at 0.625 ns, over its limit, since the builder no longer padded the ungated taps. The extracted insertion of the flow's tree is 2.763 ns at slow on the layout of eco-5 (signoff-6's own checks) and 2.777 ns on eco-7, release 1.0 (signoff-9's), 0.077 ns over the limit. Only 56 registers lie over 2.7 ns on eco-5, under ``core_tap_9`` and in the lane 2 band: the builder sizes its delay buffers on the tree stage's wire estimate, and after routing those branches come out later than it estimated. Run trim-1 took the lowest delay buffer above each group of registers over 2.65 ns out of the clock path in the first ECO round, four buffers in all, and on route-6's layout the tree then read 2.665 ns and 0.378 ns at slow, extracted, with slack passing in sign-off.
-
-That step is in the flow from the layout of eco-8 on. ``flow/eco_trim.tcl`` reads a routed database with the sign-off extraction at the slow corner, groups the ``core_clk`` registers by the lowest delay buffer on their clock path, and names that buffer for each group whose latest register arrives after 2.65 ns. The ECO round then joins each named buffer's loads to its input net and removes it, which takes one delay buffer, about 0.08 to 0.11 ns, off the group. A group's earliest registers stay later than the tree's earliest (2.28 ns at slow), so skew falls. The trimmed buffers are all at a group's foot, below the taps, so the trunk and the taps keep the structure given above.
-
-Both ECO rounds run the step, each on its own input: the first on the routed database, the second on the first round's layout with that layout's extraction. A group that one buffer does not bring under the threshold, or that the first round's changes push over it, is trimmed again in the second round. In the clean build of signoff-12 the first round named six buffers: under ``core_tap_9`` (two), ``core_tap_8``, ``core_tap_11``, ``core_tap_13`` and the lane 2 band, with the latest groups at 2.797 ns and the last pick at 2.659 ns. The group under ``delaybuf_64`` (297 registers) fell only to 2.694 ns, so the second round named the next buffer up on it, ``delaybuf_63``. ``[frozen]`` lists every trimmed buffer and the buffers that they drove under ``except``, and ``make signoff`` stops before the sign-off run when the trim steps' picks differ from that list (``scripts/trim_check.py``), naming the picks.
-
-The threshold of 2.65 ns leaves 0.05 ns under the limit for what happens to an untrimmed group after its round's pick: the round's repair, the rerouting of the nets whose pins changed, and the new extraction. The recorded runs show how far that moves the latest groups. In signoff-12's first round the 45 groups that kept their registers moved by -0.019 to +0.009 ns, and the latest untrimmed group, under ``delaybuf_70``, went from 2.649 to 2.642 ns although it took in the 52 registers of the trimmed ``delaybuf_61`` (``scripts/trim_moves.py`` on the two rounds' tables). From route-7 to eco-9 (signoff-10) the latest untrimmed group, 2.646 ns, was at most 2.673 ns on the signed-off layout, a rise of at most 0.027 ns. The largest rise seen is therefore 0.027 ns, and 0.05 ns covers it with 0.023 ns to spare. ``make signoff`` tables each round's groups against the signed-off layout. In signoff-12 no group that kept its registers rose by more than 0.008 ns from the first round's table and 0.001 ns from the second's, and the latest group on the signed-off layout (eco-11) arrives at 2.642 ns, 0.058 ns under the limit.
+The margin for the insertion is the 0.05 ns that release 1.2 set against the rises that routing and the ECO rounds give an untrimmed branch, at most 0.027 ns in the recorded runs. Tree-7 leaves 0.134 ns under the limit of 2.7 ns at the tree stage, so release 1.3 has no trim step. The ECO rounds of release 1.2 took the builder's late delay buffers out (the first round six, the second one, all listed under ``[frozen]`` ``except``), and the new tree has no delay buffers to take.
 
 Timing repair
 -------------
