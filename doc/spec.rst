@@ -192,6 +192,11 @@ Clock trees and crossings
 
 Hold is checked at the slow (1.08 V, 125 C) and fast corners, setup at the slow corner.
 
+Power
+~~~~~
+
+The clock network (clock muxes, trunk, taps, tree buffers, clock gates and their copies, as the sign-off power check counts them) may take at most 19.0 mW on the default workload at the typical corner, half of the 38.02 mW that release 1.2 took (run power-1). The block as a whole must come down by at least as much as the clock network does from that figure.
+
 Port timing
 ~~~~~~~~~~~
 

@@ -1,7 +1,9 @@
 # run from the project's root, one corner and one mode per session because
 # OpenROAD mixes the clock latencies of corners loaded together:
 # env BRX_ODB=... BRX_SDC=flow/brx_func.sdc BRX_CORNER=slow|fast [BRX_SPEF=...] \
-#   openroad -exit -no_init -no_splash scripts/report_clock_trees.tcl
+#   [BRX_CLOCK_LAYER=Metal4] openroad -exit -no_init -no_splash scripts/report_clock_trees.tcl
+# without a SPEF, BRX_CLOCK_LAYER estimates clock wires on that layer, as the
+# tree stage does
 # with flow/brx_shift.sdc the same trees are reported for scan_clk, without limits.
 
 proc fail {message} {
@@ -42,6 +44,10 @@ source $kit/setRC.tcl
 if {[info exists ::env(BRX_SPEF)]} {
   read_spef $::env(BRX_SPEF)
   set parasitics "extracted ($::env(BRX_SPEF))"
+} elseif {[info exists ::env(BRX_CLOCK_LAYER)]} {
+  set_wire_rc -clock -layer $::env(BRX_CLOCK_LAYER)
+  estimate_parasitics -placement
+  set parasitics "estimated from placement, clock wires on $::env(BRX_CLOCK_LAYER), no SPEF given"
 } else {
   estimate_parasitics -placement
   set parasitics "estimated from placement, no SPEF given"

@@ -19,6 +19,11 @@ start = "build/orfs/results/ihp-sg13g2/brx/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 reason = "the ECO round repairs slew, capacitance, setup and hold by sizing and buffering, on the routed database"
 
+# the clock network's power, Specification, Power
+[[goal]]
+figure = "clock_power_mw"
+max = 19.0
+
 [[mode]]
 name = "func"
 sdc = ["flow/brx_func.sdc", "flow/brx_scan_ports.sdc"]
