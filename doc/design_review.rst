@@ -231,3 +231,38 @@ The first routed layout (run eco-1) and its whole sign-off run (signoff-2) showe
      - serious
      - The round times the nets that it makes on placement estimates (eco-4), and the ECO stage runs the round twice, the second time from the sign-off extraction of the first's layout. In eco-5 the second round read exactly signoff-5's -0.055 ns, repaired it to +0.027 ns with 4 cells changed and 12 hold buffers, and signoff-7 reads +0.020 ns of setup and +0.051 ns of hold at worst, with no slew or capacitance violation. Closed.
      - sign-off slack and electrical checks
+
+Clock plan of release 1.3
+-------------------------
+
+The sized clock network of release 1.3 (Floorplan, Clock cells and power) changed the clock architecture, so it was reviewed against the requirements and the tree-stage database of tree-7 before the routed runs, at both corners with estimated parasitics. The review found no fault in the clock gates' enable timing (at worst +0.17 ns at slow, with the gate clocked from the trunk node), in the lane input capture registers after padding (hold +1.18 to +1.50 ns at slow, setup about 14.6 ns), or in the insertion and skew at either corner. It did not read the Gray buses, scan shift, leaf slew at the typical corner or the routed tree, which the runs below cover.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - C1
+     - The padding step counts only register clock pins, so it pads a cell that also leads to an SRAM branch. In tree-7 two ``sg13g2_buf_2`` in front of the fanout split under ``core_trunk_3_4`` delay work RAM 0's clock pins to 1.962 ns at slow (work RAM 1, unpadded, 1.612 ns), and two in front of the split under ``core_trunk_3_5`` delay snapshot A to 1.836 ns (snapshot B 1.539 ns). Work RAM 0 then leads the earliest register by 0.291 ns, and its ``B_DIN[23]`` is the tightest hold endpoint of the core at slow at the tree stage (+0.03 ns). The read path keeps about 1.6 ns of setup margin.
+     - serious
+     - Not padding a cell above an SRAM branch, or hanging the SRAM buffers on the level-3 node after padding, changes the tree, and is left to the next change of the clock scripts. Until then the ECO rounds repair hold on the SRAM inputs, and the floorplan document gives the arrivals as they are.
+     - sign-off hold slack at both corners; own clock tree report, SRAM line (signoff-13, signoff-14)
+   * - C2
+     - The step's stop pattern names the trunk, ``core_band_*`` and the mux, so it does not stop at the drops to lane bands 0, 1 and 3 (``core_tap_laneN_1`` and on). In tree-7 chains of six ``sg13g2_buf_2`` stand at the trunk end of those drops, against the document's statement that the drops are never padded.
+     - minor
+     - The document states where the chains stand. Cell delay at the top of a wire-dominated drop scales with the corner unlike the wire, which the fast-corner report covers.
+     - own clock tree report at both corners (signoff-13, signoff-14)
+   * - C3
+     - The step counts 0.15 ns per ``sg13g2_buf_2``, but measured at slow a chain's buffer takes 0.10 to 0.21 ns with its load, so a chain can take its branch up to about 0.08 ns past the latest register, and the second pass then takes that as its latest. In tree-7 the latest register (2.566 ns) lies behind such a chain, 0.018 ns past the latest unpadded group.
+     - minor
+     - Left as it is, with the overshoot stated in the floorplan document. Timing each chain from the Liberty at its load would remove it.
+     - own clock tree report at slow (insertion)
+   * - C4
+     - The stage table counted 12 cells from the mux to the latest register, where the path has 13, and the document said that every tap is reached through the same six buffers, where four level-3 nodes reach some of their taps through a fanout split.
+     - minor
+     - Corrected in the floorplan document.
+     - none needed

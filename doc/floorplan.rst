@@ -176,13 +176,13 @@ The tree builder leaves the roots of some compact gated branches driving all the
 Planned core tree
 ~~~~~~~~~~~~~~~~~
 
-The core tree of the plan is built by ``flow/core_tree.tcl``, which runs after scan stitching and before the tree builder. It was judged at the tree stage in run cts-3 on the placement of place-6, where it missed the insertion limit but cut the skew to 0.38 ns, against the builder's 1.47 ns. The flow sources it from route-5 on, and the layout of route-4 has the tree builder's tree. Its trunk is a balanced binary tree of ``sg13g2_buf_16`` laid along one line through the middle of the logic band, at y = 541.7 um, halfway between the top of the south row (323.6 um) and the bottom of the north row (759.8 um). A root buffer beside ``u_core_clk_mux`` in the pin gap drives a drop of about 410 um to the centre buffer at x = 2,239.7 um. Each node of the trunk drives the centres of the two halves of its span, so the wires from the centre outwards are 1,119.8, 559.9, 280.0 and 140.0 um long. The 16 taps stand 280 um apart, from x = 140 um to 4,339 um, and every tap is reached through the same six buffers and about 2,510 um of wire. The trunk and branch nets carry the rule ``core_trunk``, twice the width and twice the spacing on Metal3 to Metal5.
+The core tree of the plan is built by ``flow/core_tree.tcl``, which runs after scan stitching and before the tree builder. It was judged at the tree stage in run cts-3 on the placement of place-6, where it missed the insertion limit but cut the skew to 0.38 ns, against the builder's 1.47 ns. The flow sources it from route-5 on, and the layout of route-4 has the tree builder's tree. Its trunk is a balanced binary tree of ``sg13g2_buf_16`` laid along one line through the middle of the logic band, at y = 541.7 um, halfway between the top of the south row (323.6 um) and the bottom of the north row (759.8 um). A root buffer beside ``u_core_clk_mux`` in the pin gap drives a drop of about 410 um to the centre buffer at x = 2,239.7 um. Each node of the trunk drives the centres of the two halves of its span, so the wires from the centre outwards are 1,119.8, 559.9, 280.0 and 140.0 um long. The 16 taps stand 280 um apart, from x = 140 um to 4,339 um, and every tap is reached through the same six buffers and about 2,510 um of wire. Where a level-3 node drives more than eight taps and gate copies, the fanout split puts a seventh buffer (``sg13g2_buf_8``) ahead of some of them, as under ``core_trunk_3_0``, ``3_1``, ``3_2`` and ``3_4`` in tree-7. The trunk and branch nets carry the rule ``core_trunk``, twice the width and twice the spacing on Metal3 to Metal5.
 
 Every ``core_clk`` register is connected to the tap of its 280 um column, and the tree builder grows its leaf clusters under each tap. The trunk buffers are marked as timing buffers, which the builder passes through without building on their nets. A clock gate whose registers lie in several columns is copied once for each column, and each copy is placed at the centre of its registers, so that no gated branch is wider than a column. Each copy is clocked from the level-3 node that drives its column's tap, not from the tap. The gate (about 0.3 ns at the slow corner) then stands in for the tap and the builder's upper levels, and a gated register arrives with the ungated registers of its column. On the placement of place-6 the 17 gates of the core got 38 copies.
 
 The lane regions and the deskew span hold ``core_clk`` registers under the south row. Each region gets a tap of its own at the stage of the trunk taps, placed inside the region. Lanes 0, 1 and 3 are reached by a drop from the nearest level-2 node of the trunk, beside the ends of the south row. Lane 2 lies under the FFT buffer and is reached from the centre buffer through the centre channel. A region of at most 64 registers (37 in each lane) also gets its leaf buffers (``sg13g2_buf_4``) from the script, in groups of eight by x. The builder's own buffers belong to no group when they are first legalized, so they leave the region and come back to its edge, which put 0.3 ns of detours into lane 2.
 
-The SRAM clock pins are connected after the builder has built the tree, so that it builds no branch for them. Each macro's pins then hang on an ``sg13g2_buf_4`` of their own at the pin edge, driven from the level-3 trunk node above the nearest taps. The two work RAMs, which are clocked through the pipe clock gates, get a copy of their gate in the same place. The pins thereby arrive at the stage of the taps, ahead of the registers by the leaf levels. In run cts-3 they arrive at 1.70 to 1.96 ns at the slow corner, at least 0.63 ns before the earliest register and 0.9 to 1.1 ns before the mean register arrival (2.82 ns). The read path gains that time, and address and control give it up from their 5 ns of slack.
+The SRAM clock pins are connected after the builder has built the tree, so that it builds no branch for them. Each macro's pins then hang on an ``sg13g2_buf_4`` of their own at the pin edge, driven from the level-3 trunk node above the nearest taps. The two work RAMs, which are clocked through the pipe clock gates, get a copy of their gate in the same place. The pins thereby arrive at about the stage of the taps, ahead of the registers by the leaf levels. In tree-7 they arrive at 1.50 to 1.96 ns at the slow corner, 0.29 to 0.75 ns before the earliest register (2.253 ns). The two late ones are work RAM 0 and snapshot A, whose buffers hang behind padding that the step put in front of a fanout split (design review, C1). The read path gains that time, and address and control give it up from their 5 ns of slack.
 
 The kit estimates clock wires at 2.49 ohm/um, and global routing gives the trunk nets about 0.8 ohm/um on Metal4 and Metal5 (0.9 kohm over the 1,120 um of a level-1 net). The tree stage therefore estimates its clock wires on Metal4, so that the builder does not pad short branches for wire delay that the routed tree does not have.
 
@@ -232,7 +232,7 @@ Each clock cell is the smallest that drives its load within the slew limit of 0.
 
 An ``sg13g2_buf_16`` has 17 fF of input and spends about four times the internal energy of an ``sg13g2_buf_4`` (3.7 fF) on each edge, so a leaf of ``sg13g2_buf_16`` costs about four times the power for a delay only 0.07 ns shorter. On release 1.2's layout the 2,015 leaf buffers, all ``sg13g2_buf_16``, took 21.18 mW and the 616 branch buffers 10.04 mW of the clock network's 38.02 mW (power-1). The trunk keeps ``sg13g2_buf_16`` because its nets are long: a level-1 net has 1,120 um of wire, about 0.9 kohm and 0.25 pF, and an ``sg13g2_buf_8`` there would be 0.08 ns slower with twice the slew. The trunk, drops and taps took 1.34 mW in power-1.
 
-The tree builder's latency balancing is off. It balanced each register tree against the gated branches with delay buffers of its own buffer size, 190 of them in power-1 (3.68 mW), and with the smaller cells it overshot the latest arrival by 0.3 to 0.4 ns (tree-3). Its 803 dummy loads drove nothing and took 1.41 mW. Balance comes instead from the structure and from padding. The gate copies hang on the node above their tap (Planned core tree). After the tree is built, ``flow/cts.tcl`` reads each register's arrival at the slow corner and pads every branch whose registers arrive more than 0.30 ns before the latest core register (0.25 ns in a lane tree) by a chain of ``sg13g2_buf_2`` in front of the highest cell whose registers are all early, so long as the chain does not take that cell's latest register past the tree's latest. Otherwise its early children and registers are padded. A second pass pads what the first left short, since a chain's delay depends on its load. The trunk, the band drops and the clock muxes are never padded. In tree-7 the step added 130 buffers to the core tree and 208 to the four lane trees, at about 0.15 ns each. The branches that it pads are the lane band leaves (three to four stages fewer than a tap's column), gate copies with a few registers in a column, the taps of columns with few registers, and each lane's ungated registers, which sit two levels above the lane's gated entries.
+The tree builder's latency balancing is off. It balanced each register tree against the gated branches with delay buffers of its own buffer size, 190 of them in power-1 (3.68 mW), and with the smaller cells it overshot the latest arrival by 0.3 to 0.4 ns (tree-3). Its 803 dummy loads drove nothing and took 1.41 mW. Balance comes instead from the structure and from padding. The gate copies hang on the node above their tap (Planned core tree). After the tree is built, ``flow/cts.tcl`` reads each register's arrival at the slow corner and pads every branch whose registers arrive more than 0.30 ns before the latest core register (0.25 ns in a lane tree) by a chain of ``sg13g2_buf_2`` in front of the highest cell whose registers are all early, so long as the chain does not take that cell's latest register past the tree's latest. Otherwise its early children and registers are padded. A second pass pads what the first left short, since a chain's delay depends on its load. The trunk, lane 2's drop through the centre channel and the clock muxes are never padded. The drops to the other lane bands (``core_tap_laneN_1`` and on) are padded at their trunk end, and a chain in front of a fanout split also delays the SRAM buffers behind that split (design review, C1 and C2). The step counts 0.15 ns for each ``sg13g2_buf_2``, while a chain's buffer takes 0.10 to 0.21 ns at slow with its real load, so a chain can take its branch up to about 0.08 ns past the latest register (C3). In tree-7 the latest register lies 0.018 ns past the latest unpadded group. In tree-7 the step added 130 buffers to the core tree and 208 to the four lane trees, at about 0.15 ns each. The branches that it pads are the lane band leaves (three to four stages fewer than a tap's column), gate copies with a few registers in a column, the taps of columns with few registers, and each lane's ungated registers, which sit two levels above the lane's gated entries.
 
 Stage count and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -283,7 +283,7 @@ The stages and the insertion at the slow corner are given below for the latest r
      - 21.18
      - 
    * - Mux to register
-     - 12 cells
+     - 13 cells
      - 2.57
      - 
      - 
