@@ -429,5 +429,23 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 0
      - 93,069 (synthesized netlist)
+   * - power-1
+     - ``8dcfce2``
+     - ``signoff run --only power`` on eco-11 (release 1.2): 75.70 mW, of which 38.02 mW in the clock network; breakdown by tree, level and cell
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - tree-1 to tree-7
+     - ``8dcfce2`` and clock scripts of ``6bac3ae``
+     - tree stage only, from eco-11's placement: the clock network sized with ``buf_2`` to ``buf_16``, no dummy loads, no latency balancing, gate copies on the node above their tap and padding; tree-7 is the flow of ``6bac3ae``, core tree 2.253 to 2.566 ns at slow with Metal4 clock wires
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
