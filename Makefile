@@ -5,6 +5,7 @@ WORK = $(abspath $(BUILD))/orfs
 RESULTS = $(WORK)/results/ihp-sg13g2/brx/base
 ECO1_RESULTS = $(WORK)/results/ihp-sg13g2/brx/eco_1
 ECO_RESULTS = $(WORK)/results/ihp-sg13g2/brx/eco
+MEND_RESULTS = $(WORK)/results/ihp-sg13g2/brx/eco_mend
 STAMPS = $(abspath $(BUILD))/stamps
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
        WORK_HOME=$(WORK) VERILOG_FILES="$(abspath $(RTL))"
@@ -25,6 +26,7 @@ PLACE_INPUTS = flow/regions.tcl
 CTS_INPUTS = flow/cts.mk $(wildcard flow/cts*.tcl) flow/core_tree.tcl flow/lane_groups.tcl
 ROUTE_INPUTS = flow/route.mk $(wildcard flow/route*.tcl)
 ECO_INPUTS = flow/eco.tcl flow/eco_ndr.tcl
+MEND_INPUTS = flow/eco_mend.tcl flow/eco_mend_find.tcl
 VIEWS_INPUTS = $(wildcard flow/views*.tcl) flow/brx_scan_ports.sdc flow/brx_shift.sdc
 
 SYNTH_KEY := $(call chain,$(RTL),$(SYNTH_INPUTS))
@@ -36,9 +38,10 @@ ROUTE_KEY := $(call chain,$(GRT_KEY),)
 FINAL_KEY := $(call chain,$(ROUTE_KEY),)
 ECO1_KEY := $(call chain,$(FINAL_KEY),$(ECO_INPUTS))
 ECO_KEY := $(call chain,$(ECO1_KEY) second,)
-VIEWS_KEY := $(call chain,$(ECO_KEY),$(VIEWS_INPUTS))
+MEND_KEY := $(call chain,$(ECO_KEY),$(MEND_INPUTS))
+VIEWS_KEY := $(call chain,$(MEND_KEY),$(VIEWS_INPUTS))
 
-.PHONY: synth floorplan place cts grt route final eco views signoff clean
+.PHONY: synth floorplan place cts grt route final eco mend views signoff clean
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
@@ -50,7 +53,9 @@ final: $(STAMPS)/final-$(FINAL_KEY)
 views: $(STAMPS)/views-$(VIEWS_KEY)
 	@echo "views: $(VIEWS)"
 eco: $(STAMPS)/eco-$(ECO_KEY)
-	@echo "signed-off layout: $(ECO_RESULTS)/6_final.odb and 6_final.gds"
+	@echo "second ECO round: $(ECO_RESULTS)/6_final.odb"
+mend: $(STAMPS)/mend-$(MEND_KEY)
+	@echo "signed-off layout: $(MEND_RESULTS)/6_final.odb and 6_final.gds"
 
 $(STAMPS)/synth-$(SYNTH_KEY):
 	mkdir -p $(STAMPS) $(RESULTS)
@@ -120,7 +125,7 @@ $(STAMPS)/eco1-$(ECO1_KEY): $(STAMPS)/final-$(FINAL_KEY)
 	touch $@
 
 $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/eco1-$(ECO1_KEY)
-	rm -f $(STAMPS)/eco-*
+	rm -f $(STAMPS)/eco-* $(STAMPS)/mend-*
 	$(call eco_round,eco,$(ECO1_RESULTS),$(ECO1_RESULTS)/6_1_fill.sdc,eco_1)
 	touch $@
 
@@ -134,41 +139,76 @@ VIEWS_PARASITICS = $(abspath $(BUILD))/views_parasitics
 VIEWS_SDC_func = $(CURDIR)/flow/brx_func.sdc $(CURDIR)/flow/brx_scan_ports.sdc
 VIEWS_SDC_shift = $(CURDIR)/flow/brx_shift.sdc
 
-$(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/eco-$(ECO_KEY)
+# mend step: the sign-off extraction of the second round's layout at every
+# corner, the clock buffers over the clock slew limit at typical and the
+# data pins under the hold margin at fast in either mode, each found in a
+# session of one corner and mode (flow/eco_mend_find.tcl), then sized or
+# given a delay cell and routed again (flow/eco_mend.tcl) in the variant
+# 'eco_mend', whose layout is the signed-off one
+MEND_PARASITICS = $(abspath $(BUILD))/mend_parasitics
+MEND_LIST = $(MEND_RESULTS)/mend_list.txt
+mend_find = env BRX_ODB=$(ECO_RESULTS)/6_final.odb BRX_CORNER=$(1) BRX_SDC="$(2)" \
+  BRX_SPEF=$$(ls $(MEND_PARASITICS)/parasitics/$(1)_*.spef) BRX_MEND_LIST=$(MEND_LIST) BRX_MEND_CHECKS=$(3) \
+  openroad -exit -no_init -no_splash -threads 1 flow/eco_mend_find.tcl
+
+$(STAMPS)/mend-$(MEND_KEY): $(STAMPS)/eco-$(ECO_KEY)
+	rm -f $(STAMPS)/mend-*
+	rm -rf $(MEND_RESULTS) $(MEND_PARASITICS)
+	mkdir -p $(MEND_RESULTS)
+	cp $(ECO_RESULTS)/6_final.odb $(MEND_RESULTS)/6_eco_in.odb
+	cp $(ECO_RESULTS)/6_1_fill.sdc $(MEND_RESULTS)/6_eco_in.sdc
+	cp $(ECO_RESULTS)/scan_chains.txt $(MEND_RESULTS)/scan_chains.txt
+	-signoff run signoff/brx.toml -D variant=eco --only parasitics -j $(ROUTE_CORES) --out $(MEND_PARASITICS)
+	test -s $(MEND_PARASITICS)/parasitics/typ_1p20V_25C.spef
+	test -s $(MEND_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	: > $(MEND_LIST)
+	$(call mend_find,typ,$(VIEWS_SDC_func),slew) > $(MEND_RESULTS)/mend_typ_func.log 2>&1
+	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_typ_func.log
+	$(call mend_find,fast,$(VIEWS_SDC_func),hold) > $(MEND_RESULTS)/mend_fast_func.log 2>&1
+	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_fast_func.log
+	$(call mend_find,fast,$(VIEWS_SDC_shift),hold) > $(MEND_RESULTS)/mend_fast_shift.log 2>&1
+	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_fast_shift.log
+	cat $(MEND_LIST)
+	$(ORFS) FLOW_VARIANT=eco_mend NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_mend BRX_MEND_LIST=$(MEND_LIST) run
+	test -s $(MEND_RESULTS)/6_1_fill.odb
+	$(ORFS) FLOW_VARIANT=eco_mend NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
+	touch $@
+
+$(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/mend-$(MEND_KEY)
 	rm -f $(STAMPS)/views-*
 	rm -rf $(VIEWS_PARASITICS) $(VIEWS)
-	rm -f $(ECO_RESULTS)/brx.lef $(ECO_RESULTS)/brx_*
+	rm -f $(MEND_RESULTS)/brx.lef $(MEND_RESULTS)/brx_*
 	-signoff run signoff/brx.toml --only parasitics -j $(ROUTE_CORES) --out $(VIEWS_PARASITICS)
 	test -s $(VIEWS_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	test -s $(VIEWS_PARASITICS)/parasitics/fast_1p32V_m40C.spef
 	for corner in slow fast; do \
 	  spef=$$(ls $(VIEWS_PARASITICS)/parasitics/$${corner}_*.spef) && \
-	  $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner BRX_VIEW_CORNER=$$corner BRX_SPEF=$$spef \
+	  $(ORFS) FLOW_VARIANT=eco_mend CORNERS=$$corner BRX_VIEW_CORNER=$$corner BRX_SPEF=$$spef \
 	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	  test -s $(ECO_RESULTS)/brx_$$corner.lib || exit 1; \
+	  test -s $(MEND_RESULTS)/brx_$$corner.lib || exit 1; \
 	  for mode in func shift; do \
 	    case $$mode in func) sdc="$(VIEWS_SDC_func)" ;; shift) sdc="$(VIEWS_SDC_shift)" ;; esac; \
-	    $(ORFS) FLOW_VARIANT=eco CORNERS=$$corner BRX_VIEW_CORNER=$$corner BRX_VIEW_MODE=$$mode \
+	    $(ORFS) FLOW_VARIANT=eco_mend CORNERS=$$corner BRX_VIEW_CORNER=$$corner BRX_VIEW_MODE=$$mode \
 	      BRX_VIEW_SDC="$$sdc" BRX_SPEF=$$spef \
 	      RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner run || exit 1; \
-	    test -s $(ECO_RESULTS)/brx_$${mode}_$${corner}_ports.txt || exit 1; \
+	    test -s $(MEND_RESULTS)/brx_$${mode}_$${corner}_ports.txt || exit 1; \
 	  done; \
 	done
-	test -s $(ECO_RESULTS)/brx.lef
-	test -s $(ECO_RESULTS)/brx.v
-	test -s $(ECO_RESULTS)/brx_pins.csv
+	test -s $(MEND_RESULTS)/brx.lef
+	test -s $(MEND_RESULTS)/brx.v
+	test -s $(MEND_RESULTS)/brx_pins.csv
 	mkdir -p $(VIEWS)
-	cp $(ECO_RESULTS)/6_final.gds $(VIEWS)/brx.gds
-	cp $(ECO_RESULTS)/brx.v $(ECO_RESULTS)/brx.lef $(ECO_RESULTS)/brx_pins.csv $(VIEWS)
+	cp $(MEND_RESULTS)/6_final.gds $(VIEWS)/brx.gds
+	cp $(MEND_RESULTS)/brx.v $(MEND_RESULTS)/brx.lef $(MEND_RESULTS)/brx_pins.csv $(VIEWS)
 	for corner in slow fast; do \
-	  cp $(ECO_RESULTS)/brx_$$corner.lib $(ECO_RESULTS)/brx_func_$$corner.sdc \
-	    $(ECO_RESULTS)/brx_shift_$$corner.sdc $(VIEWS) || exit 1; \
+	  cp $(MEND_RESULTS)/brx_$$corner.lib $(MEND_RESULTS)/brx_func_$$corner.sdc \
+	    $(MEND_RESULTS)/brx_shift_$$corner.sdc $(VIEWS) || exit 1; \
 	  cp $(VIEWS_PARASITICS)/parasitics/$${corner}_*.spef $(VIEWS)/brx_$$corner.spef || exit 1; \
 	done
 	for corner in slow fast; do \
 	  for mode in func shift; do \
 	    env -i PATH="$$PATH" BRX_VIEW_NETLIST=$(VIEWS)/brx.v BRX_VIEW_SDC=$(VIEWS)/brx_$${mode}_$$corner.sdc \
-	      BRX_VIEW_SPEF=$(VIEWS)/brx_$$corner.spef BRX_VIEW_PORTS=$(ECO_RESULTS)/brx_$${mode}_$${corner}_ports.txt \
+	      BRX_VIEW_SPEF=$(VIEWS)/brx_$$corner.spef BRX_VIEW_PORTS=$(MEND_RESULTS)/brx_$${mode}_$${corner}_ports.txt \
 	      sta -no_init -no_splash -threads 1 -exit $(CURDIR)/flow/views_read.tcl || exit 1; \
 	  done; \
 	done

@@ -5,7 +5,7 @@ set -u
 first=$1/orfs/results/ihp-sg13g2/brx
 second=$2/orfs/results/ihp-sg13g2/brx
 status=0
-for variant in base eco_1 eco; do
+for variant in base eco_1 eco eco_mend; do
   [ -d "$first/$variant" ] || continue
   for file in $(cd "$first/$variant" && ls | sort); do
     case $file in *.odb|*.def|*.v|*.sdc|*.gds|*.txt|*.lib|*.lef|*.csv) ;; *) continue ;; esac

@@ -4,9 +4,9 @@ design = "design.json"
 patience = 4
 
 [vars]
-# the layout signed off is the ECO round's; "base" is the routed database
+# the layout signed off is the mend step's, after the two ECO rounds; "base" is the routed database
 # before it, whose extraction the ECO round reads
-variant = "eco"
+variant = "eco_mend"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/brx/base/1_2_yosys.v"
@@ -17,7 +17,11 @@ gds = "build/orfs/results/ihp-sg13g2/brx/$variant/6_final.gds"
 [frozen]
 start = "build/orfs/results/ihp-sg13g2/brx/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
-reason = "the ECO round repairs slew, capacitance, setup and hold by sizing and buffering, on the routed database"
+# the mend step (flow/eco_mend.tcl) sizes up the leaf buffers whose clock
+# pins exceed 0.14 ns of slew at typical on the second round's layout; a
+# change of any flow input can change which, and this check then names them
+except = ["clkbuf_leaf_37_core_tap_9_net", "clkbuf_leaf_42_core_tap_9_net", "clkbuf_leaf_49_core_tap_10_net", "clkbuf_leaf_49_core_tap_9_net"]
+reason = "the ECO rounds repair slew, capacitance, setup and hold by sizing and buffering, on the routed database, and the mend step sizes up the four leaf buffers that the typical corner's clock slew limit needs, on the leaves of core_tap_9 and core_tap_10 whose clusters reach a lockup latch about 200 um away"
 
 # the clock network's power, Specification, Power
 [[goal]]
@@ -111,16 +115,16 @@ load_ff = 20
 # hand-over views, written by 'make views'
 [[rebuilt]]
 committed = "views/brx.lef"
-built = "build/orfs/results/ihp-sg13g2/brx/eco/brx.lef"
+built = "build/orfs/results/ihp-sg13g2/brx/eco_mend/brx.lef"
 
 [[rebuilt]]
 committed = "views/brx_slow.lib"
-built = "build/orfs/results/ihp-sg13g2/brx/eco/brx_slow.lib"
+built = "build/orfs/results/ihp-sg13g2/brx/eco_mend/brx_slow.lib"
 
 [[rebuilt]]
 committed = "views/brx_fast.lib"
-built = "build/orfs/results/ihp-sg13g2/brx/eco/brx_fast.lib"
+built = "build/orfs/results/ihp-sg13g2/brx/eco_mend/brx_fast.lib"
 
 [[rebuilt]]
 committed = "views/brx_pins.csv"
-built = "build/orfs/results/ihp-sg13g2/brx/eco/brx_pins.csv"
+built = "build/orfs/results/ihp-sg13g2/brx/eco_mend/brx_pins.csv"
