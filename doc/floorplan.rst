@@ -232,7 +232,7 @@ Each clock cell is the smallest that drives its load within the slew limit of 0.
 
 An ``sg13g2_buf_16`` has 17 fF of input and spends about four times the internal energy of an ``sg13g2_buf_4`` (3.7 fF) on each edge, so a leaf of ``sg13g2_buf_16`` costs about four times the power for a delay only 0.07 ns shorter. On release 1.2's layout the 2,015 leaf buffers, all ``sg13g2_buf_16``, took 21.18 mW and the 616 branch buffers 10.04 mW of the clock network's 38.02 mW (power-1). The trunk keeps ``sg13g2_buf_16`` because its nets are long: a level-1 net has 1,120 um of wire, about 0.9 kohm and 0.25 pF, and an ``sg13g2_buf_8`` there would be 0.08 ns slower with twice the slew. The trunk, drops and taps took 1.34 mW in power-1.
 
-The tree builder's latency balancing is off. It balanced each register tree against the gated branches with delay buffers of its own buffer size, 190 of them in power-1 (3.68 mW), and with the smaller cells it overshot the latest arrival by 0.3 to 0.4 ns (tree-3). Its 803 dummy loads drove nothing and took 1.41 mW. Balance comes instead from the structure and from padding. The gate copies hang on the node above their tap (Planned core tree). After the tree is built, ``flow/cts.tcl`` reads each register's arrival at the slow corner and pads every branch whose registers arrive more than 0.30 ns before the latest core register (0.25 ns in a lane tree) by a chain of ``sg13g2_buf_2`` in front of the highest cell whose registers are all early, so long as the chain does not take that cell's latest register past the tree's latest. Otherwise its early children and registers are padded. A second pass pads what the first left short, since a chain's delay depends on its load. The trunk, lane 2's drop through the centre channel and the clock muxes are never padded. The drops to the other lane bands (``core_tap_laneN_1`` and on) are padded at their trunk end, and a chain in front of a fanout split also delays the SRAM buffers behind that split (design review, C1 and C2). The step counts 0.15 ns for each ``sg13g2_buf_2``, while a chain's buffer takes 0.10 to 0.21 ns at slow with its real load, so a chain can take its branch up to about 0.08 ns past the latest register (C3). In tree-7 the latest register lies 0.018 ns past the latest unpadded group. In tree-7 the step added 130 buffers to the core tree and 208 to the four lane trees, at about 0.15 ns each. The branches that it pads are the lane band leaves (three to four stages fewer than a tap's column), gate copies with a few registers in a column, the taps of columns with few registers, and each lane's ungated registers, which sit two levels above the lane's gated entries.
+The tree builder's latency balancing is off. It balanced each register tree against the gated branches with delay buffers of its own buffer size, 190 of them in power-1 (3.68 mW), and with the smaller cells it overshot the latest arrival by 0.3 to 0.4 ns (tree-3). Its 803 dummy loads drove nothing and took 1.41 mW. Balance comes instead from the structure and from padding. The gate copies hang on the node above their tap (Planned core tree). After the tree is built, ``flow/cts.tcl`` reads each register's arrival at the slow corner and pads every branch whose registers arrive more than 0.30 ns before the latest core register (0.25 ns in a lane tree) by a chain of ``sg13g2_buf_2`` in front of the highest cell whose registers are all early, so long as the chain does not take that cell's latest register past the tree's latest. Otherwise its early children and registers are padded. A second pass pads what the first left short, since a chain's delay depends on its load. The trunk, the buffers of lane 2's drop through the centre channel and the clock muxes are never padded. Lane 2's band is padded at the foot of that drop, by a chain of eight in front of ``core_tap_lane2``, which legalization puts outside lane 2's region, about 210 um from the tap (design review, C5). The drops to the other lane bands (``core_tap_laneN_1`` and on) are padded at their trunk end, and a chain in front of a fanout split also delays the SRAM buffers behind that split (C1 and C2). The step counts 0.15 ns for each ``sg13g2_buf_2``, while a chain's buffer takes 0.10 to 0.21 ns at slow with its real load, so a chain can take its branch up to about 0.08 ns past the latest register (C3). In tree-7 the latest register lies 0.018 ns past the latest unpadded group. In tree-7 the step added 130 buffers to the core tree and 208 to the four lane trees, at about 0.15 ns each. The branches that it pads are the lane band leaves (three to four stages fewer than a tap's column), gate copies with a few registers in a column, the taps of columns with few registers, and each lane's ungated registers, which sit two levels above the lane's gated entries.
 
 Stage count and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -302,9 +302,38 @@ A gated register passes the level-3 node, the gate, the builder's root and one t
 
 The margin for the insertion is the 0.05 ns that release 1.2 set against the rises that routing and the ECO rounds give an untrimmed branch, at most 0.027 ns in the recorded runs. Tree-7 leaves 0.134 ns under the limit of 2.7 ns at the tree stage, so release 1.3 has no trim step. The ECO rounds of release 1.2 took the builder's late delay buffers out (the first round six, the second one, all listed under ``[frozen]`` ``except``), and the new tree has no delay buffers to take.
 
+Routed, the tree read otherwise than the tree stage had it. In route-8, the routed layout of this tree (signoff-13), the core tree reads 2.130 to 2.657 ns at slow with the sign-off extraction, against 2.253 to 2.566 ns at the tree stage: the trunk on Metal4 and Metal5 is faster than estimated, and the latest registers are now the 37 of lane 2's band, whose padding chain stands 210 um from its tap and drives that wire with an ``sg13g2_buf_2`` (design review, C5). They rose by 0.19 ns from the tree stage, against 0.012 ns for release 1.2's latest branch. The ECO rounds brought the latest to 2.630 ns (eco-12) and 2.629 ns (eco-13), 0.071 ns under the limit, with 0.493 ns of skew. The 0.05 ns margin thus held in this run, but the tree stage does not predict the routed insertion within it while C5 stands.
+
+.. list-table:: Latest core register after routing, eco-13, slow, extracted
+   :header-rows: 1
+
+   * - Part
+     - Cells
+     - Arrival at output (ns)
+   * - Clock mux
+     - ``sg13g2_mux2_2``
+     - 0.226
+   * - Root buffer and drop to the centre
+     - 2 ``buf_16``
+     - 0.606
+   * - Drop to lane 2 through the centre channel
+     - 3 ``buf_16``
+     - 1.024
+   * - Padding in front of the tap
+     - 8 ``buf_2``
+     - 2.112 (the last 0.327)
+   * - Tap and leaf
+     - ``buf_16``, ``buf_4``
+     - 2.392, 2.621
+   * - Register clock pin
+     - 
+     - 2.629
+
 Timing repair
 -------------
 
 Timing is repaired at both corners three times: after the clock tree with placement parasitics, after global routing with global-routing parasitics, and in an ECO round on the routed database with the sign-off extraction of each corner. The flow's constraints are the functional mode's with ``scan_en`` left free, so that hold on the scan hops is repaired in the flow. Global routing keeps ``-allow_congestion`` and thirty iterations on each incremental call after repair, since the router takes them only from the call it is given.
 
-The ECO round (``flow/eco.tcl``, ``make eco``) times both modes in one session. ``test_mode`` and ``scan_en`` are left free and ``scan_clk`` is added at its port, so that each tree carries its functional clock and ``scan_clk``, the two sets of clocks exclude each other, and the tester's port budgets are added to the functional ones. Three settings keep the functional bounds where the functional mode puts them: ``rst_n`` is held high, as in the shift mode, since with ``test_mode`` free it would reach every reset tree under the 4.0 ns bound of its way to the reset synchronizers; ``sync_n`` keeps its own bound and no tester budget; and the functional clocks time no setup at the scan data pins, so that a lane tree's lockup latch is not held to the 4.0 ns crossing bound on its way into the core. Hold is repaired in both modes, among them the lanes' Gray pointers into their first synchronizer stages, which are paths of ``scan_clk`` alone in shift. The round removes the fill, repairs slew, capacitance, setup and hold, places the new and resized cells with every other cell locked, removes the wires of each net whose pins changed or moved, routes those nets again globally and in detail, repairs antennas, fills again, and writes the database from which the flow's final report and GDS stages write its layout. Repair inside the round sees the extracted parasitics of the nets that it has not touched and placement estimates on the nets that it makes, so the round's own slack figures are estimates and the sign-off run gives the measured ones. The incremental detailed router rewrites nets with the trunk's non-default rule that repair did not touch and can leave them in pieces, so after routing the round finds every such net whose shapes do not form one piece (``flow/eco_ndr.tcl``) and routes it again whole. Those nets then carry other wires than the ones that repair timed, so the round runs twice: the first in the flow variant ``eco_1`` on the routed database, the second in the variant ``eco`` on the first's layout with its sign-off extraction, which holds the signed-off layout (eco-4 and eco-5).
+The ECO round (``flow/eco.tcl``, ``make eco``) times both modes in one session. ``test_mode`` and ``scan_en`` are left free and ``scan_clk`` is added at its port, so that each tree carries its functional clock and ``scan_clk``, the two sets of clocks exclude each other, and the tester's port budgets are added to the functional ones. Three settings keep the functional bounds where the functional mode puts them: ``rst_n`` is held high, as in the shift mode, since with ``test_mode`` free it would reach every reset tree under the 4.0 ns bound of its way to the reset synchronizers; ``sync_n`` keeps its own bound and no tester budget; and the functional clocks time no setup at the scan data pins, so that a lane tree's lockup latch is not held to the 4.0 ns crossing bound on its way into the core. Hold is repaired in both modes, among them the lanes' Gray pointers into their first synchronizer stages, which are paths of ``scan_clk`` alone in shift. The round removes the fill, repairs slew, capacitance, setup and hold, places the new and resized cells with every other cell locked, removes the wires of each net whose pins changed or moved, routes those nets again globally and in detail, repairs antennas, fills again, and writes the database from which the flow's final report and GDS stages write its layout. Repair inside the round sees the extracted parasitics of the nets that it has not touched and placement estimates on the nets that it makes, so the round's own slack figures are estimates and the sign-off run gives the measured ones. The incremental detailed router rewrites nets with the trunk's non-default rule that repair did not touch and can leave them in pieces, so after routing the round finds every such net whose shapes do not form one piece (``flow/eco_ndr.tcl``) and routes it again whole. Those nets then carry other wires than the ones that repair timed, so the round runs twice: the first in the flow variant ``eco_1`` on the routed database, the second in the variant ``eco`` on the first's layout with its sign-off extraction (eco-4 and eco-5).
+
+A mend step follows the two rounds (``make mend``, variant ``eco_mend``, whose layout is the signed-off one since release 1.3). The rounds time only the slow and fast corners, and the sign-off also holds every clock pin to 0.15 ns of slew at typical; and in signoff-13 the second round left one hold miss at fast that its own timing took as repaired (design review, C6 and C7). The step extracts the second round's layout as the sign-off does, and times it in sessions of one corner and one mode each (``flow/eco_mend_find.tcl``): at typical it names every clock buffer whose register pins exceed 0.14 ns of slew, and at fast, in each mode, every data pin under 0.01 ns of hold. On eco-13 these sessions read the sign-off's figures to the picosecond. ``flow/eco_mend.tcl`` then sizes each named buffer one step up, puts an ``sg13g2_dlygate4sd3_1`` in front of each named pin, places only those cells and routes their nets again. A resized clock buffer changes the clock tree, so ``[frozen]`` ``except`` names the buffers that the step sizes.

@@ -447,5 +447,23 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - CI at ``8b68847``
+     - ``8b68847``
+     - ``sh .ci/run`` with an empty HOME in a fresh clone, beside signoff-13 and rebuild-3: CI PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - signoff-13
+     - ``8b68847`` (views of ``2d8a6aa``)
+     - ``make signoff`` from a clean checkout: route-8, eco-12, eco-13 with the sized clock tree; SIGNOFF FAIL on hold at fast (one SRAM data pin) and clock slew at typical (16 pins); clock network 16.91 mW of 54.31 mW; every own check passes
+     - +0.061
+     - 0.00
+     - -0.013
+     - 0
+     - 0
+     - 93,069 (synthesized netlist)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
