@@ -2,9 +2,9 @@
 # Runs under the flow's 'run' target in the variant 'eco_mend'. It reads the
 # round's layout and the list that flow/eco_mend_find.tcl wrote from its
 # sign-off extraction (BRX_MEND_LIST), sizes up the clock buffers that the
-# list names, puts an sg13g2_dlygate4sd3_1 beside the driver of each hold
-# pin that it names, in front of that pin, places only those cells, routes
-# their nets again and writes 6_1_fill.odb, from which the flow's final report and GDS stages go on.
+# list names, puts an sg13g2_dlygate4sd3_1 in front of each hold pin that it
+# names, places only those cells, routes their nets again and writes
+# 6_1_fill.odb, from which the flow's final report and GDS stages go on.
 # Every other cell and wire stays as the round left it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
@@ -43,12 +43,18 @@ foreach line [lsort -unique $lines] {
       set iterm [sta::sta_to_db_pin $pin]
       set net [$iterm getNet]
       lappend touched [$net getName]
-      # the cell stands at the net's driver, among the logic rows: at an
-      # SRAM's pin edge, among the macro's other pins, its wires could not
-      # be routed clean (20 Metal2 shorts and spacing markers at A_DIN[52])
-      set driver [$net getFirstOutput]
-      if {$driver eq "NULL"} { error "mend: the net of $name has no driver" }
-      lassign [$driver getAvgXY] ok x y
+      # the cell stands 6 um off the edge of an SRAM whose pin it drives, as
+      # the ECO round's SRAM input buffers do (flow/eco.tcl), and beside the
+      # pin otherwise. At the pin itself, among the macro's other pins, its
+      # wires kept 20 Metal2 markers after 16 iterations of detailed routing,
+      # and beside the driver the router found no access to its input
+      # (DRT-0073); both tries on eco-13
+      lassign [$iterm getAvgXY] ok x y
+      set macro [$iterm getInst]
+      if {[[$macro getMaster] isBlock]} {
+        set box [$macro getBBox]
+        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [ord::microns_to_dbu 6.0] : [$box yMax] + [ord::microns_to_dbu 6.0]}]
+      }
       set buffer "mend_hold_$count"
       insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
         -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
