@@ -18,6 +18,8 @@ foreach line [split [read $file] "\n"] {
 close $file
 
 log_cmd remove_fillers
+set existing [dict create]
+foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 log_cmd global_route -start_incremental
 set touched {}
 set mended {}
@@ -45,10 +47,7 @@ foreach line [lsort -unique $lines] {
       lappend touched [$net getName]
       # the cell stands 6 um off the edge of an SRAM whose pin it drives, as
       # the ECO round's SRAM input buffers do (flow/eco.tcl), and beside the
-      # pin otherwise. At the pin itself, among the macro's other pins, its
-      # wires kept 20 Metal2 markers after 16 iterations of detailed routing,
-      # and beside the driver the router found no access to its input
-      # (DRT-0073); both tries on eco-13
+      # pin otherwise
       lassign [$iterm getAvgXY] ok x y
       set macro [$iterm getInst]
       if {[[$macro getMaster] isBlock]} {
@@ -69,10 +68,12 @@ foreach line [lsort -unique $lines] {
 }
 puts "mend: [llength $mended] cells sized or added"
 
-# only the mended cells move
+# only the mended cells move: the resized ones and every cell that the
+# step added (insert_buffer appends a number to the name that it is given)
 set locked {}
 foreach inst [$block getInsts] {
   if {[$inst getPlacementStatus] ne "PLACED" || [$inst getName] in $mended} continue
+  if {![dict exists $existing [$inst getName]]} continue
   $inst setPlacementStatus LOCKED
   lappend locked $inst
 }
