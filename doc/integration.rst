@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.2 is the layout of run eco-11 (runs signoff-12 and release-2; README, Releases), which a clean checkout of its commit rebuilds. It has the frozen outline of 4,479.36 um by 995.40 um, and ``views/brx_pins.csv`` and the other committed views are those of eco-11. It passes the whole sign-off and meets the clock tree targets, the core tree's insertion among them, so the chip's core tree balances against the insertion given below. Release 1.0 (run eco-7) had the same outline, pins, LEF and pin order, and a core tree 0.077 ns over its insertion limit; its Liberty views differ from 1.1's. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, 2.4 um narrower and 0.42 um lower, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
+BRX is delivered as a hard block for the payload chip. Release 1.2 (layout eco-11, commit ``1fe0337``, runs signoff-12 and release-2) is the signed-off release. Release 1.3, the same RTL and floorplan with a clock network sized for power (layout eco-14: eco-13 and the mend step; runs signoff-13 and signoff-14; README, Releases), is not signed off yet, and the views committed beside these notes are those of the layout under work, not of a release. It has the frozen outline of 4,479.36 um by 995.40 um, and the pins, LEF and pin order of releases 1.0 to 1.2; its clock network is sized for power, so its clock insertion and Liberty views differ from 1.2's. Each release carries its own views at its commit. Release 1.0 (run eco-7) had a core tree 0.077 ns over its insertion limit. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-14 where they name it, of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
 
 Pins
 ----
@@ -81,7 +81,7 @@ Data crosses between a lane clock and ``core_clk`` only through the lane's elast
 
 The muxes switch without glitch protection, and the flops hold scan data after a shift, so the block must be reset after ``test_mode`` falls.
 
-The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-11 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-11/clock_trees_slow.txt`` and ``_fast.txt``). The SRAM clock pins of the core tree are early by design, at 1.41 to 1.88 ns slow and 0.61 to 0.81 ns fast.
+The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-13, release 1.3's layout before the mend step, reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-13/clock_trees_slow.txt`` and ``_fast.txt``, signoff-13). The mend step sizes up four leaf buffers of ``core_tap_9`` and ``core_tap_10`` and moves their registers' arrivals by a few picoseconds; the views of the release give the figures of its layout. The SRAM clock pins of the core tree are early by design, at 1.44 to 1.87 ns slow and 0.62 to 0.79 ns fast.
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +90,22 @@ The chip's ``core_clk`` tree must be balanced against the block's insertion, whi
      - Slow, earliest and latest (ns)
      - Fast, earliest and latest (ns)
    * - ``core_clk``
-     - 2.29, 2.64
-     - 1.01, 1.18
+     - 2.14, 2.63
+     - 0.89, 1.08
    * - ``rx_clk0``
-     - 1.22, 1.37
-     - 0.52, 0.58
+     - 1.10, 1.33
+     - 0.44, 0.54
    * - ``rx_clk1``
-     - 1.24, 1.43
-     - 0.53, 0.59
+     - 1.11, 1.28
+     - 0.46, 0.52
    * - ``rx_clk2``
-     - 1.35, 1.70
-     - 0.57, 0.71
+     - 1.22, 1.37
+     - 0.50, 0.56
    * - ``rx_clk3``
-     - 1.30, 1.38
-     - 0.55, 0.58
+     - 1.09, 1.29
+     - 0.45, 0.52
 
-The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.058 ns to spare, and its skew limit, and the lane trees meet theirs (see the README's targets table). The two ECO rounds take seven of the tree builder's delay buffers out of the core tree (Floorplan, Stage count and insertion), so that the latest registers arrive about 0.15 ns earlier than the routed tree had them.
+The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.071 ns to spare on eco-13, and its skew limit, and the lane trees meet theirs (see the README's targets table). The latest core registers are those of lane 2's band (Floorplan, Stage count and insertion). Release 1.2's core tree (eco-11) read 2.29 to 2.64 ns at slow and 1.01 to 1.18 ns at fast, so a chip balanced against 1.2's timing models must be balanced again against 1.3's: the new tree's earliest registers come about 0.15 ns sooner at slow and 0.12 ns sooner at fast.
 
 Resets
 ------
@@ -184,7 +184,7 @@ With ``scan_en`` low, ``scan_in`` reaches only the scan data pins of the first f
 
 These files take the mean clock arrival from the layout being timed, through a helper of the sign-off tool. The SDC handed over with the views gives the same port delays as plain numbers, computed on the final layout, so that it reads in a plain timing session. Those numbers contain that layout's clock insertion and hold for that layout only. The stream budgets count from the mean arrival at the port registers, so the timing models carry the block's clock insertion.
 
-Every stream output leaves the block from a register but ``cmd_ready``, which leaves through logic. It is decoded from the command engine's state register, its two finish-pending flags and the block enable (``rtl/brx_ctrl_command.sv``), so that it falls in the cycle after a header is taken and rises again as soon as the engine is idle. A registered copy would have to repeat the engine's next-state and finish logic, and the RTL is frozen without one. Its clock-to-output is therefore the longest of the block's outputs and moves with the layout. In the release 1.2 Liberty (run signoff-12) it is 4.710 ns rising at 1 fF and 4.817 ns at 23.4 fF at the slow corner, and 1.873 ns and 1.917 ns at the fast corner, against 2.887 ns and 1.236 ns at 1 fF for the registered ``msg_valid``. Release 1.1's layout (eco-9) had 4.453 ns and 1.793 ns, so the arc moved by 0.26 ns between two layouts of the same RTL. The chip must time ``cmd_ready`` from the Liberty of the release that it integrates, not from a figure of another layout.
+Every stream output leaves the block from a register but ``cmd_ready``, which leaves through logic. It is decoded from the command engine's state register, its two finish-pending flags and the block enable (``rtl/brx_ctrl_command.sv``), so that it falls in the cycle after a header is taken and rises again as soon as the engine is idle. A registered copy would have to repeat the engine's next-state and finish logic, and the RTL is frozen without one. Its clock-to-output is therefore the longest of the block's outputs and moves with the layout. In the release 1.2 Liberty (run signoff-12) it is 4.710 ns rising at 1 fF and 4.817 ns at 23.4 fF at the slow corner, and 1.873 ns and 1.917 ns at the fast corner, against 2.887 ns and 1.236 ns at 1 fF for the registered ``msg_valid``. Release 1.1's layout (eco-9) had 4.453 ns and 1.793 ns, so the arc moved by 0.26 ns between two layouts of the same RTL. On eco-13 (signoff-13), release 1.3's layout before the mend step, with its sized clock tree, it is 4.426 ns at slow and 1.728 ns at fast at 1 fF. The chip must time ``cmd_ready`` from the Liberty of the release that it integrates, not from a figure of another layout.
 
 ADC link PHY
 ------------
@@ -237,12 +237,12 @@ The block's supply pins are TopMetal1 straps, 4.0 um wide, running north to sout
 
 The block assumes that the chip's grid has TopMetal2 straps running east to west, 10 um wide, alternating ``VDD`` and ``VSS`` every 100 um, so that each net has a strap every 200 um. ``VDD`` straps are centred 50 um + k x 200 um and ``VSS`` straps 150 um + k x 200 um above the block's south edge, which gives five of each over the die. The chip must provide at least these straps and connect them to every TopMetal1 strap of the same net that they cross. The sign-off IR run feeds each rail only where such a strap lies across one of its TopMetal1 pins, 300 points on ``VDD`` and 297 on ``VSS`` on the frozen outline (298 on ``VSS`` on eco-2's outline), listed in the sign-off configuration and written by ``scripts/power_feeds.tcl``.
 
-The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 75.7 mW on the testbench's workload run (signoff-10; 75.8 mW in signoff-7 and signoff-9).
+The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 75.7 mW on the testbench's workload run at the typical corner in release 1.2 (signoff-12), and 54.3 mW, of which 16.9 mW in the clock network, on release 1.3's layout before the mend step (signoff-13).
 
 Views
 -----
 
-``make views`` writes the hand-over views of the final layout (the flow variant ``eco``) into one folder of the build tree, as the Hand-over views list in ``views/`` describes. The LEF, the Liberty files and the pin order are also kept in ``views/``, and the sign-off compares them with the built ones.
+``make views`` writes the hand-over views of the final layout (the flow variant ``eco_mend``, since release 1.3) into one folder of the build tree, as the Hand-over views list in ``views/`` describes. The LEF, the Liberty files and the pin order are also kept in ``views/``, and the sign-off compares them with the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -343,9 +343,9 @@ The registers that take each macro's output are on the scan chains, but the arra
 Open items and limits
 ---------------------
 
-- Release 1.0 (eco-7) missed the core tree's insertion limit at the slow corner by 0.077 ns. Release 1.1 (eco-9) meets it, and a chip that was balanced against 1.0's timing models must read 1.1's again.
+- Release 1.0 (eco-7) missed the core tree's insertion limit at the slow corner by 0.077 ns. Release 1.1 (eco-9) meets it, and a chip that was balanced against 1.0's timing models must read 1.1's again. Release 1.3 (eco-14) has another clock tree, whose insertion and clock-to-output times differ from 1.2's: a chip balanced against 1.2 must read 1.3's views again.
 - Only the functional and shift modes are timed. A capture cycle (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` edge) has no constraints of its own and has not been timed.
-- The IR-drop figure in the README uses the feed points at the assumed TopMetal2 crossings (runs ir-1 on eco-1, signoff-3b on eco-2, signoff-7 on eco-5, signoff-9 on eco-7 and signoff-10 on eco-9).
+- The IR-drop figure in the README uses the feed points at the assumed TopMetal2 crossings (runs ir-1 on eco-1, signoff-3b on eco-2, signoff-7 on eco-5, signoff-9 on eco-7, signoff-10 on eco-9 and signoff-13 on eco-13).
 - The plain port delays of the handed-over SDC belong to the final layout and are written again with each layout.
 - The sign-off left out the kit's extra DRC rules and its density rules, and treats the SRAM macros as black boxes in DRC and LVS (signoff-3 to signoff-10). The chip's checks must cover them over the block.
 - The SRAM arrays are tested neither by scan nor by BIST, as given above.

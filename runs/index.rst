@@ -465,5 +465,14 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 0
      - 0
      - 93,069 (synthesized netlist)
+   * - rebuild-3
+     - ``8b68847``
+     - second clean checkout beside signoff-13, ``make views``: 67 result files byte for byte signoff-13's, ``1_2_yosys.v`` equal but for the checkout path in its ``src`` attributes, GDS equal but for header dates
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
