@@ -474,5 +474,14 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 0
      - 93,069 (synthesized netlist)
+   * - power-2
+     - ``8b68847`` (views of ``2d8a6aa``)
+     - the power check of signoff-13 on eco-13: 54.31 mW, of which 16.91 mW in the clock network (3,112 cells, 58,846 um2); breakdown by tree, level and cell against power-1
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).

@@ -129,7 +129,7 @@ Every other check passed, among them frozen, electrical, power, IR, DRC, LVS, ro
      - pass
      - pass
 
-``signoff-13/clock_power.txt`` splits the power check's clock figure by tree, level and master (``scripts/clock_power.py``; its total equals the check's 16.910 mW). The own checks' outputs are in ``eco-13/``, with the worst path of each mode and corner (``eco-13/paths/``) and the layout picture.
+``power-2/clock_power.txt`` (record power-2) splits the power check's clock figure by tree, level and master (``scripts/clock_power.py``; its total equals the check's 16.910 mW). The own checks' outputs are in ``eco-13/``, with the worst path of each mode and corner (``eco-13/paths/``) and the layout picture.
 
 The commit that follows adds the mend step that takes both misses on (signoff-14).
 
