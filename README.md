@@ -24,8 +24,8 @@ Figures are from signoff-13 (`make signoff` in a clean checkout of `8b68847`, on
 | Lane cells in their regions | every lane cell | every lane cell, antenna diodes included, inside its region (floorplan check of the final database) | signoff-13 (own checks) |
 | Deskew latency, last marker to channelizer | 14 core cycles | at most 10 | signoff-13 (`tests/unit/lane/run.sh`) |
 | Outline | 4,479.36 x 995.40 um, frozen | 4,479.36 x 995.40 um, 4.500:1; 58.8% of the core | signoff-13 (own checks) |
-| Power on the sign-off workload, typical corner | clock network at most 19.0 mW, half of release 1.2's; the total lower by at least as much | 1.3: clock network 16.91 mW of 54.31 mW in all; 1.2: 38.02 mW of 75.70 mW. The clock network is 21.11 mW lower and the total 21.39 mW lower | signoff-13; power-1 |
-| Clock cells | as few and as small as the targets allow | 1.3: 3,112 cells in 58,846 um2: 42 `sg13g2_buf_16` (trunk, drops and taps), 1,348 `buf_8`, 1,256 `buf_4`, 339 `buf_2` (padding), 121 clock gates, 5 muxes, one `buf_1`; no delay buffers and no dummy loads; 1.2: 3,803 cells in 146,330 um2, 3,014 of them `sg13g2_buf_16`, 803 dummy loads | signoff-13; power-1 |
+| Power on the sign-off workload, typical corner | clock network at most 19.0 mW, half of release 1.2's; the total lower by at least as much | 1.3: clock network 16.91 mW of 54.31 mW in all; 1.2: 38.02 mW of 75.70 mW. The clock network is 21.11 mW lower and the total 21.39 mW lower | signoff-13, power-2; power-1 |
+| Clock cells | as few and as small as the targets allow | 1.3: 3,112 cells in 58,846 um2: 42 `sg13g2_buf_16` (trunk, drops and taps), 1,348 `buf_8`, 1,256 `buf_4`, 339 `buf_2` (padding), 121 clock gates, 5 muxes, one `buf_1`; no delay buffers and no dummy loads; 1.2: 3,803 cells in 146,330 um2, 3,014 of them `sg13g2_buf_16`, 803 dummy loads | signoff-13, power-2; power-1 |
 | Static IR drop | 3% a rail | 0.050% on VDD and 0.054% on VSS at 54.3 mW, fed only at the assumed TopMetal2 crossings | signoff-13 |
 | Acquisition grid | 80,000 cycles | 58,792 | signoff-13 |
 | False acquisitions | 1% of noise-only snapshots at the reset settings | 5 and 6 of 1,000, bound 18 at 99% confidence | model tests |
