@@ -78,7 +78,7 @@ Result
 - slack: hold at fast in both modes, -0.0129 ns at ``u_demod/u_vit/u_path_memory.g_256x64.u_macro/A_DIN[52]``, from ``u_acs/decisions[52]``, one endpoint. The path memory's clock arrives early by design (0.69 ns at fast against 0.83 ns at the register), and the macro asks 0.33 ns of hold. The second ECO round read this endpoint at -0.013 ns before repair, reported every hold endpoint at +0.050 ns or more after it, and added its five hold cells elsewhere (``A_DIN[25]`` among them); the net of ``A_DIN[52]`` is the same before and after the round. Why the round's timing took the endpoint as repaired was not found (design review, C7).
 - clocks: clock slew at typical, 202.1 ps against 150 ps at ``scan_lockup_6_4/GATE_N``, 16 of 12,416 pins over, in both modes. The pins hang on two leaf buffers of ``core_tap_9`` (``clkbuf_leaf_42_core_tap_9_net``, ``clkbuf_leaf_37_core_tap_9_net``, ``sg13g2_buf_4``) at y = 329 um, whose clusters hold a scan lockup latch at y = 113 to 117 um, about 210 um away. The ECO rounds time only the slow and fast corners, where the cells' own slew limits are far above 150 ps (design review, C6).
 
-Every other check passed, among them frozen, electrical, power, IR, DRC, LVS, routing, equivalence, rtl, bench, coverage, mutants, gate simulation, the lock and the goals: ``clock_power_mw`` 16.91 mW against at most 19.0 mW. Setup passes with +0.061 ns at slow in ``func`` (deskew queue, ``g_queue[2].count[1]`` to ``g_queue[2].first[2]``), against +0.008 ns in release 1.2; hold passes at slow (+0.033 ns) and typical (+0.012 ns).
+Every other check passed, among them frozen, electrical, power, IR, DRC, LVS, routing, equivalence, rtl, bench, coverage, mutants, gate simulation, the lock and the goals: ``clock_power_mw`` 16.91 mW against at most 19.0 mW. Setup passes with +0.061 ns at slow in ``func`` (deskew queue, ``g_queue[2].count[1]`` to ``g_queue[2].first[2]``), against +0.008 ns in release 1.2 (``g_queue[1].count[0]`` to ``g_queue[2].first[0]``). On the worst path the capture clock comes 0.323 ns before the launch clock, against 0.246 ns on eco-11's, but clock reconvergence pessimism gives back 0.130 ns against 0.070 ns, since launch and capture share more of the new tree, and the data path takes 7.474 ns against 7.531 ns; hold passes at slow (+0.033 ns) and typical (+0.012 ns).
 
 .. list-table:: Figures of eco-13, with eco-11 (release 1.2, signoff-12) beside them
    :header-rows: 1
