@@ -11,4 +11,4 @@ rebuild-3: a second clean checkout beside signoff-13 and signoff-14
 
 The views that ``make views`` wrote, Liberty, LEF and pin order, are equal to signoff-13's, and commit ``2d8a6aa`` holds them.
 
-rebuild-3 then ran the mend step and the views at the commits of signoff-14, beside it; ``runs/signoff-14.rst`` gives the result.
+rebuild-3 then started the mend step at the commits of signoff-14 beside it. Its first three tries failed as signoff-14's did (``runs/signoff-14.rst``), and the fourth was stopped at 03:12, so that signoff-14 had the cores to itself. The mend step and the views of eco-14 are therefore not compared between two checkouts.

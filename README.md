@@ -8,14 +8,14 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ## Targets and results
 
-Figures are from signoff-13 (`make signoff` in a clean checkout of `8b68847`, on eco-13, the layout of release 1.3 before the mend step) and its own checks, unless the run column names another. Runs are told in `runs/`, indexed in `runs/index.rst`.
+Figures are from signoff-13 (`make signoff` in a clean checkout of `8b68847`, on eco-13, the layout of release 1.3 before the mend step) and its own checks, unless the run column names another; signoff-14 is the sign-off of the mended layout, eco-14, in the same checkout, which sizes up four leaf buffers and adds one delay cell. Runs are told in `runs/`, indexed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
 | Core clock, setup in `func` | 120 MHz (8.333 ns) at 1.08 V, 125 C | +0.061 ns at slow (deskew queue, `g_queue[2].count[1]` to `g_queue[2].first[2]`; release 1.2: +0.008 ns), +2.273 ns at typical, +2.972 ns at fast | signoff-13 |
 | Setup in `shift` | 40 ns | +17.324 ns at slow | signoff-13 |
-| Hold, 50 ps uncertainty | 0 ns slack | **-0.013 ns at fast in both modes, a miss** (path memory `A_DIN[52]`, one endpoint); +0.033 ns at slow and +0.012 ns at typical in `func` | signoff-13 |
-| Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | **clock slew at typical 202.1 ps on 16 of 12,416 pins, a miss** (two leaf buffers of `core_tap_9`); no other violation at any corner | signoff-13 |
+| Hold, 50 ps uncertainty | 0 ns slack | +0.048 ns at fast, +0.087 ns at slow, +0.076 ns at typical in `func`, +0.048 ns at fast in `shift`, after the mend step (signoff-13 on eco-13: -0.013 ns at the path memory's `A_DIN[52]`, a miss) | signoff-14 |
+| Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation at any corner; clock pins at most 125 ps at typical after the mend step (signoff-13 on eco-13: 202.1 ps on 16 pins, a miss) | signoff-14 |
 | Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes; sdc, constrained and exceptions pass | signoff-13 |
 | Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS and whole parasitics at every corner | signoff-13 |
 | Core tree insertion and skew | 2.7 ns, 0.6 ns | 2.629 ns and 0.493 ns at slow, 1.084 ns and 0.193 ns at fast, extracted (release 1.2: 2.642 ns and 0.355 ns at slow, after the trim step, which 1.3 does not have) | signoff-13 (own checks) |
