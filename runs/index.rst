@@ -483,5 +483,14 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - signoff-14
+     - ``7c69d2d``
+     - mend step on eco-13 (eco-14) in signoff-13's checkout, then ``make signoff``: SIGNOFF PASS, 31 checks, every own check passes; clock network 16.93 mW of 54.34 mW
+     - +0.061
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 93,069 (synthesized netlist)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).

@@ -4,7 +4,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ![Layout of run eco-13, release 1.3 before the mend step: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-13/layout_small.jpg)
 
-**Release 1.3, a clock network sized for power, is not signed off yet; release 1.2 (`1fe0337`, eco-11) remains the signed-off release to integrate.** A clean checkout's `make signoff` of the sized tree (signoff-13, layout eco-13) passed every check and every own check but two: hold at fast at one SRAM data pin (-0.013 ns) and clock slew at typical on 16 pins of two leaf buffers (202 ps against 150 ps). The mend step now after the ECO rounds, which sizes up four leaf buffers and adds one delay cell, takes both on; its sign-off on the mended layout (signoff-14) has not ended in this state of the repository. On eco-13 the clock network takes 16.91 mW of 54.31 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2 (power-1), in 3,112 clock cells and 58,846 um2 against 3,803 cells and 146,330 um2, and setup at slow has +0.061 ns against +0.008 ns.
+**Release 1.3, a clock network sized for power, passes `make signoff` (signoff-14) but is not yet released; release 1.2 (`1fe0337`, eco-11) remains the released block to integrate.** A clean checkout's `make signoff` of the sized tree (signoff-13, layout eco-13) passed every check and every own check but two: hold at fast at one SRAM data pin (-0.013 ns) and clock slew at typical on 16 pins of two leaf buffers (202 ps against 150 ps). The mend step now after the ECO rounds, which sizes up four leaf buffers and adds one delay cell, takes both on; its `make signoff` (signoff-14, on eco-14, the mended eco-13) gives **SIGNOFF PASS** with every own check passing: hold +0.048 ns at worst, clock pins at most 125 ps at typical, setup +0.061 ns at slow, clock network 16.93 mW of 54.34 mW. The `--release` run and a second clean checkout through the mend step were not run in this session, so 1.3 is not yet named as a release. On eco-13 the clock network takes 16.91 mW of 54.31 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2 (power-1), in 3,112 clock cells and 58,846 um2 against 3,803 cells and 146,330 um2, and setup at slow has +0.061 ns against +0.008 ns.
 
 ## Targets and results
 
@@ -32,7 +32,7 @@ Figures are from signoff-13 (`make signoff` in a clean checkout of `8b68847`, on
 | Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact (tables in the Lane skew sweep document) | release-2 (bench); the bench is unchanged since |
 | Scan | eight chains, full scan | 12,376 scan flops in eight chains, 40 lockup latches; the shift run passes on the final netlist | signoff-13 (own checks) |
 | Size | about 31,000 instances in the plan, corrected after trial synthesis to about 80,000 cells (synth-1) | 86,032 cells after synthesis (buffers and ties aside), 93,069 in all | signoff-13 |
-| Sign-off | SIGNOFF PASS and every own check | SIGNOFF FAIL, slack and clocks failing as above; the 29 other checks pass, among them the lock, rebuilt, bench, coverage, mutants, gatesim, equiv, rtl, frozen, routing, LVS, DRC, electrical, power, IR and the goals (`clock_power_mw` 16.91 mW, at most 19.0); every own check passes | signoff-13 |
+| Sign-off | SIGNOFF PASS and every own check | signoff-13 on eco-13: SIGNOFF FAIL on slack and clocks as above. signoff-14 on eco-14: **SIGNOFF PASS**, 31 checks, among them the lock, rebuilt, bench, coverage, mutants, gatesim, equiv, rtl, frozen, routing, LVS, DRC, electrical, clocks, slack, power, IR and the goals (`clock_power_mw` 16.93 mW of 54.34 mW, at most 19.0); every own check passes. `--release` not run | signoff-13, signoff-14 |
 
 ## Closed and open
 
@@ -47,7 +47,7 @@ Closed:
 
 Open, each with its best figure:
 
-- Release 1.3 is not signed off. signoff-13 fails hold at fast (-0.013 ns at the path memory's `A_DIN[52]`) and clock slew at typical (202 ps on 16 pins); the mend step that takes them on has no completed sign-off yet (signoff-14).
+- Release 1.3 is not yet released. signoff-13 fails hold at fast (-0.013 ns at the path memory's `A_DIN[52]`) and clock slew at typical (202 ps on 16 pins); the mend step takes both on, and signoff-14 gives SIGNOFF PASS on eco-14; `--release` and the second checkout through the mend step are still to run before 1.3 is named.
 - Design review C1, C5, C6 and C7 (clock plan of release 1.3): the padding step delays two SRAM branches and pads lane 2's band with a chain outside its region, so that the band's registers are the latest of the core tree after routing (2.629 ns at slow on eco-13, 0.19 ns over the tree stage's figure); the tree builder clusters scan lockup latches with registers 210 um away, which only the mend step's larger leaf buffers bring under the typical clock slew limit; and the second ECO round reported a hold endpoint as repaired that it had not touched. Each is covered by a sign-off or own check, and the fixes of the clock scripts are left to the next change.
 - The mend step picks its cells from each layout's extraction, while `[frozen]` `except` names the leaf buffers that it sizes; a change of any flow input can change them, and the frozen check then names them.
 - Setup at slow holds with +0.061 ns in `func` (deskew queue), against +0.008 ns in release 1.2.
@@ -59,7 +59,7 @@ Open, each with its best figure:
 
 ## Releases
 
-Release 1.3 is the sized clock network with the mend step, layout eco-14 (the mend step on eco-13). It is not signed off yet: signoff-13 failed two checks on the layout before the mend step, and the mend step that takes them on has no completed sign-off yet (signoff-14). Its Liberty views differ from 1.2's; LEF, pins and pin order are unchanged. `runs/signoff-13.rst`, `runs/signoff-14.rst` and `runs/rebuild-3.rst` have the figures.
+Release 1.3 is the sized clock network with the mend step, layout eco-14 (the mend step on eco-13). It is not signed off yet: signoff-13 failed two checks on the layout before the mend step, and the mend step takes both on, and signoff-14 gives SIGNOFF PASS on eco-14; `--release` and the second checkout through the mend step are still to run before 1.3 is named. Its Liberty views differ from 1.2's; LEF, pins and pin order are unchanged. `runs/signoff-13.rst`, `runs/signoff-14.rst` and `runs/rebuild-3.rst` have the figures.
 
 Release 1.2 is commit `1fe0337`, the layout of run eco-11. Its `make signoff` run is signoff-12 and its release run release-2, both SIGNOFF PASS with every own check passing, and rebuild-2 rebuilt its layout from a second clean checkout. A checkout of `1fe0337` builds it with the flow of that commit, which this release does not change.
 
