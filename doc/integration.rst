@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.2 (layout eco-11, commit ``1fe0337``, runs signoff-12 and release-2) is the signed-off release. Release 1.3, the same RTL and floorplan with a clock network sized for power (layout eco-14: eco-13 and the mend step; runs signoff-13 and signoff-14; README, Releases), is not signed off yet, and the views committed beside these notes are those of the layout under work, not of a release. It has the frozen outline of 4,479.36 um by 995.40 um, and the pins, LEF and pin order of releases 1.0 to 1.2; its clock network is sized for power, so its clock insertion and Liberty views differ from 1.2's. Each release carries its own views at its commit. Release 1.0 (run eco-7) had a core tree 0.077 ns over its insertion limit. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-14 where they name it, of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
+BRX is delivered as a hard block for the payload chip. Release 1.2 (layout eco-11, commit ``1fe0337``, runs signoff-12 and release-2) is the signed-off release. Release 1.3, the same RTL and floorplan with a clock network sized for power (layout eco-14: eco-13 and the mend step; runs signoff-13 and signoff-14; README, Releases), passes ``make signoff`` (signoff-14) but is not yet released, and the views committed beside these notes are eco-14's, not those of a release. It has the frozen outline of 4,479.36 um by 995.40 um, and the pins, LEF and pin order of releases 1.0 to 1.2; its clock network is sized for power, so its clock insertion and Liberty views differ from 1.2's. Each release carries its own views at its commit. Release 1.0 (run eco-7) had a core tree 0.077 ns over its insertion limit. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-14 where they name it, of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
 
 Pins
 ----

@@ -59,7 +59,7 @@ Open, each with its best figure:
 
 ## Releases
 
-Release 1.3 is the sized clock network with the mend step, layout eco-14 (the mend step on eco-13). It is not signed off yet: signoff-13 failed two checks on the layout before the mend step, and the mend step takes both on, and signoff-14 gives SIGNOFF PASS on eco-14; `--release` and the second checkout through the mend step are still to run before 1.3 is named. Its Liberty views differ from 1.2's; LEF, pins and pin order are unchanged. `runs/signoff-13.rst`, `runs/signoff-14.rst` and `runs/rebuild-3.rst` have the figures.
+Release 1.3 is the sized clock network with the mend step, layout eco-14 (the mend step on eco-13). It is not yet released: signoff-13 failed two checks on the layout before the mend step, the mend step takes both on, and signoff-14 gives SIGNOFF PASS on eco-14 with every own check; `--release` and the second checkout through the mend step are still to run before 1.3 is named. Its Liberty views differ from 1.2's; LEF, pins and pin order are unchanged. `runs/signoff-13.rst`, `runs/signoff-14.rst` and `runs/rebuild-3.rst` have the figures.
 
 Release 1.2 is commit `1fe0337`, the layout of run eco-11. Its `make signoff` run is signoff-12 and its release run release-2, both SIGNOFF PASS with every own check passing, and rebuild-2 rebuilt its layout from a second clean checkout. A checkout of `1fe0337` builds it with the flow of that commit, which this release does not change.
 
