@@ -237,7 +237,7 @@ The tree builder's latency balancing is off. It balanced each register tree agai
 Stage count and insertion
 ~~~~~~~~~~~~~~~~~~~~~~~~~
 
-The stages and the insertion at the slow corner are given below for the latest register of tree-7 (``u_chan/u_fft_buffer.read_data[12]`` under ``core_tap_8``), with clock wires estimated on Metal4 and placement parasitics. The power of each level is the sign-off power check's, at the typical corner on the workload, for release 1.2 (power-1) and release 1.3.
+The stages and the insertion at the slow corner are given below for the latest register of tree-7 (``u_chan/u_fft_buffer.read_data[12]`` under ``core_tap_8``), with clock wires estimated on Metal4 and placement parasitics. The power of each level is the sign-off power check's, at the typical corner on the workload, for release 1.2 (power-1) and release 1.3 (signoff-14, on eco-14, ``runs/signoff-14/clock_power.txt``). The SRAM clock buffers take 0.13 mW in 1.2 and 0.04 mW in 1.3, and the scan clock's buffers nothing on the workload, which does not shift.
 
 .. list-table::
    :header-rows: 1
@@ -251,12 +251,12 @@ The stages and the insertion at the slow corner are given below for the latest r
      - ``sg13g2_mux2_2``
      - 0.21
      - 0.02
-     - 
+     - 0.01
    * - Root buffer and drop to the centre
      - 2 ``buf_16``
      - 0.39
      - 0.76 with the trunk
-     - 
+     - 0.79 with the trunk
    * - Trunk levels 1, 2 and 3
      - 3 ``buf_16``
      - 0.33, 0.20 and 0.14
@@ -266,22 +266,22 @@ The stages and the insertion at the slow corner are given below for the latest r
      - ``buf_8``, ``buf_2``
      - 0.21 and 0.21
      - none
-     - 
+     - in the branches and leaves below
    * - Tap
      - ``buf_16``
      - 0.13
      - 0.57
-     - 
+     - 0.44
    * - Builder's root and tree buffers
      - 3 ``buf_8``
      - 0.20, 0.19 and 0.14
      - 10.04
-     - 
+     - 5.38
    * - Leaf buffer
      - ``buf_4``
      - 0.19
      - 21.18
-     - 
+     - 10.06
    * - Mux to register
      - 13 cells
      - 2.57
@@ -291,12 +291,12 @@ The stages and the insertion at the slow corner are given below for the latest r
      - ``sg13g2_slgcp_1``
      - 0.18 to 0.30
      - 0.23
-     - 
+     - 0.22
    * - Delay buffers and dummy loads
      - none in 1.3
      - 
      - 3.68 and 1.41
-     - 
+     - none
 
 A gated register passes the level-3 node, the gate, the builder's root and one to three further levels, and arrives with the registers of its column. In tree-7 the core tree reads 2.253 to 2.566 ns at the slow corner and 1.011 to 1.145 ns at the fast corner (``scripts/report_clock_trees.tcl`` with Metal4 clock wires), and the lane trees at most 1.384 ns and 0.210 ns. Release 1.2's tree, read the same way on its tree-stage database, gave 2.395 to 2.785 ns at slow, and its routed layout gave 2.797 ns extracted for the latest register before the ECO rounds (signoff-12). The tree stage thus read the routed insertion within 0.012 ns there.
 

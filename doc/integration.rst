@@ -81,7 +81,7 @@ Data crosses between a lane clock and ``core_clk`` only through the lane's elast
 
 The muxes switch without glitch protection, and the flops hold scan data after a shift, so the block must be reset after ``test_mode`` falls.
 
-The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-13, release 1.3's layout before the mend step, reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-13/clock_trees_slow.txt`` and ``_fast.txt``, signoff-13). The mend step sizes up four leaf buffers of ``core_tap_9`` and ``core_tap_10`` and moves their registers' arrivals by a few picoseconds; the views of the release give the figures of its layout. The SRAM clock pins of the core tree are early by design, at 1.44 to 1.87 ns slow and 0.62 to 0.79 ns fast.
+The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-14, release 1.3's layout, reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-14/clock_trees_slow.txt`` and ``_fast.txt``, signoff-14). The SRAM clock pins of the core tree are early by design, at 1.44 to 1.87 ns slow and 0.62 to 0.79 ns fast.
 
 .. list-table::
    :header-rows: 1
@@ -91,7 +91,7 @@ The chip's ``core_clk`` tree must be balanced against the block's insertion, whi
      - Fast, earliest and latest (ns)
    * - ``core_clk``
      - 2.14, 2.63
-     - 0.89, 1.08
+     - 0.89, 1.06
    * - ``rx_clk0``
      - 1.10, 1.33
      - 0.44, 0.54
@@ -105,7 +105,7 @@ The chip's ``core_clk`` tree must be balanced against the block's insertion, whi
      - 1.09, 1.29
      - 0.45, 0.52
 
-The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.071 ns to spare on eco-13, and its skew limit, and the lane trees meet theirs (see the README's targets table). The latest core registers are those of lane 2's band (Floorplan, Stage count and insertion). Release 1.2's core tree (eco-11) read 2.29 to 2.64 ns at slow and 1.01 to 1.18 ns at fast, so a chip balanced against 1.2's timing models must be balanced again against 1.3's: the new tree's earliest registers come about 0.15 ns sooner at slow and 0.12 ns sooner at fast.
+The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.071 ns to spare on eco-14, and its skew limit, and the lane trees meet theirs (see the README's targets table). The latest core registers are those of lane 2's band (Floorplan, Stage count and insertion). Release 1.2's core tree (eco-11) read 2.29 to 2.64 ns at slow and 1.01 to 1.18 ns at fast, so a chip balanced against 1.2's timing models must be balanced again against 1.3's: the new tree's earliest registers come about 0.15 ns sooner at slow and 0.12 ns sooner at fast.
 
 Resets
 ------
@@ -184,7 +184,7 @@ With ``scan_en`` low, ``scan_in`` reaches only the scan data pins of the first f
 
 These files take the mean clock arrival from the layout being timed, through a helper of the sign-off tool. The SDC handed over with the views gives the same port delays as plain numbers, computed on the final layout, so that it reads in a plain timing session. Those numbers contain that layout's clock insertion and hold for that layout only. The stream budgets count from the mean arrival at the port registers, so the timing models carry the block's clock insertion.
 
-Every stream output leaves the block from a register but ``cmd_ready``, which leaves through logic. It is decoded from the command engine's state register, its two finish-pending flags and the block enable (``rtl/brx_ctrl_command.sv``), so that it falls in the cycle after a header is taken and rises again as soon as the engine is idle. A registered copy would have to repeat the engine's next-state and finish logic, and the RTL is frozen without one. Its clock-to-output is therefore the longest of the block's outputs and moves with the layout. In the release 1.2 Liberty (run signoff-12) it is 4.710 ns rising at 1 fF and 4.817 ns at 23.4 fF at the slow corner, and 1.873 ns and 1.917 ns at the fast corner, against 2.887 ns and 1.236 ns at 1 fF for the registered ``msg_valid``. Release 1.1's layout (eco-9) had 4.453 ns and 1.793 ns, so the arc moved by 0.26 ns between two layouts of the same RTL. On eco-13 (signoff-13), release 1.3's layout before the mend step, with its sized clock tree, it is 4.426 ns at slow and 1.728 ns at fast at 1 fF. The chip must time ``cmd_ready`` from the Liberty of the release that it integrates, not from a figure of another layout.
+Every stream output leaves the block from a register but ``cmd_ready``, which leaves through logic. It is decoded from the command engine's state register, its two finish-pending flags and the block enable (``rtl/brx_ctrl_command.sv``), so that it falls in the cycle after a header is taken and rises again as soon as the engine is idle. A registered copy would have to repeat the engine's next-state and finish logic, and the RTL is frozen without one. Its clock-to-output is therefore the longest of the block's outputs and moves with the layout. In the release 1.2 Liberty (run signoff-12) it is 4.710 ns rising at 1 fF and 4.817 ns at 23.4 fF at the slow corner, and 1.873 ns and 1.917 ns at the fast corner, against 2.887 ns and 1.236 ns at 1 fF for the registered ``msg_valid``. Release 1.1's layout (eco-9) had 4.453 ns and 1.793 ns, so the arc moved by 0.26 ns between two layouts of the same RTL. On eco-13 (signoff-13), release 1.3's layout before the mend step, with its sized clock tree, it is 4.426 ns at slow and 1.728 ns at fast at 1 fF, and in release 1.3's Liberty (eco-14) 4.425 ns and 1.727 ns. The chip must time ``cmd_ready`` from the Liberty of the release that it integrates, not from a figure of another layout.
 
 ADC link PHY
 ------------
