@@ -250,12 +250,12 @@ The sized clock network of release 1.3 (Floorplan, Clock cells and power) change
      - The padding step counts only register clock pins, so it pads a cell that also leads to an SRAM branch. In tree-7 two ``sg13g2_buf_2`` in front of the fanout split under ``core_trunk_3_4`` delay work RAM 0's clock pins to 1.962 ns at slow (work RAM 1, unpadded, 1.612 ns), and two in front of the split under ``core_trunk_3_5`` delay snapshot A to 1.836 ns (snapshot B 1.539 ns). Work RAM 0 then leads the earliest register by 0.291 ns, and its ``B_DIN[23]`` is the tightest hold endpoint of the core at slow at the tree stage (+0.03 ns). The read path keeps about 1.6 ns of setup margin.
      - serious
      - Not padding a cell above an SRAM branch, or hanging the SRAM buffers on the level-3 node after padding, changes the tree, and is left to the next change of the clock scripts. Until then the ECO rounds repair hold on the SRAM inputs, and the floorplan document gives the arrivals as they are.
-     - sign-off hold slack at both corners; own clock tree report, SRAM line (signoff-13, signoff-14)
+     - sign-off hold slack at both corners; own clock tree report, SRAM line (signoff-13, signoff-14, signoff-15)
    * - C2
      - The step's stop pattern names the trunk, ``core_band_*`` and the mux, so it does not stop at the drops to lane bands 0, 1 and 3 (``core_tap_laneN_1`` and on). In tree-7 chains of six ``sg13g2_buf_2`` stand at the trunk end of those drops, against the document's statement that the drops are never padded.
      - minor
      - The document states where the chains stand. Cell delay at the top of a wire-dominated drop scales with the corner unlike the wire, which the fast-corner report covers.
-     - own clock tree report at both corners (signoff-13, signoff-14)
+     - own clock tree report at both corners (signoff-13, signoff-14, signoff-15)
    * - C3
      - The step counts 0.15 ns per ``sg13g2_buf_2``, but measured at slow a chain's buffer takes 0.10 to 0.21 ns with its load, so a chain can take its branch up to about 0.08 ns past the latest register, and the second pass then takes that as its latest. In tree-7 the latest register (2.566 ns) lies behind such a chain, 0.018 ns past the latest unpadded group.
      - minor
@@ -270,14 +270,14 @@ The sized clock network of release 1.3 (Floorplan, Clock cells and power) change
      - Found in the routed layout of route-8, before the ECO rounds, from its sign-off extraction at slow. The step pads lane 2's band at the foot of its drop, against the document's statement that lane 2's drop is never padded: eight ``sg13g2_buf_2`` stand between ``core_band_lane2`` and ``core_tap_lane2``. They are inserted at the tap, which stands in lane 2's region, but join no group, so legalization puts them outside the region at y = 291 um, about 210 um from the tap at y = 83 um, and the last of them drives that wire. Routed, that buffer takes 0.340 ns where the tree stage read 0.222 ns, and its slow edge makes the tap 0.087 ns slower (0.283 against 0.196 ns). The 37 ``core_clk`` registers of lane 2's band, the latest of the tree, arrive at 2.618 to 2.657 ns, 0.19 ns later than the tree stage read (2.463 ns for the latest), while the next sink, a lockup latch, arrives at 2.580 ns and the latest channelizer register at 2.546 ns. The insertion of route-8's core tree is thus 2.657 ns, 0.043 ns under the limit and inside the 0.05 ns margin that the floorplan document derives.
      - serious
      - Giving each padding buffer the group of the cell that it pads keeps the chain beside the tap, inside the region. It changes the tree and is left to the next change of the clock scripts, with C1. The document now states where the chain stands, and the routed arrivals of release 1.3 are given with it.
-     - own clock tree report at slow, extracted (signoff-13)
+     - own clock tree report at slow, extracted (signoff-13, signoff-15: 2.629 ns)
    * - C6
      - Found by the sign-off of eco-13 (signoff-13): clock slew at the typical corner reaches 202 ps against 150 ps on 16 pins, under the leaf buffers ``clkbuf_leaf_42_core_tap_9_net`` and ``clkbuf_leaf_37_core_tap_9_net``. Each leaf, an ``sg13g2_buf_4`` at y = 329 um, drives seven or eight registers beside it and a scan lockup latch in the lane band at y = 113 to 117 um, about 210 um away, as the tree builder clustered them. The plan sizes a leaf from eight flops in a 50 um cluster, and the flow never times the typical corner: the ECO rounds repair slew at slow and fast against the cells' own limits, which are far above 150 ps. Release 1.2's ``sg13g2_buf_16`` leaves hid such clusters.
      - serious
      - The mend step after the second ECO round (``flow/eco_mend_find.tcl``, ``flow/eco_mend.tcl``) reads the sign-off extraction at typical and sizes up every clock buffer whose register pins exceed 0.14 ns: on eco-13 the two leaves above and two more of the same kind at 0.146 and 0.147 ns. ``[frozen]`` ``except`` names them, since a resized clock cell changes the clock tree. Sizing leaves by their cluster's wire at the tree stage, or keeping lockup latches out of far clusters, would remove the cause and is left to the next change of the clock scripts.
-     - sign-off clocks check at typical (signoff-13 fails, signoff-14)
+     - sign-off clocks check at typical (signoff-13 fails; signoff-14 and signoff-15 pass)
    * - C7
      - Found by the sign-off of eco-13 (signoff-13): hold at fast misses by 0.013 ns at the path memory's ``A_DIN[52]``, driven straight from ``u_acs/decisions[52]``. The macro clock arrives 0.14 ns before the register's, by design, and the macro asks 0.33 ns of hold. The second ECO round read this endpoint at -0.013 ns before repair and every endpoint at +0.050 ns or more after it, but put its five hold cells on other paths, and the net of ``A_DIN[52]`` left the round unchanged. The cause in the round's timing was not found.
      - serious
      - The mend step times hold at fast in each mode in a session of its own, as the sign-off does, and puts an ``sg13g2_dlygate4sd3_1`` in front of every data pin under 0.01 ns: on eco-13 it reads -0.0129 ns at ``A_DIN[52]``, the sign-off's figure, and names that pin alone. Why the round took the endpoint as repaired stays open.
-     - sign-off hold at fast, both modes (signoff-13 fails, signoff-14)
+     - sign-off hold at fast, both modes (signoff-13 fails; signoff-14 and signoff-15 pass)

@@ -492,5 +492,41 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 0
      - 0
      - 93,069 (synthesized netlist)
+   * - rebuild-4
+     - ``90b65b0``
+     - rebuild-3's checkout brought to ``90b65b0``, ``make views`` (mend step and views only, earlier keys held): 93 result files byte for byte signoff-14's, eco-14 included, ``1_2_yosys.v`` equal but for the checkout path, GDS equal but for header dates; its views equal the committed ones
+     - 
+     - 
+     - 
+     - 
+     - 0
+     - 93,069 (synthesized netlist)
+   * - signoff-15
+     - ``90b65b0``
+     - ``make signoff`` from a clean checkout, every stage from nothing: eco-14 again (MD5 of signoff-14's), SIGNOFF PASS, 31 checks, every own check passes; clock network 16.93 mW of 54.34 mW; 76 result files equal to rebuild-4's
+     - +0.061
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 93,069 (synthesized netlist)
+   * - rebuild-5
+     - ``1fe0337``
+     - release 1.2's commit in a clean checkout through the tree stage: synthesis, floorplan and placement byte for byte signoff-15's, ``1_2_yosys.v`` equal but for the checkout path, the tree that tree-1 recorded for 1.2 (2.395 to 2.785 ns on Metal4 at slow); later stages not run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 93,069 (synthesized netlist)
+   * - CI at ``89ca483``
+     - ``89ca483``
+     - ``sh .ci/run`` with an empty HOME in a fresh clone, at nice 19 beside signoff-15: CI PASS in 18 min
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
