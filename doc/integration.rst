@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.2 (layout eco-11, commit ``1fe0337``, runs signoff-12 and release-2) is the signed-off release. Release 1.3, the same RTL and floorplan with a clock network sized for power (layout eco-14: eco-13 and the mend step; runs signoff-13 and signoff-14; README, Releases), passes ``make signoff`` (signoff-14) but is not yet released, and the views committed beside these notes are eco-14's, not those of a release. It has the frozen outline of 4,479.36 um by 995.40 um, and the pins, LEF and pin order of releases 1.0 to 1.2; its clock network is sized for power, so its clock insertion and Liberty views differ from 1.2's. Each release carries its own views at its commit. Release 1.0 (run eco-7) had a core tree 0.077 ns over its insertion limit. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-14 where they name it, of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
+BRX is delivered as a hard block for the payload chip. Release 1.3 (layout eco-14, commit ``89ca483``, runs signoff-15, rebuild-4 and release-3; README, Releases) is the signed-off release: the RTL and floorplan of release 1.2 (layout eco-11, commit ``1fe0337``) with a clock network sized for power, and the views committed beside these notes are its views. It has the frozen outline of 4,479.36 um by 995.40 um, and the pins, LEF and pin order of releases 1.0 to 1.2; its clock network is sized for power, so its clock insertion and Liberty views differ from 1.2's. Each release carries its own views at its commit. Release 1.0 (run eco-7) had a core tree 0.077 ns over its insertion limit. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-14 where they name it, of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
 
 Pins
 ----
@@ -237,7 +237,7 @@ The block's supply pins are TopMetal1 straps, 4.0 um wide, running north to sout
 
 The block assumes that the chip's grid has TopMetal2 straps running east to west, 10 um wide, alternating ``VDD`` and ``VSS`` every 100 um, so that each net has a strap every 200 um. ``VDD`` straps are centred 50 um + k x 200 um and ``VSS`` straps 150 um + k x 200 um above the block's south edge, which gives five of each over the die. The chip must provide at least these straps and connect them to every TopMetal1 strap of the same net that they cross. The sign-off IR run feeds each rail only where such a strap lies across one of its TopMetal1 pins, 300 points on ``VDD`` and 297 on ``VSS`` on the frozen outline (298 on ``VSS`` on eco-2's outline), listed in the sign-off configuration and written by ``scripts/power_feeds.tcl``.
 
-The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 75.7 mW on the testbench's workload run at the typical corner in release 1.2 (signoff-12), and 54.3 mW, of which 16.9 mW in the clock network, on release 1.3's layout before the mend step (signoff-13).
+The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 75.7 mW on the testbench's workload run at the typical corner in release 1.2 (signoff-12), and 54.3 mW, of which 16.9 mW in the clock network, in release 1.3 (signoff-15).
 
 Views
 -----
@@ -345,7 +345,7 @@ Open items and limits
 
 - Release 1.0 (eco-7) missed the core tree's insertion limit at the slow corner by 0.077 ns. Release 1.1 (eco-9) meets it, and a chip that was balanced against 1.0's timing models must read 1.1's again. Release 1.3 (eco-14) has another clock tree, whose insertion and clock-to-output times differ from 1.2's: a chip balanced against 1.2 must read 1.3's views again.
 - Only the functional and shift modes are timed. A capture cycle (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` edge) has no constraints of its own and has not been timed.
-- The IR-drop figure in the README uses the feed points at the assumed TopMetal2 crossings (runs ir-1 on eco-1, signoff-3b on eco-2, signoff-7 on eco-5, signoff-9 on eco-7, signoff-10 on eco-9 and signoff-13 on eco-13).
+- The IR-drop figure in the README uses the feed points at the assumed TopMetal2 crossings (runs ir-1 on eco-1, signoff-3b on eco-2, signoff-7 on eco-5, signoff-9 on eco-7, signoff-10 on eco-9, signoff-13 on eco-13 and signoff-15 on eco-14).
 - The plain port delays of the handed-over SDC belong to the final layout and are written again with each layout.
 - The sign-off left out the kit's extra DRC rules and its density rules, and treats the SRAM macros as black boxes in DRC and LVS (signoff-3 to signoff-10). The chip's checks must cover them over the block.
 - The SRAM arrays are tested neither by scan nor by BIST, as given above.

@@ -519,6 +519,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 93,069 (synthesized netlist)
+   * - release-3
+     - ``89ca483``
+     - ``signoff run --release`` on signoff-15's build (eco-14): SIGNOFF PASS, 32 checks, the record among them; release 1.3
+     - +0.061
+     - 0.00
+     - +0.048
+     - 0
+     - 0
+     - 93,069 (synthesized netlist)
    * - CI at ``89ca483``
      - ``89ca483``
      - ``sh .ci/run`` with an empty HOME in a fresh clone, at nice 19 beside signoff-15: CI PASS in 18 min

@@ -2,68 +2,69 @@
 
 BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It takes four 8b/10b lanes from the ADC link PHY on recovered clocks, aligns them through elastic buffers and a deskew unit, splits the 20 MHz IF into 64 channels, detects and acquires bursts over 32 Doppler-rate hypotheses, demodulates PSK and GMSK in four contexts, decodes them with a shared 64-state Viterbi decoder, and sends message records to the payload data handler. The core runs at 120 MHz, with nine SRAM macros. It is delivered as one flat hard block.
 
-![Layout of run eco-13, release 1.3 before the mend step: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-13/layout_small.jpg)
+![Layout of run eco-14, release 1.3: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-14/layout_small.jpg)
 
-**Release 1.3, a clock network sized for power, passes `make signoff` (signoff-14) but is not yet released; release 1.2 (`1fe0337`, eco-11) remains the released block to integrate.** A clean checkout's `make signoff` of the sized tree (signoff-13, layout eco-13) passed every check and every own check but two: hold at fast at one SRAM data pin (-0.013 ns) and clock slew at typical on 16 pins of two leaf buffers (202 ps against 150 ps). The mend step now after the ECO rounds, which sizes up four leaf buffers and adds one delay cell, takes both on; its `make signoff` (signoff-14, on eco-14, the mended eco-13) gives **SIGNOFF PASS** with every own check passing: hold +0.048 ns at worst, clock pins at most 125 ps at typical, setup +0.061 ns at slow, clock network 16.93 mW of 54.34 mW. The `--release` run and a second clean checkout through the mend step were not run in this session, so 1.3 is not yet named as a release. On eco-13 the clock network takes 16.91 mW of 54.31 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2 (power-1), in 3,112 clock cells and 58,846 um2 against 3,803 cells and 146,330 um2, and setup at slow has +0.061 ns against +0.008 ns.
+**Release 1.3 (`89ca483`, layout eco-14) is the released block.** It has the RTL, floorplan and pins of release 1.2 and a clock network sized for power: 16.93 mW of 54.34 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2. `make signoff` from a clean checkout gives SIGNOFF PASS with every own check (signoff-15), a second clean checkout builds the same layout and views (rebuild-4), and `--release` passes (release-3).
 
 ## Targets and results
 
-Figures are from signoff-13 (`make signoff` in a clean checkout of `8b68847`, on eco-13, the layout of release 1.3 before the mend step) and its own checks, unless the run column names another; signoff-14 is the sign-off of the mended layout, eco-14, in the same checkout, which sizes up four leaf buffers and adds one delay cell. Runs are told in `runs/`, indexed in `runs/index.rst`.
+Figures are from signoff-15 (`make signoff` in a clean checkout of `90b65b0`, layout eco-14) and its own checks, unless the run column names another. Runs are told in `runs/`, indexed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup in `func` | 120 MHz (8.333 ns) at 1.08 V, 125 C | +0.061 ns at slow (deskew queue, `g_queue[2].count[1]` to `g_queue[2].first[2]`; release 1.2: +0.008 ns), +2.273 ns at typical, +2.972 ns at fast | signoff-13 |
-| Setup in `shift` | 40 ns | +17.324 ns at slow | signoff-13 |
-| Hold, 50 ps uncertainty | 0 ns slack | +0.048 ns at fast, +0.087 ns at slow, +0.076 ns at typical in `func`, +0.048 ns at fast in `shift`, after the mend step (signoff-13 on eco-13: -0.013 ns at the path memory's `A_DIN[52]`, a miss) | signoff-14 |
-| Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation at any corner; clock pins at most 125 ps at typical after the mend step (signoff-13 on eco-13: 202.1 ps on 16 pins, a miss) | signoff-14 |
-| Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes; sdc, constrained and exceptions pass | signoff-13 |
-| Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS and whole parasitics at every corner | signoff-13 |
-| Core tree insertion and skew | 2.7 ns, 0.6 ns | 2.629 ns and 0.493 ns at slow, 1.084 ns and 0.193 ns at fast, extracted (release 1.2: 2.642 ns and 0.355 ns at slow, after the trim step, which 1.3 does not have) | signoff-13 (own checks) |
-| Lane tree insertion and skew | 2.7 ns, 0.5 ns | up to 1.332 ns and 0.231 ns at slow, 0.563 ns and 0.091 ns at fast, extracted | signoff-13 (own checks) |
-| Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | spread at the synchronizer at most 0.660 ns slow and 0.269 ns fast, slowest bit 1.211 ns slow and 0.488 ns fast, extracted | signoff-13 (own checks) |
-| Lane cells in their regions | every lane cell | every lane cell, antenna diodes included, inside its region (floorplan check of the final database) | signoff-13 (own checks) |
-| Deskew latency, last marker to channelizer | 14 core cycles | at most 10 | signoff-13 (`tests/unit/lane/run.sh`) |
-| Outline | 4,479.36 x 995.40 um, frozen | 4,479.36 x 995.40 um, 4.500:1; 58.8% of the core | signoff-13 (own checks) |
-| Power on the sign-off workload, typical corner | clock network at most 19.0 mW, half of release 1.2's; the total lower by at least as much | 1.3: clock network 16.91 mW of 54.31 mW in all; 1.2: 38.02 mW of 75.70 mW. The clock network is 21.11 mW lower and the total 21.39 mW lower | signoff-13, power-2; power-1 |
-| Clock cells | as few and as small as the targets allow | 1.3: 3,112 cells in 58,846 um2: 42 `sg13g2_buf_16` (trunk, drops and taps), 1,348 `buf_8`, 1,256 `buf_4`, 339 `buf_2` (padding), 121 clock gates, 5 muxes, one `buf_1`; no delay buffers and no dummy loads; 1.2: 3,803 cells in 146,330 um2, 3,014 of them `sg13g2_buf_16`, 803 dummy loads | signoff-13, power-2; power-1 |
-| Static IR drop | 3% a rail | 0.050% on VDD and 0.054% on VSS at 54.3 mW, fed only at the assumed TopMetal2 crossings | signoff-13 |
-| Acquisition grid | 80,000 cycles | 58,792 | signoff-13 |
+| Core clock, setup in `func` | 120 MHz (8.333 ns) at 1.08 V, 125 C | +0.061 ns at slow (deskew queue; release 1.2: +0.008 ns), +2.273 ns at typical, +2.971 ns at fast | signoff-15 |
+| Setup in `shift` | 40 ns | +17.269 ns at slow | signoff-15 |
+| Hold, 50 ps uncertainty | 0 ns slack | +0.048 ns at fast, +0.087 ns at slow, +0.076 ns at typical in `func`; +0.048 ns at fast in `shift` | signoff-15 |
+| Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation; clock pins at most 125 ps at typical | signoff-15 |
+| Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes | signoff-15 |
+| Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS clean, parasitics at every corner | signoff-15 |
+| Core tree insertion and skew | 2.7 ns, 0.6 ns | 2.629 ns and 0.494 ns at slow, 1.064 ns and 0.173 ns at fast, extracted | signoff-15 (own checks) |
+| Lane tree insertion and skew | 2.7 ns, 0.5 ns | at most 1.366 ns and 0.231 ns at slow, 0.563 ns and 0.091 ns at fast | signoff-15 (own checks) |
+| Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | at most 0.660 ns and 1.211 ns at slow, 0.269 ns and 0.488 ns at fast | signoff-15 (own checks) |
+| Lane cells in their regions | every lane cell | every lane cell, antenna diodes included | signoff-15 (own checks) |
+| Deskew latency, last marker to channelizer | 14 core cycles | at most 10 | signoff-15 (own checks) |
+| Outline | 4,479.36 x 995.40 um, frozen | 4,479.36 x 995.40 um; 58.8% of the core | signoff-15 (own checks) |
+| Power on the sign-off workload, typical corner | clock network at most 19.0 mW, half of release 1.2's; the total lower by at least as much | 1.3: clock network **16.93 mW** of **54.34 mW**; 1.2: 38.02 mW of 75.70 mW. Clock 21.09 mW lower, total 21.36 mW lower | signoff-15; power-1 |
+| Clock cells | as few and as small as the targets allow | 1.3: 3,112 cells in 58,883 um2, 42 of them `sg13g2_buf_16`, no delay buffers or dummy loads; 1.2: 3,803 cells in 146,330 um2, 3,014 `sg13g2_buf_16`, 803 dummy loads | signoff-15; power-1 |
+| Static IR drop | 3% a rail | 0.044% on VDD, 0.054% on VSS, fed only at the assumed TopMetal2 crossings | signoff-15 |
+| Acquisition grid | 80,000 cycles | 58,792 | signoff-15 |
 | False acquisitions | 1% of noise-only snapshots at the reset settings | 5 and 6 of 1,000, bound 18 at 99% confidence | model tests |
-| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact (tables in the Lane skew sweep document) | release-2 (bench); the bench is unchanged since |
-| Scan | eight chains, full scan | 12,376 scan flops in eight chains, 40 lockup latches; the shift run passes on the final netlist | signoff-13 (own checks) |
-| Size | about 31,000 instances in the plan, corrected after trial synthesis to about 80,000 cells (synth-1) | 86,032 cells after synthesis (buffers and ties aside), 93,069 in all | signoff-13 |
-| Sign-off | SIGNOFF PASS and every own check | signoff-13 on eco-13: SIGNOFF FAIL on slack and clocks as above. signoff-14 on eco-14: **SIGNOFF PASS**, 31 checks, among them the lock, rebuilt, bench, coverage, mutants, gatesim, equiv, rtl, frozen, routing, LVS, DRC, electrical, clocks, slack, power, IR and the goals (`clock_power_mw` 16.93 mW of 54.34 mW, at most 19.0); every own check passes. `--release` not run | signoff-13, signoff-14 |
+| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | release-2 (bench, unchanged since) |
+| Scan | eight chains, full scan | 12,376 scan flops in eight chains, 40 lockup latches; shift run passes on the final netlist | signoff-15 (own checks) |
+| Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | 86,022 cells after synthesis, buffers and ties aside (the size check allows 93,000), 93,069 in all | signoff-15 |
+| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes; `--release` passes | signoff-15, release-3 |
 
 ## Closed and open
 
 Closed:
 
-- Specification, interface, reference model, the whole RTL at full size, and a self-checking testbench of twelve runs, bit-exact against the model, passing coverage, the mutant bars and gate simulation.
-- Constraints for `func` and `shift`, the floorplan on the frozen outline, power grid, scan (eight chains with lockup latches), the planned core trunk and the lane trees, routing, two ECO rounds and a mend step on the routed database, GDS and the hand-off views, all rebuilt by `make views`.
-- Setup and hold in both modes at every corner; slew, capacitance and fanout; port skews; every lane cell in its region.
-- Clock trees within their insertion and skew limits. Since release 1.3 they are sized for power and need no trim of the routed tree (Floorplan, Clock cells and power).
-- The flow repeats itself from a clean checkout at its pinned thread counts (repeat-1, rebuild-2, rebuild-3).
+- Specification, interface, reference model, the whole RTL, and a self-checking testbench bit-exact against the model, with coverage, mutant bars and gate simulation.
+- Constraints for `func` and `shift`; floorplan, power grid, scan, clock trees, routing, two ECO rounds and the mend step; GDS and hand-off views, all rebuilt by `make views`.
+- Every target in the table, at every corner, in both modes.
+- The clock network at 44.5% of release 1.2's power, with no trim step, delay buffers or dummy loads (Floorplan, Clock cells and power).
+- Two clean checkouts build the same databases at the pinned thread counts (rebuild-2, rebuild-3, rebuild-4).
 - Own checks for scan shift, four-state reset, Gray buses, clock trees, utilization and the floorplan, each shown to fail on a bad input.
 
-Open, each with its best figure:
+Open:
 
-- Release 1.3 is not yet released. signoff-13 fails hold at fast (-0.013 ns at the path memory's `A_DIN[52]`) and clock slew at typical (202 ps on 16 pins); the mend step takes both on, and signoff-14 gives SIGNOFF PASS on eco-14; `--release` and the second checkout through the mend step are still to run before 1.3 is named.
-- Design review C1, C5, C6 and C7 (clock plan of release 1.3): the padding step delays two SRAM branches and pads lane 2's band with a chain outside its region, so that the band's registers are the latest of the core tree after routing (2.629 ns at slow on eco-13, 0.19 ns over the tree stage's figure); the tree builder clusters scan lockup latches with registers 210 um away, which only the mend step's larger leaf buffers bring under the typical clock slew limit; and the second ECO round reported a hold endpoint as repaired that it had not touched. Each is covered by a sign-off or own check, and the fixes of the clock scripts are left to the next change.
-- The mend step picks its cells from each layout's extraction, while `[frozen]` `except` names the leaf buffers that it sizes; a change of any flow input can change them, and the frozen check then names them.
-- Setup at slow holds with +0.061 ns in `func` (deskew queue), against +0.008 ns in release 1.2.
-- The bench takes 97 (signoff-13) s beside the other checks, over the 40 s that keeps gate simulation and mutants quick. Four mutants over all modules and two in control logic survive the draw; unit tests show all but the never-reset Viterbi branch register.
-- The reject rule holds the false-acquisition rate of 1% only at the reset `RATE_STEP` of 16 and noise estimates of 32 or more (Verification, Known limits).
-- The kit's extra DRC rules and its density rules are not run (`[decks]`), and the SRAM macros are black boxes in DRC and LVS.
-- The block is 2.8 times the plan's first estimate of about 31,000 instances; the specification gives the corrected size.
-- Repeatability is shown for two checkouts at a time on one machine kind at the flow's pinned thread counts (rebuild-2, rebuild-3). The GDS writer stamps dates, and synthesis writes the checkout's path into `1_2_yosys.v`, so those are compared without them.
+- Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region (the latest core registers, 0.071 ns under the insertion limit), and clusters scan lockup latches with registers 210 um away, which only the mend step's four larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.
+- Design review C7: the second ECO round reported a hold endpoint as repaired that it had not touched; the cause is not known, and the mend step catches such a pin.
+- The mend step picks its cells from each layout's extraction, while `[frozen]` `except` names the four leaf buffers that it sizes; a change of any flow input can change them.
+- Setup at slow has +0.061 ns (deskew queue).
+- The bench's runs take 80 to 126 s in all (release-3, signoff-15), over the 40 s that keeps gate simulation and mutants quick. Four mutants over all modules and two in control logic survive the draw.
+- The false-acquisition rate of 1% holds only at the reset `RATE_STEP` and noise estimates of 32 or more (Verification, Known limits).
+- The kit's extra DRC and density rules are not run, and the SRAMs are black boxes in DRC and LVS.
+- The block is 2.8 times the plan's first estimate of about 31,000 instances.
+- Release 1.2's commit was rebuilt only through the tree stage on the installed tools (rebuild-5); its routing, ECO rounds and sign-off were not run again.
+- Repeatability is shown for two checkouts at a time on one machine kind. The GDS writer stamps dates and synthesis writes the checkout's path into `1_2_yosys.v`, so those are compared without them.
 
 ## Releases
 
-Release 1.3 is the sized clock network with the mend step, layout eco-14 (the mend step on eco-13). It is not yet released: signoff-13 failed two checks on the layout before the mend step, the mend step takes both on, and signoff-14 gives SIGNOFF PASS on eco-14 with every own check; `--release` and the second checkout through the mend step are still to run before 1.3 is named. Its Liberty views differ from 1.2's; LEF, pins and pin order are unchanged. `runs/signoff-13.rst`, `runs/signoff-14.rst` and `runs/rebuild-3.rst` have the figures.
+Release 1.3 is commit `89ca483`, layout eco-14: the sized clock network of eco-13 and the mend step, which sizes up four leaf buffers and adds one delay cell. Runs: signoff-15 (clean checkout, `make signoff`), rebuild-4 (second checkout), release-3 (`--release`); the layout was first signed off in signoff-14. Its Liberty views and clock insertion differ from 1.2's; LEF, pins and pin order are unchanged, so a chip balanced against 1.2 must read 1.3's views again.
 
-Release 1.2 is commit `1fe0337`, the layout of run eco-11. Its `make signoff` run is signoff-12 and its release run release-2, both SIGNOFF PASS with every own check passing, and rebuild-2 rebuilt its layout from a second clean checkout. A checkout of `1fe0337` builds it with the flow of that commit, which this release does not change.
+Release 1.2 is commit `1fe0337`, layout eco-11: signoff-12 and release-2, both SIGNOFF PASS, and rebuild-2. A checkout of `1fe0337` builds it with the flow of that commit; rebuild-5 ran that flow again through the tree stage, and its databases there equal the recorded ones.
 
-Release 1.1 (`c440c24`, eco-9, signoff-10 and release-1) and release 1.0 (`601fd4c`, eco-7, signoff-9, which missed the core tree's insertion) are replaced. An earlier naming of release 1.0, commit `511663f`, is withdrawn.
+Releases 1.1 (`c440c24`, eco-9) and 1.0 (`601fd4c`, eco-7, which missed the core tree's insertion) are replaced; an earlier naming of 1.0, `511663f`, is withdrawn.
 
 ## Building and testing
 
