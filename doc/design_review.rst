@@ -277,7 +277,7 @@ The sized clock network of release 1.3 (Floorplan, Clock cells and power) change
      - The mend step after the second ECO round (``flow/eco_mend_find.tcl``, ``flow/eco_mend.tcl``) reads the sign-off extraction at typical and sizes up every clock buffer whose register pins exceed 0.14 ns: on eco-13 the two leaves above and two more of the same kind at 0.146 and 0.147 ns. ``[frozen]`` ``except`` names them, since a resized clock cell changes the clock tree. Sizing leaves by their cluster's wire at the tree stage, or keeping lockup latches out of far clusters, would remove the cause and is left to the next change of the clock scripts.
      - sign-off clocks check at typical (signoff-13 fails; signoff-14 and signoff-15 pass)
    * - C7
-     - Found by the sign-off of eco-13 (signoff-13): hold at fast misses by 0.013 ns at the path memory's ``A_DIN[52]``, driven straight from ``u_acs/decisions[52]``. The macro clock arrives 0.14 ns before the register's, by design, and the macro asks 0.33 ns of hold. The second ECO round read this endpoint at -0.013 ns before repair and every endpoint at +0.050 ns or more after it, but put its five hold cells on other paths, and the net of ``A_DIN[52]`` left the round unchanged. The cause in the round's timing was not found.
+     - Found by the sign-off of eco-13 (signoff-13): hold at fast misses by 0.013 ns at the path memory's ``A_DIN[52]``, driven straight from ``u_acs/decisions[52]``. The macro clock arrives 0.14 ns before the register's, by design, and the macro asks 0.33 ns of hold. The second ECO round read this endpoint at -0.013 ns before repair and every endpoint at +0.050 ns or more after it, but put its five hold cells on other paths, and the net of ``A_DIN[52]`` left the round unchanged. Its cause is given beside it.
      - serious
-     - The mend step times hold at fast in each mode in a session of its own, as the sign-off does, and puts an ``sg13g2_dlygate4sd3_1`` in front of every data pin under 0.01 ns: on eco-13 it reads -0.0129 ns at ``A_DIN[52]``, the sign-off's figure, and names that pin alone. Why the round took the endpoint as repaired stays open.
-     - sign-off hold at fast, both modes (signoff-13 fails; signoff-14 and signoff-15 pass)
+     - The mend step times hold at fast in each mode in a session of its own, as the sign-off does, and puts an ``sg13g2_dlygate4sd3_1`` in front of every data pin under 0.01 ns: on eco-13 it reads -0.0129 ns at ``A_DIN[52]``, the sign-off's figure, and names that pin alone. Cause, found by probe-1 on the round's own input: ``repair_timing`` worked on the net of ``A_DIN[52]`` and kept no change on it, but left it with a placement estimate of its wire (0.0435 pF against 0.0192 pF extracted). The slower data edge raised the launch's clock-to-output and lowered the macro's slew-dependent hold requirement, so the round read +0.10 ns; read again, the extraction gives -0.0128 ns. Reading the extraction again after repair for the nets that repair did not change, and repairing what then fails, would remove the cause inside the round; it changes the layout and is left to the next change, and until then the mend step and the sign-off catch such pins.
+     - sign-off hold at fast, both modes (signoff-13 fails; signoff-14 and signoff-15 pass); probe-1

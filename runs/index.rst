@@ -537,5 +537,23 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - probe-1
+     - ``89ca483``
+     - the second ECO round's session again on its input, reporting hold at the path memory's ``A_DIN[52]`` around ``repair_timing``: -0.0128 ns before, +0.1016 ns after with the net on a placement estimate and unchanged, -0.0128 ns with the extraction read again (design review C7)
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - CI at ``770ca3d``
+     - ``770ca3d``
+     - ``sh .ci/run`` with an empty HOME in a fresh clone, beside probe-1: CI PASS
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).

@@ -48,10 +48,10 @@ Closed:
 Open:
 
 - Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region (the latest core registers, 0.071 ns under the insertion limit), and clusters scan lockup latches with registers 210 um away, which only the mend step's four larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.
-- Design review C7: the second ECO round reported a hold endpoint as repaired that it had not touched; the cause is not known, and the mend step catches such a pin.
+- Design review C7: the ECO rounds can read a net better than it is, since `repair_timing` leaves nets that it tried and kept unchanged with placement estimates in place of the extraction (probe-1: the path memory's `A_DIN[52]` read +0.10 ns of hold against -0.013 ns). The mend step and the sign-off catch such pins; the fix inside the round is left to the next change.
 - The mend step picks its cells from each layout's extraction, while `[frozen]` `except` names the four leaf buffers that it sizes; a change of any flow input can change them.
-- Setup at slow has +0.061 ns (deskew queue).
-- The bench's runs take 80 to 126 s in all (release-3, signoff-15), over the 40 s that keeps gate simulation and mutants quick. Four mutants over all modules and two in control logic survive the draw.
+- Setup at slow has only +0.061 ns of margin, on the deskew queue.
+- The bench's runs take 80 to 126 s in all (release-3, signoff-15), over the 40 s that keeps gate simulation and mutants quick. Four mutants over all modules and two in control logic survive the draw; unit tests show all but the never-reset Viterbi branch register, whose value after reset never reaches a port (Verification, mutants).
 - The false-acquisition rate of 1% holds only at the reset `RATE_STEP` and noise estimates of 32 or more (Verification, Known limits).
 - The kit's extra DRC and density rules are not run, and the SRAMs are black boxes in DRC and LVS.
 - The block is 2.8 times the plan's first estimate of about 31,000 instances.
