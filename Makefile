@@ -129,6 +129,24 @@ $(STAMPS)/eco-$(ECO_KEY): $(STAMPS)/eco1-$(ECO1_KEY)
 	$(call eco_round,eco,$(ECO1_RESULTS),$(ECO1_RESULTS)/6_1_fill.sdc,eco_1)
 	touch $@
 
+# release 1.3's layout (commit START_COMMIT, layout eco-14) is the start of
+# the functional ECO. Its tree is taken from git into $(START)/src and built
+# there by its own Makefile through its mend step, into $(START)/build; that
+# build's stages are keyed by content as here, so a rerun only checks them.
+# The repository holds no other copy of release 1.3's RTL.
+START_COMMIT = 89ca48397e4afbdcab4c42987b2039046b0e0d27
+START = $(abspath $(BUILD))/start
+START_RESULTS = $(START)/build/orfs/results/ihp-sg13g2/brx/eco_mend
+
+.PHONY: start
+start:
+	rm -rf $(START)/src
+	mkdir -p $(START)/src
+	git archive $(START_COMMIT) | tar -x -C $(START)/src
+	$(MAKE) --no-print-directory -C $(START)/src BUILD=$(START)/build mend
+	test -s $(START_RESULTS)/6_final.odb
+	@echo "start of the functional ECO: $(START_RESULTS)/6_final.odb"
+
 # hand-over views of the signed-off layout in one folder: abstract LEF, a
 # timing model for each corner and an SDC for each mode and corner, all from
 # the sign-off extraction, one corner a session. Each SDC is then read in
