@@ -165,11 +165,22 @@ A full grid of 32 hypotheses must take at most 80,000 core cycles per burst. The
 False acquisitions
 ~~~~~~~~~~~~~~~~~~
 
-Acquisition accepts at most 1% of the snapshots that hold white noise alone, at the reset ``RATE_STEP`` of 16 and with a noise estimate of 32 or more (about 560 LSB per component in the snapshot). The requirements give no figure for false acquisitions, so this is the rate that the reject threshold of 16 times the noise estimate is built to. With independent cells, the peak of 16,384 noise magnitudes is about 3.5 times their mean, and its eight neighbours add about 8 times the mean with a standard deviation of about 1.5. The threshold therefore lies about three standard deviations above the usual sum and is passed in a few tenths of a percent of snapshots. The residual overlap of adjacent hypotheses at a ``RATE_STEP`` of 16 and the truncation of the estimate, which lowers the threshold by up to one part in 33 at an estimate of 32, raise that rate, and the 1% is set to cover both.
+Acquisition accepts at most 1% of the snapshots that hold white noise alone, at every ``RATE_STEP`` from 1 to 65,535 and at every noise level from 5.6 LSB per component in the snapshot, where the 16-bit noise estimate is 0, up to full scale. The requirements give no figure for false acquisitions, so this is the rate that the reject rule is built to.
 
-The mean energy of white noise of s LSB per component is s^2/64, so it reaches the reset ``THRESHOLD`` of the energy detector at about 1,000 LSB, where the estimate is about 57. Below an estimate of 32 the truncation can take the rate above 1%, a smaller ``RATE_STEP`` raises it too, and with an estimate of 0 every snapshot whose grid is not all zero is accepted. The Known limits of the Verification chapter give the measured figures.
+A result is accepted when its peak magnitude is greater than 5 times the mean magnitude of the grid plus 2 LSB, that is when
 
-The model's reject statistics tests hold the rule to this rate on 1,000 noise-only snapshots at 1,000 LSB and 1,000 at 560 LSB, each of which may accept 18, the count above which the rate exceeds 1% at 99% confidence. With their seeds (21 and 23) they accept 5 and 6.
+   16,384 x peak > 5 x S + 32,768
+
+where S is the 30-bit sum of the grid's 16,384 magnitudes. Otherwise it is rejected (burst status 5). The peak of 16,384 magnitudes of white noise is about 3.6 times their mean and exceeds 4.5 times it in well under 1% of snapshots, so the factor of 5 leaves margin for the steps and noise levels that no test reaches. The rule reads the peak alone, because the distribution of one cell does not depend on how far adjacent hypotheses overlap. Adjacent rows of the grid are strongly correlated at a ``RATE_STEP`` near 0 or 65,536, and at steps near a fraction of 65,536 with a small denominator (21,845 and 13,107, for example), and any sum over the peak's neighbourhood rises with that correlation. The rule uses S in full, so it holds where the estimate truncates to 0. The offset of 2 LSB covers noise below about 50 LSB, where the magnitudes are small integers and the ratio of the peak to the mean is coarse.
+
+A ``RATE_STEP`` of 0 gives every hypothesis the rate 0, so the 32 rows are equal, a peak is reported at hypothesis 0, and only an unchirped burst is found at its bin. The rule applies unchanged, and a noise-only peak is then the largest of 512 cells, which passes the rule less often.
+
+Release 1.3 rejected a result when the sum of the peak's 3x3 neighbourhood was at most 16 times the noise estimate. That rule held 1% only at a ``RATE_STEP`` of 16 and an estimate of 32 or more. Release 1.4 replaces it, and no register or record field changes with it (Interface). The reject bit at the reset settings can therefore differ from release 1.3's for a peak that lies between the two thresholds.
+
+Detection
+~~~~~~~~~
+
+At the reset ``RATE_STEP`` of 16 and with noise of 1,000 LSB per component, a burst on the grid of bins and hypotheses must be found at its own bin and hypothesis and accepted in 40 of 40 snapshots from an amplitude of 800 LSB or less. The Verification chapter gives the measured figure at each ``RATE_STEP`` of the statistics grid.
 
 Clock trees and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~
