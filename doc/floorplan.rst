@@ -337,3 +337,36 @@ Timing is repaired at both corners three times: after the clock tree with placem
 The ECO round (``flow/eco.tcl``, ``make eco``) times both modes in one session. ``test_mode`` and ``scan_en`` are left free and ``scan_clk`` is added at its port, so that each tree carries its functional clock and ``scan_clk``, the two sets of clocks exclude each other, and the tester's port budgets are added to the functional ones. Three settings keep the functional bounds where the functional mode puts them: ``rst_n`` is held high, as in the shift mode, since with ``test_mode`` free it would reach every reset tree under the 4.0 ns bound of its way to the reset synchronizers; ``sync_n`` keeps its own bound and no tester budget; and the functional clocks time no setup at the scan data pins, so that a lane tree's lockup latch is not held to the 4.0 ns crossing bound on its way into the core. Hold is repaired in both modes, among them the lanes' Gray pointers into their first synchronizer stages, which are paths of ``scan_clk`` alone in shift. The round removes the fill, repairs slew, capacitance, setup and hold, places the new and resized cells with every other cell locked, removes the wires of each net whose pins changed or moved, routes those nets again globally and in detail, repairs antennas, fills again, and writes the database from which the flow's final report and GDS stages write its layout. Repair inside the round sees the extracted parasitics of the nets that it has not touched and placement estimates on the nets that it makes, so the round's own slack figures are estimates and the sign-off run gives the measured ones. The incremental detailed router rewrites nets with the trunk's non-default rule that repair did not touch and can leave them in pieces, so after routing the round finds every such net whose shapes do not form one piece (``flow/eco_ndr.tcl``) and routes it again whole. Those nets then carry other wires than the ones that repair timed, so the round runs twice: the first in the flow variant ``eco_1`` on the routed database, the second in the variant ``eco`` on the first's layout with its sign-off extraction (eco-4 and eco-5).
 
 A mend step follows the two rounds (``make mend``, variant ``eco_mend``, whose layout is the signed-off one since release 1.3). The rounds time only the slow and fast corners, and the sign-off also holds every clock pin to 0.15 ns of slew at typical; and in signoff-13 the second round left one hold miss at fast that its own timing took as repaired (design review, C6 and C7). The step extracts the second round's layout as the sign-off does, and times it in sessions of one corner and one mode each (``flow/eco_mend_find.tcl``): at typical it names every clock buffer whose register pins exceed 0.14 ns of slew, and at fast, in each mode, every data pin under 0.01 ns of hold. On eco-13 these sessions read the sign-off's figures to the picosecond. ``flow/eco_mend.tcl`` then sizes each named buffer one step up, puts an ``sg13g2_dlygate4sd3_1`` in front of each named pin, places only those cells and routes their nets again. A resized clock buffer changes the clock tree, so ``[frozen]`` ``except`` names the buffers that the step sizes.
+
+Functional ECO
+--------------
+
+Release 1.4 changes the acquisition's reject rule (Specification, False acquisitions) and was made as a functional ECO on release 1.3's routed layout, so that the placement and routing of everything else stay as they were signed off.
+
+Start
+^^^^^
+
+The start is release 1.3's layout, eco-14, as its own commit builds it. ``make start`` takes the tree of that commit from git into ``build/start/src`` and runs its Makefile there through its views, into ``build/start/build``. Its stages are keyed by content like the top level's, so the start is built once and then only checked, and the repository holds no copy of release 1.3's RTL. The views stage also gives the start's extraction at each corner, which the patch's placement reads for the nets that the patch leaves alone. Release 1.3 therefore stays buildable for as long as release 1.4 is.
+
+Patch
+^^^^^
+
+``make patch`` synthesizes the new RTL with the flow's own synthesis (``files.synth``) and works on the start by query, not by instance lists:
+
+1. ``flow/eco_func_cone.tcl`` walks back from the data pin of each changed register, ``u_acq/result_reject``, through the new netlist's gates to the registers, memories and ports that feed it. It writes the cone's cells, each pin named either by a net of the cone or by the register, memory or port that drives it from outside.
+2. ``flow/eco_func_patch.tcl`` removes from the start every scan flop that the new netlist no longer has. The neighbourhood sum's registers and the upper halves of the two tile read registers go this way. The scan input net of each removed flop takes over every load of its output, so the chain runs on through the gap. The cone goes in as new cells (``eco_func_*``, unplaced) that connect to the start's registers by name, the changed register's data pin moves to the cone's output, and every gate that no longer has a load is swept, with any antenna diode on its output. The script writes the nets whose pins changed and traces the scan chains as they now run.
+3. The sign-off equivalence check compares the patched netlist with the new synthesis before anything is placed, and the stage stops unless it passes.
+
+No register is added, so the scan chains only lose flops.
+
+Placement and routing
+^^^^^^^^^^^^^^^^^^^^^
+
+``make func_place`` (``flow/eco_func_place.tcl``) puts each new cell at the mean of the placed pins on its nets, in rounds so that cells between new cells follow them, and legalizes the new cells with every start cell locked. Both modes are then timed as in the ECO rounds (``flow/eco_modes.tcl``), with the start's extraction on every net it has and placement estimates on the new nets. Slew, capacitance, fanout and hold (0.05 ns of margin) are repaired with every start cell and every untouched net held by ``set_dont_touch``, so repair works on the new and changed nets only. The step reports the paths through the new cells, and routing goes ahead only when both setup and hold hold there.
+
+``make func_route`` (``flow/eco_func_route.tcl``) removes the wires of every net whose pins changed, of the new nets and of the nets of repair's cells, routes them again globally and in detail, repairs antennas, routes the lane diodes back into their lanes and mends non-default-rule nets left in pieces as the ECO rounds do, and fills again. The flow's final report and GDS stages then write the layout of the variant ``eco_func``, which is the signed-off one.
+
+Sign-off
+^^^^^^^^
+
+``files.synth`` is the new RTL's synthesis, so ``equiv`` proves the ECO netlist against it and ``rtl`` against the RTL. ``[frozen]`` takes eco-14 as its start and keeps ports, placement, clock tree, pins, pin order and outline, and its ``except`` names only the flops that the patch removes, which are sinks of the clock tree and start cells.

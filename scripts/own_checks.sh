@@ -4,7 +4,7 @@
 set -u
 cd "$(dirname "$0")/.."
 build=$(cd "${1:-build}" && pwd)
-results=$build/orfs/results/ihp-sg13g2/brx/eco_mend
+results=$build/orfs/results/ihp-sg13g2/brx/eco_func
 odb=$results/6_final.odb
 netlist=$results/6_final.v
 parasitics=$build/views_parasitics/parasitics
