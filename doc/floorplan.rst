@@ -341,32 +341,32 @@ A mend step follows the two rounds (``make mend``, variant ``eco_mend``, whose l
 Functional ECO
 --------------
 
-Release 1.4 changes the acquisition's reject rule (Specification, False acquisitions) and was made as a functional ECO on release 1.3's routed layout, so that the placement and routing of everything else stay as they were signed off.
+Release 1.4 changes the acquisition's reject rule (Specification, False acquisitions) as a functional ECO on release 1.3's routed layout, so that the placement and routing of everything else stay as they were signed off.
 
-Start
-^^^^^
+Start and sources
+^^^^^^^^^^^^^^^^^
 
-The start is release 1.3's layout, eco-14, as its own commit builds it. ``make start`` takes the tree of that commit from git into ``build/start/src`` and runs its Makefile there through its views, into ``build/start/build``. Its stages are keyed by content like the top level's, so the start is built once and then only checked, and the repository holds no copy of release 1.3's RTL. The views stage also gives the start's extraction at each corner, which the patch's placement reads for the nets that the patch leaves alone. Release 1.3 therefore stays buildable for as long as release 1.4 is.
+The RTL, tests and scripts in the tree are release 1.3's and stay as they are, so ``make mend`` rebuilds its layout, eco-14, and ``make views`` its views and the sign-off extraction of eco-14 at each corner. The change to the RTL, the model and the tests is kept as a patch, ``eco/acq_reject.patch``. ``make eco_src`` copies the tracked sources into ``build/eco/src``, applies the patch there and writes the copy's bench cases with its own model, and ``eco/design.json`` describes that copy. ``make eco_synth`` synthesizes the copy's RTL with the flow's own synthesis in the flow variant ``eco_synth``. ``signoff/brx_eco.toml`` signs off release 1.4 with the same limits as ``signoff/brx.toml``, a ``[frozen]`` table against eco-14 and goals of its own.
 
 Patch
 ^^^^^
 
-``make patch`` synthesizes the new RTL with the flow's own synthesis (``files.synth``) and works on the start by query, not by instance lists:
+``make patch`` works on eco-14 by query, not by instance lists:
 
 1. ``flow/eco_func_cone.tcl`` walks back from the data pin of each changed register, ``u_acq/result_reject``, through the new netlist's gates to the registers, memories and ports that feed it. It writes the cone's cells, each pin named either by a net of the cone or by the register, memory or port that drives it from outside.
-2. ``flow/eco_func_patch.tcl`` removes from the start every scan flop that the new netlist no longer has. The neighbourhood sum's registers and the upper halves of the two tile read registers go this way. The scan input net of each removed flop takes over every load of its output, so the chain runs on through the gap. The cone goes in as new cells (``eco_func_*``, unplaced) that connect to the start's registers by name, the changed register's data pin moves to the cone's output, and every gate that no longer has a load is swept, with any antenna diode on its output. The script writes the nets whose pins changed and traces the scan chains as they now run.
+2. ``flow/eco_func_patch.tcl`` removes any scan flop that the new netlist no longer has, closing its scan hop, puts the cone in as new cells (``eco_func_*``, unplaced) that connect to the start's registers by name, moves the changed register's data pin to the cone's output and sweeps every gate that no longer has a load, starting from the nets that lost pins. The script writes the nets whose pins changed, the start cells that it removed and the scan chains traced as they now run.
 3. The sign-off equivalence check compares the patched netlist with the new synthesis before anything is placed, and the stage stops unless it passes.
 
-No register is added, so the scan chains only lose flops.
+For the reject rule the cone is 525 cells, no register is added or removed, so the scan chains and the clock tree's sinks are unchanged, and the sweep removes the 60 gates of release 1.3's comparison. The patch changes the pins of 104 nets.
 
 Placement and routing
 ^^^^^^^^^^^^^^^^^^^^^
 
-``make func_place`` (``flow/eco_func_place.tcl``) puts each new cell at the mean of the placed pins on its nets, in rounds so that cells between new cells follow them, and legalizes the new cells with every start cell locked. Both modes are then timed as in the ECO rounds (``flow/eco_modes.tcl``), with the start's extraction on every net it has and placement estimates on the new nets. Slew, capacitance, fanout and hold (0.05 ns of margin) are repaired with every start cell and every untouched net held by ``set_dont_touch``, so repair works on the new and changed nets only. The step reports the paths through the new cells, and routing goes ahead only when both setup and hold hold there.
+``make func_place`` (``flow/eco_func_place.tcl``) puts each new cell at the mean of the placed pins on its nets, in rounds so that cells between new cells follow them, and legalizes the new cells with every start cell locked. Both modes are then timed as in the ECO rounds (``flow/eco_modes.tcl``), with the start's extraction on every net that the patch left alone and placement estimates on the new and changed nets (``scripts/spef_drop_nets.py`` takes the changed nets out of the extraction). Slew, capacitance, fanout and hold (0.05 ns of margin) are repaired with every start cell and every other net marked do-not-touch, so repair works on the new and changed nets only. The extraction is read again after repair, because repair estimates every net (Design review, C7), and the step reports the paths through the new cells and the scan hops whose nets changed. Routing goes ahead only when setup and hold are not negative anywhere in either mode.
 
-``make func_route`` (``flow/eco_func_route.tcl``) removes the wires of every net whose pins changed, of the new nets and of the nets of repair's cells, routes them again globally and in detail, repairs antennas, routes the lane diodes back into their lanes and mends non-default-rule nets left in pieces as the ECO rounds do, and fills again. The flow's final report and GDS stages then write the layout of the variant ``eco_func``, which is the signed-off one.
+``make func_route`` (``flow/eco_func_route.tcl``) routes the changed and new nets again, globally and in detail, and keeps every other wire. The incremental global router routes a net only if the net existed when its session began or was made in it, and takes it as changed only when a pin is connected in that session, so the script makes each unrouted net again under its own name and connects one pin of each other changed net again. It then repairs antennas, routes the lane diodes back into their lanes, mends non-default-rule nets left in pieces as the ECO rounds do, routes any net still without a wire in another round, and fills again. The flow's final report and GDS stages write the layout of the variant ``eco_func``, and ``make eco_views`` writes its views into ``build/eco_views``, committed as ``eco/views/``.
 
 Sign-off
 ^^^^^^^^
 
-``files.synth`` is the new RTL's synthesis, so ``equiv`` proves the ECO netlist against it and ``rtl`` against the RTL. ``[frozen]`` takes eco-14 as its start and keeps ports, placement, clock tree, pins, pin order and outline, and its ``except`` names only the flops that the patch removes, which are sinks of the clock tree and start cells.
+``files.synth`` is the copy's synthesis, so ``equiv`` proves the ECO netlist against it and ``rtl`` against the copy's RTL. ``[frozen]`` (``signoff/brx_eco.frozen.toml``, written by ``scripts/frozen_except.py`` from the patch's list of removed cells) keeps ports, placement, clock tree, pins, pin order and outline against eco-14, and its ``except`` names the removed gates. Since that list comes from the sweep itself, the placement item shows only that no other start cell moved or went; that the sweep removed nothing live rests on ``equiv`` in functional mode and on the scan shift check. The goals are the clock network's power and setup at slow no lower than release 1.3's +0.061 ns. ``make signoff`` runs ``signoff/brx_eco.toml`` with the project's own checks on the ``eco_func`` layout, and ``make signoff_start`` signs off release 1.3.

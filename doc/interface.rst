@@ -204,7 +204,7 @@ A dump record carries two entries a word, the lower address in bits 63 to 32. An
      - Discarded, no demodulator context free
    * - Burst report
      - 5
-     - Rejected by acquisition, the peak is too weak against the noise (Specification, False acquisitions)
+     - Rejected by acquisition, neither the peak nor its neighbourhood is strong enough against the noise (Specification, False acquisitions)
    * - Lane event
      - 1
      - Lanes aligned

@@ -167,20 +167,24 @@ False acquisitions
 
 Acquisition accepts at most 1% of the snapshots that hold white noise alone, at every ``RATE_STEP`` from 1 to 65,535 and at every noise level from 5.6 LSB per component in the snapshot, where the 16-bit noise estimate is 0, up to full scale. The requirements give no figure for false acquisitions, so this is the rate that the reject rule is built to.
 
-A result is accepted when its peak magnitude is greater than 5 times the mean magnitude of the grid plus 2 LSB, that is when
+With S the 30-bit sum of the grid's 16,384 magnitudes, a result is accepted when
 
-   16,384 x peak > 5 x S + 32,768
+   16,384 x peak > 5 x S + 32,768, or
 
-where S is the 30-bit sum of the grid's 16,384 magnitudes. Otherwise it is rejected (burst status 5). The peak of 16,384 magnitudes of white noise is about 3.6 times their mean and exceeds 4.5 times it in well under 1% of snapshots, so the factor of 5 leaves margin for the steps and noise levels that no test reaches. The rule reads the peak alone, because the distribution of one cell does not depend on how far adjacent hypotheses overlap. Adjacent rows of the grid are strongly correlated at a ``RATE_STEP`` near 0 or 65,536, and at steps near a fraction of 65,536 with a small denominator (21,845 and 13,107, for example), and any sum over the peak's neighbourhood rises with that correlation. The rule uses S in full, so it holds where the estimate truncates to 0. The offset of 2 LSB covers noise below about 50 LSB, where the magnitudes are small integers and the ratio of the peak to the mean is coarse.
+   4,096 x neighbourhood > 5 x S + 16,384
 
-A ``RATE_STEP`` of 0 gives every hypothesis the rate 0, so the 32 rows are equal, a peak is reported at hypothesis 0, and only an unchirped burst is found at its bin. The rule applies unchanged, and a noise-only peak is then the largest of 512 cells, which passes the rule less often.
+that is, when the peak exceeds 5 times the mean magnitude plus 2 LSB, or the sum of its 3x3 neighbourhood exceeds 20 times the mean plus 4 LSB. Otherwise it is rejected (burst status 5).
 
-Release 1.3 rejected a result when the sum of the peak's 3x3 neighbourhood was at most 16 times the noise estimate. That rule held 1% only at a ``RATE_STEP`` of 16 and an estimate of 32 or more. Release 1.4 replaces it, and no register or record field changes with it (Interface). The reject bit at the reset settings can therefore differ from release 1.3's for a peak that lies between the two thresholds.
+The peak of 16,384 magnitudes of white noise is about 3.6 times their mean, and the distribution of one cell does not depend on how far adjacent hypotheses overlap, so the peak term holds at every ``RATE_STEP``. The neighbourhood term catches a burst whose rate or frequency lies between grid points, whose energy is spread over adjacent cells. Adjacent rows of the grid are correlated at a ``RATE_STEP`` near 0 or 65,536, and at steps near a fraction of 65,536 with a small denominator (21,845 and 13,107, for example), and a noise-only neighbourhood sum rises with that correlation. Its factor of 20 is set for the most correlated steps (1 and 65,535), and the Verification chapter gives the measured rates. Both terms use S in full, so the rule holds where the estimate truncates to 0, and the offsets of 2 and 4 LSB cover noise below about 50 LSB, where the magnitudes are small integers.
+
+A ``RATE_STEP`` of 0 gives every hypothesis the rate 0, so the 32 rows are equal, a peak is reported at hypothesis 0, and only an unchirped burst is found at its bin. The rule applies unchanged.
+
+Release 1.3 rejected a result when the neighbourhood sum was at most 16 times the truncated estimate. That held 1% only at a ``RATE_STEP`` of 16 and an estimate of 32 or more. Release 1.4 replaces it, and no register or record field changes with it (Interface). The reject bit can therefore differ from release 1.3's for a grid whose peak or neighbourhood lies between the two thresholds.
 
 Detection
 ~~~~~~~~~
 
-At the reset ``RATE_STEP`` of 16 and with noise of 1,000 LSB per component, a burst on the grid of bins and hypotheses must be found at its own bin and hypothesis and accepted in 40 of 40 snapshots from an amplitude of 800 LSB or less. The Verification chapter gives the measured figure at each ``RATE_STEP`` of the statistics grid.
+At the reset ``RATE_STEP`` of 16 and with noise of 1,000 LSB per component, a burst on the grid of bins and hypotheses must be found at its own bin and hypothesis and accepted in 40 of 40 snapshots from an amplitude of 800 LSB or less. The Verification chapter gives the measured figure at each ``RATE_STEP`` of the statistics grid, and figures for bursts that lie half a rate step or half a bin off the grid, which this target does not cover.
 
 Clock trees and crossings
 ~~~~~~~~~~~~~~~~~~~~~~~~~

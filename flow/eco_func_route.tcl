@@ -23,13 +23,31 @@ foreach net [$block getNets] {
 set touched [lsort -unique $touched]
 
 # The incremental router takes a net as changed only when one of its pins is
-# connected or moved in this session, so each net is marked by connecting
-# one of its pins again.
+# connected or moved in this session, and it routes a net only if the net was
+# there when the session began or was made within it. A net that an earlier
+# step made is therefore made again here under its own name, and every other
+# net is marked by connecting one of its pins again.
 log_cmd global_route -start_incremental
 set destroyed 0
 foreach name $touched {
   set net [$block findNet $name]
   if {$net eq "NULL"} continue
+  if {[$net getWire] eq "NULL"} {
+    set iterms [$net getITerms]
+    set bterms [$net getBTerms]
+    $net rename "${name}_old"
+    set fresh [odb::dbNet_create $block $name]
+    foreach iterm $iterms {
+      $iterm disconnect
+      $iterm connect $fresh
+    }
+    foreach bterm $bterms {
+      $bterm disconnect
+      $bterm connect $fresh
+    }
+    odb::dbNet_destroy $net
+    continue
+  }
   set iterm [lindex [$net getITerms] 0]
   if {$iterm ne ""} {
     $iterm disconnect
@@ -72,8 +90,33 @@ for {set round 0} {1} {incr round} {
   log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 30
   log_cmd detailed_route {*}$arguments
 }
+# nets that the incremental router left without a wire get another round
+proc ::route_open_nets {block} {
+  set open {}
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL"} continue
+    if {[llength [$net getITerms]] + [llength [$net getBTerms]] > 1} { lappend open $net }
+  }
+  return $open
+}
+for {set round 0} {$round < 3} {incr round} {
+  set open [::route_open_nets $block]
+  puts "route: round $round: [llength $open] nets without a wire [lrange [lmap net $open {$net getName}] 0 19]"
+  if {![llength $open]} break
+  log_cmd global_route -start_incremental
+  foreach net $open {
+    set iterm [lindex [$net getITerms] 0]
+    $iterm disconnect
+    $iterm connect $net
+  }
+  log_cmd global_route -end_incremental -allow_congestion -congestion_iterations 30
+  log_cmd detailed_route {*}$arguments
+}
 check_antennas -report_file $::env(REPORTS_DIR)/6_func_antennas.log
-if {![design_is_routed]} { error "route: the design has unrouted nets" }
+if {![design_is_routed]} {
+  orfs_write_db $::env(RESULTS_DIR)/6_func_unrouted.odb
+  error "route: the design has unrouted nets"
+}
 
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect

@@ -31,9 +31,8 @@ module brx_acq #(
   logic [8:0]  peak_bin;
   logic [4:0]  peak_hypothesis;
   logic [15:0] peak_magnitude;
-  logic [29:0] noise_sum;
+  logic [19:0] peak_neighbourhood;
   logic [15:0] noise;
-  logic [32:0] reject_level;
   logic        busy;
   logic        finish;
 
@@ -53,11 +52,6 @@ module brx_acq #(
   assign pick_b = eligible[1] && (!eligible[0] || tag_difference[31]);
   assign start = frame_tick && !engaged && (eligible != 2'b00);
   assign deliver = frame_tick && engaged && (tick_count == 6'(RESULT_FRAMES - 1));
-
-  // noise estimate and reject rule (Acquisition, Noise and reject): the result
-  // is rejected when 16,384 x peak <= 5 x (sum of the grid's magnitudes) + 2 x 16,384
-  assign noise = noise_sum[29:14];
-  assign reject_level = 33'(noise_sum) * 33'd5 + 33'd32768;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -93,7 +87,7 @@ module brx_acq #(
         result_hypothesis <= peak_hypothesis;
         result_peak <= peak_magnitude;
         result_noise <= noise;
-        result_reject <= ({3'b000, peak_magnitude, 14'd0} <= reject_level);
+        result_reject <= (peak_neighbourhood <= {noise, 4'd0});
       end else if (engaged && frame_tick) begin
         tick_count <= tick_count + 6'd1;
       end
@@ -254,7 +248,8 @@ module brx_acq #(
     .peak_bin           (peak_bin),
     .peak_hypothesis    (peak_hypothesis),
     .peak_magnitude     (peak_magnitude),
-    .noise_sum          (noise_sum)
+    .peak_neighbourhood (peak_neighbourhood),
+    .noise              (noise)
   );
 
 endmodule

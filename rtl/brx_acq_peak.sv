@@ -14,7 +14,8 @@ module brx_acq_peak #(
   output logic [8:0]             peak_bin,
   output logic [4:0]             peak_hypothesis,
   output logic [15:0]            peak_magnitude,
-  output logic [29:0]            noise_sum
+  output logic [19:0]            peak_neighbourhood,
+  output logic [15:0]            noise
 );
 
   // stream control, one entry per cycle after the read request
@@ -56,6 +57,7 @@ module brx_acq_peak #(
   logic        tile_write [2];
   logic [31:0] tile_write_data;
   logic [31:0] tile_read_data [2];
+  logic [15:0] older;
   logic [15:0] middle;
   logic [15:0] newest;
 
@@ -115,29 +117,39 @@ module brx_acq_peak #(
     magnitude <= 16'(high + 17'(low_times_three[18:3]));
   end
 
-  // rows h-2 and h-1 from the tile, row h from the stream; rows outside the
-  // grid are zero. The candidate is the middle row's magnitude.
+  // column of rows h-2, h-1 and h; rows outside the grid are zero
+  logic [17:0] column_sum;
   logic [15:0] window_middle [2];
+  logic [17:0] window_sum [3];
   logic [8:0]  candidate_bin;
+  logic [19:0] neighbourhood;
+  logic [29:0] noise_sum;
   logic        best_valid;
 
+  assign older = (row_delay[5] == 6'd0) ? 16'd0 : tile_word[31:16];
   assign middle = (row_delay[5] == 6'd0) ? 16'd0 : tile_word[15:0];
   assign newest = row_delay[5][5] ? 16'd0 : magnitude;
+  assign column_sum = 18'(older) + 18'(middle) + 18'(newest);
 
   always_ff @(posedge clk) begin
     window_middle[0] <= middle;
     window_middle[1] <= window_middle[0];
+    window_sum[0] <= column_sum;
+    window_sum[1] <= window_sum[0];
+    window_sum[2] <= window_sum[1];
     candidate_bin <= bin_delay[6];
   end
 
-  // running maximum, strictly greater replaces; the noise sum adds every
-  // magnitude of the grid
+  assign neighbourhood = 20'(window_sum[0]) + 20'(window_sum[1]) + 20'(window_sum[2]);
+
+  // running maximum, strictly greater replaces
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       best_valid <= 1'b0;
       peak_bin <= 9'd0;
       peak_hypothesis <= 5'd0;
       peak_magnitude <= 16'd0;
+      peak_neighbourhood <= 20'd0;
       noise_sum <= 30'd0;
     end else if (start) begin
       best_valid <= 1'b0;
@@ -148,9 +160,12 @@ module brx_acq_peak #(
         peak_bin <= candidate_bin;
         peak_hypothesis <= 5'(row_delay[6] - 6'd1);
         peak_magnitude <= window_middle[1];
+        peak_neighbourhood <= neighbourhood;
       end
       if (write_delay[5]) noise_sum <= noise_sum + 30'(newest);
     end
   end
+
+  assign noise = noise_sum[29:14];
 
 endmodule

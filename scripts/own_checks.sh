@@ -1,14 +1,15 @@
 #!/bin/sh
 # The project's own checks on the signed-off layout, one result line each.
-# usage: sh scripts/own_checks.sh [BUILD]
+# usage: sh scripts/own_checks.sh [BUILD [VARIANT [PARASITICS]]]
 set -u
 cd "$(dirname "$0")/.."
 build=$(cd "${1:-build}" && pwd)
-results=$build/orfs/results/ihp-sg13g2/brx/eco_func
+variant=${2:-eco_mend}
+results=$build/orfs/results/ihp-sg13g2/brx/$variant
 odb=$results/6_final.odb
 netlist=$results/6_final.v
-parasitics=$build/views_parasitics/parasitics
-logs=$build/own_checks
+parasitics=${3:-$build/views_parasitics/parasitics}
+logs=$build/own_checks_$variant
 rm -rf "$logs"
 mkdir -p "$logs"
 failures=0

@@ -1,17 +1,27 @@
-include = ["signoff/brx.limits.toml", "signoff/brx.power.toml", "signoff/brx.frozen.toml"]
+include = ["signoff/brx.limits.toml", "signoff/brx.power.toml"]
 design = "design.json"
 # the block is large for the decks and the gate-level runs
 patience = 4
 
 [vars]
-# the layout signed off is the functional ECO's on release 1.3's layout; "base" holds the new RTL's
-# synthesis
-variant = "eco_func"
+# the layout signed off is the mend step's, after the two ECO rounds; "base" is the routed database
+# before it, whose extraction the ECO round reads
+variant = "eco_mend"
 
 [files]
 synth = "build/orfs/results/ihp-sg13g2/brx/base/1_2_yosys.v"
 odb = "build/orfs/results/ihp-sg13g2/brx/$variant/6_final.odb"
 gds = "build/orfs/results/ihp-sg13g2/brx/$variant/6_final.gds"
+
+# the ECO round on the routed database changes sizes and buffers only
+[frozen]
+start = "build/orfs/results/ihp-sg13g2/brx/base/6_final.odb"
+keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
+# the mend step (flow/eco_mend.tcl) sizes up the leaf buffers whose clock
+# pins exceed 0.14 ns of slew at typical on the second round's layout; a
+# change of any flow input can change which, and this check then names them
+except = ["clkbuf_leaf_37_core_tap_9_net", "clkbuf_leaf_42_core_tap_9_net", "clkbuf_leaf_49_core_tap_10_net", "clkbuf_leaf_49_core_tap_9_net"]
+reason = "the ECO rounds repair slew, capacitance, setup and hold by sizing and buffering, on the routed database, and the mend step sizes up the four leaf buffers that the typical corner's clock slew limit needs, on the leaves of core_tap_9 and core_tap_10 whose clusters reach a lockup latch about 200 um away"
 
 # the clock network's power, Specification, Power
 [[goal]]
@@ -102,24 +112,19 @@ name = "*"
 driver = "sg13g2_buf_4"
 load_ff = 20
 
-# the [frozen] table of the functional ECO, written by 'make patch'
-[[rebuilt]]
-committed = "signoff/brx.frozen.toml"
-built = "build/orfs/results/ihp-sg13g2/brx/eco_func_patch/brx.frozen.toml"
-
 # hand-over views, written by 'make views'
 [[rebuilt]]
 committed = "views/brx.lef"
-built = "build/orfs/results/ihp-sg13g2/brx/$variant/brx.lef"
+built = "build/orfs/results/ihp-sg13g2/brx/eco_mend/brx.lef"
 
 [[rebuilt]]
 committed = "views/brx_slow.lib"
-built = "build/orfs/results/ihp-sg13g2/brx/$variant/brx_slow.lib"
+built = "build/orfs/results/ihp-sg13g2/brx/eco_mend/brx_slow.lib"
 
 [[rebuilt]]
 committed = "views/brx_fast.lib"
-built = "build/orfs/results/ihp-sg13g2/brx/$variant/brx_fast.lib"
+built = "build/orfs/results/ihp-sg13g2/brx/eco_mend/brx_fast.lib"
 
 [[rebuilt]]
 committed = "views/brx_pins.csv"
-built = "build/orfs/results/ihp-sg13g2/brx/$variant/brx_pins.csv"
+built = "build/orfs/results/ihp-sg13g2/brx/eco_mend/brx_pins.csv"

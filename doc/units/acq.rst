@@ -70,7 +70,7 @@ Ports
    * - ``result_reject``
      - 1
      - out
-     - The peak is too weak against the noise
+     - Neither the peak nor its neighbourhood is strong enough against the noise
    * - ``grid_cycles_last``, ``grid_cycles_max``
      - 20, 20
      - out
@@ -215,22 +215,28 @@ with \|-32768\| = 32768. It is an unsigned 16-bit value of at most 45,056, so no
 Magnitude tiles and peak search
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-The peak search looks at every cell (h, k) of the 32 x 512 magnitude grid and keeps the largest. Bins wrap modulo 512, and the rows above 31 and below 0 count as zero.
+The peak search looks at every cell (h, k) of the 32 x 512 magnitude grid and keeps the largest, together with the sum of its 3x3 neighbourhood. Bins wrap modulo 512, so bins 511 and 0 are neighbours. Hypotheses do not wrap, and the rows above 31 and below 0 count as zero.
 
-The rows arrive one at a time in hypothesis order. A tile word at address k holds the magnitudes of bin k of two adjacent hypotheses, the older in bits 31 to 16 and the newer in bits 15 to 0. The stream of row h reads tile (h mod 2), which holds rows h-2 and h-1, and writes tile ((h+1) mod 2) with rows h-1 and h, so the two tiles alternate at every row and each does one access per cycle. With two pipes the newer tile word of an odd row holds the two pipes' magnitudes of one bin. During the stream of row 0 the tile contents are ignored and row -1 is taken as zero.
+The rows arrive one at a time in hypothesis order. A tile word at address k holds the magnitudes of bin k of two adjacent hypotheses, the older in bits 31 to 16 and the newer in bits 15 to 0. The stream of row h reads tile (h mod 2), which holds rows h-2 and h-1, and writes tile ((h+1) mod 2) with rows h-1 and h, so the two tiles alternate at every row and each does one access per cycle. With two pipes the newer tile word of an odd row holds the two pipes' magnitudes of one bin. During the stream of row 0 the tile contents are ignored and rows -2 and -1 are taken as zero.
 
-A row stream has 514 steps. Step t reads bin k = (t - 1) mod 512 from the pipe's work RAM at the address of bin k, so the bins run 511, 0, 1, ..., 511, 0. The older tile is read at bin k three cycles later, so that its word arrives together with the magnitude. Steps 1 to 512 write the newer tile and add the magnitude to the noise sum. From step 2 on, the candidate is bin k-1 of row h-1, taken from the tile's newer half two steps after it was read. The stream of row 0 has no candidates, and the flush stream, which reads tile 0, evaluates row 31.
+A row stream has 514 steps. Step t reads bin k = (t - 1) mod 512 from the pipe's work RAM at the address of bin k, so the bins run 511, 0, 1, ..., 511, 0. The older tile is read at bin k three cycles later, so that its word arrives together with the magnitude. Steps 1 to 512 write the newer tile and add the magnitude to the noise sum. A shift register holds the columns of three consecutive steps, each column with rows h-2, h-1 and h, and from step 2 on the middle column is bin k-1 of row h-1, the candidate. The candidate's neighbourhood sum is the sum of the nine values. The stream of row 0 has no candidates, and the flush stream, which reads tile 0 and takes row 32 as zero, evaluates row 31.
 
-The candidates are thus evaluated in the order of hypothesis, then bin. A candidate replaces the kept peak when it is the first of the grid or its magnitude is strictly greater, so of equal magnitudes the lowest hypothesis wins and then the lowest bin.
-
-The older half of each tile word (row h-2) is written and read but no longer used. Up to release 1.3 the search also formed the sum of the candidate's 3x3 neighbourhood from it, for the reject rule that release 1.4 replaced. The tiles and their word layout are kept as they were, because release 1.4 was made as a functional ECO on release 1.3's layout.
+The candidates are thus evaluated in the order of hypothesis, then bin. A candidate replaces the kept peak when it is the first of the grid or its magnitude is strictly greater, so of equal magnitudes the lowest hypothesis wins and then the lowest bin. The peak at hypothesis 0, at hypothesis 31 and on either side of a tile change is found with the same rule, because every row's neighbours are both in the column that the search holds.
 
 Noise and reject
 ^^^^^^^^^^^^^^^^
 
 The noise sum S is the sum of all 16,384 magnitudes of the grid, 30 bits wide. The noise estimate ``result_noise`` is S shifted right by 14 bits, the mean magnitude truncated to 16 bits. The mean includes the burst's own energy in every row, so a strong burst raises it.
 
-The result is rejected when 16,384 x ``result_peak`` <= 5 x S + 32,768, that is when the peak is at most 5 times the mean magnitude plus 2 LSB. The comparison is exact and 33 bits wide, and it is made from S, not from the truncated estimate. The specification's Budgets section gives the rule's reasons and the false-acquisition rate, and the Verification chapter gives the measured rates and detection figures. A rejected result is still delivered and reported with burst status 5.
+A result is accepted when either of two comparisons with S holds:
+
+   16,384 x peak > 5 x S + 32,768
+
+   4,096 x neighbourhood > 5 x S + 16,384
+
+that is, when the peak exceeds 5 times the mean magnitude plus 2 LSB, or the neighbourhood sum of the peak exceeds 20 times the mean plus 4 LSB. Otherwise it is rejected. Both comparisons are exact and 33 bits wide, and they share the sum 5 x S. They are made from S, not from the truncated estimate. The specification's Budgets section gives the rule's reasons and the false-acquisition rate, and the Verification chapter gives the measured rates and detection figures. A rejected result is still delivered and reported with burst status 5.
+
+Release 1.3 rejected a result when the neighbourhood sum was at most 16 times the truncated estimate. With a small ``RATE_STEP`` the adjacent hypotheses are correlated and noise alone passed that rule too often, and with an estimate of 0 every grid that was not all zero passed it.
 
 Memories
 ^^^^^^^^

@@ -3,11 +3,7 @@ import numpy as np
 HYPOTHESES = 32
 POINTS = 512
 QUARTER = 128
-# reject rule (Acquisition, Noise and reject): a result is rejected when
-# 16,384 x peak <= REJECT_FACTOR x (sum of the grid's magnitudes) + REJECT_OFFSET x 16,384,
-# that is when the peak is at most REJECT_FACTOR times the mean magnitude plus REJECT_OFFSET
-REJECT_FACTOR = 5
-REJECT_OFFSET = 2
+REJECT_FACTOR = 16
 CYCLE_LIMIT = 1 << 20
 
 # pipeline latencies of the RTL, read request to write request
@@ -132,14 +128,18 @@ def magnitudes(snapshot_i, snapshot_q, rate_step):
 
 def peak_search(grid):
     grid = np.asarray(grid, dtype=np.int64)
+    padded = np.zeros((HYPOTHESES + 2, POINTS), dtype=np.int64)
+    padded[1:-1] = grid
+    rows = padded[:-2] + padded[1:-1] + padded[2:]
+    neighbourhood = rows + np.roll(rows, 1, axis=1) + np.roll(rows, -1, axis=1)
+
     # argmax keeps the first maximum in hypothesis, then bin order
     best = int(np.argmax(grid))
     hypothesis, bin_index = divmod(best, POINTS)
-    peak = int(grid[hypothesis, bin_index])
-    noise_sum = int(grid.sum())
-    reject = (peak << 14) <= REJECT_FACTOR * noise_sum + (REJECT_OFFSET << 14)
-    return dict(bin=bin_index, hypothesis=hypothesis, peak=peak, noise=noise_sum >> 14,
-                noise_sum=noise_sum, reject=reject)
+    noise = int(grid.sum()) >> 14
+    total = int(neighbourhood[hypothesis, bin_index])
+    return dict(bin=bin_index, hypothesis=hypothesis, peak=int(grid[hypothesis, bin_index]),
+                noise=noise, neighbourhood=total, reject=total <= REJECT_FACTOR * noise)
 
 
 def acquire(snapshot_i, snapshot_q, rate_step, pipes=2):
