@@ -281,3 +281,78 @@ The sized clock network of release 1.3 (Floorplan, Clock cells and power) change
      - serious
      - The mend step times hold at fast in each mode in a session of its own, as the sign-off does, and puts an ``sg13g2_dlygate4sd3_1`` in front of every data pin under 0.01 ns: on eco-13 it reads -0.0129 ns at ``A_DIN[52]``, the sign-off's figure, and names that pin alone. Cause, found by probe-1 on the round's own input: ``repair_timing`` worked on the net of ``A_DIN[52]`` and kept no change on it, but left it with a placement estimate of its wire (0.0435 pF against 0.0192 pF extracted). The slower data edge raised the launch's clock-to-output and lowered the macro's slew-dependent hold requirement, so the round read +0.10 ns; read again, the extraction gives -0.0128 ns. Reading the extraction again after repair for the nets that repair did not change, and repairing what then fails, would remove the cause inside the round; it changes the layout and is left to the next change, and until then the mend step and the sign-off catch such pins.
      - sign-off hold at fast, both modes (signoff-13 fails; signoff-14 and signoff-15 pass); probe-1
+
+Reject rule and functional ECO of release 1.4
+---------------------------------------------
+
+The new reject rule (Specification, False acquisitions) and the ECO plan (Floorplan, Functional ECO) were reviewed against the requirements, the changed specification sections and the ECO scripts by working concrete cases through them in the model, the acquisition unit testbench and the scripts. The first form of the rule compared the peak alone. The review found the faults below, and the rule and the plan were changed before the signed-off run. Cases that it tried and found sound: a ``RATE_STEP`` write in the cycle a grid starts (the old value is used, and a write inside the grid has no effect), a core reset in the middle of a grid (the noise sum, peak and ``result_reject`` clear and no result is delivered), all-zero and single-cell grids, the widths of the comparisons, strong and clipped bursts, and no register added by the patch.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - R1
+     - The requirements ask that an ECO leave the frozen design's RTL and scripts as they are and keep the RTL and test change as a patch applied to a copy, with its own sign-off configuration. The first plan changed ``rtl/`` in place and built release 1.3 from its commit with ``git archive``, which fails in a checkout without that commit (``fatal: not a tree object``).
+     - serious
+     - ``rtl/``, the model, tests and flow stay release 1.3's, and ``make mend`` rebuilds eco-14. The change is ``eco/acq_reject.patch``, applied by ``make eco_src`` to ``build/eco/src``, and ``signoff/brx_eco.toml`` signs off release 1.4.
+     - ``make eco_src`` and the release 1.4 bench in CI; eco-15's sign-off
+   * - R2
+     - Noise-only grid clipped to full scale at ``RATE_STEP`` 65,535 (unit grid ``noise_clipped``): the RTL's noise estimate is 1,567 and the model's 1,566. The radix-4 butterfly of ``brx_acq_pipe`` forms (y + 2) >> 2 in 18 bits, so a sum of 131,070 or 131,071 wraps to -32,768 where the Acquisition chapter (FFT) gives +32,768. The fault dates from release 1.0.
+     - serious
+     - None in this ECO: the fix is one bit more in both pipes' butterflies, outside the reject cone, and is left to the next RTL change. Only a snapshot near full scale with opposite signs in both pairs of a butterfly shows it.
+     - acquisition unit test, grid ``noise_clipped``, which fails and is listed (Verification, Known limits)
+   * - R3
+     - Mutants of the first rule's comparison (a bit of the threshold stuck, ``<`` for ``<=``, another factor) passed the bench, which has no result near the threshold.
+     - serious
+     - Unit grids next to the peak term's threshold (``reject_equal``, ``accept_by_one``, ``near_below``, ``near_above``), crafted model grids on both terms' exact boundaries, and a check that an inverted expected reject bit fails the unit run. No RTL grid lies next to the neighbourhood term's threshold, which is listed.
+     - acquisition unit test; model tests ``test_reject_boundary``, ``test_neighbourhood_boundary``
+   * - R4
+     - A new scan hop read +0.073 ns of hold at fast on a placement estimate, and the routed patch was not timed again before sign-off, while release 1.3's mend step is not run on the ECO.
+     - serious
+     - The final rule removes no flop, so no scan hop changes. The placement step reads the extraction again after repair (C7) and routes only when setup and hold hold; the routed layout is held to hold at fast in both modes by the sign-off alone.
+     - eco-15's sign-off, hold at every corner in both modes
+   * - R5
+     - The ``[frozen]`` except list is written from the patch's own removals, so its placement item cannot catch a sweep that removes a live cell.
+     - minor
+     - Stated in the floorplan document. That nothing live was removed rests on ``equiv`` in functional mode and on the scan shift check.
+     - eco-15's ``equiv``; own scan shift check
+   * - R6
+     - The floorplan document's ECO section disagreed with the scripts (the extraction of changed nets, the timing gate, the start's keying).
+     - minor
+     - Section rewritten for the final form.
+     - none needed
+   * - R7
+     - Found in the scripts while they were written: the patch gate read the run's verdict, which a partial run never passes; the sweep removed a clock padding buffer that release 1.3 already left without a load; there was no timing gate before routing; changed nets were timed on their old extraction.
+     - serious
+     - The gate reads the ``equiv`` check's status; the sweep starts from the nets that lost pins; the placement step stops on negative slack; ``scripts/spef_drop_nets.py`` takes the changed nets out of the extraction.
+     - ``make patch``, ``make func_place`` (eco-15)
+   * - R8
+     - In eco-14 the clock tap ``core_tap_15`` drives nothing, so it draws clock power without serving the function.
+     - minor
+     - Kept, since removing it changes the clock tree; left to the next change of the clock scripts with C1, C5 and C6.
+     - none
+   * - R9
+     - A burst between hypotheses: with the peak alone, half a rate step off at ``RATE_STEP`` 16 was accepted in 11 of 40 snapshots at 1,500 LSB against 40 of 40 under release 1.3's rule.
+     - serious
+     - The rule also accepts when the neighbourhood exceeds 20 times the mean plus 4 LSB. Half a step and half a bin off, it accepts 40 of 40 from 2,500 LSB, against 1,500 LSB under release 1.3's rule, which is listed.
+     - model test ``OffGrid.test_half_step_half_bin``
+   * - R10
+     - The statistics grid skipped noise of 14 to 45 LSB, where the peak exceeds 4.5 times the mean in up to 13% of snapshots and only the offset holds the rate.
+     - minor
+     - 20 LSB added to the grid.
+     - model test ``test_noise_rarely_accepted``
+   * - R11
+     - No test resets the core in the middle of a grid. The review's own simulation found the RTL sound.
+     - minor
+     - None yet; listed.
+     - none
+   * - R12
+     - A ``RATE_STEP`` write during a grid reaches the demodulators at once, so a burst acquired at one step is demodulated at the other, which the interface did not say.
+     - minor
+     - The interface document states when a write takes effect.
+     - bench run ``acq_threshold``

@@ -303,6 +303,8 @@ Registers are 32 bits wide and addressed by word. Reading an unused address retu
 
 Snapshot states in ``STATUS`` are two bits a snapshot (A in bits 9 to 8): 0 free, 1 capturing, 2 full, 3 held by a wideband capture.
 
+A write of ``RATE_STEP`` reaches acquisition at the start of its next grid, since a grid samples the step when it starts, and reaches each demodulator context at its next sample, since the dechirp reads the register at every sample. A burst acquired at one step and demodulated after the write is therefore dechirped at the new step. The reject rule reads no register.
+
 Requests that meet
 ------------------
 

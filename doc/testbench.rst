@@ -202,6 +202,8 @@ Runs
      - GMSK burst at a channel edge with ``msg_ready`` low in every second cycle, at -52 ppm, with a ``RATE_STEP`` of 5
    * - ``+case=errors``
      - Code and disparity errors, a damaged marker and a lane outage, read back from ``LANE_ERRORS0`` to ``LANE_ERRORS3`` and cleared one lane at a time, with an unknown opcode. A dump, the lane event and the interrupted burst report meet behind a message hold.
+   * - ``+case=acq_threshold``
+     - Release 1.4 only, as an extra bench (Limits). Two acquisitions at the reject rule's levels with the channel noise of the cases, where the noise estimate is 0: a weak carrier accepted just above both terms of the rule and a snapshot of noise alone rejected. Detection is enabled by command after a tone pulse has raised the two channels' energies, and a ``RATE_STEP`` write during the first grid takes effect only in the second.
 
 The content of each case is set by the case generator from the reference model. Every run appends ``+period_ns`` last.
 
@@ -211,3 +213,5 @@ Limits
 All twelve runs pass on the RTL, bit-exact against the model, in the bench check run on commit ``281510b`` (``signoff run signoff/brx.toml --only bench -j 2``). Twelve runs are the most that the sign-off design check accepts, and ``signoff run signoff/brx.toml --only design`` passes on the same commit. The six sweep runs take about 0.55 s each (Lane skew sweep). Before the RTL existed, the bench was run against a behavioural stand-in with the ports of ``brx``, which is not part of the project. With that stand-in the checker was seen to pass on correct records and to fail on a wrong register value, a lane event time off by two, a missing record, an extra record, a corrupted and an unrestored wideband dump entry, ``cmd_ready`` high in the first cycle after reset, a record word changed under a stall, an unknown ``msg_last`` (Icarus only, because Verilator has no unknown values), a missing case file and an expect file without its end line, and the watchdog was seen to fire.
 
 On Verilator with a design that does nothing, the bench alone simulates about 2.8 ms of run time a second, because every character takes about 15 scheduled time points on five unrelated clocks. The run lengths of the cases therefore decide whether all runs together stay within their time budget. With the RTL the twelve runs take 89.2 s in the bench check run on commit ``281510b``, well over the 40 s that keeps gate simulation and the mutant check quick, and the workload alone takes about 33 s.
+
+Release 1.4 runs ``acq_threshold`` as an extra bench of its sign-off configuration (``signoff/brx_eco.toml``) with ``+case_root=build/eco/src/tests/cases``, because release 1.4's cases are written into that folder and its design description already holds the twelve runs that the sign-off design check accepts. The sign-off bench check runs the twelve alone. The coverage and mutant checks run the extra bench too, but a release counts only the twelve, so there the case counts for neither. The case passes on release 1.4's RTL in ``signoff run signoff/brx_eco.toml --only coverage,mutants`` and takes 11.8 s there (974,156 core cycles), because its two snapshots need 512 frames of capture before the first grid. It is the only run that catches ``odd_rate[1]`` stuck at 1 in the second acquisition pipe, because its carrier lies at an odd hypothesis with a ``RATE_STEP`` of 1.

@@ -34,6 +34,105 @@ The model uses only the Python standard library and numpy. Every unit model comp
 
 The unit tests run with ``python3 -m unittest discover -s model/tests``.
 
+Acquisition statistics
+^^^^^^^^^^^^^^^^^^^^^^
+
+Release 1.4's acquisition model tests (``model/tests/test_acq.py`` in the copy that ``make eco_src`` writes from ``eco/acq_reject.patch``) hold the reject rule to the specification's false-acquisition rate and detection figure (Budgets). The settings run in a pool of up to eight processes. Each draws its snapshots from its own seed, so the counts do not depend on the number of workers. The class ``NoiseStatistics`` runs 1,000 noise-only snapshots at each setting and allows 18 accepted, the count above which the rate exceeds 1% at 99% confidence. Noise is given in LSB per component in the snapshot. The figures below are those of the tests' functions run at the commit that added them.
+
+.. list-table:: Noise-only snapshots accepted of 1,000 (``NoiseStatistics.test_noise_rarely_accepted``)
+   :header-rows: 1
+
+   * - ``RATE_STEP``
+     - 5.6 LSB
+     - 20 LSB
+     - 50 LSB
+     - 200 LSB
+     - 560 LSB
+     - 1,000 LSB
+     - Seeds, in column order
+   * - 1
+     - 0
+     - 0
+     - 1
+     - 1
+     - 1
+     - 1
+     - 100 to 105
+   * - 2
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 110 to 115
+   * - 5
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 120 to 125
+   * - 16
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 130 to 135
+   * - 40
+     - 0
+     - 0
+     - 0
+     - 0
+     - 0
+     - 1
+     - 140 to 145
+   * - Noise estimate
+     - 0
+     - 0 to 1
+     - 2
+     - 10 to 12
+     - 29 to 34
+     - 52 to 62
+     -
+
+At 5.6 LSB the noise estimate was 0 in every snapshot (``test_estimate_zero``). At the steps where adjacent hypotheses are most correlated, 65,535, 21,845 and 13,107, at most 2 of 1,000 were accepted at 20, 50 and 1,000 LSB (``test_correlated_steps``, seeds 500 to 522, the 2 at 65,535 and 1,000 LSB). Full-scale noise of 20,000 LSB, clipped to 16 bits, was accepted in at most 1 of 1,000 snapshots at each ``RATE_STEP`` of 1, 16, 13,107, 21,845 and 65,535, with estimates from 960 to 1,075 (``test_full_scale_noise``, seeds 200 to 204). At a ``RATE_STEP`` of 0 the 32 rows of a grid are equal (``test_rate_step_zero``, seed 301), every peak of 1,000 noise-only snapshots at 1,000 LSB lay at hypothesis 0 and none was accepted (seed 300), and an unchirped burst of 800 LSB was found at its bin and hypothesis 0 and accepted.
+
+The rule is checked on crafted grids. A peak of 7 with S = 16,384, where 16,384 x peak equals 5 x S + 32,768, is rejected, and a peak one LSB higher or S one lower is accepted, and the same holds at a peak of 45,052 (``PeakSearch.test_reject_boundary``). A 3x3 neighbourhood of 224 around a peak of 32 with S = 180,224, where 4,096 x neighbourhood equals 5 x S + 16,384 and the peak term fails, is rejected, and S one lower is accepted (``test_neighbourhood_boundary``). A grid whose S is below 16,384, so that its noise estimate is 0, is decided by S (``test_estimate_zero_uses_sum``).
+
+The detection figure is measured at 1,000 LSB with 40 on-grid bursts at random bins and hypotheses, at amplitudes from 200 to 800 LSB in steps of 25. Every amplitude of one ``RATE_STEP`` uses the same bins, hypotheses and noise. The figure is the smallest amplitude from which every amplitude up to 800 LSB was found at its own bin and hypothesis and accepted in 40 of 40 snapshots.
+
+.. list-table:: Smallest amplitude found and accepted in 40 of 40 (``Detection.test_smallest_detected``)
+   :header-rows: 1
+
+   * - ``RATE_STEP``
+     - Amplitude
+     - Seed
+   * - 1
+     - 375 LSB
+     - 400
+   * - 2
+     - 375 LSB
+     - 401
+   * - 5
+     - 400 LSB
+     - 402
+   * - 16
+     - 375 LSB
+     - 403
+   * - 40
+     - 400 LSB
+     - 404
+
+At the reset ``RATE_STEP`` of 16 the figure is well within the specified 800 LSB, and ``Detection.test_strong_bursts_accepted`` (seed 22) finds and accepts all 40 bursts of 800 LSB.
+
+A burst half a rate step and half a bin off the grid spreads its energy over four cells. ``OffGrid.test_half_step_half_bin`` (seed 600, ``RATE_STEP`` 16, 1,000 LSB) accepts 0, 21, 37 and 40 of 40 such bursts at 1,000, 1,500, 2,000 and 2,500 LSB, and 40 at 3,000 LSB, which it requires. Release 1.3's rule, applied outside the tests to the same 40 bursts, accepted 35 at 1,000 LSB and 40 at 1,500 LSB (Known limits).
+
+The acquisition unit testbench (``tests/unit/acq/run.sh``) compares the RTL's results, reject bit included, with the model's on the grids of ``tests/cases/acq/grids.json``, with one, two and three pipes. They include noise-only grids at each ``RATE_STEP`` of the table, two of them at 5.6 LSB, bursts near the detection figure, grids at full scale and at ``RATE_STEP`` 0, 21,845 and 65,535, and four grids next to the peak term's threshold, found by searching seeds with the model. In ``reject_equal`` 16,384 x peak equals 5 x S + 32,768, in ``accept_by_one`` it is greater by 1, and in ``near_below`` and ``near_above`` the peak lies less than one LSB from 5 x mean + 2. The run also shows that inverting the expected reject bit of ``reject_equal`` fails it.
+
 Transmitter
 -----------
 
@@ -157,6 +256,12 @@ Every case is written by ``scripts/gen_cases.py`` into ``tests/cases/<case>/``. 
      - +60
      - ready
      - A code error, a disparity error, a lane outage that interrupts a tracked burst (status 2), a damaged marker in the realignment, a code error on lane 1, the error counters read and cleared one lane at a time, ``STATUS`` after the report, an unknown opcode. A dump of the acquired snapshot is in progress at the outage, and ``msg_ready`` is held low for 1,500 cycles, so that the dump, the lane event and the report wait together.
+   * - ``acq_threshold``
+     - 629
+     - 2, 0, 4, 1
+     - -25
+     - ready
+     - Release 1.4 only. Two grids at the channel noise of the cases, where the noise estimate is 0. Neither a carrier this weak nor the noise ever crosses the energy threshold, so a tone pulse on channels 9 and 49 raises their energies with detection off, and a ``CONTROL`` write enables detection at frame 17, once the channelizer's history no longer holds the pulse. Both snapshots (tags 18 and 19) therefore start after it. Channel 9 carries 0.09 LSB at the ADC, one rate step off zero at a ``RATE_STEP`` of 1, and its grid gives peak 5 and neighbourhood 15 at bin 0, hypothesis 17 against reject levels of 4.51 and 14.04 (S = 8,228). It is accepted and ends with status 1, because a ``SYNC_TIMEOUT`` of 2 symbols ends a search for the synchronization word that a carrier this weak does not pass. The snapshot of channel 49 holds noise alone, about 6 LSB per component, and gives peak 3 and neighbourhood 10 against 4.29 and 13.15 (S = 7,496), so it is rejected with status 5. ``RATE_STEP`` is written to 2 four frames into the first grid, and only the second grid uses it. At a step of 1 the second grid would give bin 54, hypothesis 0 and peak 2 in place of bin 510, hypothesis 30 and peak 3, and the first grid at a step of 2 would be rejected. The grids' figures are those of ``scripts/gen_cases.py --verbose acq_threshold`` on release 1.4's sources.
 
 The sweep cases cover the skew range by six skew sets. Each skew from 0 to 8 characters behind the earliest lane is reached at +100 ppm and at -100 ppm by exactly one lane, and ``sweep_plus_4`` and ``sweep_minus_4`` put their last lane within 0.05 of a character of 8, as the lane skew sweep document shows run by run. Each lasts 12,288 characters, in which the lane phase walks more than one character against ``core_clk`` at 100 ppm, and starts at lane phases drawn from the case's seed. A dump of a full burst snapshot checks the channel samples and the tag without waiting for the burst's report, so the reset cases end soon after their second capture. The reset and error cases add a tone of 600 LSB at 30 MHz, which the decimator's null at 10 MHz from the IF removes exactly. It keeps the high octets changing, because a lane reset can let up to three stale characters through before the deskew unit sees it, and a stale K28.3 or K28.7 would be counted as an error or taken as a loss of step.
 
@@ -251,7 +356,7 @@ The scan run uses two-state cell models that it writes from the typical Liberty 
 Surviving mutants
 -----------------
 
-The sign-off mutant check runs the top-level testbench alone. Each of the six mutants that survived it in run signoff-1 was applied by hand to a copy of the RTL and answered with a unit test. The unit ``run.sh`` scripts of the lanes, energy detector, acquisition, demodulator and command unit take their RTL folder from the variable ``RTL`` (``rtl`` by default), so that the same run can be pointed at the copy. Five of the six are now shown by a unit run that passes on the RTL and fails on the copy. The check does not run the unit tests, so its figures in Known limits stand until it is run again.
+The sign-off mutant check runs the top-level testbench alone. Each of the six mutants that survived it in run signoff-1 was applied by hand to a copy of the RTL and answered with a unit test. The unit ``run.sh`` scripts of the lanes, energy detector, acquisition, demodulator and command unit take their RTL folder from the variable ``RTL`` (``rtl`` by default), so that the same run can be pointed at the copy. Five of the six are now shown by a unit run that passes on the RTL and fails on the copy. The acquisition run now also fails on the RTL, at its grid ``noise_clipped`` alone (Known limits), and the mutant below adds mismatches at other grids. The check does not run the unit tests, so its figures in Known limits stand until it is run again.
 
 .. list-table::
    :header-rows: 1
@@ -297,5 +402,10 @@ Known limits
 * The model has no ``msg_ready`` and ignores message holds, because they only delay records and the order between groups is free. A hold must therefore end before a waiting report would keep a context from being reused.
 * Some faults are not reached by any case. A discard that arrives while the previous discard report is still waiting needs the message port stalled for a whole grid, and no case does this. No case ends an alignment sequence unaligned (event 4), because the model does not predict the realignment that follows. The testbench cannot stop a lane clock, so a lane reset that falls while the recovered clock is stopped is not tested. The only case with a ``RATE_STEP`` that is not 2 modulo 4 (``psk_gmsk_edge``) has its burst at rate 0, so an error in the dechirp of the odd hypotheses, which the second pipe computes, does not change its result. A rate of one step moves that burst into one channel and loses the duplicate capture that the case is for. The unit tests of the lanes, acquisition and demodulator cover the stopped lane clock, the odd rate steps and the lost discard.
 * The sign-off mutant check (``signoff run signoff/brx.toml --only mutants``, run signoff-1) caught 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic, and passed the control-logic bar. The survivors over all modules are a never-reset branch register in the Viterbi decoder (``brx_vit``), the inverted ``zero_cross`` of the trigger (``brx_edet_trigger``), ``odd_rate[1]`` stuck at 1 in the second acquisition pipe, which only an odd hypothesis at a ``RATE_STEP`` other than 2 modulo 4 shows, and the second stage of lane 2's reset synchronizer left out of the reset, which only a stopped lane clock shows. In control logic, ``dump_address[3]`` stuck at 0 in a dump's body and the inverted push of the lost-discard flag survive. All but the branch register are now shown by unit tests, as the section Surviving mutants describes.
-* The reject rule holds the specified false-acquisition rate only at a ``RATE_STEP`` of 16 and a noise estimate of 32 or more. With white noise of 1,000 LSB per component it accepted 125, 38 and 7 of 1,000 snapshots at a ``RATE_STEP`` of 1, 2 and 5. At a ``RATE_STEP`` of 16 it accepted 19, 44, 342 and 1,000 of 1,000 at 200, 100, 50 and 5.6 LSB, where the estimates are about 10, 5, 2 and 0. These counts come from ``false_acceptances`` in the acquisition model tests with seed 31. The cases use a ``RATE_STEP`` of 2 or 5 and a channel noise of about 5.6 LSB (4 LSB at the ADC), which gives an estimate of 0, so a noise-only snapshot of theirs would be rejected only if its grid were all zero.
+* The false-acquisition rate is measured at the steps and noise levels of the Acquisition statistics section. At other values of ``RATE_STEP`` and noise it rests on the reasoning in the specification (False acquisitions).
+* Bursts off the grid of rates and bins are detected later than with release 1.3's rule, because the neighbourhood term's factor of 20 is set by the most correlated steps: at the reset ``RATE_STEP`` of 16, a burst half a step and half a bin off the grid is accepted in 40 of 40 snapshots from 2,500 LSB against 1,500 LSB before (Acquisition statistics). The on-grid detection target is met with margin.
+* No test resets the core in the middle of an acquisition grid. The case ``reset_core`` resets before any grid and the acquisition unit testbench only at time 0.
+* No unit grid lies next to the neighbourhood term's threshold, so a mutant of that comparison is shown only by the model's crafted grid (``test_neighbourhood_boundary``), not against the RTL.
+* The acquisition unit run fails at its grid ``noise_clipped`` (noise-only, clipped to full scale, ``RATE_STEP`` 65,535) with every pipe count, where the RTL gives a noise estimate of 1,567 and the model 1,566 (``MISMATCH case 25``). The radix-4 butterfly of ``brx_acq_pipe`` forms (y + 2) >> 2 in 18 bits, so a sum y of 131,070 or 131,071 gives -32,768 instead of the 32,768 that the Acquisition chapter (FFT) specifies. Such a sum needs full-scale inputs of opposite sign in both pairs of a butterfly, which only a snapshot near full scale gives. The grid ``full_scale``, also clipped, passes, and its noise estimate, S truncated by 14 bits, would hide a small change of S.
+* For any snapshot, 5 x S + 32,768 stays below 2^28, because the FFT scales by 1/512 and no row can hold more energy than a full-scale snapshot. A mutant of bits 28 to 32 of the two 33-bit comparisons therefore cannot be shown by any input.
 * The cases add up to 4,570 frames, or 6.9 million core cycles.

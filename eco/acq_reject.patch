@@ -572,7 +572,7 @@ index b89fdcb..2b8bb69 100644
 +  {"name": "noise_clipped", "seed": 48, "amplitude": 0, "bin": 0, "hypothesis": 16, "rate_step": 65535, "sigma": 1000000}
  ]
 diff --git a/tests/unit/acq/make_vectors.py b/tests/unit/acq/make_vectors.py
-index 47a6deb..df0dead 100755
+index 47a6deb..593937a 100755
 --- a/tests/unit/acq/make_vectors.py
 +++ b/tests/unit/acq/make_vectors.py
 @@ -19,6 +19,7 @@ def main():
@@ -583,17 +583,20 @@ index 47a6deb..df0dead 100755
      for index, case in enumerate(cases):
          rng = np.random.default_rng(case["seed"])
          real, imag = burst(rng, case["amplitude"], case["bin"], case["hypothesis"],
-@@ -29,8 +30,11 @@ def main():
+@@ -29,8 +30,14 @@ def main():
          lines.append(" ".join(str(int(v)) for v in (
              case["rate_step"], result["bin"], result["hypothesis"], result["peak"],
              result["noise"], result["reject"], result["grid_cycles"])))
 -        print(f"{case['name']:14s} bin {result['bin']:3d} hypothesis {result['hypothesis']:2d} "
 -              f"peak {result['peak']:5d} noise {result['noise']:5d} reject {int(result['reject'])}")
-+        # the result is rejected when the margin is 0 or less
-+        margin = (result["peak"] << 14) - acq.REJECT_FACTOR * result["noise_sum"] - (acq.REJECT_OFFSET << 14)
++        # the result is rejected when both margins are 0 or less
++        peak_margin = ((result["peak"] << 14) - acq.PEAK_FACTOR * result["noise_sum"]
++                       - (acq.PEAK_OFFSET << 14))
++        neighbourhood_margin = ((result["neighbourhood"] << 14) - acq.NEIGHBOURHOOD_FACTOR * result["noise_sum"]
++                                - (acq.NEIGHBOURHOOD_OFFSET << 14))
 +        print(f"{case['name']:15s} bin {result['bin']:3d} hypothesis {result['hypothesis']:2d} "
 +              f"peak {result['peak']:5d} noise {result['noise']:5d} reject {int(result['reject'])} "
-+              f"margin {margin}")
++              f"margins {peak_margin} {neighbourhood_margin}")
      (out / "expected.txt").write_text("\n".join(lines) + "\n")
  
  

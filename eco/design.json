@@ -127,8 +127,7 @@
       "+case=reset_lane0",
       "+case=reset_lane2",
       "+case=psk_gmsk_edge",
-      "+case=errors",
-      "+case=acq_threshold"
+      "+case=errors"
     ]
   },
   "spec": "doc/spec.rst",

@@ -24,6 +24,14 @@ max = 19.0
 figure = "setup_slack_func_slow_1p08V_125C_ns"
 min = 0.061
 
+# the bench case of the new reject rule, from the patched copy's cases; the main bench
+# holds the design check's twelve runs
+[[extra_bench]]
+top = "brx_tb"
+files = ["build/eco/src/tb/brx_tb_pkg.sv", "build/eco/src/tb/brx_tb_transmitter.sv", "build/eco/src/tb/brx_tb.sv"]
+plusargs = ["+case=acq_threshold +case_root=build/eco/src/tests/cases"]
+timescale = "1ns/1ps"
+
 [[mode]]
 name = "func"
 sdc = ["flow/brx_func.sdc", "flow/brx_scan_ports.sdc"]

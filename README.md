@@ -4,7 +4,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ![Layout of run eco-14, release 1.3: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-14/layout_small.jpg)
 
-**Release 1.3 (`89ca483`, layout eco-14) is the released block.** It has the RTL, floorplan and pins of release 1.2 and a clock network sized for power: 16.93 mW of 54.34 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2. `make signoff` from a clean checkout gives SIGNOFF PASS with every own check (signoff-15), a second clean checkout builds the same layout and views (rebuild-4), and `--release` passes (release-3).
+**Release 1.3 (`89ca483`, layout eco-14) is the released block.** Release 1.4, the functional ECO of the acquisition's reject rule on eco-14 (`eco/`, `signoff/brx_eco.toml`, Floorplan, Functional ECO), is not signed off: its first layout, eco-15, misses setup at slow by 1.585 ns on the new comparison (runs/eco-15.rst). It has the RTL, floorplan and pins of release 1.2 and a clock network sized for power: 16.93 mW of 54.34 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2. `make signoff` from a clean checkout gives SIGNOFF PASS with every own check (signoff-15), a second clean checkout builds the same layout and views (rebuild-4), and `--release` passes (release-3).
 
 ## Targets and results
 
@@ -52,7 +52,8 @@ Open:
 - The mend step picks its cells from each layout's extraction, while `[frozen]` `except` names the four leaf buffers that it sizes; a change of any flow input can change them.
 - Setup at slow has only +0.061 ns of margin, on the deskew queue.
 - The bench's runs take 80 to 126 s in all (release-3, signoff-15), over the 40 s that keeps gate simulation and mutants quick. Four mutants over all modules and two in control logic survive the draw; unit tests show all but the never-reset Viterbi branch register, whose value after reset never reaches a port (Verification, mutants).
-- The false-acquisition rate of 1% holds only at the reset `RATE_STEP` and noise estimates of 32 or more (Verification, Known limits).
+- Release 1.3's false-acquisition rate of 1% holds only at the reset `RATE_STEP` and noise estimates of 32 or more. Release 1.4's rule holds it at every tested setting (Verification, Acquisition statistics), but its ECO layout eco-15 misses setup at slow by 1.585 ns (SIGNOFF FAIL, runs/eco-15.rst); `make eco_signoff` from a clean checkout, `--release` and a second checkout are not yet run.
+- Design review R2: the acquisition pipes' radix-4 scaling wraps at full scale (unit grid `noise_clipped` fails, a listed miss). R11: no mid-grid reset test. Off-grid detection is later than release 1.3's (Verification, Known limits).
 - The kit's extra DRC and density rules are not run, and the SRAMs are black boxes in DRC and LVS.
 - The block is 2.8 times the plan's first estimate of about 31,000 instances.
 - Release 1.2's commit was rebuilt only through the tree stage on the installed tools (rebuild-5); its routing, ECO rounds and sign-off were not run again.
