@@ -41,7 +41,7 @@ ECO_KEY := $(call chain,$(ECO1_KEY) second,)
 MEND_KEY := $(call chain,$(ECO_KEY),$(MEND_INPUTS))
 VIEWS_KEY := $(call chain,$(MEND_KEY),$(VIEWS_INPUTS))
 
-.PHONY: synth floorplan place cts grt route final eco mend views signoff signoff_start eco_signoff clean
+.PHONY: synth floorplan place cts grt route final eco mend views signoff clean
 synth: $(STAMPS)/synth-$(SYNTH_KEY)
 floorplan: $(STAMPS)/floorplan-$(FLOORPLAN_KEY)
 place: $(STAMPS)/place-$(PLACE_KEY)
@@ -214,177 +214,16 @@ $(STAMPS)/views-$(VIEWS_KEY): $(STAMPS)/mend-$(MEND_KEY)
 	done
 	touch $@
 
-# the whole sign-off of the frozen design's layout (release 1.3), and the
-# project's own checks on it beside it, on the cores that the sign-off leaves;
-# 'make signoff' signs off release 1.4 (eco_signoff below)
+# the whole sign-off, and the project's own checks on the signed-off layout
+# beside it, on the cores that the sign-off leaves
 SIGNOFF_JOBS = 12
 
-signoff_start: views
+signoff: views
 	status=0; \
 	sh scripts/own_checks.sh $(BUILD) > $(abspath $(BUILD))/own_checks.log 2>&1 & own=$$!; \
 	signoff run signoff/brx.toml --record -j $(SIGNOFF_JOBS) || status=1; \
 	wait $$own || status=1; \
 	cat $(abspath $(BUILD))/own_checks.log; \
-	exit $$status
-
-# Functional ECO (release 1.4)
-# The design above is release 1.3, frozen: 'make mend' rebuilds its layout,
-# eco-14. Release 1.4 changes the acquisition's reject rule as an ECO on that
-# layout. The change to the RTL, the model and the tests is kept as patches
-# in eco/, which make applies to a copy of the tree in build/eco/src
-# (eco/design.json describes that copy). The copy's RTL is synthesized in
-# the flow variant 'eco_synth'. The changed registers' fan-in cones are then
-# copied into eco-14, and the gates that lose their loads are swept
-# (flow/eco_func_cone.tcl, flow/eco_func_patch.tcl); the patched netlist must
-# pass the equivalence check against the new synthesis before its cells are
-# placed with every start cell locked (flow/eco_func_place.tcl), and the
-# placed timing must hold before the changed nets are routed again
-# (flow/eco_func_route.tcl) in the variant 'eco_func', whose layout is signed
-# off by signoff/brx_eco.toml.
-ECO_SRC = $(CURDIR)/build/eco/src
-ECO_TREE = rtl model tests tb scripts/gen_cases.py
-ECO_PATCHES = $(sort $(wildcard eco/*.patch))
-ECO_RTL = $(shell python3 -c 'import json; print(" ".join(json.load(open("eco/design.json"))["files"]))')
-ECO_SYNTH_RESULTS = $(WORK)/results/ihp-sg13g2/brx/eco_synth
-PATCH_RESULTS = $(WORK)/results/ihp-sg13g2/brx/eco_func_patch
-FUNC_RESULTS = $(WORK)/results/ihp-sg13g2/brx/eco_func
-ECO_VIEWS = $(abspath $(BUILD))/eco_views
-ECO_VIEWS_PARASITICS = $(abspath $(BUILD))/eco_views_parasitics
-FUNC_CHANGED = u_acq/result_reject*
-PATCH_INPUTS = flow/eco_func_cone.tcl flow/eco_func_patch.tcl scripts/frozen_except.py
-FUNC_PLACE_INPUTS = flow/eco_func_place.tcl flow/eco_modes.tcl flow/lane_groups.tcl scripts/spef_drop_nets.py
-FUNC_ROUTE_INPUTS = flow/eco_func_route.tcl flow/eco_ndr.tcl
-
-ESRC_KEY := $(call chain,$(ECO_PATCHES),$(ECO_PATCHES) $(shell git ls-files $(ECO_TREE)))
-ESYNTH_KEY := $(call chain,$(ESRC_KEY),flow/config.mk flow/brx_func.sdc flow/synth_keep.tcl eco/design.json)
-PATCH_KEY := $(call chain,$(ESYNTH_KEY) $(MEND_KEY) $(VIEWS_KEY) $(FUNC_CHANGED),$(PATCH_INPUTS))
-FUNC_PLACE_KEY := $(call chain,$(PATCH_KEY),$(FUNC_PLACE_INPUTS))
-FUNC_ROUTE_KEY := $(call chain,$(FUNC_PLACE_KEY),$(FUNC_ROUTE_INPUTS))
-ECO_VIEWS_KEY := $(call chain,$(FUNC_ROUTE_KEY),$(VIEWS_INPUTS))
-
-.PHONY: eco_src eco_synth patch func_place func_route eco_views
-eco_src: $(STAMPS)/esrc-$(ESRC_KEY)
-	@echo "release 1.4 sources: $(ECO_SRC)"
-eco_synth: $(STAMPS)/esynth-$(ESYNTH_KEY)
-patch: $(STAMPS)/patch-$(PATCH_KEY)
-func_place: $(STAMPS)/fplace-$(FUNC_PLACE_KEY)
-func_route: $(STAMPS)/froute-$(FUNC_ROUTE_KEY)
-	@echo "release 1.4 layout: $(FUNC_RESULTS)/6_final.odb and 6_final.gds"
-eco_views: $(STAMPS)/eviews-$(ECO_VIEWS_KEY)
-	@echo "release 1.4 views: $(ECO_VIEWS)"
-
-$(STAMPS)/esrc-$(ESRC_KEY):
-	mkdir -p $(STAMPS)
-	rm -f $(STAMPS)/esrc-*
-	rm -rf $(ECO_SRC)
-	mkdir -p $(ECO_SRC)
-	git ls-files $(ECO_TREE) | tar -c -T - | tar -x -C $(ECO_SRC)
-	for file in $(ECO_PATCHES); do patch -d $(ECO_SRC) -p1 --no-backup-if-mismatch -s < $$file || exit 1; done
-	python3 $(ECO_SRC)/scripts/gen_cases.py > $(abspath $(BUILD))/eco_cases.log
-	touch $@
-
-$(STAMPS)/esynth-$(ESYNTH_KEY): $(STAMPS)/esrc-$(ESRC_KEY)
-	rm -f $(STAMPS)/esynth-*
-	rm -rf $(ECO_SYNTH_RESULTS)
-	$(MAKE) --no-print-directory -C $(FLOW_HOME) DESIGN_CONFIG=$(CURDIR)/flow/config.mk WORK_HOME=$(WORK) \
-	  VERILOG_FILES="$(abspath $(ECO_RTL))" FLOW_VARIANT=eco_synth do-yosys-canonicalize do-yosys do-1_synth
-	BRX_ODB=$(ECO_SYNTH_RESULTS)/1_synth.odb openroad -no_init -no_splash -exit flow/cell_count.tcl \
-	  | sed -n '/^unit/,$$p' | tee $(abspath $(BUILD))/eco_cell_count.txt
-	touch $@
-
-$(STAMPS)/patch-$(PATCH_KEY): $(STAMPS)/esynth-$(ESYNTH_KEY) $(STAMPS)/views-$(VIEWS_KEY)
-	rm -f $(STAMPS)/patch-* $(STAMPS)/fplace-* $(STAMPS)/froute-* $(STAMPS)/eviews-*
-	rm -rf $(PATCH_RESULTS) $(FUNC_RESULTS) $(abspath $(BUILD))/eco_func_equiv
-	mkdir -p $(PATCH_RESULTS)
-	env BRX_SYNTH_ODB=$(ECO_SYNTH_RESULTS)/1_synth.odb BRX_CHANGED='$(FUNC_CHANGED)' BRX_PATCH=$(PATCH_RESULTS)/patch.tcl \
-	  openroad -exit -no_init -no_splash -threads 1 flow/eco_func_cone.tcl > $(PATCH_RESULTS)/cone.log 2>&1
-	tail -1 $(PATCH_RESULTS)/cone.log
-	env BRX_START_ODB=$(MEND_RESULTS)/6_final.odb BRX_PATCH=$(PATCH_RESULTS)/patch.tcl \
-	  BRX_PATCHED_ODB=$(PATCH_RESULTS)/6_final.odb BRX_TOUCHED=$(PATCH_RESULTS)/touched.txt \
-	  BRX_CHAINS=$(PATCH_RESULTS)/scan_chains.txt BRX_REMOVED=$(PATCH_RESULTS)/removed.txt \
-	  openroad -exit -no_init -no_splash -threads 1 flow/eco_func_patch.tcl > $(PATCH_RESULTS)/patch.log 2>&1
-	grep -v '^patch: removed' $(PATCH_RESULTS)/patch.log | grep '^patch:'
-	python3 scripts/frozen_except.py $(PATCH_RESULTS)/removed.txt $(PATCH_RESULTS)/brx_eco.frozen.toml
-	-signoff run signoff/brx_eco.toml -D variant=eco_func_patch --only equiv -j 4 --out $(abspath $(BUILD))/eco_func_equiv
-	python3 -c 'import json, sys; sys.exit(json.load(open(sys.argv[1]))["checks"]["equiv"]["status"] != "pass")' \
-	  $(abspath $(BUILD))/eco_func_equiv/report.json
-	touch $@
-
-$(STAMPS)/fplace-$(FUNC_PLACE_KEY): $(STAMPS)/patch-$(PATCH_KEY)
-	rm -f $(STAMPS)/fplace-* $(STAMPS)/froute-* $(STAMPS)/eviews-*
-	rm -rf $(FUNC_RESULTS)
-	mkdir -p $(FUNC_RESULTS)/start_parasitics
-	cp $(PATCH_RESULTS)/6_final.odb $(FUNC_RESULTS)/6_eco_in.odb
-	cp $(MEND_RESULTS)/6_1_fill.sdc $(FUNC_RESULTS)/6_eco_in.sdc
-	cp $(PATCH_RESULTS)/scan_chains.txt $(FUNC_RESULTS)/scan_chains.txt
-	for file in slow_1p08V_125C.spef fast_1p32V_m40C.spef; do \
-	  python3 scripts/spef_drop_nets.py $(VIEWS_PARASITICS)/parasitics/$$file $(PATCH_RESULTS)/touched.txt \
-	    $(FUNC_RESULTS)/start_parasitics/$$file || exit 1; \
-	done
-	$(ORFS) FLOW_VARIANT=eco_func NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco_func_place.tcl \
-	  RUN_LOG_NAME_STEM=6_func_place BRX_TOUCHED=$(PATCH_RESULTS)/touched.txt \
-	  BRX_SPEF_DIR=$(FUNC_RESULTS)/start_parasitics run
-	test -s $(FUNC_RESULTS)/6_func_place.odb
-	touch $@
-
-$(STAMPS)/froute-$(FUNC_ROUTE_KEY): $(STAMPS)/fplace-$(FUNC_PLACE_KEY)
-	rm -f $(STAMPS)/froute-* $(STAMPS)/eviews-*
-	$(ORFS) FLOW_VARIANT=eco_func NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco_func_route.tcl \
-	  RUN_LOG_NAME_STEM=6_func_route BRX_TOUCHED=$(PATCH_RESULTS)/touched.txt run
-	test -s $(FUNC_RESULTS)/6_1_fill.odb
-	$(ORFS) FLOW_VARIANT=eco_func NUM_CORES=$(ROUTE_CORES) do-6_report do-gds
-	touch $@
-
-# release 1.4's hand-over views, as 'make views' writes release 1.3's
-$(STAMPS)/eviews-$(ECO_VIEWS_KEY): $(STAMPS)/froute-$(FUNC_ROUTE_KEY)
-	rm -f $(STAMPS)/eviews-*
-	rm -rf $(ECO_VIEWS_PARASITICS) $(ECO_VIEWS)
-	rm -f $(FUNC_RESULTS)/brx.lef $(FUNC_RESULTS)/brx_*
-	-signoff run signoff/brx_eco.toml --only parasitics -j $(ROUTE_CORES) --out $(ECO_VIEWS_PARASITICS)
-	test -s $(ECO_VIEWS_PARASITICS)/parasitics/slow_1p08V_125C.spef
-	test -s $(ECO_VIEWS_PARASITICS)/parasitics/fast_1p32V_m40C.spef
-	for corner in slow fast; do \
-	  spef=$$(ls $(ECO_VIEWS_PARASITICS)/parasitics/$${corner}_*.spef) && \
-	  $(ORFS) FLOW_VARIANT=eco_func CORNERS=$$corner BRX_VIEW_CORNER=$$corner BRX_SPEF=$$spef \
-	    RUN_SCRIPT=$(CURDIR)/flow/views.tcl RUN_LOG_NAME_STEM=views_$$corner run || exit 1; \
-	  test -s $(FUNC_RESULTS)/brx_$$corner.lib || exit 1; \
-	  for mode in func shift; do \
-	    case $$mode in func) sdc="$(VIEWS_SDC_func)" ;; shift) sdc="$(VIEWS_SDC_shift)" ;; esac; \
-	    $(ORFS) FLOW_VARIANT=eco_func CORNERS=$$corner BRX_VIEW_CORNER=$$corner BRX_VIEW_MODE=$$mode \
-	      BRX_VIEW_SDC="$$sdc" BRX_SPEF=$$spef \
-	      RUN_SCRIPT=$(CURDIR)/flow/views_sdc.tcl RUN_LOG_NAME_STEM=views_$${mode}_$$corner run || exit 1; \
-	    test -s $(FUNC_RESULTS)/brx_$${mode}_$${corner}_ports.txt || exit 1; \
-	  done; \
-	done
-	test -s $(FUNC_RESULTS)/brx.lef
-	test -s $(FUNC_RESULTS)/brx.v
-	test -s $(FUNC_RESULTS)/brx_pins.csv
-	mkdir -p $(ECO_VIEWS)
-	cp $(FUNC_RESULTS)/6_final.gds $(ECO_VIEWS)/brx.gds
-	cp $(FUNC_RESULTS)/brx.v $(FUNC_RESULTS)/brx.lef $(FUNC_RESULTS)/brx_pins.csv $(ECO_VIEWS)
-	for corner in slow fast; do \
-	  cp $(FUNC_RESULTS)/brx_$$corner.lib $(FUNC_RESULTS)/brx_func_$$corner.sdc \
-	    $(FUNC_RESULTS)/brx_shift_$$corner.sdc $(ECO_VIEWS) || exit 1; \
-	  cp $(ECO_VIEWS_PARASITICS)/parasitics/$${corner}_*.spef $(ECO_VIEWS)/brx_$$corner.spef || exit 1; \
-	done
-	for corner in slow fast; do \
-	  for mode in func shift; do \
-	    env -i PATH="$$PATH" BRX_VIEW_NETLIST=$(ECO_VIEWS)/brx.v BRX_VIEW_SDC=$(ECO_VIEWS)/brx_$${mode}_$$corner.sdc \
-	      BRX_VIEW_SPEF=$(ECO_VIEWS)/brx_$$corner.spef BRX_VIEW_PORTS=$(FUNC_RESULTS)/brx_$${mode}_$${corner}_ports.txt \
-	      sta -no_init -no_splash -threads 1 -exit $(CURDIR)/flow/views_read.tcl || exit 1; \
-	  done; \
-	done
-	touch $@
-
-# release 1.4's sign-off, with the project's own checks on its layout beside it
-signoff: eco_signoff
-
-eco_signoff: eco_views
-	status=0; \
-	sh scripts/own_checks.sh $(BUILD) eco_func $(ECO_VIEWS_PARASITICS)/parasitics > $(abspath $(BUILD))/eco_own_checks.log 2>&1 & own=$$!; \
-	signoff run signoff/brx_eco.toml --record -j $(SIGNOFF_JOBS) || status=1; \
-	wait $$own || status=1; \
-	cat $(abspath $(BUILD))/eco_own_checks.log; \
 	exit $$status
 
 clean:

@@ -32,7 +32,11 @@ module brx_acq #(
   logic [4:0]  peak_hypothesis;
   logic [15:0] peak_magnitude;
   logic [19:0] peak_neighbourhood;
+  logic [29:0] noise_sum;
   logic [15:0] noise;
+  logic [32:0] noise_sum_times_five;
+  logic        peak_strong;
+  logic        neighbourhood_strong;
   logic        busy;
   logic        finish;
 
@@ -52,6 +56,13 @@ module brx_acq #(
   assign pick_b = eligible[1] && (!eligible[0] || tag_difference[31]);
   assign start = frame_tick && !engaged && (eligible != 2'b00);
   assign deliver = frame_tick && engaged && (tick_count == 6'(RESULT_FRAMES - 1));
+
+  // reject rule against the grid's magnitude sum S: accepted when the peak
+  // exceeds 5 S / 16,384 + 2 or its neighbourhood exceeds 20 S / 16,384 + 4
+  assign noise = noise_sum[29:14];
+  assign noise_sum_times_five = {1'b0, noise_sum, 2'b00} + {3'b000, noise_sum};
+  assign peak_strong = {3'b000, peak_magnitude, 14'd0} > noise_sum_times_five + 33'd32768;
+  assign neighbourhood_strong = {1'b0, peak_neighbourhood, 12'd0} > noise_sum_times_five + 33'd16384;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -87,7 +98,7 @@ module brx_acq #(
         result_hypothesis <= peak_hypothesis;
         result_peak <= peak_magnitude;
         result_noise <= noise;
-        result_reject <= (peak_neighbourhood <= {noise, 4'd0});
+        result_reject <= !(peak_strong || neighbourhood_strong);
       end else if (engaged && frame_tick) begin
         tick_count <= tick_count + 6'd1;
       end
@@ -249,7 +260,7 @@ module brx_acq #(
     .peak_hypothesis    (peak_hypothesis),
     .peak_magnitude     (peak_magnitude),
     .peak_neighbourhood (peak_neighbourhood),
-    .noise              (noise)
+    .noise_sum          (noise_sum)
   );
 
 endmodule

@@ -15,7 +15,7 @@ module brx_acq_peak #(
   output logic [4:0]             peak_hypothesis,
   output logic [15:0]            peak_magnitude,
   output logic [19:0]            peak_neighbourhood,
-  output logic [15:0]            noise
+  output logic [29:0]            noise_sum
 );
 
   // stream control, one entry per cycle after the read request
@@ -123,7 +123,6 @@ module brx_acq_peak #(
   logic [17:0] window_sum [3];
   logic [8:0]  candidate_bin;
   logic [19:0] neighbourhood;
-  logic [29:0] noise_sum;
   logic        best_valid;
 
   assign older = (row_delay[5] == 6'd0) ? 16'd0 : tile_word[31:16];
@@ -165,7 +164,5 @@ module brx_acq_peak #(
       if (write_delay[5]) noise_sum <= noise_sum + 30'(newest);
     end
   end
-
-  assign noise = noise_sum[29:14];
 
 endmodule

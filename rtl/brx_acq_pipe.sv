@@ -205,13 +205,15 @@ module brx_acq_pipe (
     endcase
   end
 
+  // the rounding constant is added in 19 bits, since a sum of 131,070 or
+  // more plus 2 leaves the 18 bits of the sum
   always_ff @(posedge clk) begin
     if (radix2_local) begin
-      butterfly_real <= 17'((sum_real + 18'sd1) >>> 1);
-      butterfly_imag <= 17'((sum_imag + 18'sd1) >>> 1);
+      butterfly_real <= 17'((19'(sum_real) + 19'sd1) >>> 1);
+      butterfly_imag <= 17'((19'(sum_imag) + 19'sd1) >>> 1);
     end else begin
-      butterfly_real <= 17'((sum_real + 18'sd2) >>> 2);
-      butterfly_imag <= 17'((sum_imag + 18'sd2) >>> 2);
+      butterfly_real <= 17'((19'(sum_real) + 19'sd2) >>> 2);
+      butterfly_imag <= 17'((19'(sum_imag) + 19'sd2) >>> 2);
     end
   end
 

@@ -34,7 +34,7 @@ module brx_chan (
   logic        frame_done;
   logic [31:0] receive_frame;
   logic [31:0] process_frame;
-  logic        sweep_start;
+  logic        restart;
 
   assign alignment_lost = aligned_delayed & ~stream_aligned;
   assign start_take = group_valid & stream_aligned & group_frame_start & ~running & cleared;
@@ -61,7 +61,7 @@ module brx_chan (
       if (take) begin
         dirty <= 1'b1;
         group_count <= group_index + 9'd1;
-      end else if (sweep_start) begin
+      end else if (restart) begin
         dirty <= 1'b0;
       end
       if (take && group_index == 9'd0) begin
@@ -73,15 +73,19 @@ module brx_chan (
     end
   end
 
-  // mixer and decimator
+  // mixer and decimator; the clear waits while the bank phase runs, since the
+  // bank starts only on the write of the frame's last decimated sample, which
+  // can still be in the decimator when alignment is lost after the frame's
+  // last group
   logic        sample_valid;
+  logic        decimator_clear;
   logic [31:0] sample_data;
 
   brx_chan_cic u_cic (
     .clk          (clk),
     .rst_n        (rst_n),
     .scan_en      (scan_en),
-    .clear        (~running & ~start_take),
+    .clear        (decimator_clear),
     .take         (take),
     .group_data   (group_data),
     .group_odd    (group_index[0]),
@@ -92,6 +96,8 @@ module brx_chan (
 
   // frame processing phases
   logic [1:0] phase;
+
+  assign decimator_clear = ~running & ~start_take & (phase != PHASE_BANK);
   logic       bank_done;
   logic       fft_done;
   logic       output_done;
@@ -135,12 +141,13 @@ module brx_chan (
   // clear after reset and after each loss of alignment
   logic       clear_delay_pending;
   logic       clear_energy_pending;
-  logic       sweep_busy;
   logic       energy_clearing;
   logic [5:0] energy_clear_index;
 
-  assign sweep_start = clear_delay_pending & (phase != PHASE_BANK) & ~sweep_busy;
-  assign cleared = ~clear_delay_pending & ~sweep_busy & ~clear_energy_pending & ~energy_clearing;
+  // the delay line restarts in one cycle, outside the bank phase; the energy
+  // clear takes 64 cycles in the idle phase
+  assign restart = clear_delay_pending & (phase != PHASE_BANK);
+  assign cleared = ~clear_delay_pending & ~clear_energy_pending & ~energy_clearing;
 
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
@@ -151,7 +158,7 @@ module brx_chan (
     end else begin
       if (alignment_lost && dirty) begin
         clear_delay_pending <= 1'b1;
-      end else if (sweep_start) begin
+      end else if (restart) begin
         clear_delay_pending <= 1'b0;
       end
 
@@ -207,8 +214,7 @@ module brx_chan (
     .rst_n            (rst_n),
     .sample_valid     (sample_valid),
     .sample_data      (sample_data),
-    .sweep_start      (sweep_start),
-    .sweep_busy       (sweep_busy),
+    .restart          (restart),
     .operand_load     (bank_load),
     .operand_data     (bank_data),
     .coefficient      (coefficient),

@@ -3,8 +3,7 @@ module brx_chan_bank (
   input  logic        rst_n,
   input  logic        sample_valid,
   input  logic [31:0] sample_data,
-  input  logic        sweep_start,
-  output logic        sweep_busy,
+  input  logic        restart,
   output logic        operand_load,
   output logic [31:0] operand_data,
   output logic [15:0] coefficient,
@@ -26,7 +25,8 @@ module brx_chan_bank (
   logic [8:0]  write_pointer;
   logic        write_go;
 
-  logic [8:0]  sweep_address;
+  logic [3:0]  frames;
+  logic [3:0]  bank_frames;
 
   logic        bank_active;
   logic [8:0]  newest;
@@ -35,17 +35,15 @@ module brx_chan_bank (
   logic        read_go;
   logic [8:0]  age;
 
-  assign write_go = write_pending & ~sweep_busy;
-  assign read_go = bank_active & ~write_go & ~sweep_busy;
+  assign write_go = write_pending;
+  assign read_go = bank_active & ~write_go;
   assign age = {tap, branch};
 
   always_comb begin
-    ram_enable = write_go | read_go | sweep_busy;
-    ram_write = write_go | sweep_busy;
-    ram_write_data = sweep_busy ? 32'd0 : sample_data;
-    if (sweep_busy) begin
-      ram_address = sweep_address;
-    end else if (write_go) begin
+    ram_enable = write_go | read_go;
+    ram_write = write_go;
+    ram_write_data = sample_data;
+    if (write_go) begin
       ram_address = write_pointer;
     end else begin
       ram_address = newest - age;
@@ -61,25 +59,30 @@ module brx_chan_bank (
     .read_data  (ram_read_data)
   );
 
-  // decimated samples, held by the decimator until the next one, and the clear sweep
+  // decimated samples, held by the decimator until the next one. A restart
+  // empties the delay line at once: the write pointer starts again at 0, and
+  // the bank reads an entry as 0 unless it was written since the restart.
+  // bank_frames counts the frames before the newest that were written since
+  // the restart, up to 15, so an entry of frame age a (age[8:5]) is kept when
+  // a <= bank_frames.
   always_ff @(posedge clk or negedge rst_n) begin
     if (!rst_n) begin
       write_pending <= 1'b0;
       write_pointer <= '0;
-      sweep_busy <= 1'b0;
-      sweep_address <= '0;
+      frames <= '0;
+      bank_frames <= '0;
     end else begin
-      if (sweep_start) begin
-        sweep_busy <= 1'b1;
-        sweep_address <= '0;
+      if (restart) begin
         write_pointer <= '0;
         write_pending <= 1'b0;
-      end else if (sweep_busy) begin
-        sweep_address <= sweep_address + 9'd1;
-        if (sweep_address == 9'd511) begin
-          sweep_busy <= 1'b0;
-        end
+        frames <= '0;
       end else begin
+        if (write_go && write_pointer[4:0] == 5'd31) begin
+          bank_frames <= frames;
+          if (frames != 4'd15) begin
+            frames <= frames + 4'd1;
+          end
+        end
         if (write_go) begin
           write_pointer <= write_pointer + 9'd1;
         end
@@ -99,7 +102,7 @@ module brx_chan_bank (
       newest <= '0;
       branch <= '0;
       tap <= '0;
-    end else if (sweep_start) begin
+    end else if (restart) begin
       bank_active <= 1'b0;
     end else if (write_go && write_pointer[4:0] == 5'd31) begin
       bank_active <= 1'b1;
@@ -127,8 +130,10 @@ module brx_chan_bank (
   logic [2:0] sum_tap;
   logic [5:0] sum_branch;
 
+  logic       keep_2;
+
   assign operand_load = read_2;
-  assign operand_data = ram_read_data;
+  assign operand_data = keep_2 ? ram_read_data : 32'd0;
   assign accumulate_first = sum_tap == 3'd0;
 
   brx_chan_coefficients u_coefficients (
@@ -139,6 +144,7 @@ module brx_chan_bank (
   always_ff @(posedge clk) begin
     age_1 <= age;
     age_2 <= age_1;
+    keep_2 <= age_1[8:5] <= bank_frames;
   end
 
   always_ff @(posedge clk or negedge rst_n) begin

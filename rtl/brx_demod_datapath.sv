@@ -720,8 +720,9 @@ module brx_demod_datapath (
       end
 
       // Registered working && fresh_*[current], to keep the index and the
-      // allocation off the head selects. This holds because a context is only
-      // cleared while the datapath is idle, which is asserted below.
+      // allocation off the head selects. This holds because a context that is
+      // cleared is free: it has no sample pending and is not the one in
+      // process, which is asserted below.
       if (sequence_state == SEEK && at_start) begin
         phase_fresh <= fresh_phases[current];
         context_fresh <= fresh_context[current];
@@ -780,9 +781,13 @@ module brx_demod_datapath (
   assign step_payload_bits = payload_bits[request_context];
 
   always_ff @(posedge clk) begin
-    if (rst_n && clear != 4'd0) begin
-      assert (idle)
-        else $error("brx_demod_datapath: context allocated while a sample is in process");
+    if (rst_n) begin
+      for (int index = 0; index < 4; index++) begin
+        if (clear[index]) begin
+          assert (!pending[index] && (sequence_state == IDLE || current != 2'(index)))
+            else $error("brx_demod_datapath: context allocated while it has a sample pending or in process");
+        end
+      end
     end
   end
 

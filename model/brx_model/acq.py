@@ -3,7 +3,12 @@ import numpy as np
 HYPOTHESES = 32
 POINTS = 512
 QUARTER = 128
-REJECT_FACTOR = 16
+# reject rule (Specification, False acquisitions), against the grid's magnitude sum S:
+# accepted when 16,384 x peak > 5 S + 32,768 or 4,096 x neighbourhood > 5 S + 16,384
+PEAK_FACTOR = 5
+PEAK_OFFSET = 2
+NEIGHBOURHOOD_FACTOR = 20
+NEIGHBOURHOOD_OFFSET = 4
 CYCLE_LIMIT = 1 << 20
 
 # pipeline latencies of the RTL, read request to write request
@@ -136,10 +141,13 @@ def peak_search(grid):
     # argmax keeps the first maximum in hypothesis, then bin order
     best = int(np.argmax(grid))
     hypothesis, bin_index = divmod(best, POINTS)
-    noise = int(grid.sum()) >> 14
+    noise_sum = int(grid.sum())
+    peak = int(grid[hypothesis, bin_index])
     total = int(neighbourhood[hypothesis, bin_index])
-    return dict(bin=bin_index, hypothesis=hypothesis, peak=int(grid[hypothesis, bin_index]),
-                noise=noise, neighbourhood=total, reject=total <= REJECT_FACTOR * noise)
+    peak_strong = (peak << 14) > PEAK_FACTOR * noise_sum + (PEAK_OFFSET << 14)
+    neighbourhood_strong = (total << 14) > NEIGHBOURHOOD_FACTOR * noise_sum + (NEIGHBOURHOOD_OFFSET << 14)
+    return dict(bin=bin_index, hypothesis=hypothesis, peak=peak, noise=noise_sum >> 14,
+                noise_sum=noise_sum, neighbourhood=total, reject=not (peak_strong or neighbourhood_strong))
 
 
 def acquire(snapshot_i, snapshot_q, rate_step, pipes=2):

@@ -256,6 +256,29 @@ def errors():
                 ppm_centi=6000, payload_bits=payload, seed=104)
 
 
+def acq_threshold():
+    weak_channel = 9
+    noise_channel = 49
+    enable = at(17)
+
+    # A burst this weak and the channel noise never reach the detector's threshold, so a
+    # tone pulse on both channels raises their energies with detection off. Detection is
+    # enabled once the channelizer's history holds no pulse sample, so both captures
+    # start after it and the noise channel's snapshot holds noise alone.
+    pulses = [tx.Tone(tx.channel_frequency(channel), 20.0, 0, 3 * FRAME)
+              for channel in (weak_channel, noise_channel)]
+    weak = burst(1, 2000, weak_channel, 8, 188, rate=1, amplitude=0.09, rate_step=1)
+
+    commands = write(0, ctrl.RATE_STEP, 1) + write(0, ctrl.THRESHOLD, 150)
+    commands += write(0, ctrl.SYNC_TIMEOUT, 2)
+    commands += write(enable, ctrl.CONTROL, 1) + write(enable + 3 * FRAME, ctrl.CONTROL, 0)
+
+    # lands in the first round of the weak burst's grid, so only the next grid uses it
+    commands += write(at(535), ctrl.RATE_STEP, 2)
+    return Case("acq_threshold", 629, bursts=[weak], tones=pulses, commands=commands, skews=(2, 0, 4, 1),
+                ppm_centi=-2500, payload_bits=8, seed=188)
+
+
 def all_cases():
     return [
         workload(),
@@ -270,6 +293,7 @@ def all_cases():
         reset_lane2(),
         psk_gmsk_edge(),
         errors(),
+        acq_threshold(),
     ]
 
 

@@ -19,6 +19,7 @@ def main():
     out.mkdir(parents=True, exist_ok=True)
     cases = json.loads((ROOT / "tests" / "cases" / "acq" / "grids.json").read_text())
     lines = [f"{len(cases)}"]
+    (out / "names.txt").write_text("".join(case["name"] + "\n" for case in cases))
     for index, case in enumerate(cases):
         rng = np.random.default_rng(case["seed"])
         real, imag = burst(rng, case["amplitude"], case["bin"], case["hypothesis"],
@@ -29,8 +30,14 @@ def main():
         lines.append(" ".join(str(int(v)) for v in (
             case["rate_step"], result["bin"], result["hypothesis"], result["peak"],
             result["noise"], result["reject"], result["grid_cycles"])))
-        print(f"{case['name']:14s} bin {result['bin']:3d} hypothesis {result['hypothesis']:2d} "
-              f"peak {result['peak']:5d} noise {result['noise']:5d} reject {int(result['reject'])}")
+        # the result is rejected when both margins are 0 or less
+        peak_margin = ((result["peak"] << 14) - acq.PEAK_FACTOR * result["noise_sum"]
+                       - (acq.PEAK_OFFSET << 14))
+        neighbourhood_margin = ((result["neighbourhood"] << 14) - acq.NEIGHBOURHOOD_FACTOR * result["noise_sum"]
+                                - (acq.NEIGHBOURHOOD_OFFSET << 14))
+        print(f"{case['name']:15s} bin {result['bin']:3d} hypothesis {result['hypothesis']:2d} "
+              f"peak {result['peak']:5d} noise {result['noise']:5d} reject {int(result['reject'])} "
+              f"margins {peak_margin} {neighbourhood_margin}")
     (out / "expected.txt").write_text("\n".join(lines) + "\n")
 
 

@@ -3,7 +3,7 @@
 module tb_acq;
 
   parameter int PIPES = 2;
-  parameter int FRAME_PERIOD = 1536;
+  parameter int MAX_CASES = 64;
 
   logic             clk;
   logic             rst_n;
@@ -73,16 +73,18 @@ module tb_acq;
   int cycle;
   int tick_number;
   int tick_cycle;
+  int frame_period;
 
   initial begin
     cycle = 0;
     tick_number = 0;
     tick_cycle = -1;
+    if (!$value$plusargs("frame_period=%d", frame_period)) frame_period = 1536;
   end
 
   always_ff @(posedge clk) begin
     cycle <= cycle + 1;
-    frame_tick <= rst_n && ((cycle % FRAME_PERIOD) == FRAME_PERIOD - 1);
+    frame_tick <= rst_n && ((cycle % frame_period) == frame_period - 1);
     if (frame_tick) begin
       tick_number <= tick_number + 1;
       tick_cycle <= cycle;
@@ -119,13 +121,13 @@ module tb_acq;
 
   // checks
   int errors;
-  int expected_rate [16];
-  int expected_bin [16];
-  int expected_hypothesis [16];
-  int expected_peak [16];
-  int expected_noise [16];
-  int expected_reject [16];
-  int expected_cycles [16];
+  int expected_rate [MAX_CASES];
+  int expected_bin [MAX_CASES];
+  int expected_hypothesis [MAX_CASES];
+  int expected_peak [MAX_CASES];
+  int expected_noise [MAX_CASES];
+  int expected_reject [MAX_CASES];
+  int expected_cycles [MAX_CASES];
   int cases;
   int worst;
   string directory;
@@ -173,6 +175,7 @@ module tb_acq;
     file = $fopen($sformatf("%s/expected.txt", directory), "r");
     if (file == 0) $fatal(1, "no expected.txt in %s", directory);
     void'($fscanf(file, "%d", cases));
+    if (cases < 2 || cases > MAX_CASES) $fatal(1, "%0d cases in expected.txt", cases);
     for (int i = 0; i < cases; i++) begin
       void'($fscanf(file, "%d %d %d %d %d %d %d", expected_rate[i], expected_bin[i], expected_hypothesis[i],
                     expected_peak[i], expected_noise[i], expected_reject[i], expected_cycles[i]));
