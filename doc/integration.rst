@@ -184,7 +184,7 @@ With ``scan_en`` low, ``scan_in`` reaches only the scan data pins of the first f
 
 These files take the mean clock arrival from the layout being timed, through a helper of the sign-off tool. The SDC handed over with the views gives the same port delays as plain numbers, computed on the final layout, so that it reads in a plain timing session. Those numbers contain that layout's clock insertion and hold for that layout only. The stream budgets count from the mean arrival at the port registers, so the timing models carry the block's clock insertion.
 
-Every stream output leaves the block from a register but ``cmd_ready``, which leaves through logic. It is decoded from the command engine's state register, its two finish-pending flags and the block enable (``rtl/brx_ctrl_command.sv``), so that it falls in the cycle after a header is taken and rises again as soon as the engine is idle. A registered copy would have to repeat the engine's next-state and finish logic, and the RTL is frozen without one. Its clock-to-output is therefore the longest of the block's outputs and moves with the layout. In the release 1.2 Liberty (run signoff-12) it is 4.710 ns rising at 1 fF and 4.817 ns at 23.4 fF at the slow corner, and 1.873 ns and 1.917 ns at the fast corner, against 2.887 ns and 1.236 ns at 1 fF for the registered ``msg_valid``. Release 1.1's layout (eco-9) had 4.453 ns and 1.793 ns, so the arc moved by 0.26 ns between two layouts of the same RTL. On eco-13 (signoff-13), release 1.3's layout before the mend step, with its sized clock tree, it is 4.426 ns at slow and 1.728 ns at fast at 1 fF, and in release 1.3's Liberty (eco-14) 4.425 ns and 1.727 ns. The chip must time ``cmd_ready`` from the Liberty of the release that it integrates, not from a figure of another layout.
+Every stream output leaves the block from a register but ``cmd_ready``, which leaves through logic. It is decoded from the command engine's state register, its two finish-pending flags and the block enable (``rtl/brx_ctrl_command.sv``), so that it falls in the cycle after a header other than that of a ``WRITE`` is taken and rises again as soon as the engine is idle. A registered copy would have to repeat the engine's next-state and finish logic, and the RTL is frozen without one. Its clock-to-output is therefore the longest of the block's outputs and moves with the layout. In the release 1.2 Liberty (run signoff-12) it is 4.710 ns rising at 1 fF and 4.817 ns at 23.4 fF at the slow corner, and 1.873 ns and 1.917 ns at the fast corner, against 2.887 ns and 1.236 ns at 1 fF for the registered ``msg_valid``. Release 1.1's layout (eco-9) had 4.453 ns and 1.793 ns, so the arc moved by 0.26 ns between two layouts of the same RTL. On eco-13 (signoff-13), release 1.3's layout before the mend step, with its sized clock tree, it is 4.426 ns at slow and 1.728 ns at fast at 1 fF, and in release 1.3's Liberty (eco-14) 4.425 ns and 1.727 ns. The chip must time ``cmd_ready`` from the Liberty of the release that it integrates, not from a figure of another layout.
 
 ADC link PHY
 ------------
@@ -219,14 +219,14 @@ Payload data handler
 
 The command stream (``cmd_valid``, ``cmd_ready``, ``cmd_data[31:0]``) and the message stream (``msg_valid``, ``msg_ready``, ``msg_data[63:0]``, ``msg_last``) are valid/ready ports in ``core_clk``. A word is transferred on a rising edge at which both valid and ready are high. The packets, records and registers are given in the Interface chapter.
 
-``cmd_ready`` and ``msg_valid`` are low while the core is in reset and in the first cycle after it. The command engine takes one packet at a time and keeps ``cmd_ready`` low from a packet's header until the packet's response has been loaded into the message output register. Records leave at one word per cycle while ``msg_ready`` is high, and a dump record can have cycles with ``msg_valid`` low between its words. ``msg_data`` and ``msg_last`` hold while ``msg_valid`` is high and ``msg_ready`` is low.
+``cmd_ready`` and ``msg_valid`` are low while the core is in reset and in the first cycle after it. The command engine takes one packet at a time. A ``WRITE`` has no response, so ``cmd_ready`` stays high after its header and its data word. After the header of any other packet ``cmd_ready`` is low until the engine has finished the packet, which for a packet with a record is when its response has been loaded into the message output register. Records leave at one word per cycle while ``msg_ready`` is high, and a dump record can have cycles with ``msg_valid`` low between its words. ``msg_data`` and ``msg_last`` hold while ``msg_valid`` is high and ``msg_ready`` is low.
 
 The handler may hold ``msg_ready`` low at any time. A stall delays records and never changes them, but a long stall has these effects:
 
 - Command packets wait at the port, since their responses cannot leave.
 - A burst report waits in its demodulator context, and the context is not reused until the report has left. An acquisition result that finds all four contexts busy is discarded with a burst report of status 4.
 - A second discard that arrives while the first discard report still waits is lost, and only its channel is released. This needs a stall of a whole acquisition grid (58,792 core cycles in signoff-2).
-- The lane event queue holds four events, and an event that finds it full is lost.
+- A long stall keeps five lane events, one in the output register and four in the queue, and a later event is lost. If the output register holds a word of another record, the queue alone keeps four.
 
 These follow from the specification's sections Demodulator, Ending and reports, and Command and message unit, Records and arbitration. The order between burst reports, lane events and command-caused records is free, so the handler must not rely on it.
 

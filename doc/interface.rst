@@ -124,7 +124,7 @@ A packet is one header word, followed by one data word for ``WRITE``. The header
      - bit 0: snapshot
      - Frees a snapshot that holds a wideband capture.
 
-``CAPTURE`` is refused with a command record of status 2 when the snapshot is not free or the lanes are not aligned. ``DUMP`` of a snapshot that is being captured, and ``RELEASE`` of a snapshot that does not hold a completed wideband capture, are refused the same way. An unknown opcode gives a command record of status 1 and is taken as a one-word packet.
+Operand bits that the table does not list are ignored. ``CAPTURE`` is refused with a command record of status 2 when the snapshot is not free or the lanes are not aligned. ``DUMP`` of a snapshot that is being captured, by a burst or by a wideband capture that has not completed, and ``RELEASE`` of a snapshot that does not hold a completed wideband capture, are refused the same way. An unknown opcode gives a command record of status 1 and is taken as a one-word packet.
 
 Records
 -------
@@ -161,6 +161,8 @@ Records of one type leave in the order of their causes. Records caused by comman
      - 1
      - 47-40 opcode, 39-32 zero, 31-0 by status
 
+Bit 45 of a burst report (GMSK) is the mode found by the synchronization search, 1 for GMSK. It is 0 if none was found and in discard reports.
+
 The burst report's words after the header:
 
 .. list-table::
@@ -179,7 +181,7 @@ The burst report's words after the header:
      - Payload, first decoded bit in bit 63, unused bits zero
      - 
 
-A dump record carries two entries a word, the lower address in bits 63 to 32. An odd count leaves bits 31 to 0 of the last word zero.
+A dump record carries two entries a word, the earlier entry of the dump in bits 63 to 32. An odd count leaves bits 31 to 0 of the last word zero.
 
 .. list-table:: Status field
    :header-rows: 1
@@ -269,12 +271,12 @@ Registers are 32 bits wide and addressed by word. Reading an unused address retu
      - ``SYNC_TIMEOUT``
      - rw
      - 0x0000_00C0
-     - 7-0: symbols searched for the synchronization word
+     - 7-0: symbols searched for the synchronization word, 0 is taken as 256
    * - 0x08
      - ``STATUS``
      - ro
      - 
-     - 0: aligned, 1: ``sync_n``, 7-4: lanes in reset, 11-8: snapshot states, 15-12: contexts busy
+     - 0: aligned, from the alignment on the markers until alignment is lost, 1: ``sync_n``, 7-4: lanes in reset, 11-8: snapshot states, 15-12: contexts busy
    * - 0x09
      - ``TIME_FRAME``
      - ro

@@ -395,10 +395,11 @@ The ``branch`` register of the decoder is loaded with every request in the idle 
 Known limits
 ------------
 
-* The channelizer never processes time frame 0, because the first alignment after a core reset can come within its 514-cycle clear. The model starts it at time frame 1 as well.
-* The model assumes that the all-lanes-in-reset event is not reported when the lanes are still in reset at the release of a core reset, as the deskew RTL does. The deskew model starts as if the lanes had been out of reset and would report it.
+* The channelizer never processes time frame 0, which the time base leaves unmarked (Lane receivers and deskew). The model starts at time frame 1 as well.
+* The block reports no all-lanes-in-reset event for lanes still in reset when a core reset ends (Lane receivers and deskew, Link checks and errors), and the whole-receiver model and the deskew model follow it. The lane unit run ``all_reset`` releases the core reset with all four lanes in reset and checks that exactly one event 3 has been reported by the end of its later reset of all four lanes.
 * A channel released at the end of a decoded burst can trigger again on the burst's decaying energy. The cases end before such a second capture is reported.
-* ``STATUS`` bit 0 is taken as low during the alignment sequence that precedes the data, and no case reads it there.
+* The model clears the owned flag of a channel released at the tick of frame f before the energy detector's step of frame f, one step earlier than the block (Energy detector, Frame step). A released channel that was kept in frame f-1 therefore triggers in the step of frame f in the model, but in the block only in the step of frame f+1 and only if it is kept again in frame f. Such triggers occur in ``workload`` and ``psk_gmsk_edge``, after their last command and too late for their captures to fill before the case ends, so no record of the cases depends on them.
+* The block sets ``STATUS`` bit 0 at the alignment on the markers and bit 1 when ``sync_n`` rises before the alignment sequence (Interface, Registers), but the model takes both as low until the first data group. The block also accepts a ``CAPTURE`` from the alignment on, which the model refuses until the first data group. No case reads ``STATUS`` or sends ``CAPTURE`` there.
 * The model has no ``msg_ready`` and ignores message holds, because they only delay records and the order between groups is free. A hold must therefore end before a waiting report would keep a context from being reused.
 * Some faults are not reached by any case. A discard that arrives while the previous discard report is still waiting needs the message port stalled for a whole grid, and no case does this. No case ends an alignment sequence unaligned (event 4), because the model does not predict the realignment that follows. The testbench cannot stop a lane clock, so a lane reset that falls while the recovered clock is stopped is not tested. The only case with a ``RATE_STEP`` that is not 2 modulo 4 (``psk_gmsk_edge``) has its burst at rate 0, so an error in the dechirp of the odd hypotheses, which the second pipe computes, does not change its result. A rate of one step moves that burst into one channel and loses the duplicate capture that the case is for. The unit tests of the lanes, acquisition and demodulator cover the stopped lane clock, the odd rate steps and the lost discard.
 * The sign-off mutant check (``signoff run signoff/brx.toml --only mutants``, run signoff-1) caught 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic, and passed the control-logic bar. The survivors over all modules are a never-reset branch register in the Viterbi decoder (``brx_vit``), the inverted ``zero_cross`` of the trigger (``brx_edet_trigger``), ``odd_rate[1]`` stuck at 1 in the second acquisition pipe, which only an odd hypothesis at a ``RATE_STEP`` other than 2 modulo 4 shows, and the second stage of lane 2's reset synchronizer left out of the reset, which only a stopped lane clock shows. In control logic, ``dump_address[3]`` stuck at 0 in a dump's body and the inverted push of the lost-discard flag survive. All but the branch register are now shown by unit tests, as the section Surviving mutants describes.

@@ -54,11 +54,11 @@ Ports
    * - ``result_valid``
      - 1
      - out
-     - One-cycle pulse, the result fields below are valid and held until the next result
+     - One-cycle pulse, the other result fields are held until the next result
    * - ``result_channel``, ``result_tag``
      - 6, 32
      - out
-     - Channel and tag of the snapshot
+     - Channel and tag of the latest grid's snapshot, loaded at the grid's start tick
    * - ``result_bin``, ``result_hypothesis``
      - 9, 5
      - out

@@ -164,11 +164,11 @@ with the difference taken as a signed 25-bit number and an arithmetic shift. E i
 Start, loss of alignment and clear
 ^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-After a core reset the unit clears its history before it takes a group. The clear resets the CIC integrators and combs, writes zero to all 512 words of the delay line and to the 64 energies. The unit then waits for a group with ``group_frame_start`` while ``stream_aligned`` is high, which becomes group 0 of frame 0. While it is running, ``group_frame_start`` is not used again.
+After a core reset the unit clears its history before it takes a group. The clear resets the CIC integrators and combs, empties the delay line and writes zero to the 64 energies. The delay line is emptied in one cycle: its write pointer starts again at address 0, and the bank takes every word that has not been written since as zero. The unit then waits for a group with ``group_frame_start`` while ``stream_aligned`` is high, which becomes group 0 of frame 0. While it is running, ``group_frame_start`` is not used again.
 
 When ``stream_aligned`` falls, the frame being received is dropped, whatever its length. A frame whose 512 groups were all taken before the fall is still processed and output in full. ``chan_break`` pulses once for each fall, in the cycle after the fall or, if a frame is still being processed, after that frame's channel 63, so the downstream units see every complete frame before the break. Two falls that come while a frame is still being processed give two pulses with at least one cycle between them (up to three are counted). The unit then clears its history as after a reset and waits for the next frame start. A fall that comes while the history is still clear (no group taken since the last clear) starts no new clear.
 
-The delay line is cleared once the bank has finished reading it, and the energies once the last frame's energies have been written. The clear therefore ends at most about 1,160 cycles after the last group of the last complete frame, or 514 cycles after the fall if no frame was being processed. The next frame boundary arrives at least 512 groups after the last group of the last complete frame (about 1,480 cycles at the worst drift and buffer jitter), so the unit always resumes at the first frame start after alignment returns. A frame start that arrives while the clear is still running is skipped, and the RTL asserts that this never happens. After a core reset the first alignment takes far longer than the 514 cycles of the clear.
+The CIC is not cleared while the bank phase runs, because the bank starts on the write of the frame's last decimated sample, which can still be in the CIC when alignment falls just after the frame's last group. The delay line is emptied once the bank has finished reading it, and the energies are cleared in 64 cycles once the last frame's energies have been written. The clear therefore ends at most about 1,160 cycles after the last group of the last complete frame, or 66 cycles after the fall if no frame was being processed. The next frame boundary arrives at least 512 groups after the last group of the last complete frame (about 1,480 cycles at the worst drift and buffer jitter). Alignment returns at the earliest 36 characters (about 108 cycles) after the fall, because every lane must pass four K28.5 and the first multiframe of the alignment sequence. So the unit always resumes at the first frame start after alignment returns. A frame start that arrives while the clear is still running is skipped, and the RTL asserts that this never happens.
 
 For the model, a loss of alignment is therefore the same as a core reset: the stream after it is processed from a cleared state, starting at the first group that has ``group_frame_start`` while the stream is aligned.
 
@@ -206,10 +206,10 @@ The unit processes one frame at a time, after its last group, in four phases. Th
      - E to address 128 + c
      - 128 plus 7
    * - Clear
-     - Zero to every address
+     - Write pointer to 0, unwritten words read as zero
      - 
      - Zero to addresses 128 to 191
-     - 512
+     - 64
 
 Each word holds I in bits 31 to 16 and Q in bits 15 to 0, or E in bits 23 to 0. The FFT buffer's first half (addresses 0 to 63) receives the branch outputs, pass 0 writes the second half (64 to 127), and the passes alternate, so pass 5 leaves X in the first half. The energies are kept at addresses 128 to 191, and 192 to 255 are not used. A read and a write of the two-port RAM never meet on one address, because every pass reads one half and writes the other, and in the output phase the energy write of channel c falls in a cycle that reads the energy of channel c + 3 or nothing.
 

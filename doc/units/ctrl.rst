@@ -83,7 +83,7 @@ Ports
 Commands
 ^^^^^^^^
 
-The command engine takes one packet at a time. ``cmd_ready`` is high only while the engine is idle, no wideband end waits to be reported and the unit is out of reset for more than one cycle, and while the engine waits for the data word of a ``WRITE``. It is low from the header of a packet until the packet's response has been loaded into the output register, so a packet whose response cannot leave is held at the port.
+The command engine takes one packet at a time. ``cmd_ready`` is high only while the engine is idle, no wideband end waits to be reported and the unit is out of reset for more than one cycle, and while the engine waits for the data word of a ``WRITE``. A ``WRITE`` has no response, so ``cmd_ready`` stays high after its header and its data word. After the header of any other packet it is low until the engine is idle again, which for a packet with a record is when its response has been loaded into the output register, so a packet whose response cannot leave is held at the port.
 
 .. list-table::
    :header-rows: 1
@@ -101,7 +101,7 @@ The command engine takes one packet at a time. ``cmd_ready`` is high only while 
      - Sends ``wideband_start`` and waits for the answer
      - None if accepted, command record status 2 if refused
    * - ``DUMP``
-     - Refused when the snapshot is capturing (state 1) or ``wideband_busy`` is set; otherwise reads the entries
+     - Refused when the snapshot is capturing (state 1) or that snapshot's bit of ``wideband_busy`` is set; otherwise reads the entries
      - Dump record, or command record status 2
    * - ``RELEASE``
      - Refused unless the snapshot is in state 3 with ``wideband_busy`` low; otherwise sends ``snap_release`` and waits until the state has changed
@@ -144,6 +144,8 @@ Records and arbitration
    * - Command engine
      - One record at a time
      - Packet order, with wideband ends between packets
+
+A lane event leaves the queue when it is loaded into the output register. A long stall therefore keeps five lane events, one in the output register and four in the queue, and a later event is lost. If the output register holds a word of another record, the queue alone keeps four.
 
 At the end of a record the arbiter picks the next source round robin among the sources with a word ready, in the order burst, lane, command after the one that was served last. A record is never interleaved with another. The output register is loaded when it is empty or its word is taken, so records leave at one word per cycle while ``msg_ready`` is high. ``msg_data`` and ``msg_last`` hold while ``msg_valid`` is high and ``msg_ready`` is low.
 

@@ -61,7 +61,7 @@ Ports
    * - ``acq_valid``, ``acq_channel``, ``acq_tag``, ``acq_bin``, ``acq_hypothesis``, ``acq_peak``, ``acq_noise``, ``acq_reject``
      - 1, 6, 32, 9, 5, 16, 16, 1
      - in
-     - Acquisition result, valid in the cycle of a channel-0 output
+     - Acquisition result, valid in the cycle after a channel-0 output
    * - ``owned_clear_valid``, ``owned_clear_channel``
      - 1, 6
      - out
@@ -126,7 +126,7 @@ Synchronization
 
 While searching, the first product that matches in either mode fixes the mode (PSK if both match) and the first phase p0. The context then confirms the phase on the next two samples, whose dumps are phases p0 + 1 and p0 + 2 of the same symbol. If both match in the chosen mode, the context uses phase p0 + 1, the middle of a run of three. Otherwise it uses p0. Because PSK decisions are still exact one sample off the ideal timing, the first match usually comes one sample early, and the confirmation moves it to the centre.
 
-If no match has been found by the sample with t = 4 x ``SYNC_TIMEOUT`` - 1 (or at t = 7 if that is later), the burst ends there with status 1. The search does not time out during confirmation.
+If no match has been found by the sample with t = 4 x ``SYNC_TIMEOUT`` - 1 (or at t = 7 if that is later), the burst ends there with status 1. A ``SYNC_TIMEOUT`` of 0 is taken as 256, so the search then ends at t = 1,023. The search does not time out during confirmation.
 
 Soft decisions
 ^^^^^^^^^^^^^^
@@ -134,7 +134,7 @@ Soft decisions
 After synchronization, every product of the chosen phase gives a soft decision from v = -Re z (PSK) or v = Im z (GMSK), with positive values for a 1. Its magnitude is abs(v) >> S, limited to 7, and it takes the sign of v, so the 4-bit value lies between -7 and +7 and 0 is an erasure. Pairs of soft decisions go to the decoder as one trellis step. After 2 x (``PAYLOAD_BITS`` + 6) decisions the burst ends with status 0, and its end frame is the frame of the sample that gave the last decision.
 
 Ending and reports
-^^^^^^^^^^^^^^^^^
+^^^^^^^^^^^^^^^^^^
 
 .. list-table::
    :header-rows: 1
@@ -157,7 +157,7 @@ Ending and reports
 
 A context that ends with status 0 or 1 in frame F is retired at the tick of frame F+1. At a tick, the acquisition result is evaluated first, then the contexts to be retired are queued in ascending order, and then the discard report of that result, if any. At ``chan_break``, after the samples already taken have been processed, the contexts that have ended but are not yet queued are queued in ascending order, and then every context still tracking (or allocated but not yet tracking) ends with status 2 and is queued in ascending order. Contexts that have ended keep their status and finish decoding.
 
-Queueing a report gives ``owned_clear_valid`` with its channel in the same cycle, one per cycle. Reports leave on the report port in queue order. A status-0 report leaves only after its payload has been written with ``payload_write``, which is done when the decoder's traceback ends. The order of payload writes between contexts is free. The queue holds the four contexts and one discard report. A discard that arrives while the previous discard report is still waiting is lost, and only its channel is released. This needs ``report_ready`` low for a whole grid and is not expected in operation.
+Each queued report gives ``owned_clear_valid`` with its channel, one per cycle. A release caused at a tick comes two cycles after the tick at the earliest, so the energy detector applies it after its step of that frame (Energy detector, Frame step). Reports leave on the report port in queue order. A status-0 report leaves only after its payload has been written with ``payload_write``, which is done when the decoder's traceback ends. The order of payload writes between contexts is free. The queue holds the four contexts and one discard report. A discard that arrives while the previous discard report is still waiting is lost, and only its channel is released. This needs ``report_ready`` low for a whole grid and is not expected in operation.
 
 Implementation
 ^^^^^^^^^^^^^^

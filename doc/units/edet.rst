@@ -154,6 +154,8 @@ An event (first item) that reaches the port in cycle S or earlier, and after the
 
 Acquisition pulses ``acq_snap_done`` with the channel-0 output of the frame that delivers its result, so the snapshot can be allocated in the same frame's step. Events that arrive in the same window are applied in the order of the first item.
 
+A release by the demodulator comes later. A context that the demodulator retires at the tick of frame f (cycle T) releases its channel with ``owned_clear_valid`` in cycle S+1, and every other release caused at that tick, by another context or a discard report, comes in a later cycle. Each is applied after the step of frame f, so the channel can trigger again in the step of frame f+1, on its crossing in frame f.
+
 .. list-table:: Step of frame f, at a trigger in frame f-1 with the queue empty and snapshot A free
    :header-rows: 1
 

@@ -249,7 +249,7 @@ Link checks and errors
      - ``sync_n`` falls or stays low. No event.
    * - All four lanes in reset
      - Any
-     - Event 3. If it meets event 2 in the same cycle, it follows one cycle later.
+     - Event 3 when the last lane enters reset, and none for lanes already in reset when a core reset ends. If it meets event 2 in the same cycle, it follows one cycle later.
 
 .. list-table:: Lane events
    :header-rows: 1
@@ -275,7 +275,7 @@ Time base
 
 The deskew unit keeps a 41-bit character counter for each lane. After a core reset the counters are held at 0 until the first data group after the first alignment, which has count 0. From then on each counter is incremented on every pop of its lane, in every state. At each alignment every counter is set to the reference counter plus one, so the markers, which were sent together, have equal counts. The reference is the counter of the lowest-numbered lane that is out of reset and has been aligned since its own reset. When no lane qualifies (all four lanes have been in reset since the last alignment), the time base holds its last value, and the counters resume from it at the next alignment.
 
-The time base is a register loaded with the reference counter in every cycle. Its value with a data group is that group's count. ``time_frame`` is the count shifted right by 9 bits, and ``group_frame_start`` marks each count that is a non-zero multiple of 512. Time frame 0 is left unmarked because the first alignment after a core reset can come within the 514 cycles that the channelizer needs to clear its history. Because a lane that stays out of reset counts each of its characters exactly once, a reset of any other lane, or a change of the reference lane, leaves the counts in the same relation to the samples.
+The time base is a register loaded with the reference counter in every cycle. Its value with a data group is that group's count. ``time_frame`` is the count shifted right by 9 bits, and ``group_frame_start`` marks each count that is a non-zero multiple of 512. Time frame 0 is left unmarked, so the channelizer's first frame after a core reset is time frame 1. Because a lane that stays out of reset counts each of its characters exactly once, a reset of any other lane, or a change of the reference lane, leaves the counts in the same relation to the samples.
 
 Resets
 ^^^^^^
