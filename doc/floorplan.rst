@@ -341,12 +341,12 @@ A mend step follows the two rounds (``make mend``, variant ``eco_mend``, whose l
 Functional ECO
 --------------
 
-Release 1.4 changes the acquisition's reject rule (Specification, False acquisitions) as a functional ECO on release 1.3's routed layout, so that the placement and routing of everything else stay as they were signed off.
+The reject rule of the acquisition (Specification, False acquisitions) was first put in as a functional ECO on release 1.3's routed layout, eco-14, so that the placement and routing of everything else would stay as they were signed off. Its layout, eco-15, missed setup at the slow corner by 1.585 ns, because the cone's gates were placed at minimum size on routed wire and the placement step repaired no setup. The rule then went into the RTL together with the channelizer and acquisition mends, and the block was laid out again by the full flow. The ECO's scripts, patch, sign-off configuration (``signoff/brx_eco.toml``) and views (``eco/views``) stay in the tree, outside the build and CI. They run at commit ``e638687``, where ``make eco_signoff`` builds and signs off eco-15, and this section describes them as they are there.
 
 Start and sources
 ^^^^^^^^^^^^^^^^^
 
-The RTL, tests and scripts in the tree are release 1.3's and stay as they are, so ``make mend`` rebuilds its layout, eco-14, and ``make views`` its views and the sign-off extraction of eco-14 at each corner. The change to the RTL, the model and the tests is kept as a patch, ``eco/acq_reject.patch``. ``make eco_src`` copies the tracked sources into ``build/eco/src``, applies the patch there and writes the copy's bench cases with its own model, and ``eco/design.json`` describes that copy. ``make eco_synth`` synthesizes the copy's RTL with the flow's own synthesis in the flow variant ``eco_synth``. ``signoff/brx_eco.toml`` signs off release 1.4 with the same limits as ``signoff/brx.toml``, a ``[frozen]`` table against eco-14 and goals of its own.
+At that commit the RTL, tests and scripts in the tree are release 1.3's, so ``make mend`` rebuilds eco-14 and ``make views`` its views and the sign-off extraction at each corner. The change to the RTL, the model and the tests is kept as a patch, ``eco/acq_reject.patch``, which ``make eco_src`` applies to a copy in ``build/eco/src``. ``make eco_src`` copies the tracked sources into ``build/eco/src``, applies the patch there and writes the copy's bench cases with its own model, and ``eco/design.json`` describes that copy. ``make eco_synth`` synthesizes the copy's RTL with the flow's own synthesis in the flow variant ``eco_synth``. ``signoff/brx_eco.toml`` signs off release 1.4 with the same limits as ``signoff/brx.toml``, a ``[frozen]`` table against eco-14 and goals of its own.
 
 Patch
 ^^^^^

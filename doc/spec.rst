@@ -179,6 +179,44 @@ The peak of 16,384 magnitudes of white noise is about 3.6 times their mean, and 
 
 A ``RATE_STEP`` of 0 gives every hypothesis the rate 0, so the 32 rows are equal, a peak is reported at hypothesis 0, and only an unchirped burst is found at its bin. The rule applies unchanged.
 
+The rule meets the rate only on white snapshots. A noise-only snapshot in the block comes through the channelizer, whose filter leaves little noise in the outer bins of a channel. Rows that the rate step leaves nearly unchirped therefore carry about 1.9 times the grid's mean magnitude in their in-band bins, and the peak lies in cells noisier than the mean it is compared with. On snapshots of white ADC noise through the channelizer model (run model-1, 1,008 snapshots a setting), the rule accepts the following, so the rate is missed at most settings:
+
+.. list-table:: Noise-only channel snapshots accepted (run model-1)
+   :header-rows: 1
+
+   * - ``RATE_STEP``
+     - 3.5 LSB at the ADC
+     - 12 LSB
+     - 31 LSB
+     - 123 to 617 LSB
+   * - 1, 2, 65,535
+     - 0.1% to 1.2%
+     - 19% to 33%
+     - 95% to 98%
+     - 100%
+   * - 5
+     - 0%
+     - 4%
+     - 64%
+     - 97% to 99%
+   * - 16 (reset)
+     - 0%
+     - 0.4%
+     - 11%
+     - 26% to 31%
+   * - 40
+     - 0%
+     - 0.1%
+     - 3%
+     - 8%
+   * - 21,845 and 13,107
+     - 0% to 0.1%
+     - 0.2% to 2%
+     - 13% to 29%
+     - 29% to 68%
+
+Meeting the rate on such snapshots needs a reference taken where the peak lies, such as the in-band level of the peak's own row, with factors derived for it. Raising the present factors to about 8.5 would also meet it, at a cost of about 4.6 dB of detection. Neither is implemented.
+
 Release 1.3 rejected a result when the neighbourhood sum was at most 16 times the truncated estimate. That held 1% only at a ``RATE_STEP`` of 16 and an estimate of 32 or more. Release 1.4 replaces it, and no register or record field changes with it (Interface). The reject bit can therefore differ from release 1.3's for a grid whose peak or neighbourhood lies between the two thresholds.
 
 Detection

@@ -37,7 +37,7 @@ The unit tests run with ``python3 -m unittest discover -s model/tests``.
 Acquisition statistics
 ^^^^^^^^^^^^^^^^^^^^^^
 
-Release 1.4's acquisition model tests (``model/tests/test_acq.py`` in the copy that ``make eco_src`` writes from ``eco/acq_reject.patch``) hold the reject rule to the specification's false-acquisition rate and detection figure (Budgets). The settings run in a pool of up to eight processes. Each draws its snapshots from its own seed, so the counts do not depend on the number of workers. The class ``NoiseStatistics`` runs 1,000 noise-only snapshots at each setting and allows 18 accepted, the count above which the rate exceeds 1% at 99% confidence. Noise is given in LSB per component in the snapshot. The figures below are those of the tests' functions run at the commit that added them.
+The acquisition model tests (``model/tests/test_acq.py``) hold the reject rule to the specification's false-acquisition rate on white snapshots and to its detection figure (Budgets). Snapshots formed as the block forms them, through the channelizer, miss the rate at most settings (run model-1, below the tables). The settings run in a pool of up to eight processes. Each draws its snapshots from its own seed, so the counts do not depend on the number of workers. The class ``NoiseStatistics`` runs 1,000 noise-only snapshots at each setting and allows 18 accepted, the count above which the rate exceeds 1% at 99% confidence. Noise is given in LSB per component in the snapshot. The figures below are those of the tests' functions run at the commit that added them.
 
 .. list-table:: Noise-only snapshots accepted of 1,000 (``NoiseStatistics.test_noise_rarely_accepted``)
    :header-rows: 1
@@ -403,7 +403,7 @@ Known limits
 * The model has no ``msg_ready`` and ignores message holds, because they only delay records and the order between groups is free. A hold must therefore end before a waiting report would keep a context from being reused.
 * Some faults are not reached by any case. A discard that arrives while the previous discard report is still waiting needs the message port stalled for a whole grid, and no case does this. No case ends an alignment sequence unaligned (event 4), because the model does not predict the realignment that follows. The testbench cannot stop a lane clock, so a lane reset that falls while the recovered clock is stopped is not tested. The only case with a ``RATE_STEP`` that is not 2 modulo 4 (``psk_gmsk_edge``) has its burst at rate 0, so an error in the dechirp of the odd hypotheses, which the second pipe computes, does not change its result. A rate of one step moves that burst into one channel and loses the duplicate capture that the case is for. The unit tests of the lanes, acquisition and demodulator cover the stopped lane clock, the odd rate steps and the lost discard.
 * The sign-off mutant check (``signoff run signoff/brx.toml --only mutants``, run signoff-1) caught 26 of the 30 mutants drawn over all modules and 18 of the 20 in control logic, and passed the control-logic bar. The survivors over all modules are a never-reset branch register in the Viterbi decoder (``brx_vit``), the inverted ``zero_cross`` of the trigger (``brx_edet_trigger``), ``odd_rate[1]`` stuck at 1 in the second acquisition pipe, which only an odd hypothesis at a ``RATE_STEP`` other than 2 modulo 4 shows, and the second stage of lane 2's reset synchronizer left out of the reset, which only a stopped lane clock shows. In control logic, ``dump_address[3]`` stuck at 0 in a dump's body and the inverted push of the lost-discard flag survive. All but the branch register are now shown by unit tests, as the section Surviving mutants describes.
-* The false-acquisition rate is measured at the steps and noise levels of the Acquisition statistics section. At other values of ``RATE_STEP`` and noise it rests on the reasoning in the specification (False acquisitions).
+* The false-acquisition rate of 1% is met only on white noise-only snapshots, which the model tests draw. On snapshots formed by the channelizer from white ADC noise it is missed at most settings of the statistics grid, up to 100% at ``RATE_STEP`` 1 and 26% to 31% at the reset step of 16 (Specification, False acquisitions; run model-1). No test holds the rule to such snapshots.
 * Bursts off the grid of rates and bins are detected later than with release 1.3's rule, because the neighbourhood term's factor of 20 is set by the most correlated steps: at the reset ``RATE_STEP`` of 16, a burst half a step and half a bin off the grid is accepted in 40 of 40 snapshots from 2,500 LSB against 1,500 LSB before (Acquisition statistics). The on-grid detection target is met with margin.
 * No test resets the core in the middle of an acquisition grid. The case ``reset_core`` resets before any grid and the acquisition unit testbench only at time 0.
 * No unit grid lies next to the neighbourhood term's threshold, so a mutant of that comparison is shown only by the model's crafted grid (``test_neighbourhood_boundary``), not against the RTL.

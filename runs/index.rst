@@ -555,5 +555,23 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - model-1
+     - ``54190a2``
+     - ``python3 scripts/measure_noise_acquisitions.py`` (``model-1/noise_acquisitions.txt``): noise-only snapshots formed by the channelizer model from white ADC noise, 1,008 a setting, through the acquisition model; the reject rule misses 1% at most settings of the statistics grid, 26% to 31% at the reset ``RATE_STEP`` of 16 from 123 LSB at the ADC
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
+   * - model-2
+     - ``54190a2``
+     - ``python3 scripts/measure_decode_offsets.py`` (``model-2/decode_offsets.txt``): PSK and GMSK bursts at offsets from a channel's centre, end to end in the model; PSK decoded within 104 bins in every run and never from 110 bins to the edge, GMSK status 0 everywhere with wrong payloads beyond 80 bins
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).

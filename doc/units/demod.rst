@@ -20,6 +20,29 @@ A burst is an unmodulated carrier (the preamble), the 16-symbol synchronization 
 
 In a channel, a positive frequency offset turns I + jQ counterclockwise, so a GMSK 1 raises the phase. The preamble must reach at least 8 samples past the frame at which the context starts to track. That frame is at least 561 frames after the tag (512 snapshot frames, the acquisition's start tick and its 48 frames), more if a grid is running or a snapshot is busy, so a preamble of 160 symbols (640 frames) leaves at most 71 frames of trigger delay and queueing. Each grid that the burst waits for takes 48 of them.
 
+Where a burst can lie in a channel was measured with the model (run model-2), for one burst of 16 payload bits in channel 12 at rate 0, 85 to 400 LSB at the ADC with 4 LSB of noise, five seeds an offset. A bin of the acquisition FFT is 152.6 Hz, and a channel's edge lies 128 bins from its centre.
+
+.. list-table:: Bursts decoded by offset from the centre of the acquiring channel (run model-2)
+   :header-rows: 1
+
+   * - Offset
+     - PSK
+     - GMSK
+   * - Up to 80 bins (12.2 kHz)
+     - Decoded in every run, at every level
+     - Decoded in every run, at every level
+   * - 81 to 104 bins
+     - Decoded in every run, at every level
+     - Status 0 in every run, with a wrong payload in up to 8 of 20 bursts
+   * - 105 to 109 bins
+     - Decoded in most runs
+     - As above
+   * - 110 bins to the edge
+     - Never decoded. The context ends with status 1, and the capture in the other channel is discarded as a duplicate (status 3)
+     - As above
+
+So a PSK burst within about 18 bins (2.7 kHz) of a channel edge, on either side of it, is not decoded at any level, whichever channel acquires it. A GMSK burst is always reported with status 0, but beyond 80 bins from the centre its payload can be wrong, which no status shows.
+
 Ports
 ^^^^^
 
