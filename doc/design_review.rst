@@ -304,12 +304,12 @@ The new reject rule (Specification, False acquisitions) and the ECO plan (Floorp
    * - R2
      - Noise-only grid clipped to full scale at ``RATE_STEP`` 65,535 (unit grid ``noise_clipped``): the RTL's noise estimate is 1,567 and the model's 1,566. The radix-4 butterfly of ``brx_acq_pipe`` forms (y + 2) >> 2 in 18 bits, so a sum of 131,070 or 131,071 wraps to -32,768 where the Acquisition chapter (FFT) gives +32,768. The fault dates from release 1.0.
      - serious
-     - None in this ECO: the fix is one bit more in both pipes' butterflies, outside the reject cone, and is left to the next RTL change. Only a snapshot near full scale with opposite signs in both pairs of a butterfly shows it.
-     - acquisition unit test, grid ``noise_clipped``, which fails and is listed (Verification, Known limits)
+     - The rounding constant is added in 19 bits in both pipes' butterflies. Only a snapshot near full scale with opposite signs in both pairs of a butterfly shows the fault.
+     - acquisition unit test, grids ``noise_clipped`` and ``butterfly_full_scale``, which fail on the RTL before the fix
    * - R3
      - Mutants of the first rule's comparison (a bit of the threshold stuck, ``<`` for ``<=``, another factor) passed the bench, which has no result near the threshold.
      - serious
-     - Unit grids next to the peak term's threshold (``reject_equal``, ``accept_by_one``, ``near_below``, ``near_above``), crafted model grids on both terms' exact boundaries, and a check that an inverted expected reject bit fails the unit run. No RTL grid lies next to the neighbourhood term's threshold, which is listed.
+     - Unit grids next to the peak term's threshold (``reject_equal``, ``accept_by_one``, ``near_below``, ``near_above``) and the neighbourhood term's (``nbh_equal``, ``nbh_accept_by_two``), crafted model grids on both terms' exact boundaries, and a check that an inverted expected reject bit fails the unit run.
      - acquisition unit test; model tests ``test_reject_boundary``, ``test_neighbourhood_boundary``
    * - R4
      - A new scan hop read +0.073 ns of hold at fast on a placement estimate, and the routed patch was not timed again before sign-off, while release 1.3's mend step is not run on the ECO.
@@ -356,3 +356,53 @@ The new reject rule (Specification, False acquisitions) and the ECO plan (Floorp
      - minor
      - The interface document states when a write takes effect.
      - bench run ``acq_threshold``
+
+Faults found in the sources of release 1.4
+------------------------------------------
+
+A reading of the units' documents against their RTL and model, with the cases worked through in simulation, found the faults below in the RTL that carried the new reject rule, and measures of three targets that were narrower than the targets. The RTL faults were mended before the layout of run signoff-16 (Runs).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 40 8 30 17
+
+   * - Id
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - F1
+     - Alignment falls 1 to 3 cycles after a frame's last group is taken. The CIC is cleared when ``running`` falls, which flushes that frame's last decimated sample, and the bank starts only on its write, so the unit stays in the bank phase for good: no ``chan_break``, no clear, and no channel output again until a core reset.
+     - serious
+     - The CIC is not cleared while the bank phase runs.
+     - channelizer unit test ``last_group``
+   * - F2
+     - A quick realignment late in a time frame (a lane reset at groups 338 to 414 of its frame). The 512-cycle sweep of the delay line and the energy clear end 514 cycles after the fall, after the next frame start, which is skipped: one more frame of all 64 channels is lost.
+     - serious
+     - The delay line is emptied in one cycle. Its write pointer restarts at 0 and the bank takes words not written since as zero, so the clear ends 66 cycles after the fall when no frame is in process (Channelizer, Start, loss of alignment and clear).
+     - channelizer unit test ``quick_realign``; extra bench ``realign_quick``
+   * - F3
+     - The radix-4 butterfly wraps at full scale (R2).
+     - serious
+     - See R2.
+     - acquisition unit grid ``butterfly_full_scale``
+   * - F4
+     - A result in the cycle after a frame tick allocates a context while channel 0's sample is pending for another context, and the demodulator's assertion, which required the whole datapath to be idle, stops simulation.
+     - minor
+     - The assertion now requires only what the registered fresh flags depend on: a cleared context has no sample pending and is not the one in process.
+     - demodulator unit test ``after_tick``
+   * - F5
+     - False acquisitions were measured on white snapshots, while the block's noise-only snapshots come through the channelizer and are not white.
+     - serious
+     - None: the rule misses the 1% rate on such snapshots at most settings (Specification, False acquisitions, run model-1), which is listed. A rule that meets it needs a reference taken where the peak lies.
+     - run model-1
+   * - F6
+     - The core tree's skew was taken over register clock pins alone, leaving out the SRAM clock pins, which are early by design.
+     - minor
+     - The own check now takes the skew over every sink and reports the registers alone beside it. The every-sink figure misses 0.6 ns, which is listed.
+     - own check ``clock_trees``
+   * - F7
+     - CI's floorplan check did not hold the placed design to full scan or to eight chains.
+     - minor
+     - The floorplan check requires every flop to be a scan flop and the flow's chain settings to give eight chains, and is shown to fail on a bad input of each kind.
+     - floorplan check and its bad-input test in CI

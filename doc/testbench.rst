@@ -204,6 +204,8 @@ Runs
      - Code and disparity errors, a damaged marker and a lane outage, read back from ``LANE_ERRORS0`` to ``LANE_ERRORS3`` and cleared one lane at a time, with an unknown opcode. A dump, the lane event and the interrupted burst report meet behind a message hold.
    * - ``+case=acq_threshold``
      - Release 1.4 only, as an extra bench (Limits). Two acquisitions at the reject rule's levels with the channel noise of the cases, where the noise estimate is 0: a weak carrier accepted just above both terms of the rule and a snapshot of noise alone rejected. Detection is enabled by command after a tone pulse has raised the two channels' energies, and a ``RATE_STEP`` write during the first grid takes effect only in the second.
+   * - ``+case=realign_quick``
+     - Extra bench (Limits). Two resets of lane 0 for one character, at data indices 353 and 358 of a frame, at 0 ppm with one character of skew. The realignment ends at the next frame boundary, so the channelizer's clear must end within about 470 cycles of the loss for that frame to be taken. A frame start skipped during the clear fails the run through the channelizer's assertion.
 
 The content of each case is set by the case generator from the reference model. Every run appends ``+period_ns`` last.
 
@@ -215,3 +217,35 @@ All twelve runs pass on the RTL, bit-exact against the model, in the bench check
 On Verilator with a design that does nothing, the bench alone simulates about 2.8 ms of run time a second, because every character takes about 15 scheduled time points on five unrelated clocks. The run lengths of the cases therefore decide whether all runs together stay within their time budget. With the RTL the twelve runs take 89.2 s in the bench check run on commit ``281510b``, well over the 40 s that keeps gate simulation and the mutant check quick, and the workload alone takes about 33 s.
 
 Release 1.4 runs ``acq_threshold`` as an extra bench of its sign-off configuration (``signoff/brx_eco.toml``) with ``+case_root=build/eco/src/tests/cases``, because release 1.4's cases are written into that folder and its design description already holds the twelve runs that the sign-off design check accepts. The sign-off bench check runs the twelve alone. The coverage and mutant checks run the extra bench too, but a release counts only the twelve, so there the case counts for neither. The case passes on release 1.4's RTL in ``signoff run signoff/brx_eco.toml --only coverage,mutants`` and takes 11.8 s there (974,156 core cycles), because its two snapshots need 512 frames of capture before the first grid. It is the only run that catches ``odd_rate[1]`` stuck at 1 in the second acquisition pipe, because its carrier lies at an odd hypothesis with a ``RATE_STEP`` of 1.
+
+``realign_quick`` is an extra bench of ``signoff/brx.toml``, so the sign-off bench check does not run it and the coverage and mutant checks do. It has not been run by the sign-off. It passes on the RTL in a Verilator build of the bench made outside the sign-off, with the compiler options of the bench check's command line. The model warns of a loss within 48 groups of a frame boundary, so a loss just after a frame's last group cannot be a bench case. That timing is tested in the channelizer unit testbench.
+
+Unit testbenches
+----------------
+
+The unit testbenches (``tests/unit/<unit>/run.sh``) drive one unit each and compare it with the model. The channelizer, acquisition and demodulator scripts end with a non-zero status on any mismatch, missing output or failed assertion. These cases test the timing of loss of alignment, the acquisition FFT at full scale and allocation in the demodulator:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Unit
+     - Case
+     - Checks
+   * - Channelizer
+     - ``last_group`` (``vectors.py --after-last-group``)
+     - ``stream_aligned`` falls 1 to 5 cycles after the cycle in which a frame's last group is taken, for 1,500 cycles each time. The frame is output in full, ``chan_break`` follows its channel 63 and the unit resumes at the first frame start after alignment returns, bit-exact against the model.
+   * - Channelizer
+     - ``quick_realign`` (``vectors.py --quick-realign``)
+     - ``stream_aligned`` falls at groups 338 to 414 of a frame, so the next frame start comes 294 to 522 cycles after the fall, and rises one group before that frame start or with it. The frame is taken, bit-exact against the model.
+   * - Channelizer
+     - ``early`` (``vectors.py --early-start``)
+     - The first frame start comes about 35 cycles after the core reset, within the clear, and the assertion on a skipped frame start must fire.
+   * - Acquisition
+     - ``butterfly_full_scale`` in ``tests/cases/acq/grids.json``
+     - A burst at bin 441 and hypothesis 17 with ``RATE_STEP`` 1, where snapshot words 20, 148, 276 and 404 are set to full scale, so that the imaginary part of hypothesis 17's radix-4 sum y1 in pass-1 group 20 is 131,070. The result must equal the model's with one, two and three pipes.
+   * - Acquisition
+     - ``nbh_equal``, ``nbh_accept_by_two`` in ``tests/cases/acq/grids.json``
+     - Bursts half a bin and half a rate step off the grid where the peak term rejects. In ``nbh_equal`` 4,096 x neighbourhood equals 5 x S + 16,384 and the result is rejected, and in ``nbh_accept_by_two`` it is greater by 2 and the result is accepted.
+   * - Demodulator
+     - ``after_tick`` (``cases.py after_tick``)
+     - Context 0 tracks a burst in channel 0 before its synchronization word, and the result of a burst in channel 24 comes in the cycle after a frame tick, while channel 0's sample is pending, and allocates context 1. No assertion may fire, and the channel releases, reports and payloads must equal the model's.

@@ -356,7 +356,7 @@ The scan run uses two-state cell models that it writes from the typical Liberty 
 Surviving mutants
 -----------------
 
-The sign-off mutant check runs the top-level testbench alone. Each of the six mutants that survived it in run signoff-1 was applied by hand to a copy of the RTL and answered with a unit test. The unit ``run.sh`` scripts of the lanes, energy detector, acquisition, demodulator and command unit take their RTL folder from the variable ``RTL`` (``rtl`` by default), so that the same run can be pointed at the copy. Five of the six are now shown by a unit run that passes on the RTL and fails on the copy. The acquisition run now also fails on the RTL, at its grid ``noise_clipped`` alone (Known limits), and the mutant below adds mismatches at other grids. The check does not run the unit tests, so its figures in Known limits stand until it is run again.
+The sign-off mutant check runs the top-level testbench alone. Each of the six mutants that survived it in run signoff-1 was applied by hand to a copy of the RTL and answered with a unit test. The unit ``run.sh`` scripts of the lanes, energy detector, acquisition, demodulator and command unit take their RTL folder from the variable ``RTL`` (``rtl`` by default), so that the same run can be pointed at the copy. Five of the six are now shown by a unit run that passes on the RTL and fails on the copy. CI runs the unit testbenches, but the sign-off mutant check does not, so its figures in Known limits stand until it is run again.
 
 .. list-table::
    :header-rows: 1
@@ -406,7 +406,6 @@ Known limits
 * The false-acquisition rate of 1% is met only on white noise-only snapshots, which the model tests draw. On snapshots formed by the channelizer from white ADC noise it is missed at most settings of the statistics grid, up to 100% at ``RATE_STEP`` 1 and 26% to 31% at the reset step of 16 (Specification, False acquisitions; run model-1). No test holds the rule to such snapshots.
 * Bursts off the grid of rates and bins are detected later than with release 1.3's rule, because the neighbourhood term's factor of 20 is set by the most correlated steps: at the reset ``RATE_STEP`` of 16, a burst half a step and half a bin off the grid is accepted in 40 of 40 snapshots from 2,500 LSB against 1,500 LSB before (Acquisition statistics). The on-grid detection target is met with margin.
 * No test resets the core in the middle of an acquisition grid. The case ``reset_core`` resets before any grid and the acquisition unit testbench only at time 0.
-* No unit grid lies next to the neighbourhood term's threshold, so a mutant of that comparison is shown only by the model's crafted grid (``test_neighbourhood_boundary``), not against the RTL.
-* The acquisition unit run fails at its grid ``noise_clipped`` (noise-only, clipped to full scale, ``RATE_STEP`` 65,535) with every pipe count, where the RTL gives a noise estimate of 1,567 and the model 1,566 (``MISMATCH case 25``). The radix-4 butterfly of ``brx_acq_pipe`` forms (y + 2) >> 2 in 18 bits, so a sum y of 131,070 or 131,071 gives -32,768 instead of the 32,768 that the Acquisition chapter (FFT) specifies. Such a sum needs full-scale inputs of opposite sign in both pairs of a butterfly, which only a snapshot near full scale gives. The grid ``full_scale``, also clipped, passes, and its noise estimate, S truncated by 14 bits, would hide a small change of S.
+* A reset of all four lanes for one character in the same cycle gives a lane event record that the model and the block disagree on (bench case built on ``realign_quick``, not kept): the model appears to take same-index resets one lane at a time. The bench holds no such case.
 * For any snapshot, 5 x S + 32,768 stays below 2^28, because the FFT scales by 1/512 and no row can hold more energy than a full-scale snapshot. A mutant of bits 28 to 32 of the two 33-bit comparisons therefore cannot be shown by any input.
 * The cases add up to 4,570 frames, or 6.9 million core cycles.

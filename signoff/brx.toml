@@ -43,6 +43,13 @@ files = ["tb/brx_tb_pkg.sv", "tb/brx_tb_transmitter.sv", "tb/brx_tb.sv"]
 plusargs = ["+case=acq_threshold"]
 timescale = "1ns/1ps"
 
+# quick realignments late in a frame, beyond the twelve runs of the bench
+[[extra_bench]]
+top = "brx_tb"
+files = ["tb/brx_tb_pkg.sv", "tb/brx_tb_transmitter.sv", "tb/brx_tb.sv"]
+plusargs = ["+case=realign_quick"]
+timescale = "1ns/1ps"
+
 # the kit's extra rules take over an hour on this die, and a release of a
 # block of this size leaves them out too
 [decks]

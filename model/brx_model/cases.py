@@ -279,6 +279,17 @@ def acq_threshold():
                 ppm_centi=-2500, payload_bits=8, seed=188)
 
 
+def realign_quick():
+    # a one-character lane reset at a multiframe position whose realignment ends at the
+    # next frame boundary, so that frame's start comes about 470 cycles after the loss
+    events = []
+    for frame, offset in ((6, 353), (10, 358)):
+        events += [(at(frame, offset), rx.LANE_RESET, 0, 0), (at(frame, offset + 1), rx.LANE_RELEASE, 0, 0)]
+    commands = read(at(14), ctrl.STATUS) + read(at(14), ctrl.TIME_FRAME)
+    return Case("realign_quick", 16, tones=busy_octets(), events=events, commands=commands, skews=(1, 0, 0, 0),
+                payload_bits=16, seed=130)
+
+
 def all_cases():
     return [
         workload(),
@@ -294,6 +305,7 @@ def all_cases():
         psk_gmsk_edge(),
         errors(),
         acq_threshold(),
+        realign_quick(),
     ]
 
 

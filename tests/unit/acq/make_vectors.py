@@ -24,6 +24,9 @@ def main():
         rng = np.random.default_rng(case["seed"])
         real, imag = burst(rng, case["amplitude"], case["bin"], case["hypothesis"],
                            case["rate_step"], case["sigma"])
+        for position, real_value, imag_value in case.get("words", []):
+            real[position] = real_value
+            imag[position] = imag_value
         words = ((real & 0xFFFF) << 16) | (imag & 0xFFFF)
         (out / f"snapshot_{index}.hex").write_text("".join(f"{int(w):08x}\n" for w in words))
         result = acq.acquire(real, imag, case["rate_step"], pipes=pipes)

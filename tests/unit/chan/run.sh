@@ -37,8 +37,10 @@ run() {
   grep -E "^(MISMATCH|ERROR|FIGURE|PASS|FAIL)|Error|Assertion" "$build/$name/sim.log" | head -20
 }
 
-# drift both ways against core_clk
-for case in "plus 100 1" "minus -100 2"; do
+# drift both ways against core_clk, falls just after a frame's last group,
+# and quick realignments late in a frame
+for case in "plus 100 1" "minus -100 2" "last_group 100 5 --after-last-group" \
+    "quick_realign -100 6 --quick-realign"; do
   set -- $case
   run "$@"
   if ! grep -q "^PASS" "$build/$1/sim.log" || grep -qE "Error|Assertion failed" "$build/$1/sim.log"; then

@@ -10,6 +10,10 @@ mid-frame are placed in the run.
 With --wrong-constant the model's twiddle 3 is off by one LSB, so the
 comparison must fail. With --early-start the first frame start comes during
 the clear that follows the reset, which the RTL must flag.
+With --after-last-group the outages are replaced by falls 1 to 5 cycles after
+the cycle in which a frame's last group is taken, each 1,500 cycles long.
+With --quick-realign they are replaced by falls at groups 338 to 414 of a
+frame, with alignment back one group before the next frame start or at it.
 """
 
 import sys
@@ -72,35 +76,58 @@ def main():
         chan.TWIDDLE_REAL = chan.TWIDDLE_REAL.copy()
         chan.TWIDDLE_REAL[3] += 1
     early = "--early-start" in sys.argv[4:]
+    after_last_group = "--after-last-group" in sys.argv[4:]
+    quick_realign = "--quick-realign" in sys.argv[4:]
     folder.mkdir(parents=True, exist_ok=True)
     rng = np.random.default_rng(seed)
-    first_count = 448 if early else FIRST_COUNT
-    first_arrival = 20.0 if early else 700.0
+    first_count = 506 if early else FIRST_COUNT
+    first_arrival = 5.0 if early else 700.0
 
-    characters = 512 * 50
+    characters = 512 * 26 if after_last_group or quick_realign else 512 * 50
     words = adc_samples(characters, rng)
     cycles = release_cycles(characters, ppm, rng, first_arrival)
     counts = np.arange(characters) + first_count
 
-    # alignment windows: lost in mid-frame, lost just after a frame end,
-    # and lost twice more, the second time before the first frame start
-    # after realignment
     def frame_end_cycle(frame_number):
         return int(cycles[frame_number * 512 + 511 - first_count])
 
+    def group_cycle(count):
+        return int(cycles[np.searchsorted(counts, count)])
+
     outages = []
-    mid = int(cycles[np.searchsorted(counts, 16 * 512 + 137)])
-    outages.append((mid, mid + 700))
-    late = frame_end_cycle(27) + 25
-    outages.append((late, late + 300))
-    resume = int(cycles[np.searchsorted(counts, 36 * 512 + 60)])
-    outages.append((resume, resume + 200))
-    waiting = int(cycles[np.searchsorted(counts, 36 * 512 + 300)])
-    outages.append((waiting, waiting + 100))
-    # core reset late in a frame, after the previous frame has left
-    reset_at = int(cycles[np.searchsorted(counts, 41 * 512 + 440)])
-    reset_until = reset_at + 6
-    outages.append((reset_at, reset_at + 650))
+    reset_at = reset_until = -1
+    if after_last_group:
+        # falls while the frame's last group is still in the decimator
+        for frame_number, offset in ((4, 1), (8, 2), (12, 3), (16, 4), (20, 5)):
+            fall = frame_end_cycle(frame_number) + offset
+            outages.append((fall, fall + 1500))
+            print(f"fall {offset} cycles after the last group of frame {frame_number}")
+    elif quick_realign:
+        # short outages late in a frame, so the next frame start follows soon
+        for frame_number, group, early_return in ((4, 338, 1), (7, 350, 0), (10, 362, 1),
+                                                  (13, 375, 0), (16, 390, 1), (19, 414, 0)):
+            fall = group_cycle(frame_number * 512 + group)
+            start = group_cycle((frame_number + 1) * 512)
+            back = group_cycle((frame_number + 1) * 512 - early_return)
+            outages.append((fall, back))
+            print(f"fall at group {group} of frame {frame_number}, aligned again after {back - fall} "
+                  f"cycles, frame start {start - fall} cycles after the fall")
+    else:
+        # lost in mid-frame, lost just after a frame end, and lost twice more,
+        # the second time before the first frame start after realignment
+        mid = group_cycle(16 * 512 + 137)
+        outages.append((mid, mid + 700))
+        late = frame_end_cycle(27) + 25
+        outages.append((late, late + 300))
+        resume = group_cycle(36 * 512 + 60)
+        outages.append((resume, resume + 200))
+        waiting = group_cycle(36 * 512 + 300)
+        outages.append((waiting, waiting + 100))
+        # core reset late in a frame, after the previous frame has left
+        reset_at = group_cycle(41 * 512 + 440)
+        reset_until = reset_at + 6
+        outages.append((reset_at, reset_at + 650))
+
     aligned_from = int(cycles[0])
     last_cycle = int(cycles[-1]) + 1
 

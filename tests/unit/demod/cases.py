@@ -21,13 +21,15 @@ def bits(rng):
 
 def scenario(name):
     """Bursts, acquisition results by frame, break frames, frames with report_ready held low,
-    frames whose discard is lost, and the frame span."""
+    frames whose discard is lost, frames whose result comes in the cycle after the tick,
+    and the frame span."""
     rng = random.Random(name)
     bursts = []
     acq = {}
     breaks = set()
     holds = set()
     lost = set()
+    after = set()
     if name == 'contexts':
         plan = [
             (5, 10, 16, False),
@@ -58,6 +60,16 @@ def scenario(name):
         holds.update(range(3003, 3011))
         lost.update((3006, 3008))
         first, last = 3000, 3020
+    elif name == 'after_tick':
+        # channel 0's sample is pending when a result after the tick allocates the next context
+        tracked = Burst(bits(rng), channel=0, fft_bin=20, tag=4000, noise=50.0, seed=20, delay=1.5)
+        second = Burst(bits(rng), gmsk=True, channel=24, fft_bin=-30, hypothesis=15, tag=4004, noise=50.0,
+                       seed=21)
+        bursts += [tracked, second]
+        acq[4000 + ACQ_DELAY - 1] = tracked.acq()
+        acq[4004 + ACQ_DELAY - 1] = second.acq()
+        after.add(4004 + ACQ_DELAY - 1)
+        first, last = 4000 + ACQ_DELAY - 2, 4000 + ACQ_DELAY + 500
     else:
         for index, channel in enumerate((7, 8)):
             burst = Burst(bits(rng), gmsk=bool(index), channel=channel, fft_bin=-5, tag=1000 + 100 * index,
@@ -69,11 +81,11 @@ def scenario(name):
         acq[1200 + ACQ_DELAY - 1] = late.acq()
         breaks.add(1000 + ACQ_DELAY + 420)
         first, last = 1000 + ACQ_DELAY - 2, 1000 + ACQ_DELAY + 500
-    return bursts, acq, breaks, holds, lost, first, last
+    return bursts, acq, breaks, holds, lost, after, first, last
 
 
 def write_case(name, directory, wrong):
-    bursts, acq, breaks, holds, lost, first, last = scenario(name)
+    bursts, acq, breaks, holds, lost, after, first, last = scenario(name)
     model = demod.Demodulator(payload_bits=PAYLOAD_BITS, sync_timeout=SYNC_TIMEOUT, rate_step=RATE_STEP)
     events = []
     stimulus = ['%x %x %x' % (PAYLOAD_BITS, SYNC_TIMEOUT, RATE_STEP)]
@@ -98,7 +110,7 @@ def write_case(name, directory, wrong):
             imag = max(-32768, min(32767, imag))
             events += model.sample(frame, channel, real, imag)
             samples[channel] = ((real & 0xFFFF) << 16) | (imag & 0xFFFF)
-        fields = [frame, int(frame in breaks), int(frame in holds), int(result is not None)]
+        fields = [frame, int(frame in breaks), int(frame in holds), int(result is not None) + int(frame in after)]
         if result is not None:
             fft_bin = result['bin']
             if bad:
@@ -130,7 +142,7 @@ def write_case(name, directory, wrong):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument('case', choices=('contexts', 'interrupt', 'lost'))
+    parser.add_argument('case', choices=('contexts', 'interrupt', 'lost', 'after_tick'))
     parser.add_argument('directory')
     parser.add_argument('--wrong', action='store_true', help='flip a bin bit in the RTL stimulus only')
     arguments = parser.parse_args()

@@ -24,7 +24,7 @@ verilator --binary --timing -j 2 -Wno-fatal -Wno-lint -Wno-style -DFUNCTIONAL \
   || { tail -20 "$build/verilator.log"; echo "FAIL: build"; exit 1; }
 
 status=0
-for case in contexts interrupt lost; do
+for case in contexts interrupt lost after_tick; do
   python3 "$here/cases.py" "$case" "$build"
   "$build/obj/tb_demod" +stimulus="$build/$case.stim" +log="$build/$case.log" > "$build/$case.sim" 2>&1 \
     || { tail -5 "$build/$case.sim"; echo "FAIL: $case simulation"; status=1; continue; }

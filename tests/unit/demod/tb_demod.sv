@@ -110,12 +110,13 @@ module tb_demod;
       end
       repeat (10) @(posedge clk);
 
+      // a result flagged 2 comes in the cycle after the tick
       for (int channel = 0; channel < 64; channel++) begin
         chan_valid <= 1'b1;
         chan_index <= 6'(channel);
         chan_sample <= samples[channel];
         chan_frame <= frame;
-        acq_valid <= (channel == 0) && acq_flag[0];
+        acq_valid <= (channel == 0) && acq_flag == 32'd1;
         acq_channel <= word[0][5:0];
         acq_tag <= word[1];
         acq_bin <= word[2][8:0];
@@ -125,7 +126,7 @@ module tb_demod;
         acq_reject <= word[6][0];
         @(posedge clk);
         chan_valid <= 1'b0;
-        acq_valid <= 1'b0;
+        acq_valid <= (channel == 0) && acq_flag == 32'd2;
         @(posedge clk);
       end
       repeat (FRAME_CYCLES - 128 - 11) @(posedge clk);
