@@ -343,11 +343,15 @@ Sign-off simulates the bench on the synthesized and final netlists and judges ti
      - Slowest bit (launch clock pin to capture ``D``, limit 4.0 ns) and bit-to-bit spread as the synchronizer sees it (arrival at each first stage's ``D`` less that stage's clock arrival, limit 1.0 ns) of the eight Gray pointer buses, from a SPEF at one corner a session
      - a SPEF with 0.88 pF more on one Gray bit, a SPEF without that bit's net, no SPEF
    * - ``scripts/report_clock_trees.tcl``
-     - Insertion and skew over the registers of the core tree (limits 2.7 and 0.6 ns) and of each lane tree (2.7 and 0.5 ns), from the latency at every sink, with the SRAM clock pins listed apart
+     - Insertion and skew over every sink of the core tree, SRAM clock pins included (limits 2.7 and 0.6 ns), and of each lane tree (2.7 and 0.5 ns), from the latency at every sink. The skew over the core tree's registers alone and the range of its SRAM clock pins are printed below its line
      - the placed database, which has no tree
    * - ``scripts/report_utilization.tcl``
      - Die and core outline, cell and macro area, utilization and cell counts, with the 4.5:1 aspect held within 1%
      - an aspect of 4.0, a missing database
+
+The SRAM clock pins are early by design, for the read path, so the core tree misses its skew limit over every sink. In the report of eco-14 the core tree's sinks arrive at 1.443 to 2.629 ns at slow, a skew of 1.186 ns against 0.494 ns over the registers alone, and at 0.616 to 1.064 ns at fast, a skew of 0.448 ns.
+
+The floorplan check (``scripts/check_floorplan.tcl``), which CI runs on the placed database, also holds the scan targets. Every flop must be a scan flop and every latch a lockup latch (``sg13g2_dllrq_1`` named ``scan_lockup_*``), and the flow must set eight chains both at scan replacement and at stitching, with eight ``scan_in`` and eight ``scan_out`` pins on the block. The flow scripts are read from ``BRX_FLOW`` (``flow`` by default). ``tests/floorplan/run.sh [PLACED_ODB]`` runs the check on the database, on a copy of it with one scan flop put back to its plain twin, and on a copy of the flow scripts that sets seven chains, and passes only when the first passes and each copy fails on its own line alone.
 
 On the final netlist of eco-1, the scan run traced and shifted all eight chains with no mismatch, and the four-state run saw no unknown control output after reset. Sign-off's gate simulation of that netlist passed all 20 of its runs (signoff-2).
 

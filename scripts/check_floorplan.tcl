@@ -1,7 +1,8 @@
-# run from the project's root: BRX_ODB=placed.odb openroad -exit -no_init scripts/check_floorplan.tcl
+# run from the project's root: BRX_ODB=placed.odb [BRX_FLOW=flow] openroad -exit -no_init scripts/check_floorplan.tcl
 
 read_db $::env(BRX_ODB)
-source flow/rows.tcl
+set flow [expr {[info exists ::env(BRX_FLOW)] ? $::env(BRX_FLOW) : "flow"}]
+source $flow/rows.tcl
 
 set misses 0
 proc check {ok what} {
@@ -330,9 +331,64 @@ dict for {lane xs} $lane_pins {
   check [expr {abs($mean - $target) < 5.0}] [format "lane $lane group centred at %.1f um against %.1f" $mean $target]
 }
 
+# scan flops
+# lockup latches are latches, not flops, and stay plain: each holds a chain
+# for half a cycle where it passes from one clock tree to another
+set scan_flops 0
+set plain_flops {}
+set lockup_latches 0
+set other_latches {}
+foreach inst [$block getInsts] {
+  set master [[$inst getMaster] getName]
+  if {[string match sg13g2_sdf* $master]} {
+    incr scan_flops
+  } elseif {[string match sg13g2_df* $master]} {
+    lappend plain_flops [$inst getName]
+  } elseif {[string match {sg13g2_dl[hl]*} $master]} {
+    if {[string match scan_lockup_* [$inst getName]] && $master eq "sg13g2_dllrq_1"} {
+      incr lockup_latches
+    } else {
+      lappend other_latches [$inst getName]
+    }
+  }
+}
+proc first_names {names} {
+  if {[llength $names] == 0} { return "" }
+  return " ([join [lrange $names 0 4] {, }][expr {[llength $names] > 5 ? {, ...} : {}}])"
+}
+check [expr {$scan_flops > 0 && [llength $plain_flops] == 0}] \
+  "$scan_flops scan flops and [llength $plain_flops] plain flops[first_names $plain_flops]"
+check [expr {[llength $other_latches] == 0}] \
+  "[llength $other_latches] latches besides the $lockup_latches lockup latches of the chains[first_names $other_latches]"
+
+# scan chains
+# the count is set twice in the flow, at scan replacement and at stitching,
+# and the block has one scan_in and one scan_out pin for each chain
+set chains 8
+proc setting {file pattern} {
+  if {![file readable $file]} { return "none" }
+  set channel [open $file]
+  set matches [regexp -all -inline -line $pattern [read $channel]]
+  close $channel
+  if {[llength $matches] != 2} { return "none" }
+  return [lindex $matches 1]
+}
+set replace_chains [setting $flow/scan.tcl {^\s*set_dft_config\s.*-max_chains\s+(\d+)}]
+set stitch_chains [setting $flow/cts_scan.tcl {^\s*set\s+chains\s+(\d+)\s*$}]
+check [expr {$replace_chains eq $chains && $stitch_chains eq $chains}] \
+  "flow sets $replace_chains chains at scan replacement ($flow/scan.tcl) and stitches $stitch_chains ($flow/cts_scan.tcl), against $chains"
+set scan_inputs 0
+set scan_outputs 0
+foreach bterm [$block getBTerms] {
+  if {[regexp {^scan_in\[\d+\]$} [$bterm getName]]} { incr scan_inputs }
+  if {[regexp {^scan_out\[\d+\]$} [$bterm getName]]} { incr scan_outputs }
+}
+check [expr {$scan_inputs == $chains && $scan_outputs == $chains}] \
+  "$scan_inputs scan_in and $scan_outputs scan_out pins, against $chains chains"
+
 # routing layers and grid
-set config [read [open flow/config.mk]]
-set layers [read [open flow/layers.tcl]]
+set config [read [open $flow/config.mk]]
+set layers [read [open $flow/layers.tcl]]
 check [regexp {MAX_ROUTING_LAYER = Metal5\s} $config] "flow routes signals up to Metal5"
 check [regexp {set_routing_layers -signal Metal2-Metal5 -clock Metal2-Metal5} $layers] "global router limited to Metal2 to Metal5"
 foreach net [$block getNets] {

@@ -106,12 +106,13 @@ proc tree_sinks {root} {
 
 # latency and skew
 # latency is the late arrival of the source's rising edge at each sink, and
-# skew is the largest minus the smallest latency over the tree's registers.
-# SRAM clock pins are early on purpose, for the read path, and are listed
-# apart. The
-# sinks are taken one by one, because report_clock_skew measures pairs of
-# registers on timed paths, not the tree.
+# skew is the largest minus the smallest latency over every sink of the tree,
+# SRAM clock pins included. The SRAM clock pins are early on purpose, for the
+# read path, so the skew over the registers alone and the SRAM pins' range
+# are printed below the tree's line. The sinks are taken one by one, because
+# report_clock_skew measures pairs of registers on timed paths, not the tree.
 puts "mode $mode, corner $::env(BRX_CORNER), parasitics $parasitics"
+puts "min ns, insertion and skew over every sink of a tree, SRAM clock pins included"
 puts ""
 puts [format "%-6s %-9s %6s %6s %10s %10s %8s %8s" tree clock sinks nodes "min ns" "insertion" skew limits]
 set misses 0
@@ -127,15 +128,17 @@ foreach {tree clock root insertion_limit skew_limit} $trees {
     fail "$clock clocks $registers registers, and the $tree tree reaches [expr {[llength $sinks] / 2}]"
   }
   set latencies {}
+  set register_latencies {}
   set sram_latencies {}
   foreach {sink inverted} $sinks {
     set clocks [lmap reaching [get_property $sink clocks] { get_name $reaching }]
     if {$clocks ne $clock} { fail "[get_full_name $sink] is clocked by {$clocks}, not by $clock alone" }
     set latency [get_property $sink [expr {$inverted ? "arrival_max_fall" : "arrival_max_rise"}]]
+    lappend latencies $latency
     if {[string match RM_IHPSG13* [get_name [get_lib_cells -of_objects [get_cells -of_objects $sink]]]]} {
       lappend sram_latencies $latency
     } else {
-      lappend latencies $latency
+      lappend register_latencies $latency
     }
   }
   set latest [tcl::mathfunc::max {*}$latencies]
@@ -152,7 +155,13 @@ foreach {tree clock root insertion_limit skew_limit} $trees {
   puts [format "%-6s %-9s %6d %6d %10.3f %10.3f %8.3f %4s %4s  %s" $tree $clock [expr {[llength $sinks] / 2}] $nodes \
     $earliest $latest $skew $insertion_limit $skew_limit $verdict]
   if {[llength $sram_latencies] > 0} {
-    puts [format "       %d SRAM clock pins at %.3f to %.3f ns, ahead of the registers by design" \
+    if {[llength $register_latencies] > 0} {
+      set register_earliest [tcl::mathfunc::min {*}$register_latencies]
+      set register_latest [tcl::mathfunc::max {*}$register_latencies]
+      puts [format "       registers alone: %d sinks at %.3f to %.3f ns, skew %.3f ns" [llength $register_latencies] \
+        $register_earliest $register_latest [expr {$register_latest - $register_earliest}]]
+    }
+    puts [format "       SRAM clock pins: %d sinks at %.3f to %.3f ns, early by design for the read path" \
       [llength $sram_latencies] [tcl::mathfunc::min {*}$sram_latencies] [tcl::mathfunc::max {*}$sram_latencies]]
   }
   foreach load [lrange $others 0 4] { puts "       other load $load" }
