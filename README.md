@@ -4,11 +4,15 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ![Layout of run eco-14, release 1.3: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-14/layout_small.jpg)
 
-**Release 1.3 (`89ca483`, layout eco-14) is the released block.** Release 1.4, the functional ECO of the acquisition's reject rule on eco-14 (`eco/`, `signoff/brx_eco.toml`, Floorplan, Functional ECO), is not signed off: its first layout, eco-15, misses setup at slow by 1.585 ns on the new comparison (runs/eco-15.rst). It has the RTL, floorplan and pins of release 1.2 and a clock network sized for power: 16.93 mW of 54.34 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2. `make signoff` from a clean checkout gives SIGNOFF PASS with every own check (signoff-15), a second clean checkout builds the same layout and views (rebuild-4), and `--release` passes (release-3).
+**Release 1.3 (`89ca483`, layout eco-14) is the released block.** It has the RTL, floorplan and pins of release 1.2 and a clock network sized for power: 16.93 mW of 54.34 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2. `make signoff` from a clean checkout gives SIGNOFF PASS with every own check as they stood then (signoff-15), a second clean checkout builds the same layout and views (rebuild-4), and `--release` passes (release-3).
+
+**The tree holds its successor, which is not signed off.** It carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 also has (Design review, F1 to F4): a loss of alignment just after a frame's last group stopped the channelizer until a core reset, a quick realignment late in a time frame lost one more frame, the radix-4 butterfly wrapped at full scale, and an assertion stopped simulation on a legal allocation. Its bench, coverage, unit testbenches and model tests pass. The full flow is laying it out again as eco-16 (runs/eco-16.rst), which had reached the second ECO round when this text was written. Its mend step, views and sign-off have not run, so no figure in the table below is eco-16's unless its row says so. Two targets are missed on their full measure and listed: the false-acquisition rate on the block's own noise-only snapshots (every layout), and the core tree's skew over every sink (eco-14, and eco-16 at the tree stage).
+
+The functional ECO of the reject rule on eco-14 (eco-15, runs/eco-15.rst) missed setup at slow by 1.585 ns, because the cone's gates stood at minimum size on routed wire. The new layout does not need it. Its scripts, patch, configuration and views (`eco/`, `flow/eco_func_*.tcl`, `flow/eco_modes.tcl`, `scripts/frozen_except.py`, `scripts/spef_drop_nets.py`, `signoff/brx_eco.toml`, `signoff/brx_eco.frozen.toml`) stay in the tree, outside the build and CI, and run at commit `e638687`, where `make eco_signoff` builds and signs off eco-15.
 
 ## Targets and results
 
-Figures are from signoff-15 (`make signoff` in a clean checkout of `90b65b0`, layout eco-14) and its own checks, unless the run column names another. Runs are told in `runs/`, indexed in `runs/index.rst`.
+Figures are release 1.3's, from signoff-15 (`make signoff` in a clean checkout of `90b65b0`, layout eco-14) and its own checks, unless the run column names another. Runs are told in `runs/`, indexed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -18,7 +22,7 @@ Figures are from signoff-15 (`make signoff` in a clean checkout of `90b65b0`, la
 | Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation; clock pins at most 125 ps at typical | signoff-15 |
 | Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes | signoff-15 |
 | Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS clean, parasitics at every corner | signoff-15 |
-| Core tree insertion and skew | 2.7 ns, 0.6 ns | 2.629 ns and 0.494 ns at slow, 1.064 ns and 0.173 ns at fast, extracted | signoff-15 (own checks) |
+| Core tree insertion and skew, over every sink | 2.7 ns, 0.6 ns | **skew missed**: 1.186 ns at slow over every sink (1.443 to 2.629 ns), 0.448 ns at fast. Over the registers alone 0.494 ns at slow and 0.173 ns at fast, insertion 2.629 ns and 1.064 ns. The SRAM clock pins are early by design, for the read paths. eco-16 at the tree stage, estimated: 1.182 ns over every sink, 0.344 ns over the registers, insertion 2.688 ns | signoff-15 (own checks, extracted); eco-16 tree stage |
 | Lane tree insertion and skew | 2.7 ns, 0.5 ns | at most 1.366 ns and 0.231 ns at slow, 0.563 ns and 0.091 ns at fast | signoff-15 (own checks) |
 | Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | at most 0.660 ns and 1.211 ns at slow, 0.269 ns and 0.488 ns at fast | signoff-15 (own checks) |
 | Lane cells in their regions | every lane cell | every lane cell, antenna diodes included | signoff-15 (own checks) |
@@ -28,10 +32,11 @@ Figures are from signoff-15 (`make signoff` in a clean checkout of `90b65b0`, la
 | Clock cells | as few and as small as the targets allow | 1.3: 3,112 cells in 58,883 um2, 42 of them `sg13g2_buf_16`, no delay buffers or dummy loads; 1.2: 3,803 cells in 146,330 um2, 3,014 `sg13g2_buf_16`, 803 dummy loads | signoff-15; power-1 |
 | Static IR drop | 3% a rail | 0.044% on VDD, 0.054% on VSS, fed only at the assumed TopMetal2 crossings | signoff-15 |
 | Acquisition grid | 80,000 cycles | 58,792 | signoff-15 |
-| False acquisitions | 1% of noise-only snapshots at the reset settings | 5 and 6 of 1,000, bound 18 at 99% confidence | model tests |
+| False acquisitions | 1% of noise-only snapshots at every `RATE_STEP` and noise level | **missed** on snapshots formed by the channelizer from white ADC noise: 26% to 31% at the reset `RATE_STEP` of 16 from 123 LSB at the ADC, up to 100% at 1, 2, 5 and 65,535, 8% at 40 (Specification, False acquisitions). On white snapshots, which the model tests draw, at most 2 of 1,000 at every setting of the statistics grid | model-1; model tests |
+| Detection | a burst on the grid accepted in 40 of 40 snapshots from 800 LSB, noise 1,000 LSB, reset `RATE_STEP` | 40 of 40 from 375 to 400 LSB at every `RATE_STEP` of the statistics grid, from 375 LSB at the reset step | model tests |
 | Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | release-2 (bench, unchanged since) |
 | Scan | eight chains, full scan | 12,376 scan flops in eight chains, 40 lockup latches; shift run passes on the final netlist | signoff-15 (own checks) |
-| Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | 86,022 cells after synthesis, buffers and ties aside (the size check allows 93,000), 93,069 in all | signoff-15 |
+| Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | `logic_cells` 86,022 (the size check allows 93,000), 93,069 cells in all in the synthesized netlist; eco-16's synthesis has 86,364 cells by the flow's own count (`flow/cell_count.tcl`) | signoff-15; eco-16 |
 | Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes; `--release` passes | signoff-15, release-3 |
 
 ## Closed and open
@@ -40,28 +45,32 @@ Closed:
 
 - Specification, interface, reference model, the whole RTL, and a self-checking testbench bit-exact against the model, with coverage, mutant bars and gate simulation.
 - Constraints for `func` and `shift`; floorplan, power grid, scan, clock trees, routing, two ECO rounds and the mend step; GDS and hand-off views, all rebuilt by `make views`.
-- Every target in the table, at every corner, in both modes.
-- The clock network at 44.5% of release 1.2's power, with no trim step, delay buffers or dummy loads (Floorplan, Clock cells and power).
-- Two clean checkouts build the same databases at the pinned thread counts (rebuild-2, rebuild-3, rebuild-4).
-- Own checks for scan shift, four-state reset, Gray buses, clock trees, utilization and the floorplan, each shown to fail on a bad input.
+- Release 1.3: every target in the table but the two missed ones, at every corner, in both modes. The clock network at 44.5% of release 1.2's power, with no trim step, delay buffers or dummy loads (Floorplan, Clock cells and power). Two clean checkouts build the same databases at the pinned thread counts (rebuild-2, rebuild-3, rebuild-4).
+- In the tree: the channelizer resumes after every loss of alignment at the first frame start after alignment returns (F1, F2), the radix-4 butterfly covers full scale (F3, R2), and the allocation assertion states what the logic needs (F4). Each has a test that fails on the RTL before its mend: channelizer unit cases `last_group` and `quick_realign`, the extra bench `realign_quick`, acquisition grids `butterfly_full_scale` and `noise_clipped`, demodulator case `after_tick` (Testbench, Unit testbenches).
+- Own checks for scan shift, four-state reset, Gray buses, clock trees, utilization and the floorplan, each shown to fail on a bad input. The floorplan check, which CI runs on the placed database, also holds full scan and eight chains, and CI runs its bad-input test (`tests/floorplan/run.sh`) and the six unit testbenches.
+- The documents' corrections of port and register behaviour (`SYNC_TIMEOUT` of 0, result fields and timing, operand bits, `STATUS` bit 0, lane events in a stall, dump word order, event 3 after a core reset, `DUMP` during a wideband capture, when a released channel can trigger again, the GMSK bit, `cmd_ready` through a `WRITE`) and the offsets within which a burst is decoded (Demodulator, Burst format, run model-2).
 
 Open:
 
-- Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region (the latest core registers, 0.071 ns under the insertion limit), and clusters scan lockup latches with registers 210 um away, which only the mend step's four larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.
-- Design review C7: the ECO rounds can read a net better than it is, since `repair_timing` leaves nets that it tried and kept unchanged with placement estimates in place of the extraction (probe-1: the path memory's `A_DIN[52]` read +0.10 ns of hold against -0.013 ns). The mend step and the sign-off catch such pins; the fix inside the round is left to the next change.
-- The mend step picks its cells from each layout's extraction, while `[frozen]` `except` names the four leaf buffers that it sizes; a change of any flow input can change them.
-- Setup at slow has only +0.061 ns of margin, on the deskew queue.
-- The bench's runs take 80 to 126 s in all (release-3, signoff-15), over the 40 s that keeps gate simulation and mutants quick. Four mutants over all modules and two in control logic survive the draw; unit tests show all but the never-reset Viterbi branch register, whose value after reset never reaches a port (Verification, mutants).
-- Release 1.3's false-acquisition rate of 1% holds only at the reset `RATE_STEP` and noise estimates of 32 or more. Release 1.4's rule holds it at every tested setting (Verification, Acquisition statistics), but its ECO layout eco-15 misses setup at slow by 1.585 ns (SIGNOFF FAIL, runs/eco-15.rst); `make eco_signoff` from a clean checkout, `--release` and a second checkout are not yet run.
-- Design review R2: the acquisition pipes' radix-4 scaling wraps at full scale (unit grid `noise_clipped` fails, a listed miss). R11: no mid-grid reset test. Off-grid detection is later than release 1.3's (Verification, Known limits).
+- eco-16, the layout of the tree's RTL, is not signed off. The flow had reached the second ECO round (runs/eco-16.rst); the mend step, views, `make signoff`, `--release` and a second checkout remain. The `[frozen]` except list of `signoff/brx.toml` still names release 1.3's four mended leaf buffers and must be written from eco-16's mend list. `views/` holds release 1.3's views until eco-16's are built.
+- False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
+- Core tree skew over every sink: 1.186 ns at slow on eco-14 against 0.6 ns, because the SRAM clock pins are early by design for the read paths; the registers alone are within 0.494 ns. The own check `clock_trees_slow` now fails on it, so `make signoff` ends with status 1 even on a SIGNOFF PASS.
+- PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
+- Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region, and clusters scan lockup latches with registers 210 um away, which only the mend step's larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.
+- Design review C7: the ECO rounds can read a net better than it is, since `repair_timing` leaves nets that it tried and kept unchanged with placement estimates in place of the extraction (probe-1). The mend step and the sign-off catch such pins.
+- Setup at slow had only +0.061 ns of margin in release 1.3, on the deskew queue.
+- The bench's runs take 80 to 177 s in all, over the 40 s that keeps gate simulation and mutants quick. Survivors of the mutant draw are answered by unit tests but for the never-reset Viterbi branch register (Verification, mutants).
+- The model differs from the block on the cycle of a channel release, on `STATUS` bits 0 and 1 and `CAPTURE` during the alignment sequence, and on a reset of all four lanes in one cycle (Verification, Known limits). Off-grid detection is later than release 1.3's. R11: no test resets the core in the middle of a grid.
+- Release 1.2's commit was rebuilt only through the tree stage on the installed tools (rebuild-5); its routing, ECO rounds and sign-off were not run again.
 - The kit's extra DRC and density rules are not run, and the SRAMs are black boxes in DRC and LVS.
 - The block is 2.8 times the plan's first estimate of about 31,000 instances.
-- Release 1.2's commit was rebuilt only through the tree stage on the installed tools (rebuild-5); its routing, ECO rounds and sign-off were not run again.
 - Repeatability is shown for two checkouts at a time on one machine kind. The GDS writer stamps dates and synthesis writes the checkout's path into `1_2_yosys.v`, so those are compared without them.
 
 ## Releases
 
 Release 1.3 is commit `89ca483`, layout eco-14: the sized clock network of eco-13 and the mend step, which sizes up four leaf buffers and adds one delay cell. Runs: signoff-15 (clean checkout, `make signoff`), rebuild-4 (second checkout), release-3 (`--release`); the layout was first signed off in signoff-14. Its Liberty views and clock insertion differ from 1.2's; LEF, pins and pin order are unchanged, so a chip balanced against 1.2 must read 1.3's views again.
+
+Release 1.3 has the RTL faults F1 to F3 of the design review: after a loss of alignment just after a frame's last group its channelizer stops until a core reset, a quick realignment late in a time frame costs one more frame, and a snapshot near full scale can move the reported bin and hypothesis. The tree mends them, in a layout that is not yet signed off.
 
 Release 1.2 is commit `1fe0337`, layout eco-11: signoff-12 and release-2, both SIGNOFF PASS, and rebuild-2. A checkout of `1fe0337` builds it with the flow of that commit; rebuild-5 ran that flow again through the tree stage, and its databases there equal the recorded ones.
 
@@ -73,7 +82,7 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 
 | Command | Result |
 |---|---|
-| `sh .ci/run` | The test command: sign-off of lock, design, bench, coverage and mutants, the model tests, the four-state reset run on the RTL, the flow through placement, the early sign-off of the placed database and the floorplan check |
+| `sh .ci/run` | The test command: sign-off of lock, design, bench, coverage and mutants, the model tests, the six unit testbenches, the four-state reset run on the RTL, the flow through placement, the early sign-off of the placed database, the floorplan check and its bad-input test |
 | `python3 -m unittest discover model/tests` | Tests of the reference model |
 | `python3 scripts/gen_cases.py` | Regenerates the bench cases in `tests/cases` from the reference model |
 | `bash tests/unit/UNIT/run.sh` | Unit testbench of `lane`, `chan`, `edet`, `acq`, `demod` or `ctrl` |
@@ -89,13 +98,16 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 | `sh tests/scan/run.sh [NETLIST]` | Scan shift through the eight chains of a stitched netlist in Verilator, or with four-state values in Icarus under `SIMULATOR=icarus` |
 | `sh tests/xprop/run.sh [NETLIST]` | Four-state simulation in Icarus, on the RTL or a gate netlist, in which no control output may be unknown after reset |
 | `env BRX_ODB=... BRX_SDC=flow/brx_func.sdc BRX_CORNER=slow\|fast BRX_SPEF=... openroad -exit -no_init -no_splash scripts/report_gray_buses.tcl` | Slowest bit and bit-to-bit spread of the eight Gray pointer buses at one corner |
-| `env BRX_ODB=... BRX_SDC=... BRX_CORNER=... [BRX_SPEF=...] [BRX_CLOCK_LAYER=Metal4] openroad -exit -no_init -no_splash scripts/report_clock_trees.tcl` | Insertion and skew of the core and lane trees at one corner, from extracted parasitics or, before routing, with clock wires estimated on one layer |
+| `env BRX_ODB=... BRX_SDC=... BRX_CORNER=... [BRX_SPEF=...] [BRX_CLOCK_LAYER=Metal4] openroad -exit -no_init -no_splash scripts/report_clock_trees.tcl` | Insertion and skew of the core tree over every sink (registers alone and SRAM pins beside it) and of the lane trees at one corner, from extracted parasitics or, before routing, with clock wires estimated on one layer |
 | `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/clock_power_estimate.tcl` | Clock cells by master, their area and a default-activity power estimate, at any stage |
 | `python3 scripts/clock_power.py POWER_DIR NETLIST [--out FILE]` | Power and area of the core, lane and scan clock networks by tree, level and master, from the power check's `instances.tsv` and the final netlist |
 | `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/report_utilization.tcl` | Outline, areas, utilization and cell counts |
-| `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/check_floorplan.tcl` | Floorplan check: outline, macro rows, keep-outs, lane band, lane regions and every lane cell inside its region, pins, supply pins |
+| `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/check_floorplan.tcl` | Floorplan check: outline, macro rows, keep-outs, lane band, lane regions and every lane cell inside its region, pins, supply pins, every flop a scan flop, eight chains in the flow's settings and eight scan port pairs |
+| `sh tests/floorplan/run.sh [PLACED_ODB]` | The floorplan check on the placed database, on a copy with one plain flop and on flow settings with seven chains; passes only when the two bad inputs fail |
 | `env BRX_ODB=... BRX_OUT=signoff/brx.power.toml openroad -exit -no_init -no_splash scripts/power_feeds.tcl` | Writes the IR drop feed points at the assumed TopMetal2 crossings from a final database |
 | `python3 scripts/skew_sweep.py build/signoff/brx/bench` | The lane skew sweep tables from the bench logs of a sign-off run |
+| `python3 scripts/measure_noise_acquisitions.py [--short]` | False acquisitions of the reject rule on noise-only snapshots formed by the channelizer model (run model-1) |
+| `python3 scripts/measure_decode_offsets.py [--short]` | Bursts decoded by offset from the channel centre, end to end in the model (run model-2) |
 | `python3 scripts/worst_paths.py build/signoff/brx RUN DEST` | The worst setup and hold path of each mode and corner from a sign-off run's timing reports, as kept under `runs/` |
 
 `build/` may be a link to a cache folder.
