@@ -3,11 +3,12 @@
 # Liberty of the corner, the sign-off extraction of the layout, and the
 # mode's constraints. Appends one line for each finding to BRX_MEND_LIST:
 #   resize INSTANCE MASTER   a clock buffer whose register clock pins exceed
-#                            the clock slew limit, less a margin, at this
-#                            corner, and the next size up
+#                            the clock slew limit or the insertion limit,
+#                            less a margin, at this corner, and the next
+#                            size up
 #   hold PIN                 a data pin whose hold slack at this corner is
 #                            under the margin
-# BRX_MEND_CHECKS names what to look for: slew, hold or both.
+# BRX_MEND_CHECKS names what to look for: slew, insertion, hold or a list.
 proc fail {message} {
   puts "mend find: $message"
   puts "RESULT FAIL"
@@ -42,6 +43,14 @@ set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 read_spef $::env(BRX_SPEF)
 
+set listed {}
+if {[file exists $::env(BRX_MEND_LIST)]} {
+  set in [open $::env(BRX_MEND_LIST)]
+  foreach line [split [read $in] "\n"] {
+    if {[lindex $line 0] eq "resize"} { lappend listed [lindex $line 1] }
+  }
+  close $in
+}
 set out [open $::env(BRX_MEND_LIST) a]
 set found 0
 
@@ -69,6 +78,35 @@ if {"slew" in $::env(BRX_MEND_CHECKS)} {
     lassign $entry master slew
     puts $out "resize $name $master"
     puts [format "mend find: %s clock pins up to %.3f ns at %s: %s to %s" $name $slew $::env(BRX_CORNER) $name $master]
+    incr found
+  }
+}
+
+# insertion: the trees' limit is 2.7 ns at slow, and the latest core
+# registers hang on the padded leaves of a lane band. A leaf buffer whose
+# register clock pins arrive after 2.65 ns is sized up one step, unless a
+# session before has listed it.
+if {"insertion" in $::env(BRX_MEND_CHECKS)} {
+  set next {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
+  set drivers {}
+  foreach pin [all_registers -clock_pins] {
+    set arrival [get_property $pin arrival_max_rise]
+    if {$arrival eq "" || $arrival <= 2.65} continue
+    set driver [get_pins -quiet -of_objects [$pin net] -filter "direction==output"]
+    if {[llength $driver] != 1} { fail "the clock net of [get_full_name $pin] has [llength $driver] drivers" }
+    set cell [get_cells -of_objects $driver]
+    set name [get_full_name $cell]
+    if {$name in $listed} continue
+    set master [get_name [get_lib_cells -of_objects $cell]]
+    if {![dict exists $next $master]} { fail "[get_full_name $pin] at [format %.3f $arrival] ns is driven by $master, which the step does not size" }
+    if {![dict exists $drivers $name] || $arrival > [lindex [dict get $drivers $name] 1]} {
+      dict set drivers $name [list [dict get $next $master] $arrival]
+    }
+  }
+  dict for {name entry} $drivers {
+    lassign $entry master arrival
+    puts $out "resize $name $master"
+    puts [format "mend find: %s clock pins up to %.3f ns at %s: %s to %s" $name $arrival $::env(BRX_CORNER) $name $master]
     incr found
   }
 }
