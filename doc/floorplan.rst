@@ -344,12 +344,12 @@ Functional ECO
 The reject rule of the acquisition (Specification, False acquisitions) was first put in as a functional ECO on release 1.3's routed layout, eco-14, so that the placement and routing of everything else would stay as they were signed off. Its layout, eco-15, missed setup at the slow corner by 1.585 ns, because the cone's gates were placed at minimum size on routed wire and the placement step repaired no setup. The rule then went into the RTL together with the channelizer and acquisition mends, and the block was laid out again by the full flow. The ECO's scripts, patch, sign-off configuration (``signoff/brx_eco.toml``) and views (``eco/views``) stay in the tree, outside the build and CI. They run at commit ``e638687``, where ``make eco_signoff`` builds and signs off eco-15, and this section describes them as they are there.
 
 Start and sources
-^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~
 
 At that commit the RTL, tests and scripts in the tree are release 1.3's, so ``make mend`` rebuilds eco-14 and ``make views`` its views and the sign-off extraction at each corner. The change to the RTL, the model and the tests is kept as a patch, ``eco/acq_reject.patch``, which ``make eco_src`` applies to a copy in ``build/eco/src``. ``make eco_src`` copies the tracked sources into ``build/eco/src``, applies the patch there and writes the copy's bench cases with its own model, and ``eco/design.json`` describes that copy. ``make eco_synth`` synthesizes the copy's RTL with the flow's own synthesis in the flow variant ``eco_synth``. ``signoff/brx_eco.toml`` signs off release 1.4 with the same limits as ``signoff/brx.toml``, a ``[frozen]`` table against eco-14 and goals of its own.
 
 Patch
-^^^^^
+~~~~~
 
 ``make patch`` works on eco-14 by query, not by instance lists:
 
@@ -360,13 +360,13 @@ Patch
 For the reject rule the cone is 525 cells, no register is added or removed, so the scan chains and the clock tree's sinks are unchanged, and the sweep removes the 60 gates of release 1.3's comparison. The patch changes the pins of 104 nets.
 
 Placement and routing
-^^^^^^^^^^^^^^^^^^^^^
+~~~~~~~~~~~~~~~~~~~~~
 
 ``make func_place`` (``flow/eco_func_place.tcl``) puts each new cell at the mean of the placed pins on its nets, in rounds so that cells between new cells follow them, and legalizes the new cells with every start cell locked. Both modes are then timed as in the ECO rounds (``flow/eco_modes.tcl``), with the start's extraction on every net that the patch left alone and placement estimates on the new and changed nets (``scripts/spef_drop_nets.py`` takes the changed nets out of the extraction). Slew, capacitance, fanout and hold (0.05 ns of margin) are repaired with every start cell and every other net marked do-not-touch, so repair works on the new and changed nets only. The extraction is read again after repair, because repair estimates every net (Design review, C7), and the step reports the paths through the new cells and the scan hops whose nets changed. Routing goes ahead only when setup and hold are not negative anywhere in either mode.
 
 ``make func_route`` (``flow/eco_func_route.tcl``) routes the changed and new nets again, globally and in detail, and keeps every other wire. The incremental global router routes a net only if the net existed when its session began or was made in it, and takes it as changed only when a pin is connected in that session, so the script makes each unrouted net again under its own name and connects one pin of each other changed net again. It then repairs antennas, routes the lane diodes back into their lanes, mends non-default-rule nets left in pieces as the ECO rounds do, routes any net still without a wire in another round, and fills again. The flow's final report and GDS stages write the layout of the variant ``eco_func``, and ``make eco_views`` writes its views into ``build/eco_views``, committed as ``eco/views/``.
 
 Sign-off
-^^^^^^^^
+~~~~~~~~
 
 ``files.synth`` is the copy's synthesis, so ``equiv`` proves the ECO netlist against it and ``rtl`` against the copy's RTL. ``[frozen]`` (``signoff/brx_eco.frozen.toml``, written by ``scripts/frozen_except.py`` from the patch's list of removed cells) keeps ports, placement, clock tree, pins, pin order and outline against eco-14, and its ``except`` names the removed gates. Since that list comes from the sweep itself, the placement item shows only that no other start cell moved or went; that the sweep removed nothing live rests on ``equiv`` in functional mode and on the scan shift check. The goals are the clock network's power and setup at slow no lower than release 1.3's +0.061 ns. ``make signoff`` runs ``signoff/brx_eco.toml`` with the project's own checks on the ``eco_func`` layout, and ``make signoff_start`` signs off release 1.3.

@@ -573,5 +573,14 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - eco-16
+     - ``d95e967``
+     - full flow on the RTL with release 1.4's rule and the mends F1 to F4, through the first ECO round (second round running at landing); core tree insertion 2.719 ns at slow on the routed database, extracted, over the 2.7 ns limit on lane 2's leaves, so the mend step gained a session at slow (``e47e3cb``); not signed off
+     - -0.099 before the first round's repair (extracted)
+     - 
+     - -0.740 before repair (extracted)
+     - 0
+     - 0 router violations
+     - 86,364 (synthesis, flow count)
 
 Records without a row here: ``scan-lane-data.rst`` (the scan shift run with the lane data toggling, on eco-1's netlist), ``floorplan-check/`` and ``gray-check/`` (the two own checks on earlier databases and on bad inputs).
