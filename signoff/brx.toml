@@ -18,10 +18,11 @@ gds = "build/orfs/results/ihp-sg13g2/brx/$variant/6_final.gds"
 start = "build/orfs/results/ihp-sg13g2/brx/base/6_final.odb"
 keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 # the mend step (flow/eco_mend.tcl) sizes up the leaf buffers whose clock
-# pins exceed 0.14 ns of slew at typical on the second round's layout; a
-# change of any flow input can change which, and this check then names them
-except = ["clkbuf_leaf_37_core_tap_9_net", "clkbuf_leaf_42_core_tap_9_net", "clkbuf_leaf_49_core_tap_10_net", "clkbuf_leaf_49_core_tap_9_net"]
-reason = "the ECO rounds repair slew, capacitance, setup and hold by sizing and buffering, on the routed database, and the mend step sizes up the four leaf buffers that the typical corner's clock slew limit needs, on the leaves of core_tap_9 and core_tap_10 whose clusters reach a lockup latch about 200 um away"
+# pins exceed 0.14 ns of slew at typical or arrive after 2.65 ns at slow on
+# the second round's layout; a change of any flow input can change which, and
+# this check then names them
+except = ["clkbuf_leaf_49_core_tap_9_net", "clkbuf_leaf_40_core_tap_10_net", "core_leaf_lane2_0"]
+reason = "the ECO rounds repair slew, capacitance, setup and hold by sizing and buffering, on the routed database, and the mend step sizes up two leaf buffers of core_tap_9 and core_tap_10 for the typical corner's clock slew limit and lane 2's first padded leaf for the core tree's insertion limit at slow"
 
 # the clock network's power, Specification, Power
 [[goal]]
