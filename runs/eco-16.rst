@@ -39,7 +39,7 @@ The stages up to the mend step ran in this session. The mend step ran with its n
      - 06:51
      - from the sign-off extraction of the first round's layout: setup +0.019 ns and hold +0.011 ns before repair, +0.058 and +0.052 ns after it with the changed nets estimated
    * - mend step
-     - routing at landing
+     - stopped at landing, in its final report after routing (0 violations after 179 and 9, no antenna violation), so it runs again
      - mend list: ``clkbuf_leaf_49_core_tap_9_net`` (0.200 ns of clock slew at typical) and ``clkbuf_leaf_40_core_tap_10_net`` (0.155 ns) to ``sg13g2_buf_8``, ``core_leaf_lane2_0`` (registers at up to 2.667 ns at slow) to ``sg13g2_buf_8``, no hold finding at fast in either mode
 
 Clock trees on the routed database
