@@ -140,12 +140,14 @@ VIEWS_SDC_func = $(CURDIR)/flow/brx_func.sdc $(CURDIR)/flow/brx_scan_ports.sdc
 VIEWS_SDC_shift = $(CURDIR)/flow/brx_shift.sdc
 
 # mend step: the sign-off extraction of the second round's layout at every
-# corner, the clock buffers over the clock slew limit at typical, the data
-# pins under the hold margin at fast in either mode and the clock buffers
-# whose registers come near the insertion limit at slow, each found in a
+# corner, the clock buffers over the clock slew limit at typical, the cells
+# sized up on paths under the setup margin and the clock buffers whose
+# registers come near the insertion limit at slow, and the data pins under
+# the hold margin at fast in either mode with those sizes applied, each found in a
 # session of one corner and mode (flow/eco_mend_find.tcl), then sized or
 # given a delay cell and routed again (flow/eco_mend.tcl) in the variant
 # 'eco_mend', whose layout is the signed-off one
+comma := ,
 MEND_PARASITICS = $(abspath $(BUILD))/mend_parasitics
 MEND_LIST = $(MEND_RESULTS)/mend_list.txt
 mend_find = env BRX_ODB=$(ECO_RESULTS)/6_final.odb BRX_CORNER=$(1) BRX_SDC="$(2)" \
@@ -165,13 +167,13 @@ $(STAMPS)/mend-$(MEND_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	: > $(MEND_LIST)
 	$(call mend_find,typ,$(VIEWS_SDC_func),slew) > $(MEND_RESULTS)/mend_typ_func.log 2>&1
 	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_typ_func.log
+	test -s $(MEND_PARASITICS)/parasitics/slow_1p08V_125C.spef
+	$(call mend_find,slow,$(VIEWS_SDC_func),setup$(comma)insertion) > $(MEND_RESULTS)/mend_slow_func.log 2>&1
+	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_slow_func.log
 	$(call mend_find,fast,$(VIEWS_SDC_func),hold) > $(MEND_RESULTS)/mend_fast_func.log 2>&1
 	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_fast_func.log
 	$(call mend_find,fast,$(VIEWS_SDC_shift),hold) > $(MEND_RESULTS)/mend_fast_shift.log 2>&1
 	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_fast_shift.log
-	test -s $(MEND_PARASITICS)/parasitics/slow_1p08V_125C.spef
-	$(call mend_find,slow,$(VIEWS_SDC_func),insertion) > $(MEND_RESULTS)/mend_slow_func.log 2>&1
-	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_slow_func.log
 	cat $(MEND_LIST)
 	$(ORFS) FLOW_VARIANT=eco_mend NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_mend BRX_MEND_LIST=$(MEND_LIST) run
 	test -s $(MEND_RESULTS)/6_1_fill.odb

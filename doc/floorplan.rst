@@ -336,7 +336,7 @@ Timing is repaired at both corners three times: after the clock tree with placem
 
 The ECO round (``flow/eco.tcl``, ``make eco``) times both modes in one session. ``test_mode`` and ``scan_en`` are left free and ``scan_clk`` is added at its port, so that each tree carries its functional clock and ``scan_clk``, the two sets of clocks exclude each other, and the tester's port budgets are added to the functional ones. Three settings keep the functional bounds where the functional mode puts them: ``rst_n`` is held high, as in the shift mode, since with ``test_mode`` free it would reach every reset tree under the 4.0 ns bound of its way to the reset synchronizers; ``sync_n`` keeps its own bound and no tester budget; and the functional clocks time no setup at the scan data pins, so that a lane tree's lockup latch is not held to the 4.0 ns crossing bound on its way into the core. Hold is repaired in both modes, among them the lanes' Gray pointers into their first synchronizer stages, which are paths of ``scan_clk`` alone in shift. The round removes the fill, repairs slew, capacitance, setup and hold, places the new and resized cells with every other cell locked, removes the wires of each net whose pins changed or moved, routes those nets again globally and in detail, repairs antennas, fills again, and writes the database from which the flow's final report and GDS stages write its layout. Repair inside the round sees the extracted parasitics of the nets that it has not touched and placement estimates on the nets that it makes, so the round's own slack figures are estimates and the sign-off run gives the measured ones. The incremental detailed router rewrites nets with the trunk's non-default rule that repair did not touch and can leave them in pieces, so after routing the round finds every such net whose shapes do not form one piece (``flow/eco_ndr.tcl``) and routes it again whole. Those nets then carry other wires than the ones that repair timed, so the round runs twice: the first in the flow variant ``eco_1`` on the routed database, the second in the variant ``eco`` on the first's layout with its sign-off extraction (eco-4 and eco-5).
 
-A mend step follows the two rounds (``make mend``, variant ``eco_mend``, whose layout is the signed-off one since release 1.3). The rounds time only the slow and fast corners, and the sign-off also holds every clock pin to 0.15 ns of slew at typical; and in signoff-13 the second round left one hold miss at fast that its own timing took as repaired (design review, C6 and C7). The step extracts the second round's layout as the sign-off does, and times it in sessions of one corner and one mode each (``flow/eco_mend_find.tcl``): at typical it names every clock buffer whose register pins exceed 0.14 ns of slew, at fast, in each mode, every data pin under 0.01 ns of hold, and at slow every clock buffer not yet named whose register pins arrive after 2.65 ns, 0.05 ns under the insertion limit. The last session came with eco-16, whose latest core registers, on the padded leaves of lane 2's band, arrived at 2.719 ns at slow on the routed database. Sizing those five leaves from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` in a timing session on that database's extraction brought them to 2.662 ns. After the two rounds the latest reached 2.667 ns, and the session sized the first of the five leaves. On eco-13 these sessions read the sign-off's figures to the picosecond. ``flow/eco_mend.tcl`` then sizes each named buffer one step up, puts an ``sg13g2_dlygate4sd3_1`` in front of each named pin, places only those cells and routes their nets again. A resized clock buffer changes the clock tree, so ``[frozen]`` ``except`` names the buffers that the step sizes.
+A mend step follows the two rounds (``make mend``, variant ``eco_mend``, whose layout is the signed-off one since release 1.3). The rounds time only the slow and fast corners, and the sign-off also holds every clock pin to 0.15 ns of slew at typical; and in signoff-13 the second round left one hold miss at fast that its own timing took as repaired (design review, C6 and C7). The step extracts the second round's layout as the sign-off does, and times it in sessions of one corner and one mode each (``flow/eco_mend_find.tcl``): at typical it names every clock buffer whose register pins exceed 0.14 ns of slew; at slow it sizes up cells on every path under 0.05 ns of setup slack and names every clock buffer not yet named whose register pins arrive after 2.65 ns, 0.05 ns under the insertion limit; and at fast, in each mode, with every size named so far applied, it names every data pin under 0.01 ns of hold. For setup it takes, on each such path, the cell with the longest stage delay that the kit has in a larger size of the same function, gives it the next size, times again, and repeats while a path stays under the margin; a resized cell keeps its pins, so the extraction of its nets still holds in the session. The last session came with eco-16, whose latest core registers, on the padded leaves of lane 2's band, arrived at 2.719 ns at slow on the routed database. Sizing those five leaves from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` in a timing session on that database's extraction brought them to 2.662 ns. After the two rounds the latest reached 2.667 ns, and the session sized the first of the five leaves. The setup session came with eco-16 too. Its second round's layout, +0.058 ns at slow on the round's own estimate of the nets that it changed, read -0.035 ns on the sign-off extraction, on eight paths of the energy detector's trigger from ``in_energy`` through gates of the smallest size on long wires; which change of the round moved them was not traced. Nine cells of those paths sized up in the session gave +0.236 ns (runs/eco-16.rst). On eco-13 these sessions read the sign-off's figures to the picosecond. ``flow/eco_mend.tcl`` then sizes each named buffer one step up, sizes each named cell of a setup path as named, puts an ``sg13g2_dlygate4sd3_1`` in front of each named pin, places only those cells and routes their nets again. A resized clock buffer changes the clock tree, so ``[frozen]`` ``except`` names the buffers that the step sizes.
 
 Functional ECO
 --------------

@@ -5,10 +5,14 @@
 #   resize INSTANCE MASTER   a clock buffer whose register clock pins exceed
 #                            the clock slew limit or the insertion limit,
 #                            less a margin, at this corner, and the next
-#                            size up
+#                            size up; or a cell of a path under the setup
+#                            margin, and the size that the session chose
 #   hold PIN                 a data pin whose hold slack at this corner is
 #                            under the margin
-# BRX_MEND_CHECKS names what to look for: slew, insertion, hold or a list.
+# BRX_MEND_CHECKS names what to look for: slew, setup, insertion, hold, or
+# several of them separated by commas. Every size that the list already names is applied before timing, so
+# that a later session times the cells as the step will leave them; a
+# resized cell keeps its pins and therefore the extraction of its nets.
 proc fail {message} {
   puts "mend find: $message"
   puts "RESULT FAIL"
@@ -47,16 +51,27 @@ set listed {}
 if {[file exists $::env(BRX_MEND_LIST)]} {
   set in [open $::env(BRX_MEND_LIST)]
   foreach line [split [read $in] "\n"] {
-    if {[lindex $line 0] eq "resize"} { lappend listed [lindex $line 1] }
+    if {[lindex $line 0] eq "resize"} {
+      lassign $line kind name master
+      lappend listed $name
+      replace_cell $name $master
+    }
   }
   close $in
+}
+if {[llength $listed]} {
+  puts "mend find: [llength $listed] sizes of the list applied before timing"
+}
+set checks [split $::env(BRX_MEND_CHECKS) ,]
+foreach check $checks {
+  if {$check ni {slew setup insertion hold}} { fail "BRX_MEND_CHECKS names $check" }
 }
 set out [open $::env(BRX_MEND_LIST) a]
 set found 0
 
 # the sign-off holds every clock pin to 0.15 ns of slew; the step acts from
 # 0.14 ns, so that rerouting the mended net keeps it under
-if {"slew" in $::env(BRX_MEND_CHECKS)} {
+if {"slew" in $checks} {
   set next {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set drivers {}
   foreach pin [all_registers -clock_pins] {
@@ -82,11 +97,78 @@ if {"slew" in $::env(BRX_MEND_CHECKS)} {
   }
 }
 
+# setup: while an endpoint's setup slack at this corner is under 0.05 ns,
+# the cell of its worst path with the longest stage delay, among those that
+# the kit has in a larger size of the same function, takes the next size
+# up, one cell a path in each pass, and timing is updated before the next
+# pass. The margin covers the rerouting of the resized cells' nets. A data
+# path's points begin at its startpoint, so no clock network cell is among
+# them: the other sessions size those.
+proc ::mend_next_size {master} {
+  if {![regexp {^(.*)_([0-9]+)$} $master -> base size]} { return "" }
+  set best ""
+  foreach cell [get_lib_cells -quiet ${base}_*] {
+    if {![regexp "^[string map {. \\.} $base]_(\[0-9\]+)\$" [get_name $cell] -> other]} continue
+    if {$other > $size && ($best eq "" || $other < $best)} { set best $other }
+  }
+  if {$best eq ""} { return "" }
+  return ${base}_$best
+}
+if {"setup" in $checks} {
+  set margin 0.05
+  set before [sta::worst_slack -max]
+  set sized [dict create]
+  for {set pass 0} {$pass < 30} {incr pass} {
+    set paths [find_timing_paths -path_delay max -slack_max $margin -group_path_count 500 -endpoint_path_count 1]
+    if {![llength $paths]} break
+    set moved [dict create]
+    foreach path $paths {
+      set best ""
+      set best_delay 0.0
+      set previous ""
+      foreach point [get_property $path points] {
+        set pin [get_property $point pin]
+        set arrival [get_property $point arrival]
+        if {$previous ne "" && [get_property $pin direction] eq "output"} {
+          set delay [expr {$arrival - $previous}]
+          set cell [get_cells -of_objects $pin]
+          set name [get_full_name $cell]
+          set master [get_name [get_lib_cells -of_objects $cell]]
+          if {$delay > $best_delay && ![dict exists $moved $name] && $name ni $listed
+              && [::mend_next_size $master] ne ""} {
+            set best $name
+            set best_delay $delay
+            set best_master [::mend_next_size $master]
+            set best_slack [get_property $path slack]
+            set best_end [get_full_name [get_property $path endpoint]]
+          }
+        }
+        set previous $arrival
+      }
+      if {$best eq ""} continue
+      replace_cell $best $best_master
+      dict set moved $best 1
+      dict set sized $best $best_master
+      puts [format "mend find: pass %d: %s to %s (stage %.3f ns) on the path to %s at %.4f ns" \
+        $pass $best $best_master $best_delay $best_end $best_slack]
+    }
+    if {![dict size $moved]} break
+  }
+  set left [llength [find_timing_paths -path_delay max -slack_max 0.0 -group_path_count 500 -endpoint_path_count 1]]
+  set after [sta::worst_slack -max]
+  dict for {name master} $sized {
+    puts $out "resize $name $master"
+    incr found
+  }
+  puts [format "mend find: setup at %s from %.4f ns to %.4f ns with %d cells sized up; %d endpoints still under 0 ns" \
+    $::env(BRX_CORNER) $before $after [dict size $sized] $left]
+}
+
 # insertion: the trees' limit is 2.7 ns at slow, and the latest core
 # registers hang on the padded leaves of a lane band. A leaf buffer whose
 # register clock pins arrive after 2.65 ns is sized up one step, unless a
 # session before has listed it.
-if {"insertion" in $::env(BRX_MEND_CHECKS)} {
+if {"insertion" in $checks} {
   set next {sg13g2_buf_2 sg13g2_buf_4 sg13g2_buf_4 sg13g2_buf_8 sg13g2_buf_8 sg13g2_buf_16}
   set drivers {}
   foreach pin [all_registers -clock_pins] {
@@ -112,7 +194,7 @@ if {"insertion" in $::env(BRX_MEND_CHECKS)} {
 }
 
 # hold: every endpoint under 0.01 ns of hold slack gets a delay cell
-if {"hold" in $::env(BRX_MEND_CHECKS)} {
+if {"hold" in $checks} {
   foreach path [find_timing_paths -path_delay min -slack_max 0.01 -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set slack [get_property $path slack]

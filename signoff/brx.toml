@@ -20,9 +20,13 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 # the mend step (flow/eco_mend.tcl) sizes up the leaf buffers whose clock
 # pins exceed 0.14 ns of slew at typical or arrive after 2.65 ns at slow on
 # the second round's layout; a change of any flow input can change which, and
-# this check then names them
-except = ["clkbuf_leaf_49_core_tap_9_net", "clkbuf_leaf_40_core_tap_10_net", "core_leaf_lane2_0"]
-reason = "the ECO rounds repair slew, capacitance, setup and hold by sizing and buffering, on the routed database, and the mend step sizes up two leaf buffers of core_tap_9 and core_tap_10 for the typical corner's clock slew limit and lane 2's first padded leaf for the core tree's insertion limit at slow"
+# this check then names them. The ECO round's capacitance repair
+# (flow/eco.tcl) put the buffer eco_heavy_035753 behind the placement buffer
+# that drives scan_clk to the clock muxes of lanes 2 and 3, which was over
+# its capacitance limit; the check counts the buffer and both muxes
+except = ["clkbuf_leaf_49_core_tap_9_net", "clkbuf_leaf_40_core_tap_10_net", "core_leaf_lane2_0",
+  "eco_heavy_035753", "u_lane2.u_clk_mux.u_cell", "u_lane3.u_clk_mux.u_cell"]
+reason = "the ECO rounds repair slew, capacitance, setup and hold by sizing and buffering, on the routed database, which buffered scan_clk's branch to the clock muxes of lanes 2 and 3 for the capacitance limit; the mend step sizes up two leaf buffers of core_tap_9 and core_tap_10 for the typical corner's clock slew limit and lane 2's first padded leaf for the core tree's insertion limit at slow"
 
 # the clock network's power, Specification, Power
 [[goal]]
