@@ -360,7 +360,7 @@ The new reject rule (Specification, False acquisitions) and the ECO plan (Floorp
 Faults found in the sources of release 1.4
 ------------------------------------------
 
-A reading of the units' documents against their RTL and model, with the cases worked through in simulation, found the faults below in the RTL that carried the new reject rule, and measures of three targets that were narrower than the targets. The RTL faults were mended before the layout of run signoff-16 (Runs).
+A reading of the units' documents against their RTL and model, with the cases worked through in simulation, found the faults F1 to F4 below in the RTL that carried the new reject rule, and measures of three targets that were narrower than the targets (F5 to F7). The RTL faults were mended before the layout of run signoff-16 (Runs). F8 was found in the flow by the first sign-off of that layout.
 
 .. list-table::
    :header-rows: 1
@@ -406,3 +406,8 @@ A reading of the units' documents against their RTL and model, with the cases wo
      - minor
      - The floorplan check requires every flop to be a scan flop and the flow's chain settings to give eight chains, and is shown to fail on a bad input of each kind.
      - floorplan check and its bad-input test in CI
+   * - F8
+     - The first sign-off of eco-16 missed setup at slow by 0.033 ns on eight paths of the energy detector's trigger (``u_edet/in_energy`` to ``u_trigger.kept``), which run through gates of the smallest size on long wires. The second ECO round had put its layout at +0.058 ns on its own estimate of the nets that it changed, and the mend step timed no setup. Which change of the round moved these paths was not traced.
+     - serious
+     - The mend step gained a session at slow that sizes up, on each path under 0.05 ns of setup on the sign-off extraction, the cell with the longest stage delay that has a larger size, until no path is left under the margin (Floorplan, Timing repair); the hold sessions at fast now time the layout with those sizes applied.
+     - sign-off setup at slow (eco-16's first sign-off run fails; signoff-16)

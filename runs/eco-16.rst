@@ -3,7 +3,7 @@ eco-16: full flow on the RTL with release 1.4's reject rule and the mends F1 to 
 
 ``make views`` in the project's own checkout from 01:54, with ``build`` a link to an empty folder, at commit ``d95e967`` and the commits after it that touch no stage input until ``e47e3cb``. The stages ran at the flow's pinned thread counts (4, and 12 for routing and after) beside the unit testbenches, model runs model-1 and model-2, a coverage run and the model tests. The RTL is release 1.3's with the reject rule of the Specification (False acquisitions) and the mends of Design review F1 to F4; the floorplan, constraints and flow are release 1.3's.
 
-The stages up to the mend step ran in this session. The mend step ran with its new session at slow (below), after the make that had started the run was stopped at the end of the second round and started again, so that it read the changed Makefile. The views and the sign-off did not run, so this layout is not signed off.
+The stages up to the second ECO round ran in one session, and the mend step there with its new session at slow (below), after the make that had started the run was stopped at the end of the second round and started again, so that it read the changed Makefile. That mend step was stopped in its final report. In the next session, on the same build folder, ``make views`` ran the mend step again from 08:14 and the views, and ``make signoff`` ran from 09:26: SIGNOFF FAIL on setup at slow and on the ``[frozen]`` clock tree (First sign-off, below). The mend step then gained its setup session (commit ``e0359b6``), and ``make views`` ran the mend step and the views again from 10:45; ``make signoff`` on that layout (run signoff-16) started at 13:52 and had not ended when this record was written, so this layout is not yet signed off.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -41,6 +41,24 @@ The stages up to the mend step ran in this session. The mend step ran with its n
    * - mend step
      - stopped at landing, in its final report after routing (0 violations after 179 and 9, no antenna violation), so it runs again
      - mend list: ``clkbuf_leaf_49_core_tap_9_net`` (0.200 ns of clock slew at typical) and ``clkbuf_leaf_40_core_tap_10_net`` (0.155 ns) to ``sg13g2_buf_8``, ``core_leaf_lane2_0`` (registers at up to 2.667 ns at slow) to ``sg13g2_buf_8``, no hold finding at fast in either mode
+   * - mend step again, next session
+     - 09:13
+     - the same list, routed with 0 violations
+   * - views
+     - 09:26
+     - LEF differs from release 1.3's only in its obstruction rectangle (x from 10.08 to 4469.28 um, was 9.455 to 4469.425); pins and pin order unchanged
+   * - first sign-off (``make signoff``)
+     - 10:43
+     - SIGNOFF FAIL: setup -0.033 ns at slow in ``func``; ``[frozen]`` clock tree (below). Every other check passed
+   * - mend step with the setup session
+     - 11:46
+     - 12 cells: the three clock buffers above and nine cells of the energy detector's trigger paths (``mend_list.txt``, ``mend_find.txt``); setup at slow on the second round's extraction from -0.035 ns to +0.236 ns with the nine sizes applied, no hold finding at fast in either mode with all twelve applied; 22 nets routed again, 0 violations after 9, no antenna violation, 11 non-default-rule nets mended in one round
+   * - views
+     - 12:08
+     - LEF as at 09:26; the Liberty files are committed in ``views/``
+   * - sign-off, run signoff-16
+     - started 13:52
+     - not ended when this record was written
 
 Clock trees on the routed database
 ----------------------------------
@@ -55,12 +73,27 @@ The latest registers are lane 2's core-side registers on the five leaves ``core_
 
 The skew over every sink, 1.312 ns at slow and 0.535 ns at fast, misses 0.6 ns at slow because the SRAM clock pins are early by design. This is listed in the README.
 
+First sign-off
+--------------
+
+``make signoff`` on the layout of the mend step as it stood before its setup session, 09:26 to 10:43, with the own checks beside it (``eco-16/first_signoff/signoff.txt``)::
+
+   SIGNOFF FAIL brx (not signed off): 29 passed; failed: frozen, slack; not applicable: levels, faults, record
+   own checks: 1 failed (clock_trees_slow, the listed miss of the core tree's skew over every sink)
+
+- ``slack``: setup at slow in ``func`` -0.033 ns, 8 of 25,362 endpoints, 0.167 ns in all, every one from ``u_edet/in_energy`` to ``u_edet/u_trigger.kept`` (``eco-16/first_signoff/func_slow_1p08V_125C_setup.txt``). The path runs through an ``sg13g2_sdfrbpq_1`` driving 177 fF, an ``sg13g2_inv_1`` driving 65 fF, an ``sg13g2_nand4_1`` driving 85 fF (1.46 ns) and an ``sg13g2_nand2_1`` driving 72 fF (1.06 ns). The second round had put the layout at +0.058 ns on its own estimate of the nets that it changed; which change moved these paths was not traced. Every other slack item passed: hold +0.052 ns at fast in both modes, +0.115 ns at slow, +0.095 ns at typical; setup +2.051 ns at typical, +2.835 ns at fast, and in ``shift`` +16.992 ns at slow. So the earlier clock of lane 2's first leaf left deskew setup and hold met.
+- ``frozen``, ``clock_tree``: the first ECO round's capacitance repair (``flow/eco.tcl``) had put ``eco_heavy_035753``, an ``sg13g2_buf_8``, behind the placement buffer ``place32717`` (``sg13g2_buf_1``), which drives ``scan_clk`` to the clock muxes of lanes 2 and 3 and was over its capacitance limit. The check counts the buffer and both muxes as changes of the clock tree. ``[frozen]`` ``except`` now names them, with the reason.
+- The own checks: every one passed but ``clock_trees_slow``, which fails on the listed miss: 1.249 ns over every sink at slow (1.390 to 2.639 ns), 0.453 ns over the registers alone, insertion 2.639 ns; lane trees at most 1.428 ns and 0.285 ns.
+- Other figures of that run: 54.117 mW on the workload, DRC and LVS clean, 0 antenna violations.
+
+The mend step then gained a session at slow that sizes up cells on every path under 0.05 ns of setup (Floorplan, Timing repair; Design review, F8).
+
 Pictures
 --------
 
-``eco-16/base_layout_small.jpg`` and ``base_placement_small.jpg`` are the flow's own pictures of the routed database before the ECO rounds (``reports/.../base/final_all`` and ``final_placement``), scaled down.
+``eco-16/base_layout_small.jpg`` and ``base_placement_small.jpg`` are the flow's own pictures of the routed database before the ECO rounds (``reports/.../base/final_all`` and ``final_placement``), scaled down. ``eco-16/layout.jpg`` and ``layout_small.jpg`` are the flow's picture of the final layout, after the mend step with its setup session (``reports/.../eco_mend/final_all``).
 
 Not run
 -------
 
-The mend step, the views and every sign-off check of the layout. The floorplan, Gray bus, utilization, scan shift, four-state and deskew latency own checks were not run on this layout's final database; the floorplan check passed on ``3_place.odb`` and ``4_cts.odb`` (run by the check's bad-input test).
+The sign-off of the final layout (signoff-16) had not ended when this record was written, and ``--release`` has not run on it. The own checks ran on the layout of the first sign-off (above); on the final layout they run beside signoff-16.

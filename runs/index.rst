@@ -573,10 +573,19 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - rebuild-6
+     - ``e0359b6``
+     - eco-16's flow in a second checkout through the tree stage: every database of synthesis, floorplan, placement and tree byte for byte eco-16's, ``1_2_yosys.v`` equal but for the checkout path; later stages not run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - eco-16
      - ``d95e967``
-     - full flow on the RTL with release 1.4's rule and the mends F1 to F4, through the first ECO round (second round running at landing); core tree insertion 2.719 ns at slow on the routed database, extracted, over the 2.7 ns limit on lane 2's leaves, so the mend step gained a session at slow (``e47e3cb``); not signed off
-     - -0.099 before the first round's repair (extracted)
+     - full flow on the RTL with release 1.4's rule and the mends F1 to F4; core tree insertion 2.719 ns at slow on the routed database, so the mend step gained a session for insertion (``e47e3cb``); first sign-off FAIL at -0.033 ns setup at slow and on the frozen clock tree (scan_clk buffer), so the mend step gained a setup session (``e0359b6``) and ran again; signoff-16 on that layout not ended at this record
+     - -0.033 at the first sign-off (-0.099 before the first round's repair, extracted)
      - 
      - -0.740 before repair (extracted)
      - 0

@@ -1520,17 +1520,17 @@ MACRO brx
   END VDD
   OBS
     LAYER Metal1 ;
-     RECT  9.455 0 4469.425 995.4 ;
+     RECT  10.08 0 4469.28 995.4 ;
     LAYER Metal2 ;
-     RECT  9.455 0 4469.425 995.4 ;
+     RECT  10.08 0 4469.28 995.4 ;
     LAYER Metal3 ;
-     RECT  9.455 0 4469.425 995.4 ;
+     RECT  10.08 0 4469.28 995.4 ;
     LAYER Metal4 ;
-     RECT  9.455 0 4469.425 995.4 ;
+     RECT  10.08 0 4469.28 995.4 ;
     LAYER Metal5 ;
-     RECT  9.455 0 4469.425 995.4 ;
+     RECT  10.08 0 4469.28 995.4 ;
     LAYER TopMetal1 ;
-     RECT  9.455 0 4469.425 995.4 ;
+     RECT  10.08 0 4469.28 995.4 ;
   END
 END brx
 END LIBRARY
