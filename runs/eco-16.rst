@@ -58,7 +58,7 @@ The stages up to the second ECO round ran in one session, and the mend step ther
      - LEF as at 09:26; the Liberty files are committed in ``views/``
    * - sign-off, run signoff-16
      - started 13:52
-     - not ended when this record was written
+     - not ended when this record was written. At 14:25, 23 checks had passed and none had failed, among them ``slack`` (36 of 36: setup +0.235 ns at slow, +2.051 ns at typical, +2.835 ns at fast in ``func``, +16.992 ns at slow in ``shift``; hold +0.052 ns at fast in both modes), ``frozen`` (7 of 7), ``rebuilt``, ``electrical``, ``clocks``, ``routing``, ``gatesim`` and ``macros``; equivalence, LVS, DRC, power, IR drop, mutants and the own checks were still running
 
 Clock trees on the routed database
 ----------------------------------
