@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.3 (layout eco-14, commit ``89ca483``, runs signoff-15, rebuild-4 and release-3; README, Releases) is the signed-off release: the RTL and floorplan of release 1.2 (layout eco-11, commit ``1fe0337``) with a clock network sized for power, and its views are those at its commit. It has the frozen outline of 4,479.36 um by 995.40 um, and the pins, LEF and pin order of releases 1.0 to 1.2; its clock network is sized for power, so its clock insertion and Liberty views differ from 1.2's. Each release carries its own views at its commit. The tree holds release 1.3's successor (README), whose layout eco-16 is not yet signed off. For the chip it changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults of release 1.3 (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. Since the block is laid out again, its Liberty views, SPEF and clock insertion are new, and a chip must read eco-16's views and balance its ``core_clk`` tree again once they are signed off. The views committed beside these notes are eco-16's, as ``make views`` wrote them, not yet signed off; release 1.3's are at its commit. The outline and the pin rule are unchanged, so the pins stand where they stand in release 1.3. Release 1.0 (run eco-7) had a core tree 0.077 ns over its insertion limit. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-14 where they name it, of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
+BRX is delivered as a hard block for the payload chip. Release 1.3 (layout eco-14, commit ``89ca483``, runs signoff-15, rebuild-4 and release-3; README, Releases) is the signed-off release: the RTL and floorplan of release 1.2 (layout eco-11, commit ``1fe0337``) with a clock network sized for power, and its views are those at its commit. It has the frozen outline of 4,479.36 um by 995.40 um, and the pins, LEF and pin order of releases 1.0 to 1.2; its clock network is sized for power, so its clock insertion and Liberty views differ from 1.2's. Each release carries its own views at its commit. The tree holds release 1.3's successor (README), whose layout eco-16 is not yet signed off. For the chip it changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults of release 1.3 (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. Since the block is laid out again, its Liberty views, SPEF and clock insertion are new, and a chip must read eco-16's views and balance its ``core_clk`` tree again once they are signed off. The views committed beside these notes are eco-16's, which pass sign-off in run signoff-16 but are not yet a release; release 1.3's are at its commit. eco-16's core tree reaches its registers at 2.186 to 2.639 ns at slow and 0.910 to 1.087 ns at fast, and its SRAM clock pins at 1.390 to 2.045 ns and 0.593 to 0.868 ns (signoff-16, own checks). The outline and the pin rule are unchanged, so the pins stand where they stand in release 1.3. Release 1.0 (run eco-7) had a core tree 0.077 ns over its insertion limit. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-14 where they name it, of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
 
 Pins
 ----

@@ -3,7 +3,7 @@ eco-16: full flow on the RTL with release 1.4's reject rule and the mends F1 to 
 
 ``make views`` in the project's own checkout from 01:54, with ``build`` a link to an empty folder, at commit ``d95e967`` and the commits after it that touch no stage input until ``e47e3cb``. The stages ran at the flow's pinned thread counts (4, and 12 for routing and after) beside the unit testbenches, model runs model-1 and model-2, a coverage run and the model tests. The RTL is release 1.3's with the reject rule of the Specification (False acquisitions) and the mends of Design review F1 to F4; the floorplan, constraints and flow are release 1.3's.
 
-The stages up to the second ECO round ran in one session, and the mend step there with its new session at slow (below), after the make that had started the run was stopped at the end of the second round and started again, so that it read the changed Makefile. That mend step was stopped in its final report. In the next session, on the same build folder, ``make views`` ran the mend step again from 08:14 and the views, and ``make signoff`` ran from 09:26: SIGNOFF FAIL on setup at slow and on the ``[frozen]`` clock tree (First sign-off, below). The mend step then gained its setup session (commit ``e0359b6``), and ``make views`` ran the mend step and the views again from 10:45; ``make signoff`` on that layout (run signoff-16) started at 13:52 and had not ended when this record was written, so this layout is not yet signed off.
+The stages up to the second ECO round ran in one session, and the mend step there with its new session at slow (below), after the make that had started the run was stopped at the end of the second round and started again, so that it read the changed Makefile. That mend step was stopped in its final report. In the next session, on the same build folder, ``make views`` ran the mend step again from 08:14 and the views, and ``make signoff`` ran from 09:26: SIGNOFF FAIL on setup at slow and on the ``[frozen]`` clock tree (First sign-off, below). The mend step then gained its setup session (commit ``e0359b6``), and ``make views`` ran the mend step and the views again from 10:45; ``make signoff`` on that layout (run signoff-16, 13:52 to 15:04) gave SIGNOFF PASS.
 
 .. list-table:: Stages
    :header-rows: 1
@@ -57,8 +57,8 @@ The stages up to the second ECO round ran in one session, and the mend step ther
      - 12:08
      - LEF as at 09:26; the Liberty files are committed in ``views/``
    * - sign-off, run signoff-16
-     - started 13:52
-     - not ended when this record was written. At 14:25, 23 checks had passed and none had failed, among them ``slack`` (36 of 36: setup +0.235 ns at slow, +2.051 ns at typical, +2.835 ns at fast in ``func``, +16.992 ns at slow in ``shift``; hold +0.052 ns at fast in both modes), ``frozen`` (7 of 7), ``rebuilt``, ``electrical``, ``clocks``, ``routing``, ``gatesim`` and ``macros``; equivalence, LVS, DRC, power, IR drop, mutants and the own checks were still running
+     - 15:04
+     - SIGNOFF PASS, 31 checks; own checks all pass but the listed ``clock_trees_slow`` (runs/signoff-16.rst)
 
 Clock trees on the routed database
 ----------------------------------
@@ -96,4 +96,4 @@ Pictures
 Not run
 -------
 
-The sign-off of the final layout (signoff-16) had not ended when this record was written, and ``--release`` has not run on it. The own checks ran on the layout of the first sign-off (above); on the final layout they run beside signoff-16.
+``--release`` has not run on this layout. 

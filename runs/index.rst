@@ -573,6 +573,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - signoff-16
+     - ``e0359b6``
+     - ``make signoff`` on eco-16 after the mend step's setup session, in the project's checkout: SIGNOFF PASS, 31 checks; own checks pass but the listed core tree skew over every sink (1.249 ns at slow); clock network 16.62 mW of 54.12 mW
+     - +0.235
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 93,486 (synthesized netlist)
    * - rebuild-6
      - ``e0359b6``
      - eco-16's flow in a second checkout through the tree stage: every database of synthesis, floorplan, placement and tree byte for byte eco-16's, ``1_2_yosys.v`` equal but for the checkout path; later stages not run
@@ -584,7 +593,7 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
    * - eco-16
      - ``d95e967``
-     - full flow on the RTL with release 1.4's rule and the mends F1 to F4; core tree insertion 2.719 ns at slow on the routed database, so the mend step gained a session for insertion (``e47e3cb``); first sign-off FAIL at -0.033 ns setup at slow and on the frozen clock tree (scan_clk buffer), so the mend step gained a setup session (``e0359b6``) and ran again; signoff-16 on that layout not ended at this record
+     - full flow on the RTL with release 1.4's rule and the mends F1 to F4; core tree insertion 2.719 ns at slow on the routed database, so the mend step gained a session for insertion (``e47e3cb``); first sign-off FAIL at -0.033 ns setup at slow and on the frozen clock tree (scan_clk buffer), so the mend step gained a setup session (``e0359b6``) and ran again; signoff-16 on that layout SIGNOFF PASS
      - -0.033 at the first sign-off (-0.099 before the first round's repair, extracted)
      - 
      - -0.740 before repair (extracted)

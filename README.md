@@ -6,7 +6,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 **Release 1.3 (`89ca483`, layout eco-14) is the released block.** It has the RTL, floorplan and pins of release 1.2 and a clock network sized for power: 16.93 mW of 54.34 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2. `make signoff` from a clean checkout gives SIGNOFF PASS with every own check as they stood then (signoff-15), a second clean checkout builds the same layout and views (rebuild-4), and `--release` passes (release-3).
 
-**The tree holds its successor, which is not signed off.** It carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 also has (Design review, F1 to F4): a loss of alignment just after a frame's last group stopped the channelizer until a core reset, a quick realignment late in a time frame lost one more frame, the radix-4 butterfly wrapped at full scale, and an assertion stopped simulation on a legal allocation. Its bench, coverage, unit testbenches and model tests pass. The full flow laid it out again as eco-16 (runs/eco-16.rst). Its first sign-off failed on two items and passed every other check: setup at slow missed by 0.033 ns on eight trigger paths of the energy detector, which the second ECO round's estimate had put at +0.058 ns, and the `[frozen]` clock tree counted the ECO round's capacitance buffer on `scan_clk`'s branch to lanes 2 and 3. The mend step now sizes up cells on paths under 0.05 ns of setup at slow on the sign-off extraction (nine cells, -0.035 to +0.236 ns in its session), and `[frozen]` `except` names the buffer with its reason. The layout with those sizes is routed with 0 violations and its views are in `views/`, but its sign-off (signoff-16) had not ended when this was written (at that point 23 checks had passed, `slack` and `frozen` among them, with setup +0.235 ns at slow and hold +0.052 ns at fast, and none had failed), so it is not signed off, and no figure in the table below is eco-16's unless its row says so. Two targets are missed on their full measure and listed: the false-acquisition rate on the block's own noise-only snapshots (every layout), and the core tree's skew over every sink (eco-14, and eco-16 at the tree stage).
+**The tree holds its successor, which is not signed off.** It carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 also has (Design review, F1 to F4): a loss of alignment just after a frame's last group stopped the channelizer until a core reset, a quick realignment late in a time frame lost one more frame, the radix-4 butterfly wrapped at full scale, and an assertion stopped simulation on a legal allocation. Its bench, coverage, unit testbenches and model tests pass. The full flow laid it out again as eco-16 (runs/eco-16.rst). Its first sign-off failed on two items and passed every other check: setup at slow missed by 0.033 ns on eight trigger paths of the energy detector, which the second ECO round's estimate had put at +0.058 ns, and the `[frozen]` clock tree counted the ECO round's capacitance buffer on `scan_clk`'s branch to lanes 2 and 3. The mend step now sizes up cells on paths under 0.05 ns of setup at slow on the sign-off extraction (nine cells, -0.035 to +0.236 ns in its session), and `[frozen]` `except` names the buffer with its reason. The layout with those sizes gives **SIGNOFF PASS** with 31 checks (signoff-16, `make signoff` in the project's checkout, runs/signoff-16.rst): setup +0.235 ns at slow, hold +0.052 ns at fast, 54.12 mW on the workload of which 16.62 mW in the clock network, DRC and LVS clean; every own check passes but the listed core tree skew over every sink (1.249 ns at slow). Its views are in `views/`. `--release` has not run on it, and a second checkout built it only through the tree stage (rebuild-6), so it is not yet named a release. The table below still gives release 1.3's figures unless its row says so. Two targets are missed on their full measure and listed: the false-acquisition rate on the block's own noise-only snapshots (every layout), and the core tree's skew over every sink (eco-14, and eco-16 at the tree stage).
 
 The functional ECO of the reject rule on eco-14 (eco-15, runs/eco-15.rst) missed setup at slow by 1.585 ns, because the cone's gates stood at minimum size on routed wire. The new layout does not need it. Its scripts, patch, configuration and views (`eco/`, `flow/eco_func_*.tcl`, `flow/eco_modes.tcl`, `scripts/frozen_except.py`, `scripts/spef_drop_nets.py`, `signoff/brx_eco.toml`, `signoff/brx_eco.frozen.toml`) stay in the tree, outside the build and CI, and run at commit `e638687`, where `make eco_signoff` builds and signs off eco-15.
 
@@ -52,7 +52,7 @@ Closed:
 
 Open:
 
-- eco-16, the layout of the tree's RTL, is not signed off: its sign-off after the mend step's setup session (signoff-16) had not ended, and `--release` has not run (runs/eco-16.rst). A second checkout built the same databases through the tree stage (rebuild-6); its later stages were not run. `views/` holds eco-16's views, written by `make views` and not yet signed off; release 1.3's are at its commit.
+- eco-16, the layout of the tree's RTL, passes sign-off (signoff-16), but `--release` has not run on it and a second checkout built it only through the tree stage (rebuild-6), so it is not yet a release. The targets table still gives release 1.3's figures; eco-16's are in runs/signoff-16.rst. `views/` holds eco-16's views; release 1.3's are at its commit.
 - False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
 - Core tree skew over every sink: 1.186 ns at slow on eco-14 against 0.6 ns, because the SRAM clock pins are early by design for the read paths; the registers alone are within 0.494 ns. The own check `clock_trees_slow` now fails on it, so `make signoff` ends with status 1 even on a SIGNOFF PASS.
 - PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
