@@ -54,7 +54,7 @@ Ports
    * - ``result_valid``
      - 1
      - out
-     - One-cycle pulse, the other result fields are held until the next result
+     - One-cycle pulse. ``result_bin`` to ``result_reject`` are held until the next result
    * - ``result_channel``, ``result_tag``
      - 6, 32
      - out
