@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.3 (layout eco-14, commit ``89ca483``, runs signoff-15, rebuild-4 and release-3; README, Releases) is the signed-off release: the RTL and floorplan of release 1.2 (layout eco-11, commit ``1fe0337``) with a clock network sized for power, and its views are those at its commit. It has the frozen outline of 4,479.36 um by 995.40 um, and the pins, LEF and pin order of releases 1.0 to 1.2; its clock network is sized for power, so its clock insertion and Liberty views differ from 1.2's. Each release carries its own views at its commit. The tree holds release 1.3's successor (README), whose layout eco-16 is not yet signed off. For the chip it changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults of release 1.3 (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. Since the block is laid out again, its Liberty views, SPEF and clock insertion are new, and a chip must read eco-16's views and balance its ``core_clk`` tree again once they are signed off. The views committed beside these notes are eco-16's, which pass sign-off in run signoff-16 but are not yet a release; release 1.3's are at its commit. eco-16's core tree reaches its registers at 2.186 to 2.639 ns at slow and 0.910 to 1.087 ns at fast, and its SRAM clock pins at 1.390 to 2.045 ns and 0.593 to 0.868 ns (signoff-16, own checks). The outline and the pin rule are unchanged, so the pins stand where they stand in release 1.3. Release 1.0 (run eco-7) had a core tree 0.077 ns over its insertion limit. An earlier layout named release 1.0 (commit ``511663f``, run eco-2) was 4,476.96 um by 994.98 um, so its pins stood up to 2.4 um from their frozen places; it is withdrawn. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Figures below are those of eco-14 where they name it, of eco-11 where they name it, and otherwise those of eco-9, release 1.1's layout of the same RTL on the same floorplan.
+BRX is delivered as a hard block for the payload chip. Release 1.3 (layout eco-14, commit ``89ca483``; README, Releases) is the released block, and its views are those at its commit. The views committed beside these notes are those of eco-16, the layout of the tree's RTL, which passes sign-off (run signoff-16) and is not yet a release. Both have the frozen outline of 4,479.36 um by 995.40 um, and the pins and pin order of releases 1.0 to 1.3. Against release 1.3 the tree's RTL changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults that concern the chip (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. The block is laid out anew, so its Liberty views, SPEF and clock insertion are new, and a chip that was balanced against release 1.3 must read eco-16's views and balance its ``core_clk`` tree again. Each release carries its own views at its commit. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Layout figures below are those of eco-16 with the sign-off extraction (signoff-16 and its own checks).
 
 Pins
 ----
@@ -81,7 +81,7 @@ Data crosses between a lane clock and ``core_clk`` only through the lane's elast
 
 The muxes switch without glitch protection, and the flops hold scan data after a shift, so the block must be reset after ``test_mode`` falls.
 
-The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-14, release 1.3's layout, reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-14/clock_trees_slow.txt`` and ``_fast.txt``, signoff-14). The SRAM clock pins of the core tree are early by design, at 1.44 to 1.87 ns slow and 0.62 to 0.79 ns fast.
+The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-16 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-16/clock_trees_slow.txt`` and ``_fast.txt``). The SRAM clock pins of the core tree are early by design, at 1.39 to 2.05 ns slow and 0.59 to 0.87 ns fast.
 
 .. list-table::
    :header-rows: 1
@@ -90,22 +90,22 @@ The chip's ``core_clk`` tree must be balanced against the block's insertion, whi
      - Slow, earliest and latest (ns)
      - Fast, earliest and latest (ns)
    * - ``core_clk``
-     - 2.14, 2.63
-     - 0.89, 1.06
+     - 2.19, 2.64
+     - 0.91, 1.09
    * - ``rx_clk0``
-     - 1.10, 1.33
-     - 0.44, 0.54
+     - 1.03, 1.29
+     - 0.42, 0.52
    * - ``rx_clk1``
-     - 1.11, 1.28
-     - 0.46, 0.52
+     - 1.04, 1.29
+     - 0.43, 0.52
    * - ``rx_clk2``
-     - 1.22, 1.37
-     - 0.50, 0.56
+     - 1.15, 1.35
+     - 0.47, 0.56
    * - ``rx_clk3``
-     - 1.09, 1.29
-     - 0.45, 0.52
+     - 1.14, 1.43
+     - 0.47, 0.57
 
-The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.071 ns to spare on eco-14. Its registers lie within 0.494 ns of each other, but with the early SRAM clock pins its skew over every sink is 1.186 ns, which misses the limit of 0.6 ns (Specification, Clock trees and crossings). The lane trees meet their limits (see the README's targets table). The latest core registers are those of lane 2's band (Floorplan, Stage count and insertion). Release 1.2's core tree (eco-11) read 2.29 to 2.64 ns at slow and 1.01 to 1.18 ns at fast, so a chip balanced against 1.2's timing models must be balanced again against 1.3's: the new tree's earliest registers come about 0.15 ns sooner at slow and 0.12 ns sooner at fast.
+The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.061 ns to spare. Its registers lie within 0.453 ns of each other, but with the early SRAM clock pins its skew over every sink is 1.249 ns, which misses the limit of 0.6 ns (Specification, Clock trees and crossings). The lane trees meet their limits (see the README's targets table).
 
 Resets
 ------
@@ -184,7 +184,7 @@ With ``scan_en`` low, ``scan_in`` reaches only the scan data pins of the first f
 
 These files take the mean clock arrival from the layout being timed, through a helper of the sign-off tool. The SDC handed over with the views gives the same port delays as plain numbers, computed on the final layout, so that it reads in a plain timing session. Those numbers contain that layout's clock insertion and hold for that layout only. The stream budgets count from the mean arrival at the port registers, so the timing models carry the block's clock insertion.
 
-Every stream output leaves the block from a register but ``cmd_ready``, which leaves through logic. It is decoded from the command engine's state register, its two finish-pending flags and the block enable (``rtl/brx_ctrl_command.sv``), so that it falls in the cycle after a header other than that of a ``WRITE`` is taken and rises again as soon as the engine is idle. A registered copy would have to repeat the engine's next-state and finish logic, and the RTL is frozen without one. Its clock-to-output is therefore the longest of the block's outputs and moves with the layout. In the release 1.2 Liberty (run signoff-12) it is 4.710 ns rising at 1 fF and 4.817 ns at 23.4 fF at the slow corner, and 1.873 ns and 1.917 ns at the fast corner, against 2.887 ns and 1.236 ns at 1 fF for the registered ``msg_valid``. Release 1.1's layout (eco-9) had 4.453 ns and 1.793 ns, so the arc moved by 0.26 ns between two layouts of the same RTL. On eco-13 (signoff-13), release 1.3's layout before the mend step, with its sized clock tree, it is 4.426 ns at slow and 1.728 ns at fast at 1 fF, and in release 1.3's Liberty (eco-14) 4.425 ns and 1.727 ns. The chip must time ``cmd_ready`` from the Liberty of the release that it integrates, not from a figure of another layout.
+Every stream output leaves the block from a register but ``cmd_ready``, which leaves through logic. It is decoded from the command engine's state register, its two finish-pending flags and the block enable (``rtl/brx_ctrl_command.sv``), so that it falls in the cycle after a header other than that of a ``WRITE`` is taken and rises again as soon as the engine is idle. A registered copy would have to repeat the engine's next-state and finish logic, and the RTL is frozen without one. Its clock-to-output is therefore the longest of the block's outputs and moves with the layout. In eco-16's Liberty it is 4.910 ns rising at 1 fF and 5.027 ns at 23.4 fF at the slow corner, and 1.891 ns and 1.938 ns at the fast corner, against 2.798 ns and 1.144 ns at 1 fF for the registered ``msg_valid``. The chip must time ``cmd_ready`` from the Liberty of the release that it integrates, not from a figure of another layout.
 
 ADC link PHY
 ------------
@@ -225,7 +225,7 @@ The handler may hold ``msg_ready`` low at any time. A stall delays records and n
 
 - Command packets wait at the port, since their responses cannot leave.
 - A burst report waits in its demodulator context, and the context is not reused until the report has left. An acquisition result that finds all four contexts busy is discarded with a burst report of status 4.
-- A second discard that arrives while the first discard report still waits is lost, and only its channel is released. This needs a stall of a whole acquisition grid (58,792 core cycles in signoff-2).
+- A second discard that arrives while the first discard report still waits is lost, and only its channel is released. This needs a stall of a whole acquisition grid (58,792 core cycles on the sign-off workload).
 - A long stall keeps five lane events, one in the output register and four in the queue, and a later event is lost. If the output register holds a word of another record, the queue alone keeps four.
 
 These follow from the specification's sections Demodulator, Ending and reports, and Command and message unit, Records and arbitration. The order between burst reports, lane events and command-caused records is free, so the handler must not rely on it.
@@ -233,16 +233,16 @@ These follow from the specification's sections Demodulator, Ending and reports, 
 Power
 -----
 
-The block's supply pins are TopMetal1 straps, 4.0 um wide, running north to south over the core. ``VSS`` and ``VDD`` alternate 37.8 um apart, so the straps of each net stand at a pitch of 75.6 um. The first ``VSS`` strap is centred 18.9 um from the core's west edge, at x = 28.98 um, and the first ``VDD`` strap at x = 66.78 um. Each net has 59 straps over the height of the core and a few shorter TopMetal1 pieces, 67 ``VDD`` and 63 ``VSS`` pin shapes in all (LEF of eco-7). Inside the block the straps feed the Metal1 rails and, through Metal5 stripes, the SRAMs' Metal4 supply pins (Floorplan, Power grid). TopMetal2 is not used in the block and is left to the chip.
+The block's supply pins are TopMetal1 straps, 4.0 um wide, running north to south over the core. ``VSS`` and ``VDD`` alternate 37.8 um apart, so the straps of each net stand at a pitch of 75.6 um. The first ``VSS`` strap is centred 18.9 um from the core's west edge, at x = 28.98 um, and the first ``VDD`` strap at x = 66.78 um. Each net has 59 straps over the height of the core and a few shorter TopMetal1 pieces, 67 ``VDD`` and 62 ``VSS`` pin shapes in all in eco-16's LEF. Inside the block the straps feed the Metal1 rails and, through Metal5 stripes, the SRAMs' Metal4 supply pins (Floorplan, Power grid). TopMetal2 is not used in the block and is left to the chip.
 
-The block assumes that the chip's grid has TopMetal2 straps running east to west, 10 um wide, alternating ``VDD`` and ``VSS`` every 100 um, so that each net has a strap every 200 um. ``VDD`` straps are centred 50 um + k x 200 um and ``VSS`` straps 150 um + k x 200 um above the block's south edge, which gives five of each over the die. The chip must provide at least these straps and connect them to every TopMetal1 strap of the same net that they cross. The sign-off IR run feeds each rail only where such a strap lies across one of its TopMetal1 pins, 300 points on ``VDD`` and 297 on ``VSS`` on the frozen outline (298 on ``VSS`` on eco-2's outline), listed in the sign-off configuration and written by ``scripts/power_feeds.tcl``.
+The block assumes that the chip's grid has TopMetal2 straps running east to west, 10 um wide, alternating ``VDD`` and ``VSS`` every 100 um, so that each net has a strap every 200 um. ``VDD`` straps are centred 50 um + k x 200 um and ``VSS`` straps 150 um + k x 200 um above the block's south edge, which gives five of each over the die. The chip must provide at least these straps and connect them to every TopMetal1 strap of the same net that they cross. The sign-off IR run feeds each rail only where such a strap lies across one of its TopMetal1 pins, 300 points on ``VDD`` and 297 on ``VSS`` on the frozen outline, listed in the sign-off configuration and written by ``scripts/power_feeds.tcl``.
 
-The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 75.7 mW on the testbench's workload run at the typical corner in release 1.2 (signoff-12), and 54.3 mW, of which 16.9 mW in the clock network, in release 1.3 (signoff-15).
+The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 54.1 mW on the testbench's workload run at the typical corner, of which 16.6 mW in the clock network, on eco-16 (signoff-16).
 
 Views
 -----
 
-``make views`` writes the hand-over views of the final layout (the flow variant ``eco_mend``, since release 1.3) into one folder of the build tree, as the Hand-over views list in ``views/`` describes. The LEF, the Liberty files and the pin order are also kept in ``views/``, and the sign-off compares them with the built ones.
+``make views`` writes the hand-over views of the final layout (the flow variant ``eco_mend``) into one folder of the build tree, as the Hand-over views list in ``views/`` describes. The LEF, the Liberty files and the pin order are also kept in ``views/``, and the sign-off compares them with the built ones.
 
 .. list-table::
    :header-rows: 1
@@ -269,7 +269,7 @@ Scan
 
 All flops of the block are scan flops on eight chains. Chain N runs from ``scan_in[N]`` to ``scan_out[N]``, and each ``scan_out`` is driven by a buffer after the last flop. The chains are stitched by location after placement, in eight stripes of equal flop count along the die, each running down the west half of its stripe and back up the east half, so that both ends lie near the scan pins (Floorplan, Clocks). A lockup latch (``sg13g2_dllrq_1``, named ``scan_lockup_*``) follows the last flop before each change of clock tree. It is clocked by that flop's clock, transparent while the clock is low, and its reset is tied inactive. The latches add no shift cycle, so a chain's length in shifts is its flop count.
 
-.. list-table:: Chains of eco-9
+.. list-table:: Chains of eco-16
    :header-rows: 1
 
    * - Chain
@@ -280,30 +280,30 @@ All flops of the block are scan flops on eight chains. Chain N runs from ``scan_
      - 0
    * - 1
      - 1,547
-     - 6
+     - 4
    * - 2
      - 1,547
-     - 8
+     - 6
    * - 3
      - 1,547
      - 0
    * - 4
      - 1,547
-     - 4
+     - 6
    * - 5
      - 1,547
-     - 4
+     - 2
    * - 6
      - 1,547
-     - 10
+     - 8
    * - 7
-     - 1,547
+     - 1,546
      - 8
    * - All
-     - 12,376
-     - 40
+     - 12,375
+     - 34
 
-The figures are those of the chain list of eco-9, as the scan shift run on its final netlist read it (``runs/eco-9/scan_shift.txt``); eco-5's and eco-7's were the same. Stitching runs again on every layout, so another layout's chain lengths and latch counts are given with its run. Every ``scan_in`` port drives a buffer ahead of its chain.
+The figures are those of eco-16's chain list (``scan_chains.txt`` of the flow variant ``eco_mend``), which the scan shift run on its final netlist reads. Stitching runs again on every layout, so another layout's chain lengths and latch counts differ. Every ``scan_in`` port drives a buffer ahead of its chain.
 
 Shift procedure:
 
@@ -313,7 +313,7 @@ Shift procedure:
 
 During chip scan the PHY must hold the lane resets low, as the shift constraints assume. The recovered clocks and the lane data are free, since the lane muxes select ``scan_clk`` and the lane data inputs reach only the D pins of the capture registers, which the scan flops ignore while ``scan_en`` is high. The shift constraints still give the lane data inputs the tester's budget, which bounds only those D pins. All outputs, ``sync_n`` and ``msg_valid`` among them, carry shift data during scan, so the PHY and the data handler must ignore the block's outputs while ``test_mode`` is high.
 
-The project's scan run shifts random, all-zero, all-one and alternating patterns through all eight chains of the final netlist and compares each bit. On the final netlist of eco-9 it passed in Verilator with random initial values and two-state logic (``runs/eco-9/scan_shift.txt``). Its four-state form (Icarus) has not been recorded on that netlist.
+The project's scan run shifts random, all-zero, all-one and alternating patterns through all eight chains of the final netlist and compares each bit. On eco-16's final netlist it passed in Verilator with random initial values and two-state logic (signoff-16, own checks). Its four-state form (Icarus) was not run on that netlist.
 
 SRAM test pins
 --------------
@@ -343,9 +343,9 @@ The registers that take each macro's output are on the scan chains, but the arra
 Open items and limits
 ---------------------
 
-- Release 1.0 (eco-7) missed the core tree's insertion limit at the slow corner by 0.077 ns. Release 1.1 (eco-9) meets it, and a chip that was balanced against 1.0's timing models must read 1.1's again. Release 1.3 (eco-14) has another clock tree, whose insertion and clock-to-output times differ from 1.2's: a chip balanced against 1.2 must read 1.3's views again.
+- eco-16's clock insertion and clock-to-output times differ from those of every release, so a chip balanced against release 1.3 must read eco-16's views again.
 - Only the functional and shift modes are timed. A capture cycle (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` edge) has no constraints of its own and has not been timed.
-- The IR-drop figure in the README uses the feed points at the assumed TopMetal2 crossings (runs ir-1 on eco-1, signoff-3b on eco-2, signoff-7 on eco-5, signoff-9 on eco-7, signoff-10 on eco-9, signoff-13 on eco-13 and signoff-15 on eco-14).
+- The IR-drop figure in the README uses the feed points at the assumed TopMetal2 crossings.
 - The plain port delays of the handed-over SDC belong to the final layout and are written again with each layout.
-- The sign-off left out the kit's extra DRC rules and its density rules, and treats the SRAM macros as black boxes in DRC and LVS (signoff-3 to signoff-10). The chip's checks must cover them over the block.
+- The sign-off left out the kit's extra DRC rules and its density rules, and treats the SRAM macros as black boxes in DRC and LVS. The chip's checks must cover them over the block.
 - The SRAM arrays are tested neither by scan nor by BIST, as given above.

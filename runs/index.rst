@@ -573,6 +573,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - release-4
+     - ``afaefd8``
+     - ``signoff run --release`` on eco-16's build in the project checkout, beside the clean build of signoff-17: SIGNOFF FAIL on ``rtl`` alone (423 registers unmatched or different after a second, optimised read of the RTL); ``--only rtl`` alone on the same build passes, 6 of 6
+     - +0.235
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 93,486 (synthesized netlist)
    * - signoff-16
      - ``e0359b6``
      - ``make signoff`` on eco-16 after the mend step's setup session, in the project's checkout: SIGNOFF PASS, 31 checks; own checks pass but the listed core tree skew over every sink (1.249 ns at slow); clock network 16.62 mW of 54.12 mW

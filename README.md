@@ -2,42 +2,42 @@
 
 BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It takes four 8b/10b lanes from the ADC link PHY on recovered clocks, aligns them through elastic buffers and a deskew unit, splits the 20 MHz IF into 64 channels, detects and acquires bursts over 32 Doppler-rate hypotheses, demodulates PSK and GMSK in four contexts, decodes them with a shared 64-state Viterbi decoder, and sends message records to the payload data handler. The core runs at 120 MHz, with nine SRAM macros. It is delivered as one flat hard block.
 
-![Layout of run eco-14, release 1.3: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-14/layout_small.jpg)
+![Layout of run eco-16: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-16/layout_small.jpg)
 
-**Release 1.3 (`89ca483`, layout eco-14) is the released block.** It has the RTL, floorplan and pins of release 1.2 and a clock network sized for power: 16.93 mW of 54.34 mW on the sign-off workload, against 38.02 mW of 75.70 mW in release 1.2. `make signoff` from a clean checkout gives SIGNOFF PASS with every own check as they stood then (signoff-15), a second clean checkout builds the same layout and views (rebuild-4), and `--release` passes (release-3).
+**eco-16, the layout of the tree's RTL, passes sign-off and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` on it gives SIGNOFF PASS with 31 checks (signoff-16), and every own check passes but the listed core tree skew over every sink. That run was made in the project's checkout, on stages built there across two sessions. A clean checkout of `7ef3993`, whose flow inputs are signoff-16's, has built every stage through detailed routing and the final report of the routed layout before the ECO rounds with databases byte for byte eco-16's, and its sign-off has not run yet (signoff-17). `--release` on the project checkout's build failed on the `rtl` check alone when it ran beside the clean build's routing, and that check passes on the same build when run alone (release-4). So eco-16 is not named a release until the clean checkout's `make signoff` and `--release` pass.
 
-**The tree holds its successor, which is not signed off.** It carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 also has (Design review, F1 to F4): a loss of alignment just after a frame's last group stopped the channelizer until a core reset, a quick realignment late in a time frame lost one more frame, the radix-4 butterfly wrapped at full scale, and an assertion stopped simulation on a legal allocation. Its bench, coverage, unit testbenches and model tests pass. The full flow laid it out again as eco-16 (runs/eco-16.rst). Its first sign-off failed on two items and passed every other check: setup at slow missed by 0.033 ns on eight trigger paths of the energy detector, which the second ECO round's estimate had put at +0.058 ns, and the `[frozen]` clock tree counted the ECO round's capacitance buffer on `scan_clk`'s branch to lanes 2 and 3. The mend step now sizes up cells on paths under 0.05 ns of setup at slow on the sign-off extraction (nine cells, -0.035 to +0.236 ns in its session), and `[frozen]` `except` names the buffer with its reason. The layout with those sizes gives **SIGNOFF PASS** with 31 checks (signoff-16, `make signoff` in the project's checkout, runs/signoff-16.rst): setup +0.235 ns at slow, hold +0.052 ns at fast, 54.12 mW on the workload of which 16.62 mW in the clock network, DRC and LVS clean; every own check passes but the listed core tree skew over every sink (1.249 ns at slow). Its views are in `views/`. `--release` has not run on it, and a second checkout built it only through the tree stage (rebuild-6), so it is not yet named a release. The table below still gives release 1.3's figures unless its row says so. Two targets are missed on their full measure and listed: the false-acquisition rate on the block's own noise-only snapshots (every layout), and the core tree's skew over every sink (eco-14, and eco-16 at the tree stage).
+Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and the core tree's skew over every sink, since the SRAM clock pins are early by design.
 
-The functional ECO of the reject rule on eco-14 (eco-15, runs/eco-15.rst) missed setup at slow by 1.585 ns, because the cone's gates stood at minimum size on routed wire. The new layout does not need it. Its scripts, patch, configuration and views (`eco/`, `flow/eco_func_*.tcl`, `flow/eco_modes.tcl`, `scripts/frozen_except.py`, `scripts/spef_drop_nets.py`, `signoff/brx_eco.toml`, `signoff/brx_eco.frozen.toml`) stay in the tree, outside the build and CI, and run at commit `e638687`, where `make eco_signoff` builds and signs off eco-15.
+The functional ECO of the reject rule on release 1.3's layout (eco-15, runs/eco-15.rst) missed setup at slow by 1.585 ns, because the cone's gates stood at minimum size on routed wire, and the RTL is laid out anew instead. Its scripts, patch, configuration and views (`eco/`, `flow/eco_func_*.tcl`, `flow/eco_modes.tcl`, `scripts/frozen_except.py`, `scripts/spef_drop_nets.py`, `signoff/brx_eco.toml`, `signoff/brx_eco.frozen.toml`) stay in the tree, outside the build and CI, and run at commit `e638687`, where `make eco_signoff` builds and signs off eco-15.
 
 ## Targets and results
 
-Figures are release 1.3's, from signoff-15 (`make signoff` in a clean checkout of `90b65b0`, layout eco-14) and its own checks, unless the run column names another. Runs are told in `runs/`, indexed in `runs/index.rst`.
+Figures are those of eco-16 in signoff-16 (`make signoff` in the project's checkout at `e0359b6`) and its own checks, unless the run column names another. Runs are told in `runs/`, indexed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup in `func` | 120 MHz (8.333 ns) at 1.08 V, 125 C | +0.061 ns at slow (deskew queue; release 1.2: +0.008 ns), +2.273 ns at typical, +2.971 ns at fast | signoff-15 |
-| Setup in `shift` | 40 ns | +17.269 ns at slow | signoff-15 |
-| Hold, 50 ps uncertainty | 0 ns slack | +0.048 ns at fast, +0.087 ns at slow, +0.076 ns at typical in `func`; +0.048 ns at fast in `shift` | signoff-15 |
-| Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation; clock pins at most 125 ps at typical | signoff-15 |
-| Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes | signoff-15 |
-| Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS clean, parasitics at every corner | signoff-15 |
-| Core tree insertion and skew, over every sink | 2.7 ns, 0.6 ns | **skew missed**: 1.186 ns at slow over every sink (1.443 to 2.629 ns), 0.448 ns at fast. Over the registers alone 0.494 ns at slow and 0.173 ns at fast, insertion 2.629 ns and 1.064 ns. The SRAM clock pins are early by design, for the read paths. eco-16 at the tree stage, estimated: 1.182 ns over every sink, 0.344 ns over the registers, insertion 2.688 ns | signoff-15 (own checks, extracted); eco-16 tree stage |
-| Lane tree insertion and skew | 2.7 ns, 0.5 ns | at most 1.366 ns and 0.231 ns at slow, 0.563 ns and 0.091 ns at fast | signoff-15 (own checks) |
-| Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | at most 0.660 ns and 1.211 ns at slow, 0.269 ns and 0.488 ns at fast | signoff-15 (own checks) |
-| Lane cells in their regions | every lane cell | every lane cell, antenna diodes included | signoff-15 (own checks) |
-| Deskew latency, last marker to channelizer | 14 core cycles | at most 10 | signoff-15 (own checks) |
-| Outline | 4,479.36 x 995.40 um, frozen | 4,479.36 x 995.40 um; 58.8% of the core | signoff-15 (own checks) |
-| Power on the sign-off workload, typical corner | clock network at most 19.0 mW, half of release 1.2's; the total lower by at least as much | 1.3: clock network **16.93 mW** of **54.34 mW**; 1.2: 38.02 mW of 75.70 mW. Clock 21.09 mW lower, total 21.36 mW lower | signoff-15; power-1 |
-| Clock cells | as few and as small as the targets allow | 1.3: 3,112 cells in 58,883 um2, 42 of them `sg13g2_buf_16`, no delay buffers or dummy loads; 1.2: 3,803 cells in 146,330 um2, 3,014 `sg13g2_buf_16`, 803 dummy loads | signoff-15; power-1 |
-| Static IR drop | 3% a rail | 0.044% on VDD, 0.054% on VSS, fed only at the assumed TopMetal2 crossings | signoff-15 |
-| Acquisition grid | 80,000 cycles | 58,792 | signoff-15 |
+| Core clock, setup in `func` | 120 MHz (8.333 ns) at 1.08 V, 125 C | +0.235 ns at slow, +2.051 ns at typical, +2.835 ns at fast | signoff-16 |
+| Setup in `shift` | 40 ns | +16.992 ns at slow | signoff-16 |
+| Hold, 50 ps uncertainty | 0 ns slack | +0.052 ns at fast, +0.114 ns at slow, +0.095 ns at typical in `func`; +0.052 ns at fast in `shift` | signoff-16 |
+| Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation; clock pins at most 140.7 ps at typical | signoff-16 |
+| Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes | signoff-16 |
+| Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS clean, parasitics at every corner | signoff-16 |
+| Core tree insertion and skew, over every sink | 2.7 ns, 0.6 ns | **skew missed**: 1.249 ns at slow over every sink (1.390 to 2.639 ns), 0.494 ns at fast (0.593 to 1.087 ns). The registers alone are within 0.453 ns at slow and 0.177 ns at fast. The SRAM clock pins are early by design, for the read paths | signoff-16 (own checks) |
+| Lane tree insertion and skew | 2.7 ns, 0.5 ns | at most 1.428 ns and 0.285 ns at slow, 0.570 ns and 0.101 ns at fast | signoff-16 (own checks) |
+| Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | at most 0.628 ns and 1.291 ns at slow, 0.269 ns and 0.519 ns at fast | signoff-16 (own checks) |
+| Lane cells in their regions | every lane cell | every lane cell, antenna diodes included | signoff-16 (own checks) |
+| Deskew latency, last marker to channelizer | 14 core cycles | at most 10 | signoff-16 (own checks) |
+| Outline | 4,479.36 x 995.40 um, frozen | 4,479.36 x 995.40 um; 59.0% of the core | signoff-16 |
+| Power on the sign-off workload, typical corner | clock network at most 19.0 mW, half of release 1.2's 38.02 mW; the total lower than release 1.2's 75.70 mW by at least as much | clock network **16.62 mW** of **54.12 mW**, so the clock is 21.40 mW and the total 21.58 mW lower than release 1.2's | signoff-16; power-1 |
+| Clock cells | as few and as small as the targets allow | 3,051 cells in 58,177 um2, 42 of them `sg13g2_buf_16`, no delay buffers or dummy loads (release 1.2: 3,803 cells in 146,330 um2) | eco-16 (`scripts/clock_power_estimate.tcl`); power-1 |
+| Static IR drop | 3% a rail | 0.051% on VDD, 0.045% on VSS, fed only at the assumed TopMetal2 crossings | signoff-16 |
+| Acquisition grid | 80,000 cycles | 58,792 | signoff-16 |
 | False acquisitions | 1% of noise-only snapshots at every `RATE_STEP` and noise level | **missed** on snapshots formed by the channelizer from white ADC noise: 26% to 31% at the reset `RATE_STEP` of 16 from 123 LSB at the ADC, up to 100% at 1, 2, 5 and 65,535, 8% at 40 (Specification, False acquisitions). On white snapshots, which the model tests draw, at most 2 of 1,000 at every setting of the statistics grid | model-1; model tests |
 | Detection | a burst on the grid accepted in 40 of 40 snapshots from 800 LSB, noise 1,000 LSB, reset `RATE_STEP` | 40 of 40 from 375 to 400 LSB at every `RATE_STEP` of the statistics grid, from 375 LSB at the reset step | model tests |
-| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | release-2 (bench, unchanged since) |
-| Scan | eight chains, full scan | 12,376 scan flops in eight chains, 40 lockup latches; shift run passes on the final netlist | signoff-15 (own checks) |
-| Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | `logic_cells` 86,022 (the size check allows 93,000), 93,069 cells in all in the synthesized netlist; eco-16's synthesis has 86,364 cells by the flow's own count (`flow/cell_count.tcl`) | signoff-15; eco-16 |
-| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes; `--release` passes | signoff-15, release-3 |
+| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | signoff-16 (bench) |
+| Scan | eight chains, full scan | 12,375 scan flops in eight chains, 34 lockup latches; the shift run passes on the final netlist | signoff-16 (own checks) |
+| Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | `logic_cells` 86,351 (the size check allows 93,000), 93,486 cells in all in the synthesized netlist | signoff-16 |
+| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` not yet passed | signoff-16; release-4 |
 
 ## Closed and open
 
@@ -45,34 +45,30 @@ Closed:
 
 - Specification, interface, reference model, the whole RTL, and a self-checking testbench bit-exact against the model, with coverage, mutant bars and gate simulation.
 - Constraints for `func` and `shift`; floorplan, power grid, scan, clock trees, routing, two ECO rounds and the mend step; GDS and hand-off views, all rebuilt by `make views`.
-- Release 1.3: every target in the table but the two missed ones, at every corner, in both modes. The clock network at 44.5% of release 1.2's power, with no trim step, delay buffers or dummy loads (Floorplan, Clock cells and power). Two clean checkouts build the same databases at the pinned thread counts (rebuild-2, rebuild-3, rebuild-4).
-- In the tree: the channelizer resumes after every loss of alignment at the first frame start after alignment returns (F1, F2), the radix-4 butterfly covers full scale (F3, R2), and the allocation assertion states what the logic needs (F4). Each has a test that fails on the RTL before its mend: channelizer unit cases `last_group` and `quick_realign`, the extra bench `realign_quick`, acquisition grids `butterfly_full_scale` and `noise_clipped`, demodulator case `after_tick` (Testbench, Unit testbenches).
+- eco-16: every target in the table but the two missed ones, at every corner, in both modes, with the clock network at 43.7% of release 1.2's power and no trim step, delay buffers or dummy loads (Floorplan, Clock cells and power).
+- The channelizer resumes after every loss of alignment at the first frame start after alignment returns (F1, F2), the radix-4 butterfly covers full scale (F3, R2), and the allocation assertion states what the logic needs (F4). Each has a test that fails on the RTL before its mend: channelizer unit cases `last_group` and `quick_realign`, the extra bench `realign_quick`, acquisition grids `butterfly_full_scale` and `noise_clipped`, demodulator case `after_tick` (Testbench, Unit testbenches).
 - Own checks for scan shift, four-state reset, Gray buses, clock trees, utilization and the floorplan, each shown to fail on a bad input. The floorplan check, which CI runs on the placed database, also holds full scan and eight chains, and CI runs its bad-input test (`tests/floorplan/run.sh`) and the six unit testbenches.
-- The documents' corrections of port and register behaviour (`SYNC_TIMEOUT` of 0, result fields and timing, operand bits, `STATUS` bit 0, lane events in a stall, dump word order, event 3 after a core reset, `DUMP` during a wideband capture, when a released channel can trigger again, the GMSK bit, `cmd_ready` through a `WRITE`) and the offsets within which a burst is decoded (Demodulator, Burst format, run model-2).
 
 Open:
 
-- eco-16, the layout of the tree's RTL, passes sign-off (signoff-16), but `--release` has not run on it and a second checkout built it only through the tree stage (rebuild-6), so it is not yet a release. The targets table still gives release 1.3's figures; eco-16's are in runs/signoff-16.rst. `views/` holds eco-16's views; release 1.3's are at its commit.
+- eco-16 is not yet a release: the clean checkout's `make signoff` (signoff-17) has not reached its sign-off, and `--release` has not passed (release-4 failed on the `rtl` check beside the clean build's routing, which passes alone).
 - False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
-- Core tree skew over every sink: 1.186 ns at slow on eco-14 against 0.6 ns, because the SRAM clock pins are early by design for the read paths; the registers alone are within 0.494 ns. The own check `clock_trees_slow` now fails on it, so `make signoff` ends with status 1 even on a SIGNOFF PASS.
+- Core tree skew over every sink: 1.249 ns at slow against 0.6 ns, because the SRAM clock pins are early by design for the read paths. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` ends with status 1 on a SIGNOFF PASS.
 - PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
 - Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region, and clusters scan lockup latches with registers 210 um away, which only the mend step's larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.
 - Design review C7: the ECO rounds can read a net better than it is, since `repair_timing` leaves nets that it tried and kept unchanged with placement estimates in place of the extraction (probe-1). The mend step and the sign-off catch such pins.
-- Setup at slow had only +0.061 ns of margin in release 1.3, on the deskew queue.
 - The bench's runs take 80 to 177 s in all, over the 40 s that keeps gate simulation and mutants quick. Survivors of the mutant draw are answered by unit tests but for the never-reset Viterbi branch register (Verification, mutants).
 - The model differs from the block on the cycle of a channel release, on `STATUS` bits 0 and 1 and `CAPTURE` during the alignment sequence, and on a reset of all four lanes in one cycle (Verification, Known limits). Off-grid detection is later than release 1.3's. R11: no test resets the core in the middle of a grid.
-- Release 1.2's commit was rebuilt only through the tree stage on the installed tools (rebuild-5); its routing, ECO rounds and sign-off were not run again.
+- `scripts/clock_power.py` stops on eco-16's netlist, because an antenna diode sits on a net of the core tree and the script counts it as neither a clock cell nor a sink. The split of clock power by tree and level is therefore not given for eco-16; the sign-off's `clock_power_mw` is.
 - The kit's extra DRC and density rules are not run, and the SRAMs are black boxes in DRC and LVS.
 - The block is 2.8 times the plan's first estimate of about 31,000 instances.
 - Repeatability is shown for two checkouts at a time on one machine kind. The GDS writer stamps dates and synthesis writes the checkout's path into `1_2_yosys.v`, so those are compared without them.
 
 ## Releases
 
-Release 1.3 is commit `89ca483`, layout eco-14: the sized clock network of eco-13 and the mend step, which sizes up four leaf buffers and adds one delay cell. Runs: signoff-15 (clean checkout, `make signoff`), rebuild-4 (second checkout), release-3 (`--release`); the layout was first signed off in signoff-14. Its Liberty views and clock insertion differ from 1.2's; LEF, pins and pin order are unchanged, so a chip balanced against 1.2 must read 1.3's views again.
+Release 1.3 is commit `89ca483`, layout eco-14, with a clock network sized for power against release 1.2. Runs: signoff-15 (clean checkout, `make signoff`), rebuild-4 (second checkout), release-3 (`--release`). It has the RTL faults F1 to F3 of the design review: after a loss of alignment just after a frame's last group its channelizer stops until a core reset, a quick realignment late in a time frame costs one more frame, and a snapshot near full scale can move the reported bin and hypothesis. The tree mends them, in the layout eco-16, which is not yet a release.
 
-Release 1.3 has the RTL faults F1 to F3 of the design review: after a loss of alignment just after a frame's last group its channelizer stops until a core reset, a quick realignment late in a time frame costs one more frame, and a snapshot near full scale can move the reported bin and hypothesis. The tree mends them, in a layout that is not yet signed off.
-
-Release 1.2 is commit `1fe0337`, layout eco-11: signoff-12 and release-2, both SIGNOFF PASS, and rebuild-2. A checkout of `1fe0337` builds it with the flow of that commit; rebuild-5 ran that flow again through the tree stage, and its databases there equal the recorded ones.
+Release 1.2 is commit `1fe0337`, layout eco-11: signoff-12 and release-2, both SIGNOFF PASS, and rebuild-2. A checkout of `1fe0337` builds it with the flow of that commit. rebuild-5 ran that flow again through the tree stage on the installed tools, and its databases there equal the recorded ones; its routing, ECO rounds and sign-off were not run again.
 
 Releases 1.1 (`c440c24`, eco-9) and 1.0 (`601fd4c`, eco-7, which missed the core tree's insertion) are replaced; an earlier naming of 1.0, `511663f`, is withdrawn.
 
@@ -88,7 +84,7 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 | `bash tests/unit/UNIT/run.sh` | Unit testbench of `lane`, `chan`, `edet`, `acq`, `demod` or `ctrl` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages into `build/`, each restarted only when the content of its inputs changes; `make final` gives the routed `6_final.odb`, `6_final.gds` and `6_final.v` in the flow variant `base` |
 | `make eco` | Two ECO rounds on the routed database (`flow/eco.tcl`), each from the sign-off extraction of its input (through `signoff run ... --only parasitics`): repair in both modes, routing of the changed nets, and rerouting of any net with a non-default rule left in pieces (`flow/eco_ndr.tcl`). The first writes the flow variant `eco_1`, the second the signed-off layout in the variant `eco` |
-| `make mend` | The mend step on the second round's layout: its sign-off extraction, the clock buffers over 0.14 ns of clock slew at typical, the data pins under 0.01 ns of hold at fast and the clock buffers whose registers arrive after 2.65 ns at slow (`flow/eco_mend_find.tcl`, one session a corner and mode), sized up or given a delay cell and routed again (`flow/eco_mend.tcl`) in the variant `eco_mend`, the signed-off layout |
+| `make mend` | The mend step on the second round's layout: its sign-off extraction, the clock buffers over 0.14 ns of clock slew at typical, the clock buffers whose registers arrive after 2.65 ns at slow, on each path under 0.05 ns of setup at slow the cell with the longest stage delay that has a larger size, and the data pins under 0.01 ns of hold at fast (`flow/eco_mend_find.tcl`, one session a corner and mode, each with the sizes of the sessions before it), sized up or given a delay cell and routed again (`flow/eco_mend.tcl`) in the variant `eco_mend`, the signed-off layout |
 | `make views` | Hand-over views of the `eco_mend` layout in `build/views/`: GDS, LEF, slow and fast Liberty (each written in a session of its own), netlist, slow and fast SPEF, a plain SDC for each mode and corner, pin order; each SDC is read in OpenSTA alone |
 | `make signoff` | Every stage to the views, then the whole sign-off with `--record` and the own checks (`scripts/own_checks.sh`) beside it, one result line each |
 | `signoff run signoff/brx.toml` | Full sign-off of the routed block |
