@@ -573,6 +573,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - signoff-17
+     - ``7ef3993``
+     - ``make signoff`` in a clean checkout, stopped at the session's end in the mend step: every database through the second ECO round byte for byte eco-16's, ``1_2_yosys.v`` equal but for the checkout path, GDS but for header dates; mend step, views and sign-off not yet run
+     - 
+     - 
+     - 
+     - 
+     - 
+     - 
    * - release-4
      - ``afaefd8``
      - ``signoff run --release`` on eco-16's build in the project checkout, beside the clean build of signoff-17: SIGNOFF FAIL on ``rtl`` alone (423 registers unmatched or different after a second, optimised read of the RTL); ``--only rtl`` alone on the same build passes, 6 of 6

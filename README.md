@@ -4,7 +4,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ![Layout of run eco-16: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-16/layout_small.jpg)
 
-**eco-16, the layout of the tree's RTL, passes sign-off and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` on it gives SIGNOFF PASS with 31 checks (signoff-16), and every own check passes but the listed core tree skew over every sink. That run was made in the project's checkout, on stages built there across two sessions. A clean checkout of `7ef3993`, whose flow inputs are signoff-16's, has built every stage through detailed routing and the final report of the routed layout before the ECO rounds with databases byte for byte eco-16's, and its sign-off has not run yet (signoff-17). `--release` on the project checkout's build failed on the `rtl` check alone when it ran beside the clean build's routing, and that check passes on the same build when run alone (release-4). So eco-16 is not named a release until the clean checkout's `make signoff` and `--release` pass.
+**eco-16, the layout of the tree's RTL, passes sign-off and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` on it gives SIGNOFF PASS with 31 checks (signoff-16), and every own check passes but the listed core tree skew over every sink. That run was made in the project's checkout, on stages built there across two sessions. A clean checkout of `7ef3993`, whose flow inputs are signoff-16's, has built every stage through the second ECO round with databases byte for byte eco-16's. Its mend step, views and sign-off have not run yet (signoff-17). `--release` on the project checkout's build failed on the `rtl` check alone when it ran beside the clean build's routing, and that check passes on the same build when run alone (release-4). So eco-16 is not named a release until the clean checkout's `make signoff` and `--release` pass.
 
 Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and the core tree's skew over every sink, since the SRAM clock pins are early by design.
 
