@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.3 (layout eco-14, commit ``89ca483``; README, Releases) is the released block, and its views are those at its commit. The views committed beside these notes are those of eco-16, the layout of the tree's RTL, which passes sign-off (run signoff-16) and is not yet a release. Both have the frozen outline of 4,479.36 um by 995.40 um, and the pins and pin order of releases 1.0 to 1.3. Against release 1.3 the tree's RTL changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults that concern the chip (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. The block is laid out anew, so its Liberty views, SPEF and clock insertion are new, and a chip that was balanced against release 1.3 must read eco-16's views and balance its ``core_clk`` tree again. Each release carries its own views at its commit. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Layout figures below are those of eco-16 with the sign-off extraction (signoff-16 and its own checks).
+BRX is delivered as a hard block for the payload chip. Release 1.3 (layout eco-14, commit ``89ca483``; README, Releases) is the released block, and its views are those at its commit. The views committed beside these notes are those of eco-16, the layout of the tree's RTL, which passes sign-off from a clean checkout (run signoff-17) and is not yet a release. Both have the frozen outline of 4,479.36 um by 995.40 um, and the pins and pin order of releases 1.0 to 1.3. Against release 1.3 the tree's RTL changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults that concern the chip (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. The block is laid out anew, so its Liberty views, SPEF and clock insertion are new, and a chip that was balanced against release 1.3 must read eco-16's views and balance its ``core_clk`` tree again. Each release carries its own views at its commit. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Layout figures below are those of eco-16 with the sign-off extraction (signoff-17 and its own checks).
 
 Pins
 ----
@@ -237,7 +237,7 @@ The block's supply pins are TopMetal1 straps, 4.0 um wide, running north to sout
 
 The block assumes that the chip's grid has TopMetal2 straps running east to west, 10 um wide, alternating ``VDD`` and ``VSS`` every 100 um, so that each net has a strap every 200 um. ``VDD`` straps are centred 50 um + k x 200 um and ``VSS`` straps 150 um + k x 200 um above the block's south edge, which gives five of each over the die. The chip must provide at least these straps and connect them to every TopMetal1 strap of the same net that they cross. The sign-off IR run feeds each rail only where such a strap lies across one of its TopMetal1 pins, 300 points on ``VDD`` and 297 on ``VSS`` on the frozen outline, listed in the sign-off configuration and written by ``scripts/power_feeds.tcl``.
 
-The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 54.1 mW on the testbench's workload run at the typical corner, of which 16.6 mW in the clock network, on eco-16 (signoff-16).
+The limit on static IR drop is 3% of the supply on each rail, and it covers the block and the chip together, since their drops add. The block's own share is the block's measured drop (see the README's targets table), and the rest of the 3% is left to the chip's grid. The block takes 54.1 mW on the testbench's workload run at the typical corner, of which 16.6 mW in the clock network, on eco-16 (signoff-17).
 
 Views
 -----
@@ -313,7 +313,7 @@ Shift procedure:
 
 During chip scan the PHY must hold the lane resets low, as the shift constraints assume. The recovered clocks and the lane data are free, since the lane muxes select ``scan_clk`` and the lane data inputs reach only the D pins of the capture registers, which the scan flops ignore while ``scan_en`` is high. The shift constraints still give the lane data inputs the tester's budget, which bounds only those D pins. All outputs, ``sync_n`` and ``msg_valid`` among them, carry shift data during scan, so the PHY and the data handler must ignore the block's outputs while ``test_mode`` is high.
 
-The project's scan run shifts random, all-zero, all-one and alternating patterns through all eight chains of the final netlist and compares each bit. On eco-16's final netlist it passed in Verilator with random initial values and two-state logic (signoff-16, own checks). Its four-state form (Icarus) was not run on that netlist.
+The project's scan run shifts random, all-zero, all-one and alternating patterns through all eight chains of the final netlist and compares each bit. On eco-16's final netlist it passed in Verilator with random initial values and two-state logic (signoff-17, own checks). Its four-state form (Icarus) was not run on that netlist.
 
 SRAM test pins
 --------------

@@ -245,7 +245,7 @@ Clock trees and crossings
 
 Hold is checked at the slow (1.08 V, 125 C) and fast corners, setup at the slow corner.
 
-Insertion and skew are taken over every clock sink of a tree. The core tree's SRAM clock pins are clocked early by design, to give the SRAM read paths time, so the core tree misses its skew limit over every sink. On eco-16, the layout of this RTL, its sinks arrive at 1.390 to 2.639 ns at the slow corner, a skew of 1.249 ns, while its registers alone arrive within 0.453 ns (run signoff-16, extracted). At the fast corner its skew over every sink is 0.494 ns.
+Insertion and skew are taken over every clock sink of a tree. The core tree's SRAM clock pins are clocked early by design, to give the SRAM read paths time, so the core tree misses its skew limit over every sink. On eco-16, the layout of this RTL, its sinks arrive at 1.390 to 2.639 ns at the slow corner, a skew of 1.249 ns, while its registers alone arrive within 0.453 ns (run signoff-17, extracted). At the fast corner its skew over every sink is 0.494 ns.
 
 Power
 ~~~~~

@@ -216,9 +216,9 @@ All twelve runs pass on the RTL, bit-exact against the model, in the bench check
 
 On Verilator with a design that does nothing, the bench alone simulates about 2.8 ms of run time a second, because every character takes about 15 scheduled time points on five unrelated clocks. The run lengths of the cases therefore decide whether all runs together stay within their time budget. With the RTL the twelve runs take 89.2 s in the bench check run on commit ``281510b``, well over the 40 s that keeps gate simulation and the mutant check quick, and the workload alone takes about 33 s.
 
-``acq_threshold`` is an extra bench of the sign-off configuration (``signoff/brx.toml``), because the design description already holds the twelve runs that the sign-off design check accepts. The sign-off bench check runs the twelve alone, and the coverage and mutant checks run the extra benches too. The case passes in the coverage check of signoff-16, where it simulates 974,156 core cycles, because its two snapshots need 512 frames of capture before the first grid. It is the only run that catches ``odd_rate[1]`` stuck at 1 in the second acquisition pipe, because its carrier lies at an odd hypothesis with a ``RATE_STEP`` of 1.
+``acq_threshold`` is an extra bench of the sign-off configuration (``signoff/brx.toml``), because the design description already holds the twelve runs that the sign-off design check accepts. The sign-off bench check runs the twelve alone, and the coverage and mutant checks run the extra benches too. The case passes in the coverage check of signoff-17, where it simulates 974,156 core cycles, because its two snapshots need 512 frames of capture before the first grid. It is the only run that catches ``odd_rate[1]`` stuck at 1 in the second acquisition pipe, because its carrier lies at an odd hypothesis with a ``RATE_STEP`` of 1.
 
-``realign_quick`` is an extra bench of ``signoff/brx.toml`` too, so the sign-off bench check does not run it and the coverage and mutant checks do. It passes in the coverage check of signoff-16. The model warns of a loss within 48 groups of a frame boundary, so a loss just after a frame's last group cannot be a bench case. That timing is tested in the channelizer unit testbench.
+``realign_quick`` is an extra bench of ``signoff/brx.toml`` too, so the sign-off bench check does not run it and the coverage and mutant checks do. It passes in the coverage check of signoff-17. The model warns of a loss within 48 groups of a frame boundary, so a loss just after a frame's last group cannot be a bench case. That timing is tested in the channelizer unit testbench.
 
 Unit testbenches
 ----------------

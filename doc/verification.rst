@@ -349,11 +349,11 @@ Sign-off simulates the bench on the synthesized and final netlists and judges ti
      - Die and core outline, cell and macro area, utilization and cell counts, with the 4.5:1 aspect held within 1%
      - an aspect of 4.0, a missing database
 
-The SRAM clock pins are early by design, for the read path, so the core tree misses its skew limit over every sink. In the report of eco-16 (signoff-16, own checks) the core tree's sinks arrive at 1.390 to 2.639 ns at slow, a skew of 1.249 ns against 0.453 ns over the registers alone, and at 0.593 to 1.087 ns at fast, a skew of 0.494 ns.
+The SRAM clock pins are early by design, for the read path, so the core tree misses its skew limit over every sink. In the report of eco-16 (signoff-17, own checks) the core tree's sinks arrive at 1.390 to 2.639 ns at slow, a skew of 1.249 ns against 0.453 ns over the registers alone, and at 0.593 to 1.087 ns at fast, a skew of 0.494 ns.
 
 The floorplan check (``scripts/check_floorplan.tcl``), which CI runs on the placed database, also holds the scan targets. Every flop must be a scan flop and every latch a lockup latch (``sg13g2_dllrq_1`` named ``scan_lockup_*``), and the flow must set eight chains both at scan replacement and at stitching, with eight ``scan_in`` and eight ``scan_out`` pins on the block. The flow scripts are read from ``BRX_FLOW`` (``flow`` by default). ``tests/floorplan/run.sh [PLACED_ODB]`` runs the check on the database, on a copy of it with one scan flop put back to its plain twin, and on a copy of the flow scripts that sets seven chains, and passes only when the first passes and each copy fails on its own line alone.
 
-On eco-16's final netlist, the scan run traced and shifted all eight chains with no mismatch, and the four-state run saw no unknown control output after reset (signoff-16, own checks). Sign-off's gate simulation passed its 12 runs on the synthesized netlist and its 12 runs on the final netlist (signoff-16).
+On eco-16's final netlist, the scan run traced and shifted all eight chains with no mismatch, and the four-state run saw no unknown control output after reset (signoff-17, own checks). Sign-off's gate simulation passed its 12 runs on the synthesized netlist and its 12 runs on the final netlist (signoff-17).
 
 The scan run uses two-state cell models that it writes from the typical Liberty at run time, because Verilator cannot run the kit's flop primitives. ``SIMULATOR=icarus`` runs it with the kit's four-state models instead, which takes about 18 minutes. Shift is simulated with zero delay, so hold at the lockup latches rests on timing analysis. The kit's flop models in Icarus get a 0.1 ns delay on ``Q`` in a wrapper, because with zero delay a flop behind a clock tree can take its neighbour's new value. For the four-state run, Yosys elaborates the RTL first because Icarus cannot read some of its assignment patterns, so ``if`` and ``case`` become multiplexers there, which pass unknowns more readily than the source. The lane inputs stay at 0 in that run, so no lane traffic is checked for unknowns.
 

@@ -575,13 +575,13 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
    * - signoff-17
      - ``7ef3993``
-     - ``make signoff`` in a clean checkout, stopped at the session's end in the mend step: every database through the second ECO round byte for byte eco-16's, ``1_2_yosys.v`` equal but for the checkout path, GDS but for header dates; mend step, views and sign-off not yet run
-     - 
-     - 
-     - 
-     - 
-     - 
-     - 
+     - ``make signoff`` in a clean checkout, in two sittings: SIGNOFF PASS, 31 checks; own checks pass but the listed core tree skew over every sink (1.249 ns at slow). Every database, netlist and view byte for byte eco-16's (76 of 85 result files; ``1_2_yosys.v`` but for the checkout path, GDS and SPEF but for dates), every figure but the bench's simulation time equal to signoff-16's
+     - +0.235
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 93,486 (synthesized netlist)
    * - release-4
      - ``afaefd8``
      - ``signoff run --release`` on eco-16's build in the project checkout, beside the clean build of signoff-17: SIGNOFF FAIL on ``rtl`` alone (423 registers unmatched or different after a second, optimised read of the RTL); ``--only rtl`` alone on the same build passes, 6 of 6

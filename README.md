@@ -4,7 +4,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ![Layout of run eco-16: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-16/layout_small.jpg)
 
-**eco-16, the layout of the tree's RTL, passes sign-off and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` on it gives SIGNOFF PASS with 31 checks (signoff-16), and every own check passes but the listed core tree skew over every sink. That run was made in the project's checkout, on stages built there across two sessions. A clean checkout of `7ef3993`, whose flow inputs are signoff-16's, has built every stage through the second ECO round with databases byte for byte eco-16's. Its mend step, views and sign-off have not run yet (signoff-17). `--release` on the project checkout's build failed on the `rtl` check alone when it ran beside the clean build's routing, and that check passes on the same build when run alone (release-4). So eco-16 is not named a release until the clean checkout's `make signoff` and `--release` pass.
+**eco-16, the layout of the tree's RTL, passes sign-off from a clean checkout and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993` built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` has not yet run on that build, so eco-16 is not yet named a release.
 
 Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and the core tree's skew over every sink, since the SRAM clock pins are early by design.
 
@@ -12,32 +12,32 @@ The functional ECO of the reject rule on release 1.3's layout (eco-15, runs/eco-
 
 ## Targets and results
 
-Figures are those of eco-16 in signoff-16 (`make signoff` in the project's checkout at `e0359b6`) and its own checks, unless the run column names another. Runs are told in `runs/`, indexed in `runs/index.rst`.
+Figures are those of eco-16 in signoff-17 (`make signoff` in a clean checkout of `7ef3993`) and its own checks, unless the run column names another. Runs are told in `runs/`, indexed in `runs/index.rst`.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Core clock, setup in `func` | 120 MHz (8.333 ns) at 1.08 V, 125 C | +0.235 ns at slow, +2.051 ns at typical, +2.835 ns at fast | signoff-16 |
-| Setup in `shift` | 40 ns | +16.992 ns at slow | signoff-16 |
-| Hold, 50 ps uncertainty | 0 ns slack | +0.052 ns at fast, +0.114 ns at slow, +0.095 ns at typical in `func`; +0.052 ns at fast in `shift` | signoff-16 |
-| Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation; clock pins at most 140.7 ps at typical | signoff-16 |
-| Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes | signoff-16 |
-| Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS clean, parasitics at every corner | signoff-16 |
-| Core tree insertion and skew, over every sink | 2.7 ns, 0.6 ns | **skew missed**: 1.249 ns at slow over every sink (1.390 to 2.639 ns), 0.494 ns at fast (0.593 to 1.087 ns). The registers alone are within 0.453 ns at slow and 0.177 ns at fast. The SRAM clock pins are early by design, for the read paths | signoff-16 (own checks) |
-| Lane tree insertion and skew | 2.7 ns, 0.5 ns | at most 1.428 ns and 0.285 ns at slow, 0.570 ns and 0.101 ns at fast | signoff-16 (own checks) |
-| Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | at most 0.628 ns and 1.291 ns at slow, 0.269 ns and 0.519 ns at fast | signoff-16 (own checks) |
-| Lane cells in their regions | every lane cell | every lane cell, antenna diodes included | signoff-16 (own checks) |
-| Deskew latency, last marker to channelizer | 14 core cycles | at most 10 | signoff-16 (own checks) |
-| Outline | 4,479.36 x 995.40 um, frozen | 4,479.36 x 995.40 um; 59.0% of the core | signoff-16 |
-| Power on the sign-off workload, typical corner | clock network at most 19.0 mW, half of release 1.2's 38.02 mW; the total lower than release 1.2's 75.70 mW by at least as much | clock network **16.62 mW** of **54.12 mW**, so the clock is 21.40 mW and the total 21.58 mW lower than release 1.2's | signoff-16; power-1 |
-| Clock cells | as few and as small as the targets allow | 3,051 cells in 58,177 um2, 42 of them `sg13g2_buf_16`, no delay buffers or dummy loads (release 1.2: 3,803 cells in 146,330 um2) | eco-16 (`scripts/clock_power_estimate.tcl`); power-1 |
-| Static IR drop | 3% a rail | 0.051% on VDD, 0.045% on VSS, fed only at the assumed TopMetal2 crossings | signoff-16 |
-| Acquisition grid | 80,000 cycles | 58,792 | signoff-16 |
+| Core clock, setup in `func` | 120 MHz (8.333 ns) at 1.08 V, 125 C | +0.235 ns at slow, +2.051 ns at typical, +2.835 ns at fast | signoff-17 |
+| Setup in `shift` | 40 ns | +16.992 ns at slow | signoff-17 |
+| Hold, 50 ps uncertainty | 0 ns slack | +0.052 ns at fast, +0.114 ns at slow, +0.095 ns at typical in `func`; +0.052 ns at fast in `shift` | signoff-17 |
+| Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation; clock pins at most 140.7 ps at typical | signoff-17 |
+| Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes | signoff-17 |
+| Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS clean, parasitics at every corner | signoff-17 |
+| Core tree insertion and skew, over every sink | 2.7 ns, 0.6 ns | **skew missed**: 1.249 ns at slow over every sink (1.390 to 2.639 ns), 0.494 ns at fast (0.593 to 1.087 ns). The registers alone are within 0.453 ns at slow and 0.177 ns at fast. The SRAM clock pins are early by design, for the read paths | signoff-17 (own checks) |
+| Lane tree insertion and skew | 2.7 ns, 0.5 ns | at most 1.428 ns and 0.285 ns at slow, 0.570 ns and 0.101 ns at fast | signoff-17 (own checks) |
+| Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | at most 0.628 ns and 1.291 ns at slow, 0.269 ns and 0.519 ns at fast | signoff-17 (own checks) |
+| Lane cells in their regions | every lane cell | every lane cell, antenna diodes included | signoff-17 (own checks) |
+| Deskew latency, last marker to channelizer | 14 core cycles | at most 10 | signoff-17 (own checks) |
+| Outline | 4,479.36 x 995.40 um, frozen | 4,479.36 x 995.40 um; 59.0% of the core | signoff-17 |
+| Power on the sign-off workload, typical corner | clock network at most 19.0 mW, half of release 1.2's 38.02 mW; the total lower than release 1.2's 75.70 mW by at least as much | clock network **16.62 mW** of **54.12 mW**, so the clock is 21.40 mW and the total 21.58 mW lower than release 1.2's | signoff-17; power-1 |
+| Clock cells | as few and as small as the targets allow | 3,051 cells in 58,177 um2, 42 of them `sg13g2_buf_16`, no delay buffers or dummy loads (release 1.2: 3,803 cells in 146,330 um2); the core tree's 2,569 cells take 15.95 mW | signoff-17 (`scripts/clock_power.py`); power-1 |
+| Static IR drop | 3% a rail | 0.051% on VDD, 0.045% on VSS, fed only at the assumed TopMetal2 crossings | signoff-17 |
+| Acquisition grid | 80,000 cycles | 58,792 | signoff-17 |
 | False acquisitions | 1% of noise-only snapshots at every `RATE_STEP` and noise level | **missed** on snapshots formed by the channelizer from white ADC noise: 26% to 31% at the reset `RATE_STEP` of 16 from 123 LSB at the ADC, up to 100% at 1, 2, 5 and 65,535, 8% at 40 (Specification, False acquisitions). On white snapshots, which the model tests draw, at most 2 of 1,000 at every setting of the statistics grid | model-1; model tests |
 | Detection | a burst on the grid accepted in 40 of 40 snapshots from 800 LSB, noise 1,000 LSB, reset `RATE_STEP` | 40 of 40 from 375 to 400 LSB at every `RATE_STEP` of the statistics grid, from 375 LSB at the reset step | model tests |
-| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | signoff-16 (bench) |
-| Scan | eight chains, full scan | 12,375 scan flops in eight chains, 34 lockup latches; the shift run passes on the final netlist | signoff-16 (own checks) |
-| Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | `logic_cells` 86,351 (the size check allows 93,000), 93,486 cells in all in the synthesized netlist | signoff-16 |
-| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` not yet passed | signoff-16; release-4 |
+| Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | signoff-17 (bench) |
+| Scan | eight chains, full scan | 12,375 scan flops in eight chains, 34 lockup latches; the shift run passes on the final netlist | signoff-17 (own checks) |
+| Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | `logic_cells` 86,351 (the size check allows 93,000), 93,486 cells in all in the synthesized netlist | signoff-17 |
+| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` not yet run on this build | signoff-17 |
 
 ## Closed and open
 
@@ -51,15 +51,14 @@ Closed:
 
 Open:
 
-- eco-16 is not yet a release: the clean checkout's `make signoff` (signoff-17) has not reached its sign-off, and `--release` has not passed (release-4 failed on the `rtl` check beside the clean build's routing, which passes alone).
+- eco-16 is not yet a release: `--release` has not run on the clean checkout's build. On the project checkout's build it failed on the `rtl` check alone, when it ran beside the clean build's routing, and that check passes there when run alone (release-4).
 - False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
-- Core tree skew over every sink: 1.249 ns at slow against 0.6 ns, because the SRAM clock pins are early by design for the read paths. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` ends with status 1 on a SIGNOFF PASS.
+- Core tree skew over every sink: 1.249 ns at slow against 0.6 ns, because the SRAM clock pins are early by design for the read paths. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` fails on a SIGNOFF PASS (make exits with status 2).
 - PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
 - Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region, and clusters scan lockup latches with registers 210 um away, which only the mend step's larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.
 - Design review C7: the ECO rounds can read a net better than it is, since `repair_timing` leaves nets that it tried and kept unchanged with placement estimates in place of the extraction (probe-1). The mend step and the sign-off catch such pins.
-- The bench's runs take 80 to 177 s in all, over the 40 s that keeps gate simulation and mutants quick. Survivors of the mutant draw are answered by unit tests but for the never-reset Viterbi branch register (Verification, mutants).
+- The bench's runs took 191 s in all in signoff-17, over the 40 s that keeps gate simulation and mutants quick. Survivors of the mutant draw are answered by unit tests but for the never-reset Viterbi branch register (Verification, mutants).
 - The model differs from the block on the cycle of a channel release, on `STATUS` bits 0 and 1 and `CAPTURE` during the alignment sequence, and on a reset of all four lanes in one cycle (Verification, Known limits). Off-grid detection is later than release 1.3's. R11: no test resets the core in the middle of a grid.
-- `scripts/clock_power.py` stops on eco-16's netlist, because an antenna diode sits on a net of the core tree and the script counts it as neither a clock cell nor a sink. The split of clock power by tree and level is therefore not given for eco-16; the sign-off's `clock_power_mw` is.
 - The kit's extra DRC and density rules are not run, and the SRAMs are black boxes in DRC and LVS.
 - The block is 2.8 times the plan's first estimate of about 31,000 instances.
 - Repeatability is shown for two checkouts at a time on one machine kind. The GDS writer stamps dates and synthesis writes the checkout's path into `1_2_yosys.v`, so those are compared without them.
@@ -96,7 +95,7 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 | `env BRX_ODB=... BRX_SDC=flow/brx_func.sdc BRX_CORNER=slow\|fast BRX_SPEF=... openroad -exit -no_init -no_splash scripts/report_gray_buses.tcl` | Slowest bit and bit-to-bit spread of the eight Gray pointer buses at one corner |
 | `env BRX_ODB=... BRX_SDC=... BRX_CORNER=... [BRX_SPEF=...] [BRX_CLOCK_LAYER=Metal4] openroad -exit -no_init -no_splash scripts/report_clock_trees.tcl` | Insertion and skew of the core tree over every sink (registers alone and SRAM pins beside it) and of the lane trees at one corner, from extracted parasitics or, before routing, with clock wires estimated on one layer |
 | `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/clock_power_estimate.tcl` | Clock cells by master, their area and a default-activity power estimate, at any stage |
-| `python3 scripts/clock_power.py POWER_DIR NETLIST [--out FILE]` | Power and area of the core, lane and scan clock networks by tree, level and master, from the power check's `instances.tsv` and the final netlist |
+| `python3 scripts/clock_power.py POWER_DIR NETLIST [--out FILE]` | Power and area of the core, lane and scan clock networks by tree, level and master, from the power check's `instances.tsv` and the flow's final netlist `6_final.v`. It stops on the views' `brx.v`, whose antenna diodes sit on clock nets and are neither clock cells nor sinks |
 | `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/report_utilization.tcl` | Outline, areas, utilization and cell counts |
 | `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/check_floorplan.tcl` | Floorplan check: outline, macro rows, keep-outs, lane band, lane regions and every lane cell inside its region, pins, supply pins, every flop a scan flop, eight chains in the flow's settings and eight scan port pairs |
 | `sh tests/floorplan/run.sh [PLACED_ODB]` | The floorplan check on the placed database, on a copy with one plain flop and on flow settings with seven chains; passes only when the two bad inputs fail |
