@@ -573,6 +573,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - release-5
+     - ``a33c384``
+     - ``signoff run --release`` on signoff-17's build in its clean checkout, with the machine to itself: SIGNOFF FAIL on ``rtl`` alone, as in release-4 (423 registers unmatched or different after a second, optimised read of the RTL); every other check passes with signoff-17's figures
+     - +0.235
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 93,486 (synthesized netlist)
    * - signoff-17
      - ``7ef3993``
      - ``make signoff`` in a clean checkout, in two sittings: SIGNOFF PASS, 31 checks; own checks pass but the listed core tree skew over every sink (1.249 ns at slow). Every database, netlist and view byte for byte eco-16's (76 of 85 result files; ``1_2_yosys.v`` but for the checkout path, GDS and SPEF but for dates), every figure but the bench's simulation time equal to signoff-16's

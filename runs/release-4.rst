@@ -32,3 +32,5 @@ Not run: ``--release`` on the clean checkout's build, which has not reached its 
    PASS  rtl          6 of 6 items passed, 746 s
 
 The check proved every point from the first read in 12.5 minutes, with a conflict limit of 3000, and ``points.txt`` is empty. So eco-16's netlist matches the RTL, and release-4's failure came from the run's conditions, not from the layout. A ``--release`` run must have the machine to itself, or at least no routing beside it. It runs again on the clean checkout's build once its sign-off has passed.
+
+release-5 ran ``--release`` again on the clean checkout's build, with the machine to itself, and ``rtl`` failed the same way. So the load beside this run does not explain the failure on its own (runs/release-5.rst).

@@ -4,7 +4,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ![Layout of run eco-16: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-16/layout_small.jpg)
 
-**eco-16, the layout of the tree's RTL, passes sign-off from a clean checkout and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993` built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` has not yet run on that build, so eco-16 is not yet named a release.
+**eco-16, the layout of the tree's RTL, passes sign-off from a clean checkout and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993` built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` on that build failed on the `rtl` check alone (release-5), as it did on the project checkout's build (release-4), while that check passes in every run without `--release`. So eco-16 is not yet named a release.
 
 Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and the core tree's skew over every sink, since the SRAM clock pins are early by design.
 
@@ -37,7 +37,7 @@ Figures are those of eco-16 in signoff-17 (`make signoff` in a clean checkout of
 | Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | signoff-17 (bench) |
 | Scan | eight chains, full scan | 12,375 scan flops in eight chains, 34 lockup latches; the shift run passes on the final netlist | signoff-17 (own checks) |
 | Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | `logic_cells` 86,351 (the size check allows 93,000), 93,486 cells in all in the synthesized netlist | signoff-17 |
-| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` not yet run on this build | signoff-17 |
+| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` fails on `rtl` alone | signoff-17; release-5 |
 
 ## Closed and open
 
@@ -51,7 +51,7 @@ Closed:
 
 Open:
 
-- eco-16 is not yet a release: `--release` has not run on the clean checkout's build. On the project checkout's build it failed on the `rtl` check alone, when it ran beside the clean build's routing, and that check passes there when run alone (release-4).
+- eco-16 is not yet a release: `--release` fails on the `rtl` check alone, on the clean checkout's build with the machine to itself (release-5) as on the project checkout's (release-4). In both runs the check reads the RTL a second time, with optimisation, after more than 60 minutes on the first read. It then proves with a conflict limit of 100 and leaves 423 registers unmatched or different. In signoff-16, signoff-17 and an `--only rtl` run, which are all without `--release`, it proves every point from the first read. Why the check reads a second time is not known, since its outputs do not say; a release run refuses `--only`, so the check cannot be run alone under `--release`.
 - False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
 - Core tree skew over every sink: 1.249 ns at slow against 0.6 ns, because the SRAM clock pins are early by design for the read paths. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` fails on a SIGNOFF PASS (make exits with status 2).
 - PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
