@@ -4,7 +4,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ![Layout of run eco-16: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-16/layout_small.jpg)
 
-**eco-16, the layout of the tree's RTL, passes sign-off from a clean checkout and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993` built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` on that build failed on the `rtl` check alone (release-5), as it did on the project checkout's build (release-4), while that check passes in every run without `--release`. So eco-16 is not yet named a release.
+**eco-16, the layout of the tree's RTL, passes sign-off from a clean checkout and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993` built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` on that build failed on the `rtl` check alone (release-5), as it did on the project checkout's build (release-4), while that check passes on the same netlist in signoff-16, signoff-17 and an `--only rtl` run, all without `--release`. So eco-16 is not yet named a release.
 
 Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and the core tree's skew over every sink, since the SRAM clock pins are early by design.
 
