@@ -30,4 +30,6 @@ So release-4's reading, that the failure came from the routing that ran beside i
 - It has failed in both ``--release`` runs, each time after more than 60 minutes on the first read, and then on the second read with the low conflict limit.
 - The other checks of this run also took 25% to 45% longer than in signoff-17 (``equiv`` 2,935 s against 2,016 s, ``lvs`` 3,716 s against 2,914 s).
 
-Which of these the change of read follows, a time limit or something that ``--release`` sets, is not known: the check's outputs do not say why it read the RTL a second time. Neither a longer ``patience`` nor a run of the check under ``--release`` on its own has been tried, since a release run refuses ``--only``. eco-16 is therefore not a release.
+Which of these the change of read follows, a time limit or something that ``--release`` sets, is not known: the check's outputs do not say why it read the RTL a second time. After this run, ``signoff run signoff/brx.toml --only rtl --seed 2 -j 2 --out /var/cache/brx/rtl-seed2`` ran alone on the same build, from 02:32. It passed 6 of 6 in 848 s from the first read, with an empty ``points.txt`` (``release-5/rtl_seed2.txt``). So another draw of sampled points does not bring on the second read.
+
+A longer ``patience`` has not been tried. Neither has a run of the check on its own under ``--release``, since a release run refuses ``--only``. eco-16 is therefore not a release.
