@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.3 (layout eco-14, commit ``89ca483``; README, Releases) is the released block, and its views are those at its commit. The views committed beside these notes are those of eco-16, the layout of the tree's RTL, which passes sign-off from a clean checkout (run signoff-17) and is not yet a release. Both have the frozen outline of 4,479.36 um by 995.40 um, and the pins and pin order of releases 1.0 to 1.3. Against release 1.3 the tree's RTL changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults that concern the chip (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. The block is laid out anew, so its Liberty views, SPEF and clock insertion are new, and a chip that was balanced against release 1.3 must read eco-16's views and balance its ``core_clk`` tree again. Each release carries its own views at its commit. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Layout figures below are those of eco-16 with the sign-off extraction (signoff-17 and its own checks).
+BRX is delivered as a hard block for the payload chip. Release 1.4 (layout eco-16, commit ``164bd9c``; README, Releases) is the released block, and the views committed beside these notes are its views. It passes sign-off from a clean checkout (run signoff-17) and the release bars (run release-6). It has the frozen outline of 4,479.36 um by 995.40 um, and the pins and pin order of releases 1.0 to 1.3. Against release 1.3 it changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults that concern the chip (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. The block is laid out anew, so its Liberty views, SPEF and clock insertion are new, and a chip that was balanced against release 1.3 must read release 1.4's views and balance its ``core_clk`` tree again. Each release carries its own views at its commit. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Layout figures below are those of eco-16 with the sign-off extraction (signoff-17 and its own checks).
 
 Pins
 ----
@@ -343,7 +343,7 @@ The registers that take each macro's output are on the scan chains, but the arra
 Open items and limits
 ---------------------
 
-- eco-16's clock insertion and clock-to-output times differ from those of every release, so a chip balanced against release 1.3 must read eco-16's views again.
+- Release 1.4's clock insertion and clock-to-output times differ from those of every earlier release, so a chip balanced against release 1.3 must read release 1.4's views again.
 - Only the functional and shift modes are timed. A capture cycle (``test_mode`` high, ``scan_en`` low, one ``scan_clk`` edge) has no constraints of its own and has not been timed.
 - The IR-drop figure in the README uses the feed points at the assumed TopMetal2 crossings.
 - The plain port delays of the handed-over SDC belong to the final layout and are written again with each layout.

@@ -573,6 +573,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - release-6
+     - ``164bd9c``
+     - ``signoff run --release`` on signoff-17's build at ``patience = 8``, with the machine to itself: SIGNOFF PASS, 32 checks, the lock and the record among them, nothing pending; ``rtl`` proves every point from its first read (47 minutes). Release 1.4
+     - +0.235
+     - 0.00
+     - +0.052
+     - 0
+     - 0
+     - 93,486 (synthesized netlist)
    * - release-5
      - ``a33c384``
      - ``signoff run --release`` on signoff-17's build in its clean checkout, with the machine to itself: SIGNOFF FAIL on ``rtl`` alone, as in release-4 (423 registers unmatched or different after a second, optimised read of the RTL); every other check passes with signoff-17's figures

@@ -33,3 +33,5 @@ So release-4's reading, that the failure came from the routing that ran beside i
 Which of these the change of read follows, a time limit or something that ``--release`` sets, is not known: the check's outputs do not say why it read the RTL a second time. After this run, ``signoff run signoff/brx.toml --only rtl --seed 2 -j 2 --out /var/cache/brx/rtl-seed2`` ran alone on the same build, from 02:32. It passed 6 of 6 in 848 s from the first read, with an empty ``points.txt`` (``release-5/rtl_seed2.txt``). So another draw of sampled points does not bring on the second read.
 
 A longer ``patience`` has not been tried. Neither has a run of the check on its own under ``--release``, since a release run refuses ``--only``. eco-16 is therefore not a release.
+
+release-6 ran ``--release`` on the same build at ``patience = 8`` (runs/release-6.rst). There ``rtl`` proved every point from its first read, 47 minutes after it, and the run gave SIGNOFF PASS.

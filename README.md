@@ -4,7 +4,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 ![Layout of run eco-16: north SRAM row with the path memory at the west end, south row above the lane band, lane regions at their pin groups](runs/eco-16/layout_small.jpg)
 
-**eco-16, the layout of the tree's RTL, passes sign-off from a clean checkout and is not yet a release. Release 1.3 (`89ca483`, layout eco-14) stays the released block.** eco-16 carries release 1.4's reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993` built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` on that build failed on the `rtl` check alone (release-5), as it did on the project checkout's build (release-4), while that check passes on the same netlist in signoff-16, signoff-17 and an `--only rtl` run, all without `--release`. So eco-16 is not yet named a release.
+**Release 1.4 is commit `164bd9c`, layout eco-16.** It carries the reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993`, whose stage inputs are the release's, built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` on that build at the release's commit gives SIGNOFF PASS with 32 checks (release-6).
 
 Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and the core tree's skew over every sink, since the SRAM clock pins are early by design.
 
@@ -37,7 +37,7 @@ Figures are those of eco-16 in signoff-17 (`make signoff` in a clean checkout of
 | Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | signoff-17 (bench) |
 | Scan | eight chains, full scan | 12,375 scan flops in eight chains, 34 lockup latches; the shift run passes on the final netlist | signoff-17 (own checks) |
 | Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | `logic_cells` 86,351 (the size check allows 93,000), 93,486 cells in all in the synthesized netlist | signoff-17 |
-| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` fails on `rtl` alone | signoff-17; release-5 |
+| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` passes with 32 checks | signoff-17; release-6 |
 
 ## Closed and open
 
@@ -46,12 +46,12 @@ Closed:
 - Specification, interface, reference model, the whole RTL, and a self-checking testbench bit-exact against the model, with coverage, mutant bars and gate simulation.
 - Constraints for `func` and `shift`; floorplan, power grid, scan, clock trees, routing, two ECO rounds and the mend step; GDS and hand-off views, all rebuilt by `make views`.
 - eco-16: every target in the table but the two missed ones, at every corner, in both modes, with the clock network at 43.7% of release 1.2's power and no trim step, delay buffers or dummy loads (Floorplan, Clock cells and power).
+- Release 1.4 (eco-16): `make signoff` from a clean checkout gives SIGNOFF PASS (signoff-17), and the release step on that build gives SIGNOFF PASS with 32 checks, nothing pending (release-6).
 - The channelizer resumes after every loss of alignment at the first frame start after alignment returns (F1, F2), the radix-4 butterfly covers full scale (F3, R2), and the allocation assertion states what the logic needs (F4). Each has a test that fails on the RTL before its mend: channelizer unit cases `last_group` and `quick_realign`, the extra bench `realign_quick`, acquisition grids `butterfly_full_scale` and `noise_clipped`, demodulator case `after_tick` (Testbench, Unit testbenches).
 - Own checks for scan shift, four-state reset, Gray buses, clock trees, utilization and the floorplan, each shown to fail on a bad input. The floorplan check, which CI runs on the placed database, also holds full scan and eight chains, and CI runs its bad-input test (`tests/floorplan/run.sh`) and the six unit testbenches.
 
 Open:
 
-- eco-16 is not yet a release: `--release` fails on the `rtl` check alone, on the clean checkout's build with the machine to itself (release-5) as on the project checkout's (release-4). In both runs the check reads the RTL a second time, with optimisation, after more than 60 minutes on the first read. It then proves with a conflict limit of 100 and leaves 423 registers unmatched or different. In signoff-16, signoff-17 and an `--only rtl` run, which are all without `--release`, it proves every point from the first read. Why the check reads a second time is not known, since its outputs do not say; a release run refuses `--only`, so the check cannot be run alone under `--release`.
 - False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
 - Core tree skew over every sink: 1.249 ns at slow against 0.6 ns, because the SRAM clock pins are early by design for the read paths. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` fails on a SIGNOFF PASS (make exits with status 2).
 - PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
@@ -65,7 +65,9 @@ Open:
 
 ## Releases
 
-Release 1.3 is commit `89ca483`, layout eco-14, with a clock network sized for power against release 1.2. Runs: signoff-15 (clean checkout, `make signoff`), rebuild-4 (second checkout), release-3 (`--release`). It has the RTL faults F1 to F3 of the design review: after a loss of alignment just after a frame's last group its channelizer stops until a core reset, a quick realignment late in a time frame costs one more frame, and a snapshot near full scale can move the reported bin and hypothesis. The tree mends them, in the layout eco-16, which is not yet a release.
+Release 1.4 is commit `164bd9c`, layout eco-16, the layout of the tree's RTL. Runs: signoff-17 (clean checkout of `7ef3993`, `make signoff` in two sittings), release-6 (`--release`). Against release 1.3 it changes the decision behind burst status 5 and mends the faults F1 to F4; no register, register field, record field or reset value changes, and its views, timing models and clock insertion are new.
+
+Release 1.3 is commit `89ca483`, layout eco-14, with a clock network sized for power against release 1.2. Runs: signoff-15 (clean checkout, `make signoff`), rebuild-4 (second checkout), release-3 (`--release`). It has the RTL faults F1 to F3 of the design review: after a loss of alignment just after a frame's last group its channelizer stops until a core reset, a quick realignment late in a time frame costs one more frame, and a snapshot near full scale can move the reported bin and hypothesis. Release 1.4 mends them and replaces it.
 
 Release 1.2 is commit `1fe0337`, layout eco-11: signoff-12 and release-2, both SIGNOFF PASS, and rebuild-2. A checkout of `1fe0337` builds it with the flow of that commit. rebuild-5 ran that flow again through the tree stage on the installed tools, and its databases there equal the recorded ones; its routing, ECO rounds and sign-off were not run again.
 
@@ -87,6 +89,7 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 | `make views` | Hand-over views of the `eco_mend` layout in `build/views/`: GDS, LEF, slow and fast Liberty (each written in a session of its own), netlist, slow and fast SPEF, a plain SDC for each mode and corner, pin order; each SDC is read in OpenSTA alone |
 | `make signoff` | Every stage to the views, then the whole sign-off with `--record` and the own checks (`scripts/own_checks.sh`) beside it, one result line each |
 | `signoff run signoff/brx.toml` | Full sign-off of the routed block |
+| `signoff run signoff/brx.toml --release -j 12` | The release step on a built checkout: every check, the lock and the figures of `runs/signoff.csv`, with nothing pending |
 | `sh scripts/compare_builds.sh BUILD BUILD` | Compares the result files of two build folders, stage by stage |
 | `python3 scripts/gds_compare.py GDS GDS` | Compares two GDS files record by record, header dates aside |
 | `sh scripts/repeat_step.sh WORK STEP INPUTS [make arguments]` | Runs one flow step again from a copy of saved results and prints the MD5 of its output database |
