@@ -26,7 +26,7 @@ PLACE_INPUTS = flow/regions.tcl
 CTS_INPUTS = flow/cts.mk $(wildcard flow/cts*.tcl) flow/core_tree.tcl flow/lane_groups.tcl
 ROUTE_INPUTS = flow/route.mk $(wildcard flow/route*.tcl)
 ECO_INPUTS = flow/eco.tcl flow/eco_ndr.tcl
-MEND_INPUTS = flow/eco_mend.tcl flow/eco_mend_find.tcl
+MEND_INPUTS = flow/eco_mend.tcl flow/eco_mend_find.tcl flow/eco_mend_pad.tcl
 VIEWS_INPUTS = $(wildcard flow/views*.tcl) flow/brx_scan_ports.sdc flow/brx_shift.sdc
 
 SYNTH_KEY := $(call chain,$(RTL),$(SYNTH_INPUTS))
@@ -140,7 +140,8 @@ VIEWS_SDC_func = $(CURDIR)/flow/brx_func.sdc $(CURDIR)/flow/brx_scan_ports.sdc
 VIEWS_SDC_shift = $(CURDIR)/flow/brx_shift.sdc
 
 # mend step: the sign-off extraction of the second round's layout at every
-# corner, the clock buffers over the clock slew limit at typical, the cells
+# corner, the chains that bring the SRAM clock pins within the core tree's
+# skew limit at slow, the clock buffers over the clock slew limit at typical, the cells
 # sized up on paths under the setup margin and the clock buffers whose
 # registers come near the insertion limit at slow, and the data pins under
 # the hold margin at fast in either mode with those sizes applied, each found in a
@@ -164,10 +165,12 @@ $(STAMPS)/mend-$(MEND_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	-signoff run signoff/brx.toml -D variant=eco --only parasitics -j $(ROUTE_CORES) --out $(MEND_PARASITICS)
 	test -s $(MEND_PARASITICS)/parasitics/typ_1p20V_25C.spef
 	test -s $(MEND_PARASITICS)/parasitics/fast_1p32V_m40C.spef
+	test -s $(MEND_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	: > $(MEND_LIST)
+	$(call mend_find,slow,$(VIEWS_SDC_func),sram) > $(MEND_RESULTS)/mend_slow_sram.log 2>&1
+	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_slow_sram.log
 	$(call mend_find,typ,$(VIEWS_SDC_func),slew) > $(MEND_RESULTS)/mend_typ_func.log 2>&1
 	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_typ_func.log
-	test -s $(MEND_PARASITICS)/parasitics/slow_1p08V_125C.spef
 	$(call mend_find,slow,$(VIEWS_SDC_func),setup$(comma)insertion) > $(MEND_RESULTS)/mend_slow_func.log 2>&1
 	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_slow_func.log
 	$(call mend_find,fast,$(VIEWS_SDC_func),hold) > $(MEND_RESULTS)/mend_fast_func.log 2>&1

@@ -1,11 +1,13 @@
 # Mend step on the second ECO round's layout
 # Runs under the flow's 'run' target in the variant 'eco_mend'. It reads the
 # round's layout and the list that flow/eco_mend_find.tcl wrote from its
-# sign-off extraction (BRX_MEND_LIST), sizes up the clock buffers that the
-# list names, puts an sg13g2_dlygate4sd3_1 in front of each hold pin that it
-# names, places only those cells, routes their nets again and writes
-# 6_1_fill.odb, from which the flow's final report and GDS stages go on.
-# Every other cell and wire stays as the round left it.
+# sign-off extraction (BRX_MEND_LIST), sizes up the cells that the list
+# names, puts the chains of sg13g2_buf_2 that it names in front of SRAM
+# clock pins (flow/eco_mend_pad.tcl) and one or two sg13g2_dlygate4sd3_1 in
+# front of each hold pin that it names, places only those cells, routes
+# their nets again and writes 6_1_fill.odb, from which the flow's final
+# report and GDS stages go on. Every other cell and wire stays as the round
+# left it.
 source $::env(SCRIPTS_DIR)/load.tcl
 load_design 6_eco_in.odb 6_eco_in.sdc
 set block [ord::get_db_block]
@@ -17,53 +19,78 @@ foreach line [split [read $file] "\n"] {
 }
 close $file
 
+source $::env(BRX_FLOW)/eco_mend_pad.tcl
+set branches [::mend_sram_branches]
 log_cmd remove_fillers
 set existing [dict create]
 foreach inst [$block getInsts] { dict set existing [$inst getName] 1 }
 log_cmd global_route -start_incremental
 set touched {}
 set mended {}
+set holds [dict create]
 set count 0
 foreach line [lsort -unique $lines] {
   switch [lindex $line 0] {
     resize {
       lassign $line kind name master
-      set inst [$block findInst $name]
-      if {$inst eq "NULL"} { error "mend: no instance $name" }
+      # the list gives the timer's names, in which a bracket of a module's
+      # name is not escaped as it is in the database
+      set cell [get_cells -quiet $name]
+      if {[llength $cell] != 1} { error "mend: no instance $name" }
+      set inst [sta::sta_to_db_inst $cell]
       foreach iterm [$inst getITerms] {
         set net [$iterm getNet]
         if {$net ne "NULL" && ![$net isSpecial]} { lappend touched [$net getName] }
       }
       log_cmd replace_cell $name $master
-      lappend mended $name
+      lappend mended [$inst getName]
       puts "mend: $name sized to $master"
     }
     hold {
+      # taken below, once for each pin
       set name [lindex $line 1]
-      set pin [get_pins $name]
-      if {[llength $pin] != 1} { error "mend: no pin $name" }
-      set iterm [sta::sta_to_db_pin $pin]
-      set net [$iterm getNet]
-      lappend touched [$net getName]
-      # the cell stands 6 um off the edge of an SRAM whose pin it drives, as
-      # the ECO round's SRAM input buffers do (flow/eco.tcl), and beside the
-      # pin otherwise
-      lassign [$iterm getAvgXY] ok x y
-      set macro [$iterm getInst]
-      if {[[$macro getMaster] isBlock]} {
-        set box [$macro getBBox]
-        set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [ord::microns_to_dbu 6.0] : [$box yMax] + [ord::microns_to_dbu 6.0]}]
+      set cells [expr {[llength $line] > 2 ? [lindex $line 2] : 1}]
+      if {![dict exists $holds $name] || [dict get $holds $name] < $cells} { dict set holds $name $cells }
+    }
+    pad {
+      lassign $line kind name chain
+      if {![dict exists $branches $name]} { error "mend: $name drives no SRAM clock pin" }
+      set pins [dict get $branches $name]
+      lappend touched [[[[ord::get_db_block] findInst $name] getFirstOutput] getNet] getName]
+      foreach buffer [::mend_pad_branch $name $pins 0 $chain] {
+        lappend touched "${buffer}_net"
+        lappend mended $buffer
       }
-      set buffer "mend_hold_$count"
-      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
-        -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
-        -buffer_name $buffer -net_name "${buffer}_net"
-      lappend touched "${buffer}_net"
-      lappend mended $buffer
-      puts "mend: $name behind $buffer"
-      incr count
+      puts "mend: [llength $pins] SRAM clock pins of $name behind $chain buffers"
     }
     default { error "mend: cannot read the line '$line'" }
+  }
+}
+# a hold pin gets the largest number of delay cells that a session asked
+# for, in a chain in front of the pin
+dict for {name cells} $holds {
+  set pin [get_pins $name]
+  if {[llength $pin] != 1} { error "mend: no pin $name" }
+  set iterm [sta::sta_to_db_pin $pin]
+  lappend touched [[$iterm getNet] getName]
+  # the cells stand 6 um off the edge of an SRAM whose pin they drive, as
+  # the ECO round's SRAM input buffers do (flow/eco.tcl), and beside the
+  # pin otherwise
+  lassign [$iterm getAvgXY] ok x y
+  set macro [$iterm getInst]
+  if {[[$macro getMaster] isBlock]} {
+    set box [$macro getBBox]
+    set y [expr {$y - [$box yMin] < [$box yMax] - $y ? [$box yMin] - [ord::microns_to_dbu 6.0] : [$box yMax] + [ord::microns_to_dbu 6.0]}]
+  }
+  for {set cell 0} {$cell < $cells} {incr cell} {
+    set buffer "mend_hold_$count"
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -load_pins $pin \
+      -location [list [ord::dbu_to_microns $x] [ord::dbu_to_microns $y]] \
+      -buffer_name $buffer -net_name "${buffer}_net"
+    lappend touched "${buffer}_net"
+    lappend mended $buffer
+    puts "mend: $name behind $buffer"
+    incr count
   }
 }
 puts "mend: [llength $mended] cells sized or added"

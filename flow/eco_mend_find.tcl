@@ -7,12 +7,18 @@
 #                            less a margin, at this corner, and the next
 #                            size up; or a cell of a path under the setup
 #                            margin, and the size that the session chose
-#   hold PIN                 a data pin whose hold slack at this corner is
-#                            under the margin
-# BRX_MEND_CHECKS names what to look for: slew, setup, insertion, hold, or
-# several of them separated by commas. Every size that the list already names is applied before timing, so
-# that a later session times the cells as the step will leave them; a
-# resized cell keeps its pins and therefore the extraction of its nets.
+#   hold PIN CELLS           a data pin whose hold slack at this corner is
+#                            under the margin, and the number of delay cells
+#                            that it takes
+#   pad CELL COUNT           a branch that drives SRAM clock pins, and the
+#                            number of sg13g2_buf_2 that go between it and
+#                            the pins (flow/eco_mend_pad.tcl)
+# BRX_MEND_CHECKS names what to look for: sram, slew, setup, insertion,
+# hold, or several of them separated by commas. Every size and SRAM clock
+# chain that the list already names is applied before timing, so that a
+# later session times the cells as the step will leave them; a resized cell
+# keeps its pins and therefore the extraction of its nets, and a chain's
+# new nets have none.
 proc fail {message} {
   puts "mend find: $message"
   puts "RESULT FAIL"
@@ -47,27 +53,94 @@ set_propagated_clock [all_clocks]
 source $kit/setRC.tcl
 read_spef $::env(BRX_SPEF)
 
+source [file join [file dirname [info script]] eco_mend_pad.tcl]
 set listed {}
+set pads [dict create]
 if {[file exists $::env(BRX_MEND_LIST)]} {
   set in [open $::env(BRX_MEND_LIST)]
   foreach line [split [read $in] "\n"] {
-    if {[lindex $line 0] eq "resize"} {
-      lassign $line kind name master
-      lappend listed $name
-      replace_cell $name $master
+    switch [lindex $line 0] {
+      resize {
+        lassign $line kind name master
+        lappend listed $name
+        replace_cell $name $master
+      }
+      pad {
+        lassign $line kind name count
+        dict set pads $name $count
+      }
     }
   }
   close $in
 }
-if {[llength $listed]} {
-  puts "mend find: [llength $listed] sizes of the list applied before timing"
+if {[dict size $pads]} {
+  set branches [::mend_sram_branches]
+  dict for {name count} $pads {
+    if {![dict exists $branches $name]} { fail "the list pads $name, which drives no SRAM clock pin" }
+    ::mend_pad_branch $name [dict get $branches $name] 0 $count
+  }
+}
+if {[llength $listed] || [dict size $pads]} {
+  puts "mend find: [llength $listed] sizes and [dict size $pads] SRAM clock chains of the list applied before timing"
 }
 set checks [split $::env(BRX_MEND_CHECKS) ,]
 foreach check $checks {
-  if {$check ni {slew setup insertion hold}} { fail "BRX_MEND_CHECKS names $check" }
+  if {$check ni {sram slew setup insertion hold}} { fail "BRX_MEND_CHECKS names $check" }
 }
 set out [open $::env(BRX_MEND_LIST) a]
 set found 0
+
+# sram: the core tree's skew limit is 0.6 ns over every sink. Each branch
+# whose SRAM clock pins arrive at this corner more than 0.40 ns before the
+# latest register of core_clk gets sg13g2_buf_2 cells in front of its pins,
+# one at a time with timing updated after each, until its earliest pin is
+# within 0.40 ns, and no further than its latest pin reaching the latest
+# register. The 0.20 ns left to the limit covers the routing of the chains
+# and the mend step's other changes; the read paths keep what the SRAM pins
+# still run ahead of their registers. The new nets have no extraction in
+# this session, so their wires are not counted.
+if {"sram" in $checks} {
+  if {[get_clocks -quiet core_clk] eq ""} { fail "the sram check needs core_clk in the constraints" }
+  if {[dict size $pads]} { fail "the list already names SRAM clock chains, and the sram check comes first" }
+  set spread 0.40
+  set latest 0.0
+  foreach pin [all_registers -clock_pins -clock core_clk] {
+    if {[[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]} continue
+    set latest [expr {max($latest, [get_property $pin arrival_max_rise])}]
+  }
+  set target [expr {$latest - $spread}]
+  puts [format "mend find: latest core register at %.3f ns at %s; SRAM clock pins are brought to %.3f ns or later" \
+    $latest $::env(BRX_CORNER) $target]
+  proc ::sram_range {pins} {
+    set arrivals [lmap pin $pins { get_property $pin arrival_max_rise }]
+    list [tcl::mathfunc::min {*}$arrivals] [tcl::mathfunc::max {*}$arrivals]
+  }
+  dict for {name pins} [::mend_sram_branches] {
+    lassign [::sram_range $pins] low high
+    set before $low
+    set count 0
+    while {$low < $target} {
+      ::mend_pad_branch $name $pins $count 1
+      lassign [::sram_range $pins] next_low next_high
+      if {$next_high > $latest} {
+        fail [format "a chain of %d on %s takes its SRAM clock pins to %.3f ns, past the latest register" \
+          [expr {$count + 1}] $name $next_high]
+      }
+      incr count
+      lassign [list $next_low $next_high] low high
+      if {$count == 12} break
+    }
+    if {$low < $target} {
+      fail [format "%s: 12 buffers bring its SRAM clock pins to %.3f ns only" $name $low]
+    }
+    if {$count > 0} {
+      puts $out [list pad $name $count]
+      incr found
+    }
+    puts [format "mend find: %s drives %d SRAM clock pins at %.3f ns, %d buffers take them to %.3f to %.3f ns" \
+      $name [llength $pins] $before $count $low $high]
+  }
+}
 
 # the sign-off holds every clock pin to 0.15 ns of slew; the step acts from
 # 0.14 ns, so that rerouting the mended net keeps it under
@@ -193,13 +266,15 @@ if {"insertion" in $checks} {
   }
 }
 
-# hold: every endpoint under 0.01 ns of hold slack gets a delay cell
+# hold: every endpoint under 0.01 ns of hold slack gets a delay cell, and
+# one under -0.20 ns two, since an sg13g2_dlygate4sd3_1 takes 0.24 to 0.32 ns
+# at fast with a light load
 if {"hold" in $checks} {
   foreach path [find_timing_paths -path_delay min -slack_max 0.01 -group_path_count 1000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
     set slack [get_property $path slack]
     if {[get_property $pin is_register_clock]} { fail "hold endpoint [get_full_name $pin] is a clock pin" }
-    puts $out "hold [get_full_name $pin]"
+    puts $out "hold [get_full_name $pin] [expr {$slack < -0.20 ? 2 : 1}]"
     puts [format "mend find: %s hold %.4f ns at %s" [get_full_name $pin] $slack $::env(BRX_CORNER)]
     incr found
   }

@@ -107,10 +107,11 @@ proc tree_sinks {root} {
 # latency and skew
 # latency is the late arrival of the source's rising edge at each sink, and
 # skew is the largest minus the smallest latency over every sink of the tree,
-# SRAM clock pins included. The SRAM clock pins are early on purpose, for the
-# read path, so the skew over the registers alone and the SRAM pins' range
-# are printed below the tree's line. The sinks are taken one by one, because
-# report_clock_skew measures pairs of registers on timed paths, not the tree.
+# SRAM clock pins included. The skew over the registers alone and the SRAM
+# pins' range are printed below the tree's line, since the SRAM pins hang on
+# branches of their own (flow/core_tree.tcl, flow/eco_mend_pad.tcl). The
+# sinks are taken one by one, because report_clock_skew measures pairs of
+# registers on timed paths, not the tree.
 puts "mode $mode, corner $::env(BRX_CORNER), parasitics $parasitics"
 puts "min ns, insertion and skew over every sink of a tree, SRAM clock pins included"
 puts ""
@@ -161,7 +162,7 @@ foreach {tree clock root insertion_limit skew_limit} $trees {
       puts [format "       registers alone: %d sinks at %.3f to %.3f ns, skew %.3f ns" [llength $register_latencies] \
         $register_earliest $register_latest [expr {$register_latest - $register_earliest}]]
     }
-    puts [format "       SRAM clock pins: %d sinks at %.3f to %.3f ns, early by design for the read path" \
+    puts [format "       SRAM clock pins: %d sinks at %.3f to %.3f ns" \
       [llength $sram_latencies] [tcl::mathfunc::min {*}$sram_latencies] [tcl::mathfunc::max {*}$sram_latencies]]
   }
   foreach load [lrange $others 0 4] { puts "       other load $load" }
