@@ -397,9 +397,9 @@ A reading of the units' documents against their RTL and model, with the cases wo
      - None: the rule misses the 1% rate on such snapshots at most settings (Specification, False acquisitions, run model-1), which is listed. A rule that meets it needs a reference taken where the peak lies.
      - run model-1
    * - F6
-     - The core tree's skew was taken over register clock pins alone, leaving out the SRAM clock pins, which are early by design.
+     - The core tree's skew was taken over register clock pins alone, leaving out the SRAM clock pins, which the tree stage puts ahead of the registers.
      - minor
-     - The own check now takes the skew over every sink and reports the registers alone beside it. The every-sink figure misses 0.6 ns, which is listed.
+     - The own check takes the skew over every sink and reports the registers alone beside it. Release 1.4 misses 0.6 ns on it, which is listed; the mend step now pads the SRAM clock pins back to the registers (Floorplan, SRAM clock padding, run pad-1), and no layout with it is signed off yet.
      - own check ``clock_trees``
    * - F7
      - CI's floorplan check did not hold the placed design to full scan or to eight chains.

@@ -81,7 +81,7 @@ Data crosses between a lane clock and ``core_clk`` only through the lane's elast
 
 The muxes switch without glitch protection, and the flops hold scan data after a shift, so the block must be reset after ``test_mode`` falls.
 
-The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-16 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-16/clock_trees_slow.txt`` and ``_fast.txt``). The SRAM clock pins of the core tree are early by design, at 1.39 to 2.05 ns slow and 0.59 to 0.87 ns fast.
+The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-16 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-16/clock_trees_slow.txt`` and ``_fast.txt``). In eco-16 the SRAM clock pins of the core tree are early, at 1.39 to 2.05 ns slow and 0.59 to 0.87 ns fast. The flow's mend step now pads them back to the registers (Floorplan, SRAM clock padding), but no layout of that flow has been signed off, so the figures here stay release 1.4's.
 
 .. list-table::
    :header-rows: 1

@@ -150,7 +150,7 @@ The RTL is frozen at this size. The die outline is 4,479.36 um wide and 995.40 u
 SRAM read
 ~~~~~~~~~
 
-The period less setup uncertainty is 8.083 ns. The macros' slow clock-to-output of up to 6.7 ns becomes 7.04 ns with the 5% late derate, which leaves about 1 ns for the wrapper register's setup and the clock skew between macro and register. Every ``DOUT`` bit therefore goes straight into a register in the wrapper, placed at the macro's pin edge, and the data are used one cycle later (two cycles after the request). The macro clock may arrive early, because address and control have about 5 ns of slack.
+The period less setup uncertainty is 8.083 ns. The macros' slow clock-to-output of up to 6.7 ns becomes 7.04 ns with the 5% late derate, which leaves about 1 ns for the wrapper register's setup and the clock skew between macro and register. Every ``DOUT`` bit therefore goes straight into a register in the wrapper, placed at the macro's pin edge, and the data are used one cycle later (two cycles after the request). The macro clock arrives with the registers, within the core tree's skew limit (Clock trees and crossings), so the read path takes no time from it. The kit's Liberty gives a slow clock-to-output of 6.38 to 6.69 ns for the single-port 512x32 and 6.56 to 6.86 ns for the two-port one, under that budget, and with the SRAM clock pins moved to the registers every read path kept 0.72 ns or more of setup slack at slow on the tree stage's estimate (run pad-1).
 
 Deskew latency
 ~~~~~~~~~~~~~~
@@ -245,7 +245,7 @@ Clock trees and crossings
 
 Hold is checked at the slow (1.08 V, 125 C) and fast corners, setup at the slow corner.
 
-Insertion and skew are taken over every clock sink of a tree. The core tree's SRAM clock pins are clocked early by design, to give the SRAM read paths time, so the core tree misses its skew limit over every sink. On eco-16, the layout of this RTL, its sinks arrive at 1.390 to 2.639 ns at the slow corner, a skew of 1.249 ns, while its registers alone arrive within 0.453 ns (run signoff-17, extracted). At the fast corner its skew over every sink is 0.494 ns.
+Insertion and skew are taken over every clock sink of a tree, SRAM clock pins included. The tree stage hangs the SRAM clock pins one stage above the taps, ahead of the registers, and the mend step on the routed layout pads them back to within 0.40 ns of the latest core register at slow (Floorplan, SRAM clock padding). Release 1.4 (eco-16), the layout of this RTL, was built before that step padded them: its sinks arrive at 1.390 to 2.639 ns at the slow corner, a skew of 1.249 ns that misses the limit, while its registers alone arrive within 0.453 ns (run signoff-17, extracted). At the fast corner its skew over every sink is 0.494 ns.
 
 Power
 ~~~~~

@@ -6,7 +6,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 **Release 1.4 is commit `164bd9c`, layout eco-16.** It carries the reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993`, whose stage inputs are the release's, built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` on that build at the release's commit gives SIGNOFF PASS with 32 checks (release-6).
 
-Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and the core tree's skew over every sink, since the SRAM clock pins are early by design.
+Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and, in release 1.4, the core tree's skew over every sink, since its SRAM clock pins are early. The flow's mend step now pads the SRAM clock pins back to the registers (Floorplan, SRAM clock padding). It has been tried on the routed layout (pad-1), and no `make signoff` has yet run with it, so the release and the figures below stay eco-16's.
 
 The functional ECO of the reject rule on release 1.3's layout (eco-15, runs/eco-15.rst) missed setup at slow by 1.585 ns, because the cone's gates stood at minimum size on routed wire, and the RTL is laid out anew instead. Its scripts, patch, configuration and views (`eco/`, `flow/eco_func_*.tcl`, `flow/eco_modes.tcl`, `scripts/frozen_except.py`, `scripts/spef_drop_nets.py`, `signoff/brx_eco.toml`, `signoff/brx_eco.frozen.toml`) stay in the tree, outside the build and CI, and run at commit `e638687`, where `make eco_signoff` builds and signs off eco-15.
 
@@ -22,7 +22,7 @@ Figures are those of eco-16 in signoff-17 (`make signoff` in a clean checkout of
 | Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation; clock pins at most 140.7 ps at typical | signoff-17 |
 | Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes | signoff-17 |
 | Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS clean, parasitics at every corner | signoff-17 |
-| Core tree insertion and skew, over every sink | 2.7 ns, 0.6 ns | **skew missed**: 1.249 ns at slow over every sink (1.390 to 2.639 ns), 0.494 ns at fast (0.593 to 1.087 ns). The registers alone are within 0.453 ns at slow and 0.177 ns at fast. The SRAM clock pins are early by design, for the read paths | signoff-17 (own checks) |
+| Core tree insertion and skew, over every sink | 2.7 ns, 0.6 ns | **skew missed**: 1.249 ns at slow over every sink (1.390 to 2.639 ns), 0.494 ns at fast (0.593 to 1.087 ns). The registers alone are within 0.453 ns at slow and 0.177 ns at fast; the SRAM clock pins are early. The mend step now pads them to within 0.40 ns of the latest register, not yet signed off | signoff-17 (own checks); pad-1 |
 | Lane tree insertion and skew | 2.7 ns, 0.5 ns | at most 1.428 ns and 0.285 ns at slow, 0.570 ns and 0.101 ns at fast | signoff-17 (own checks) |
 | Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | at most 0.628 ns and 1.291 ns at slow, 0.269 ns and 0.519 ns at fast | signoff-17 (own checks) |
 | Lane cells in their regions | every lane cell | every lane cell, antenna diodes included | signoff-17 (own checks) |
@@ -53,7 +53,7 @@ Closed:
 Open:
 
 - False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
-- Core tree skew over every sink: 1.249 ns at slow against 0.6 ns, because the SRAM clock pins are early by design for the read paths. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` fails on a SIGNOFF PASS (make exits with status 2).
+- Core tree skew over every sink in release 1.4: 1.249 ns at slow against 0.6 ns, because its SRAM clock pins are early. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` on eco-16's flow fails on a SIGNOFF PASS (make exits with status 2). The mend step now puts chains of `sg13g2_buf_2` in front of the SRAM clock pins, and delay cells in front of the SRAM inputs whose hold they break at fast (Floorplan, SRAM clock padding). Run pad-1 tried it on the routed layout before the ECO rounds. A `make signoff` with it, which rebuilds every stage and takes about 7 h 50 min from an empty folder, has not run, so the miss stands until one passes.
 - PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
 - Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region, and clusters scan lockup latches with registers 210 um away, which only the mend step's larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.
 - Design review C7: the ECO rounds can read a net better than it is, since `repair_timing` leaves nets that it tried and kept unchanged with placement estimates in place of the extraction (probe-1). The mend step and the sign-off catch such pins.
@@ -85,7 +85,7 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 | `bash tests/unit/UNIT/run.sh` | Unit testbench of `lane`, `chan`, `edet`, `acq`, `demod` or `ctrl` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages into `build/`, each restarted only when the content of its inputs changes; `make final` gives the routed `6_final.odb`, `6_final.gds` and `6_final.v` in the flow variant `base` |
 | `make eco` | Two ECO rounds on the routed database (`flow/eco.tcl`), each from the sign-off extraction of its input (through `signoff run ... --only parasitics`): repair in both modes, routing of the changed nets, and rerouting of any net with a non-default rule left in pieces (`flow/eco_ndr.tcl`). The first writes the flow variant `eco_1`, the second the signed-off layout in the variant `eco` |
-| `make mend` | The mend step on the second round's layout: its sign-off extraction, the clock buffers over 0.14 ns of clock slew at typical, the clock buffers whose registers arrive after 2.65 ns at slow, on each path under 0.05 ns of setup at slow the cell with the longest stage delay that has a larger size, and the data pins under 0.01 ns of hold at fast (`flow/eco_mend_find.tcl`, one session a corner and mode, each with the sizes of the sessions before it), sized up or given a delay cell and routed again (`flow/eco_mend.tcl`) in the variant `eco_mend`, the signed-off layout |
+| `make mend` | The mend step on the second round's layout: its sign-off extraction, the chains of `sg13g2_buf_2` that bring the SRAM clock pins to within 0.40 ns of the latest core register at slow, the clock buffers over 0.14 ns of clock slew at typical, the clock buffers whose registers arrive after 2.65 ns at slow, on each path under 0.05 ns of setup at slow the cell with the longest stage delay that has a larger size, and the data pins under 0.01 ns of hold at fast (`flow/eco_mend_find.tcl`, one session a corner and mode, each with the chains and sizes of the sessions before it), put in, sized up or given one or two delay cells and routed again (`flow/eco_mend.tcl`) in the variant `eco_mend`, the signed-off layout |
 | `make views` | Hand-over views of the `eco_mend` layout in `build/views/`: GDS, LEF, slow and fast Liberty (each written in a session of its own), netlist, slow and fast SPEF, a plain SDC for each mode and corner, pin order; each SDC is read in OpenSTA alone |
 | `make signoff` | Every stage to the views, then the whole sign-off with `--record` and the own checks (`scripts/own_checks.sh`) beside it, one result line each |
 | `signoff run signoff/brx.toml` | Full sign-off of the routed block |
@@ -97,6 +97,7 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 | `sh tests/xprop/run.sh [NETLIST]` | Four-state simulation in Icarus, on the RTL or a gate netlist, in which no control output may be unknown after reset |
 | `env BRX_ODB=... BRX_SDC=flow/brx_func.sdc BRX_CORNER=slow\|fast BRX_SPEF=... openroad -exit -no_init -no_splash scripts/report_gray_buses.tcl` | Slowest bit and bit-to-bit spread of the eight Gray pointer buses at one corner |
 | `env BRX_ODB=... BRX_SDC=... BRX_CORNER=... [BRX_SPEF=...] [BRX_CLOCK_LAYER=Metal4] openroad -exit -no_init -no_splash scripts/report_clock_trees.tcl` | Insertion and skew of the core tree over every sink (registers alone and SRAM pins beside it) and of the lane trees at one corner, from extracted parasitics or, before routing, with clock wires estimated on one layer |
+| `env BRX_ODB=... BRX_SDC="flow/brx_func.sdc flow/brx_scan_ports.sdc" BRX_CORNER=slow\|fast [BRX_SPEF=...] [BRX_MEND_LIST=...] openroad -exit -no_init -no_splash scripts/report_sram_paths.tcl` | For each SRAM: the cell that drives its clock pins, the worst read and write slack (setup at slow, hold at fast), its inputs under 0.01 ns and the arrival of its clock pins, with the SRAM clock chains of a mend list put in where one is given |
 | `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/clock_power_estimate.tcl` | Clock cells by master, their area and a default-activity power estimate, at any stage |
 | `python3 scripts/clock_power.py POWER_DIR NETLIST [--out FILE]` | Power and area of the core, lane and scan clock networks by tree, level and master, from the power check's `instances.tsv` and the flow's final netlist `6_final.v`. It stops on the views' `brx.v`, whose antenna diodes sit on clock nets and are neither clock cells nor sinks |
 | `env BRX_ODB=... openroad -exit -no_init -no_splash scripts/report_utilization.tcl` | Outline, areas, utilization and cell counts |
