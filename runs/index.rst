@@ -573,6 +573,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - pad-1
+     - ``9f3c34e``
+     - The mend step with SRAM clock chains, tried on the routed layout before the ECO rounds (68 buffers, SRAM pins from 1.407-2.065 to 2.325-2.413 ns at slow on the session's estimate, 202 SRAM inputs given delay cells, routed to 0 violations) and started on the second round's layout (67 buffers, 195 SRAM inputs, setup as eco-16's); neither layout extracted
+     - +0.098 (session estimate, before the ECO rounds)
+     - 
+     - not extracted
+     - 0
+     - not run
+     - 
    * - release-6
      - ``164bd9c``
      - ``signoff run --release`` on signoff-17's build at ``patience = 8``, with the machine to itself: SIGNOFF PASS, 32 checks, the lock and the record among them, nothing pending; ``rtl`` proves every point from its first read (47 minutes). Release 1.4

@@ -31,7 +31,20 @@ Mend
 
 357 cells sized or added, 297 placed with no failure, 620 nets touched. Detailed routing went from 4,150 violations to 0 in five iterations; 9 antenna violations, repaired, and 221 violations to 0 in four iterations; then 9 non-default-rule nets in pieces (trunk nets and two fanout splits), routed again.
 
+The trial's routing of those nine nets was still running at 12:01, when the record was written, and its layout was not extracted or timed.
+
+The mend step on the second round's layout
+------------------------------------------
+
+Once the build's second round had ended, ``make mend`` ran on its layout from 11:38, with the step as committed in ``9f3c34e``, on the flow's 12 threads. Its finding sessions (``pad-1/mend_find_eco.txt``, ``mend_list_eco_pad_resize.txt``):
+
+- ``sram`` at slow: latest core register 2.707 ns, target 2.307 ns. Nine chains of 3 to 10 buffers, 67 in all, take the SRAM clock pins from 1.389 to 2.045 ns to 2.308 to 2.394 ns on the session's estimate. The latest register is that of a leaf buffer that the ``slew`` session then sizes up: eco-16's registers, with the same sizes, end at 2.186 to 2.639 ns (signoff-17), so the padded pins lie inside the registers' range.
+- ``slew``, ``setup`` and ``insertion``: the same twelve cells as eco-16's mend step, with the same figures (setup at slow from -0.035 ns to +0.236 ns, no endpoint under 0 ns), so the chains leave no read path under the margin.
+- ``hold`` at fast: the same 195 SRAM inputs in ``func`` and in ``shift``, worst -0.284 ns, 15 of them under -0.20 ns; 210 delay cells. No other pin.
+
+``flow/eco_mend.tcl`` had started its routing when the record was written, and this session ended before the step could finish; its stamp was not written, so ``make`` runs it again.
+
 Not in this run
 ---------------
 
-The flow's final report and GDS of the trial; the second ECO round's layout, which is the one the mend step works on; views; the whole sign-off.
+An extraction of either layout with the chains, and so the skew over every sink that the own check would measure; the final report and GDS; views; the whole sign-off. ``[frozen]`` ``except`` now names the chains and the nine macros in the form in which the check named eco-16's changes, but no ``frozen`` check has run on a layout with the chains.

@@ -25,10 +25,17 @@ keep = ["ports", "logic", "clock_tree", "pins", "pin_order", "outline"]
 # this check then names them. The ECO round's capacitance repair
 # (flow/eco.tcl) put the buffer eco_heavy_035753 behind the placement buffer
 # that drives scan_clk to the clock muxes of lanes 2 and 3, which was over
-# its capacitance limit; the check counts the buffer and both muxes
+# its capacitance limit; the check counts the buffer and both muxes. The mend
+# step's first session puts chains of sg13g2_buf_2 (mend_sram_pad_*) between
+# each SRAM branch cell and the SRAM clock pins (flow/eco_mend_pad.tcl), so
+# the chains are added cells and each of the nine macros has a new driver
 except = ["clkbuf_leaf_49_core_tap_9_net", "clkbuf_leaf_40_core_tap_10_net", "core_leaf_lane2_0",
-  "eco_heavy_035753", "u_lane2.u_clk_mux.u_cell", "u_lane3.u_clk_mux.u_cell"]
-reason = "the ECO rounds repair slew, capacitance, setup and hold by sizing and buffering, on the routed database, which buffered scan_clk's branch to the clock muxes of lanes 2 and 3 for the capacitance limit; the mend step sizes up two leaf buffers of core_tap_9 and core_tap_10 for the typical corner's clock slew limit and lane 2's first padded leaf for the core tree's insertion limit at slow"
+  "eco_heavy_035753", "u_lane2.u_clk_mux.u_cell", "u_lane3.u_clk_mux.u_cell",
+  "*mend_sram_pad_*", "u_acq.g_pipe*.u_pipe.u_work.g_512x32.u_macro", "u_acq.u_peak.g_tile*.u_tile.g_512x32.u_macro",
+  "u_chan.u_bank.u_delay_line.g_512x32.u_macro", "u_chan.u_fft_buffer.g_256x32.u_macro",
+  "u_demod.u_vit.u_path_memory.g_256x64.u_macro", "u_edet.u_snapshot_a.g_512x32.u_macro",
+  "u_edet.u_snapshot_b.g_512x32.u_macro"]
+reason = "the ECO rounds repair slew, capacitance, setup and hold by sizing and buffering, on the routed database, which buffered scan_clk's branch to the clock muxes of lanes 2 and 3 for the capacitance limit; the mend step pads the nine SRAM macros' clock pins back to the core registers for the core tree's skew limit, sizes up two leaf buffers of core_tap_9 and core_tap_10 for the typical corner's clock slew limit and lane 2's first padded leaf for the core tree's insertion limit at slow"
 
 # the clock network's power, Specification, Power
 [[goal]]
