@@ -53,7 +53,7 @@ Closed:
 Open:
 
 - False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
-- Core tree skew over every sink in release 1.4: 1.249 ns at slow against 0.6 ns, because its SRAM clock pins are early. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` on eco-16's flow fails on a SIGNOFF PASS (make exits with status 2). The mend step now puts chains of `sg13g2_buf_2` in front of the SRAM clock pins, and delay cells in front of the SRAM inputs whose hold they break at fast (Floorplan, SRAM clock padding). Run pad-1 tried it on the routed layout before the ECO rounds. A `make signoff` with it, which rebuilds every stage and takes about 7 h 50 min from an empty folder, has not run, so the miss stands until one passes.
+- Core tree skew over every sink in release 1.4: 1.249 ns at slow against 0.6 ns, because its SRAM clock pins are early. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` on eco-16's flow fails on a SIGNOFF PASS (make exits with status 2). The mend step now puts chains of `sg13g2_buf_2` in front of the SRAM clock pins, and delay cells in front of the SRAM inputs whose hold they break at fast (Floorplan, SRAM clock padding). Run pad-1 tried it on the routed layout before the ECO rounds, and `make mend` on the second round's layout found 67 chain buffers, 195 SRAM inputs for delay cells and setup as eco-16's; neither layout has been extracted, and no `frozen` check has seen the chains. A `make signoff` with it, which rebuilds every stage and takes about 7 h 50 min from an empty folder, has not run, so the miss stands until one passes.
 - PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
 - Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region, and clusters scan lockup latches with registers 210 um away, which only the mend step's larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.
 - Design review C7: the ECO rounds can read a net better than it is, since `repair_timing` leaves nets that it tried and kept unchanged with placement estimates in place of the extraction (probe-1). The mend step and the sign-off catch such pins.
