@@ -144,8 +144,8 @@ VIEWS_SDC_shift = $(CURDIR)/flow/brx_shift.sdc
 # skew limit at slow, the clock buffers over the clock slew limit at typical, the cells
 # sized up on paths under the setup margin and the clock buffers whose
 # registers come near the insertion limit at slow, and the data pins under
-# the hold margin at fast in either mode with those sizes applied, each found in a
-# session of one corner and mode (flow/eco_mend_find.tcl), then sized or
+# the hold margin at every corner in either mode with those sizes and chains
+# applied, each found in a session of one corner and mode (flow/eco_mend_find.tcl), then sized or
 # given a delay cell and routed again (flow/eco_mend.tcl) in the variant
 # 'eco_mend', whose layout is the signed-off one
 comma := ,
@@ -173,10 +173,13 @@ $(STAMPS)/mend-$(MEND_KEY): $(STAMPS)/eco-$(ECO_KEY)
 	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_typ_func.log
 	$(call mend_find,slow,$(VIEWS_SDC_func),setup$(comma)insertion) > $(MEND_RESULTS)/mend_slow_func.log 2>&1
 	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_slow_func.log
-	$(call mend_find,fast,$(VIEWS_SDC_func),hold) > $(MEND_RESULTS)/mend_fast_func.log 2>&1
-	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_fast_func.log
-	$(call mend_find,fast,$(VIEWS_SDC_shift),hold) > $(MEND_RESULTS)/mend_fast_shift.log 2>&1
-	grep -q "RESULT PASS" $(MEND_RESULTS)/mend_fast_shift.log
+	for corner in slow typ fast; do \
+	  for mode in func shift; do \
+	    case $$mode in func) sdc="$(VIEWS_SDC_func)" ;; shift) sdc="$(VIEWS_SDC_shift)" ;; esac; \
+	    $(call mend_find,$${corner},$$sdc,hold) > $(MEND_RESULTS)/mend_hold_$${mode}_$$corner.log 2>&1; \
+	    grep -q "RESULT PASS" $(MEND_RESULTS)/mend_hold_$${mode}_$$corner.log || exit 1; \
+	  done; \
+	done
 	cat $(MEND_LIST)
 	$(ORFS) FLOW_VARIANT=eco_mend NUM_CORES=$(ROUTE_CORES) RUN_SCRIPT=$(CURDIR)/flow/eco_mend.tcl RUN_LOG_NAME_STEM=6_mend BRX_MEND_LIST=$(MEND_LIST) run
 	test -s $(MEND_RESULTS)/6_1_fill.odb

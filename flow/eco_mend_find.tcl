@@ -266,16 +266,47 @@ if {"insertion" in $checks} {
   }
 }
 
-# hold: every endpoint under 0.01 ns of hold slack gets a delay cell, and
-# one under -0.20 ns two, since an sg13g2_dlygate4sd3_1 takes 0.24 to 0.32 ns
-# at fast with a light load
+# hold: every endpoint under the hold margin gets delay cells. The margin is
+# 0.01 ns at a register. At an SRAM input it also holds what the routed
+# wires of the SRAM clock chains add to the SRAM clock pins, which this
+# session does not count: up to 0.166, 0.093 and 0.051 ns at slow, typical
+# and fast on the layout of run signoff-18, so 0.20, 0.12 and 0.07 ns. An
+# sg13g2_dlygate4sd3_1 there took 0.546 to 0.726, 0.344 to 0.442 and 0.235
+# to 0.289 ns: a pin gets one cell, or two where it lies further under the
+# margin than the shortest of these, and the session fails where two would
+# not do, or where the cells would leave the pin's setup slack at this
+# corner under 0.05 ns at their longest
 if {"hold" in $checks} {
-  foreach path [find_timing_paths -path_delay min -slack_max 0.01 -group_path_count 1000 -endpoint_path_count 1] {
+  switch $::env(BRX_CORNER) {
+    slow { lassign {0.20 0.546 0.726} sram_margin cell_min cell_max }
+    typ { lassign {0.12 0.344 0.442} sram_margin cell_min cell_max }
+    fast { lassign {0.07 0.235 0.289} sram_margin cell_min cell_max }
+  }
+  # the endpoints first, since a query of the timer frees the paths found
+  set ends [dict create]
+  foreach path [find_timing_paths -path_delay min -slack_max $sram_margin -group_path_count 5000 -endpoint_path_count 1] {
     set pin [get_property $path endpoint]
-    set slack [get_property $path slack]
-    if {[get_property $pin is_register_clock]} { fail "hold endpoint [get_full_name $pin] is a clock pin" }
-    puts $out "hold [get_full_name $pin] [expr {$slack < -0.20 ? 2 : 1}]"
-    puts [format "mend find: %s hold %.4f ns at %s" [get_full_name $pin] $slack $::env(BRX_CORNER)]
+    set name [get_full_name $pin]
+    if {![dict exists $ends $name]} { dict set ends $name [list $pin [get_property $path slack]] }
+  }
+  dict for {name entry} $ends {
+    lassign $entry pin slack
+    if {[get_property $pin is_register_clock]} { fail "hold endpoint $name is a clock pin" }
+    set on_sram 0
+    if {![$pin is_top_level_port]} {
+      set on_sram [[[[sta::sta_to_db_pin $pin] getInst] getMaster] isBlock]
+    }
+    set margin [expr {$on_sram ? $sram_margin : 0.01}]
+    if {$slack >= $margin} continue
+    set short [expr {$margin - $slack}]
+    if {$short > 2 * $cell_min} { fail [format "%s is %.3f ns under the hold margin at %s, more than two delay cells give" $name $short $::env(BRX_CORNER)] }
+    set cells [expr {$short > $cell_min ? 2 : 1}]
+    set setup [get_property $pin slack_max]
+    if {$setup ne "" && $setup ne "INF" && $setup - $cells * $cell_max < 0.05} {
+      fail [format "%d delay cells at %s would leave %.3f ns of setup slack at %s" $cells $name [expr {$setup - $cells * $cell_max}] $::env(BRX_CORNER)]
+    }
+    puts $out "hold $name $cells"
+    puts [format "mend find: %s hold %.4f ns at %s, margin %.2f, %d cells" $name $slack $::env(BRX_CORNER) $margin $cells]
     incr found
   }
 }
