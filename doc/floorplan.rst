@@ -336,14 +336,14 @@ Timing is repaired at both corners three times: after the clock tree with placem
 
 The ECO round (``flow/eco.tcl``, ``make eco``) times both modes in one session. ``test_mode`` and ``scan_en`` are left free and ``scan_clk`` is added at its port, so that each tree carries its functional clock and ``scan_clk``, the two sets of clocks exclude each other, and the tester's port budgets are added to the functional ones. Three settings keep the functional bounds where the functional mode puts them: ``rst_n`` is held high, as in the shift mode, since with ``test_mode`` free it would reach every reset tree under the 4.0 ns bound of its way to the reset synchronizers; ``sync_n`` keeps its own bound and no tester budget; and the functional clocks time no setup at the scan data pins, so that a lane tree's lockup latch is not held to the 4.0 ns crossing bound on its way into the core. Hold is repaired in both modes, among them the lanes' Gray pointers into their first synchronizer stages, which are paths of ``scan_clk`` alone in shift. The round removes the fill, repairs slew, capacitance, setup and hold, places the new and resized cells with every other cell locked, removes the wires of each net whose pins changed or moved, routes those nets again globally and in detail, repairs antennas, fills again, and writes the database from which the flow's final report and GDS stages write its layout. Repair inside the round sees the extracted parasitics of the nets that it has not touched and placement estimates on the nets that it makes, so the round's own slack figures are estimates and the sign-off run gives the measured ones. The incremental detailed router rewrites nets with the trunk's non-default rule that repair did not touch and can leave them in pieces, so after routing the round finds every such net whose shapes do not form one piece (``flow/eco_ndr.tcl``) and routes it again whole. Those nets then carry other wires than the ones that repair timed, so the round runs twice: the first in the flow variant ``eco_1`` on the routed database, the second in the variant ``eco`` on the first's layout with its sign-off extraction (eco-4 and eco-5).
 
-A mend step follows the two rounds (``make mend``, variant ``eco_mend``, whose layout is the signed-off one since release 1.3). The rounds time only the slow and fast corners, and the sign-off also holds every clock pin to 0.15 ns of slew at typical; and in signoff-13 the second round left one hold miss at fast that its own timing took as repaired (design review, C6 and C7). The step extracts the second round's layout as the sign-off does, and times it in sessions of one corner and one mode each (``flow/eco_mend_find.tcl``): at slow it first names the chains that bring the SRAM clock pins back to the registers (SRAM clock padding, below); at typical it names every clock buffer whose register pins exceed 0.14 ns of slew; at slow it sizes up cells on every path under 0.05 ns of setup slack and names every clock buffer not yet named whose register pins arrive after 2.65 ns, 0.05 ns under the insertion limit; and at fast, in each mode, with every size and chain named so far applied, it names every data pin under 0.01 ns of hold, with one delay cell, or two under -0.20 ns. For setup it takes, on each such path, the cell with the longest stage delay that the kit has in a larger size of the same function, gives it the next size, times again, and repeats while a path stays under the margin; a resized cell keeps its pins, so the extraction of its nets still holds in the session. The insertion check came with eco-16, whose latest core registers, on the padded leaves of lane 2's band, arrived at 2.719 ns at slow on the routed database. Sizing those five leaves from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` in a timing session on that database's extraction brought them to 2.662 ns. After the two rounds the latest reached 2.667 ns, and the session sized the first of the five leaves. The setup session came with eco-16 too. Its second round's layout, +0.058 ns at slow on the round's own estimate of the nets that it changed, read -0.035 ns on the sign-off extraction, on eight paths of the energy detector's trigger from ``in_energy`` through gates of the smallest size on long wires; which change of the round moved them was not traced. Nine cells of those paths sized up in the session gave +0.236 ns (runs/eco-16.rst). On eco-13 these sessions read the sign-off's figures to the picosecond. ``flow/eco_mend.tcl`` then sizes each named buffer one step up, sizes each named cell of a setup path as named, puts each named chain between its SRAM branch cell and the SRAM clock pins, puts one ``sg13g2_dlygate4sd3_1`` in front of each named pin, or two, places only those cells and routes their nets again. A resized clock buffer and a chain change the clock tree, so ``[frozen]`` ``except`` names the buffers that the step sizes, the chains and the SRAM branch cells that drive them.
+A mend step follows the two rounds (``make mend``, variant ``eco_mend``, whose layout is the signed-off one since release 1.3). The rounds time only the slow and fast corners, and the sign-off also holds every clock pin to 0.15 ns of slew at typical; and in signoff-13 the second round left one hold miss at fast that its own timing took as repaired (design review, C6 and C7). The step extracts the second round's layout as the sign-off does, and times it in sessions of one corner and one mode each (``flow/eco_mend_find.tcl``): at slow it first names the chains that bring the SRAM clock pins back to the registers (SRAM clock padding, below); at typical it names every clock buffer whose register pins exceed 0.14 ns of slew; at slow it sizes up cells on every path under 0.05 ns of setup slack and names every clock buffer not yet named whose register pins arrive after 2.65 ns, 0.05 ns under the insertion limit; and at slow, typical and fast, in each mode, with every size and chain named so far applied, it names every data pin under the hold margin: 0.01 ns at a register, and at an SRAM input 0.20, 0.12 and 0.07 ns, which hold what the chains' routed wires add to the SRAM clock pins (SRAM clock padding, below). A pin gets one delay cell, or two where it lies further under the margin than the shortest delay of one cell at that corner (0.546, 0.344 and 0.235 ns), and the session stops with an error where two would not do, or where the cells at their longest delay (0.726, 0.442 and 0.289 ns) would leave the pin under 0.05 ns of setup slack. For setup it takes, on each such path, the cell with the longest stage delay that the kit has in a larger size of the same function, gives it the next size, times again, and repeats while a path stays under the margin; a resized cell keeps its pins, so the extraction of its nets still holds in the session. The insertion check came with eco-16, whose latest core registers, on the padded leaves of lane 2's band, arrived at 2.719 ns at slow on the routed database. Sizing those five leaves from ``sg13g2_buf_4`` to ``sg13g2_buf_8`` in a timing session on that database's extraction brought them to 2.662 ns. After the two rounds the latest reached 2.667 ns, and the session sized the first of the five leaves. The setup session came with eco-16 too. Its second round's layout, +0.058 ns at slow on the round's own estimate of the nets that it changed, read -0.035 ns on the sign-off extraction, on eight paths of the energy detector's trigger from ``in_energy`` through gates of the smallest size on long wires; which change of the round moved them was not traced. Nine cells of those paths sized up in the session gave +0.236 ns (runs/eco-16.rst). On eco-13 these sessions read the sign-off's figures to the picosecond. ``flow/eco_mend.tcl`` then sizes each named buffer one step up, sizes each named cell of a setup path as named, puts each named chain between its SRAM branch cell and the SRAM clock pins, puts one ``sg13g2_dlygate4sd3_1`` in front of each named pin, or two, places only those cells and routes their nets again. A resized clock buffer and a chain change the clock tree, so ``[frozen]`` ``except`` names the buffers that the step sizes, the chains and the SRAM branch cells that drive them.
 
 SRAM clock padding
 ~~~~~~~~~~~~~~~~~~
 
-The tree stage leaves the SRAM clock pins one stage above the taps, ahead of the registers (Planned core tree), and in release 1.4 they break the core tree's skew limit over every sink by 0.649 ns. The mend step's first session brings them back (``flow/eco_mend_find.tcl`` with ``sram``, ``flow/eco_mend_pad.tcl``). At the slow corner, on the sign-off extraction of the second round's layout, it takes the latest arrival of a core register, and for each cell that drives SRAM clock pins (``core_sram_0`` to ``core_sram_6`` and the copies of the two pipe clock gates) it puts an ``sg13g2_buf_2`` between the cell and its pins, at the cell's place, times again, and repeats until the earliest of the pins arrives no more than 0.40 ns before that register. It stops with an error where a chain would take a pin past the latest register or would need more than 12 buffers. The chains' nets are not extracted in the session, but they are a few microns long. The 0.20 ns left to the skew limit covers them and what the rest of the step changes.
+The tree stage leaves the SRAM clock pins one stage above the taps, ahead of the registers (Planned core tree), and in release 1.4 they break the core tree's skew limit over every sink by 0.649 ns. The mend step's first session brings them back (``flow/eco_mend_find.tcl`` with ``sram``, ``flow/eco_mend_pad.tcl``). At the slow corner, on the sign-off extraction of the second round's layout, it takes the latest arrival of a core register, and for each cell that drives SRAM clock pins (``core_sram_0`` to ``core_sram_6`` and the copies of the two pipe clock gates) it puts an ``sg13g2_buf_2`` between the cell and its pins, at the cell's place, times again, and repeats until the earliest of the pins arrives no more than 0.40 ns before that register. It stops with an error where a chain would take a pin past the latest register or would need more than 12 buffers. The chains' nets are not extracted in the session. Routed, they took the SRAM clock pins 0.062 to 0.166 ns later at slow than the session's estimate (run signoff-18), which the 0.20 ns left to the skew limit covers.
 
-The read paths give up the time that the early pins gave them, and do not need it: every ``DOUT`` bit goes straight into a register at the macro's edge (Specification, SRAM read). On the tree-stage database, with the pins moved to 2.29 to 2.38 ns at slow, the read paths kept 0.72 to 2.25 ns of setup slack (``scripts/report_sram_paths.tcl``, run pad-1). The cost falls on hold at the SRAM inputs at the fast corner, where the pins now arrive with the registers that launch address, data and control. The hold sessions after the chains find those inputs, and each gets one ``sg13g2_dlygate4sd3_1``, or two under -0.20 ns. On the routed layout before the ECO rounds (run pad-1) the session put 68 buffers in nine chains of 3 to 10, which took the pins from 1.407 to 2.065 ns to 2.325 to 2.413 ns on its own estimate, against a latest register of 2.719 ns; 202 SRAM inputs then needed delay cells, 15 of them two, and the setup session left no endpoint under 0 ns.
+The read paths give up the time that the early pins gave them, and do not need it: every ``DOUT`` bit goes straight into a register at the macro's edge (Specification, SRAM read). On the tree-stage database, with the pins moved to 2.29 to 2.38 ns at slow, the read paths kept 0.72 to 2.25 ns of setup slack (``scripts/report_sram_paths.tcl``, run pad-1). The cost falls on hold at the SRAM inputs, at every corner: the pins now arrive with the registers that launch address, data and control, and the macro's hold time is up to 0.74 ns at slow. The chains' wires, which the sessions do not count, take the pins later still: 0.062 to 0.166 ns at slow, 0.035 to 0.093 ns at typical and 0.020 to 0.051 ns at fast (run signoff-18). So the hold sessions run at all three corners, and at an SRAM input their margin is 0.20, 0.12 and 0.07 ns. With a session at fast alone and a margin of 0.01 ns, the layout of run signoff-18 missed hold at SRAM inputs at every corner in both modes: by 0.094 ns at slow on 13 pins, 0.044 ns at typical on 14 and 0.052 ns at fast on 49. On the routed layout before the ECO rounds (run pad-1) the session put 68 buffers in nine chains of 3 to 10, which took the pins from 1.407 to 2.065 ns to 2.325 to 2.413 ns on its own estimate, against a latest register of 2.719 ns; 202 SRAM inputs then needed delay cells, 15 of them two, and the setup session left no endpoint under 0 ns.
 
 Functional ECO
 --------------

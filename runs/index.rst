@@ -573,6 +573,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - signoff-18
+     - ``9d3aa61``
+     - ``make signoff`` with the SRAM clock chains on pad-1's build: SIGNOFF FAIL on hold at SRAM inputs at every corner in both modes (-0.094 ns at slow, -0.044 ns at typical, -0.052 ns at fast) and on ``rebuilt`` (views of eco-16 committed); 29 checks pass, ``frozen`` with the chains among them; every own check passes, the core tree's skew over every sink 0.456 ns at slow
+     - +0.234
+     - 0.00
+     - -0.094
+     - 0
+     - 0
+     - 93,486 (synthesized netlist)
    * - pad-1
      - ``9f3c34e``
      - The mend step with SRAM clock chains, tried on the routed layout before the ECO rounds (68 buffers, SRAM pins from 1.407-2.065 to 2.325-2.413 ns at slow on the session's estimate, 202 SRAM inputs given delay cells, routed to 0 violations) and started on the second round's layout (67 buffers, 195 SRAM inputs, setup as eco-16's); neither layout extracted

@@ -85,7 +85,7 @@ The project needs the installed `signoff` command (the sign-off tool, not part o
 | `bash tests/unit/UNIT/run.sh` | Unit testbench of `lane`, `chan`, `edet`, `acq`, `demod` or `ctrl` |
 | `make synth`, `make floorplan`, `make place`, `make cts`, `make grt`, `make route`, `make final` | Flow stages into `build/`, each restarted only when the content of its inputs changes; `make final` gives the routed `6_final.odb`, `6_final.gds` and `6_final.v` in the flow variant `base` |
 | `make eco` | Two ECO rounds on the routed database (`flow/eco.tcl`), each from the sign-off extraction of its input (through `signoff run ... --only parasitics`): repair in both modes, routing of the changed nets, and rerouting of any net with a non-default rule left in pieces (`flow/eco_ndr.tcl`). The first writes the flow variant `eco_1`, the second the signed-off layout in the variant `eco` |
-| `make mend` | The mend step on the second round's layout: its sign-off extraction, the chains of `sg13g2_buf_2` that bring the SRAM clock pins to within 0.40 ns of the latest core register at slow, the clock buffers over 0.14 ns of clock slew at typical, the clock buffers whose registers arrive after 2.65 ns at slow, on each path under 0.05 ns of setup at slow the cell with the longest stage delay that has a larger size, and the data pins under 0.01 ns of hold at fast (`flow/eco_mend_find.tcl`, one session a corner and mode, each with the chains and sizes of the sessions before it), put in, sized up or given one or two delay cells and routed again (`flow/eco_mend.tcl`) in the variant `eco_mend`, the signed-off layout |
+| `make mend` | The mend step on the second round's layout: its sign-off extraction, the chains of `sg13g2_buf_2` that bring the SRAM clock pins to within 0.40 ns of the latest core register at slow, the clock buffers over 0.14 ns of clock slew at typical, the clock buffers whose registers arrive after 2.65 ns at slow, on each path under 0.05 ns of setup at slow the cell with the longest stage delay that has a larger size, and the data pins under the hold margin at slow, typical and fast in both modes, 0.01 ns at a register and 0.20, 0.12 and 0.07 ns at an SRAM input (`flow/eco_mend_find.tcl`, one session a corner and mode, each with the chains and sizes of the sessions before it), put in, sized up or given one or two delay cells and routed again (`flow/eco_mend.tcl`) in the variant `eco_mend`, the signed-off layout |
 | `make views` | Hand-over views of the `eco_mend` layout in `build/views/`: GDS, LEF, slow and fast Liberty (each written in a session of its own), netlist, slow and fast SPEF, a plain SDC for each mode and corner, pin order; each SDC is read in OpenSTA alone |
 | `make signoff` | Every stage to the views, then the whole sign-off with `--record` and the own checks (`scripts/own_checks.sh`) beside it, one result line each |
 | `signoff run signoff/brx.toml` | Full sign-off of the routed block |
