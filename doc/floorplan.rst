@@ -343,7 +343,7 @@ SRAM clock padding
 
 The tree stage leaves the SRAM clock pins one stage above the taps, ahead of the registers (Planned core tree), and in release 1.4 they break the core tree's skew limit over every sink by 0.649 ns. The mend step's first session brings them back (``flow/eco_mend_find.tcl`` with ``sram``, ``flow/eco_mend_pad.tcl``). At the slow corner, on the sign-off extraction of the second round's layout, it takes the latest arrival of a core register, and for each cell that drives SRAM clock pins (``core_sram_0`` to ``core_sram_6`` and the copies of the two pipe clock gates) it puts an ``sg13g2_buf_2`` between the cell and its pins, at the cell's place, times again, and repeats until the earliest of the pins arrives no more than 0.40 ns before that register. It stops with an error where a chain would take a pin past the latest register or would need more than 12 buffers. The chains' nets are not extracted in the session. Routed, they took the SRAM clock pins 0.062 to 0.166 ns later at slow than the session's estimate (run signoff-18), which the 0.20 ns left to the skew limit covers.
 
-The read paths give up the time that the early pins gave them, and do not need it: every ``DOUT`` bit goes straight into a register at the macro's edge (Specification, SRAM read). On the tree-stage database, with the pins moved to 2.29 to 2.38 ns at slow, the read paths kept 0.72 to 2.25 ns of setup slack (``scripts/report_sram_paths.tcl``, run pad-1). The cost falls on hold at the SRAM inputs, at every corner: the pins now arrive with the registers that launch address, data and control, and the macro's hold time is up to 0.74 ns at slow. The chains' wires, which the sessions do not count, take the pins later still: 0.062 to 0.166 ns at slow, 0.035 to 0.093 ns at typical and 0.020 to 0.051 ns at fast (run signoff-18). So the hold sessions run at all three corners, and at an SRAM input their margin is 0.20, 0.12 and 0.07 ns. With a session at fast alone and a margin of 0.01 ns, the layout of run signoff-18 missed hold at SRAM inputs at every corner in both modes: by 0.094 ns at slow on 13 pins, 0.044 ns at typical on 14 and 0.052 ns at fast on 49. On the routed layout before the ECO rounds (run pad-1) the session put 68 buffers in nine chains of 3 to 10, which took the pins from 1.407 to 2.065 ns to 2.325 to 2.413 ns on its own estimate, against a latest register of 2.719 ns; 202 SRAM inputs then needed delay cells, 15 of them two, and the setup session left no endpoint under 0 ns.
+The read paths give up the time that the early pins gave them, and do not need it: every ``DOUT`` bit goes straight into a register at the macro's edge (Specification, SRAM read). On the tree-stage database, with the pins moved to 2.29 to 2.38 ns at slow, the read paths kept 0.72 to 2.25 ns of setup slack (``scripts/report_sram_paths.tcl``, run pad-1). The cost falls on hold at the SRAM inputs, at every corner: the pins now arrive with the registers that launch address, data and control, and the macro's hold time is up to 0.74 ns at slow. The chains' wires, which the sessions do not count, take the pins later still: 0.062 to 0.166 ns at slow, 0.035 to 0.093 ns at typical and 0.020 to 0.051 ns at fast (run signoff-18). So the hold sessions run at all three corners, and at an SRAM input their margin is 0.20, 0.12 and 0.07 ns. With a session at fast alone and a margin of 0.01 ns, the layout of run signoff-18 missed hold at SRAM inputs at every corner in both modes: by 0.094 ns at slow on 13 pins, 0.044 ns at typical on 14 and 0.052 ns at fast on 49. On the routed layout before the ECO rounds (run pad-1) the session put 68 buffers in nine chains of 3 to 10, which took the pins from 1.407 to 2.065 ns to 2.325 to 2.413 ns on its own estimate, against a latest register of 2.719 ns; 202 SRAM inputs then needed delay cells, 15 of them two, and the setup session left no endpoint under 0 ns. On the second round's layout (run signoff-19) the chains took 67 buffers, the hold sessions named 293 SRAM inputs for 316 delay cells, and on the routed layout's sign-off extraction the SRAM clock pins arrive at 2.409 to 2.554 ns at slow among registers at 2.186 to 2.638 ns, a skew of 0.452 ns over every sink; no SRAM input is under 0 ns of hold at any corner, the worst at +0.008 ns at fast.
 
 Functional ECO
 --------------

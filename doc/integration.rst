@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.4 (layout eco-16, commit ``164bd9c``; README, Releases) is the released block, and the views committed beside these notes are its views. It passes sign-off from a clean checkout (run signoff-17) and the release bars (run release-6). It has the frozen outline of 4,479.36 um by 995.40 um, and the pins and pin order of releases 1.0 to 1.3. Against release 1.3 it changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults that concern the chip (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. The block is laid out anew, so its Liberty views, SPEF and clock insertion are new, and a chip that was balanced against release 1.3 must read release 1.4's views and balance its ``core_clk`` tree again. Each release carries its own views at its commit. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Layout figures below are those of eco-16 with the sign-off extraction (signoff-17 and its own checks).
+BRX is delivered as a hard block for the payload chip. Release 1.4 (layout eco-16, commit ``164bd9c``; README, Releases) is the released block, and its views are those at its commit. The views committed beside these notes are those of the layout that the flow builds now (run signoff-19): release 1.4's RTL, outline, pins and pin order, with the SRAM clock pins padded back to the registers (Floorplan, SRAM clock padding). Every own check passes on it, and every sign-off check but ``rtl``, whose proof ran past its time-out beside the other checks (run signoff-19); it is not a release. It passes sign-off from a clean checkout (run signoff-17) and the release bars (run release-6). It has the frozen outline of 4,479.36 um by 995.40 um, and the pins and pin order of releases 1.0 to 1.3. Against release 1.3 it changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults that concern the chip (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. The block is laid out anew, so its Liberty views, SPEF and clock insertion are new, and a chip that was balanced against release 1.3 must read release 1.4's views and balance its ``core_clk`` tree again. Each release carries its own views at its commit. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Layout figures below are those of eco-16 with the sign-off extraction (signoff-17 and its own checks).
 
 Pins
 ----
@@ -81,7 +81,7 @@ Data crosses between a lane clock and ``core_clk`` only through the lane's elast
 
 The muxes switch without glitch protection, and the flops hold scan data after a shift, so the block must be reset after ``test_mode`` falls.
 
-The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-16 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-16/clock_trees_slow.txt`` and ``_fast.txt``). In eco-16 the SRAM clock pins of the core tree are early, at 1.39 to 2.05 ns slow and 0.59 to 0.87 ns fast. The flow's mend step now pads them back to the registers (Floorplan, SRAM clock padding), but no layout of that flow has been signed off, so the figures here stay release 1.4's.
+The chip's ``core_clk`` tree must be balanced against the block's insertion, which the timing models carry. With extracted parasitics the trees of eco-16 reach their register clock pins at these times after the clock edge at the block's pin (``runs/eco-16/clock_trees_slow.txt`` and ``_fast.txt``). In eco-16 the SRAM clock pins of the core tree are early, at 1.39 to 2.05 ns slow and 0.59 to 0.87 ns fast. The flow's mend step now pads them back to the registers (Floorplan, SRAM clock padding): in the layout of run signoff-19 they arrive at 2.41 to 2.55 ns slow and 1.02 to 1.07 ns fast, and its register clock pins arrive at the times below to within 0.01 ns (``runs/signoff-19/clock_trees_slow.txt`` and ``_fast.txt``).
 
 .. list-table::
    :header-rows: 1
@@ -105,7 +105,7 @@ The chip's ``core_clk`` tree must be balanced against the block's insertion, whi
      - 1.14, 1.43
      - 0.47, 0.57
 
-The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.061 ns to spare. Its registers lie within 0.453 ns of each other, but with the early SRAM clock pins its skew over every sink is 1.249 ns, which misses the limit of 0.6 ns (Specification, Clock trees and crossings). The lane trees meet their limits (see the README's targets table).
+The core tree meets its insertion limit of 2.7 ns at the slow corner with 0.061 ns to spare. Its registers lie within 0.453 ns of each other, but with the early SRAM clock pins its skew over every sink is 1.249 ns, which misses the limit of 0.6 ns (Specification, Clock trees and crossings). In the layout of run signoff-19 the skew over every sink is 0.452 ns at slow and 0.177 ns at fast, and the insertion 2.638 ns at slow. The lane trees meet their limits (see the README's targets table).
 
 Resets
 ------

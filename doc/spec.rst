@@ -245,7 +245,7 @@ Clock trees and crossings
 
 Hold is checked at the slow (1.08 V, 125 C) and fast corners, setup at the slow corner.
 
-Insertion and skew are taken over every clock sink of a tree, SRAM clock pins included. The tree stage hangs the SRAM clock pins one stage above the taps, ahead of the registers, and the mend step on the routed layout pads them back to within 0.40 ns of the latest core register at slow (Floorplan, SRAM clock padding). Release 1.4 (eco-16), the layout of this RTL, was built before that step padded them: its sinks arrive at 1.390 to 2.639 ns at the slow corner, a skew of 1.249 ns that misses the limit, while its registers alone arrive within 0.453 ns (run signoff-17, extracted). At the fast corner its skew over every sink is 0.494 ns.
+Insertion and skew are taken over every clock sink of a tree, SRAM clock pins included. The tree stage hangs the SRAM clock pins one stage above the taps, ahead of the registers, and the mend step on the routed layout pads them back to within 0.40 ns of the latest core register at slow (Floorplan, SRAM clock padding). Release 1.4 (eco-16), the layout of this RTL, was built before that step padded them: its sinks arrive at 1.390 to 2.639 ns at the slow corner, a skew of 1.249 ns that misses the limit, while its registers alone arrive within 0.453 ns (run signoff-17, extracted). At the fast corner its skew over every sink is 0.494 ns. The layout that the flow builds now, with the step, meets the limit: its sinks arrive at 2.186 to 2.638 ns at slow, the SRAM clock pins at 2.409 to 2.554 ns, a skew of 0.452 ns (run signoff-19, extracted).
 
 Power
 ~~~~~

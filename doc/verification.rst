@@ -349,7 +349,7 @@ Sign-off simulates the bench on the synthesized and final netlists and judges ti
      - Die and core outline, cell and macro area, utilization and cell counts, with the 4.5:1 aspect held within 1%
      - an aspect of 4.0, a missing database
 
-In eco-16 the SRAM clock pins are early, so the core tree misses its skew limit over every sink. In the report of eco-16 (signoff-17, own checks) the core tree's sinks arrive at 1.390 to 2.639 ns at slow, a skew of 1.249 ns against 0.453 ns over the registers alone, and at 0.593 to 1.087 ns at fast, a skew of 0.494 ns.
+In eco-16 the SRAM clock pins are early, so the core tree misses its skew limit over every sink. In the report of eco-16 (signoff-17, own checks) the core tree's sinks arrive at 1.390 to 2.639 ns at slow, a skew of 1.249 ns against 0.453 ns over the registers alone, and at 0.593 to 1.087 ns at fast, a skew of 0.494 ns. In the layout that the flow builds now, whose mend step pads the SRAM clock pins, the sinks arrive at 2.186 to 2.638 ns at slow, a skew of 0.452 ns with the SRAM clock pins at 2.409 to 2.554 ns, and at 0.910 to 1.088 ns at fast, a skew of 0.177 ns; ``clock_trees_slow`` and every other own check pass (signoff-19, own checks).
 
 The floorplan check (``scripts/check_floorplan.tcl``), which CI runs on the placed database, also holds the scan targets. Every flop must be a scan flop and every latch a lockup latch (``sg13g2_dllrq_1`` named ``scan_lockup_*``), and the flow must set eight chains both at scan replacement and at stitching, with eight ``scan_in`` and eight ``scan_out`` pins on the block. The flow scripts are read from ``BRX_FLOW`` (``flow`` by default). ``tests/floorplan/run.sh [PLACED_ODB]`` runs the check on the database, on a copy of it with one scan flop put back to its plain twin, and on a copy of the flow scripts that sets seven chains, and passes only when the first passes and each copy fails on its own line alone.
 

@@ -573,6 +573,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - signoff-19
+     - ``c2f9cc5``
+     - ``make views`` with the mend step's hold sessions at every corner, then ``make signoff``: SIGNOFF FAIL on ``rtl`` alone (first read's proof past 58 min beside the other checks, second read left 363 registers unmatched); 30 checks pass, ``slack`` and ``rebuilt`` among them; every own check passes, the core tree's skew over every sink 0.452 ns at slow
+     - +0.234
+     - 0.00
+     - +0.008
+     - 0
+     - 0
+     - 93,486 (synthesized netlist)
    * - signoff-18
      - ``9d3aa61``
      - ``make signoff`` with the SRAM clock chains on pad-1's build: SIGNOFF FAIL on hold at SRAM inputs at every corner in both modes (-0.094 ns at slow, -0.044 ns at typical, -0.052 ns at fast) and on ``rebuilt`` (views of eco-16 committed); 29 checks pass, ``frozen`` with the chains among them; every own check passes, the core tree's skew over every sink 0.456 ns at slow

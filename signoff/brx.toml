@@ -1,9 +1,10 @@
 include = ["signoff/brx.limits.toml", "signoff/brx.power.toml"]
 design = "design.json"
 # the block is large for the decks and the gate-level runs; the rtl check's proof from its first
-# read of the RTL takes 12.5 min alone and 49 min beside the other checks, and at 4 a run with
-# every check loaded made a second read after 60 min and proved less from it
-patience = 8
+# read of the RTL takes 12.5 min alone and 43 to 49 min beside the other checks, and in a run
+# with every check loaded it went past 58 min at 8 (signoff-19) and past 60 min at 4, and made a
+# second, optimised read that proved less
+patience = 16
 
 [vars]
 # the layout signed off is the mend step's, after the two ECO rounds; "base" is the routed database

@@ -6,7 +6,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 **Release 1.4 is commit `164bd9c`, layout eco-16.** It carries the reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993`, whose stage inputs are the release's, built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` on that build at the release's commit gives SIGNOFF PASS with 32 checks (release-6).
 
-Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and, in release 1.4, the core tree's skew over every sink, since its SRAM clock pins are early. The flow's mend step now pads the SRAM clock pins back to the registers (Floorplan, SRAM clock padding). It has been tried on the routed layout (pad-1), and no `make signoff` has yet run with it, so the release and the figures below stay eco-16's.
+Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and, in release 1.4, the core tree's skew over every sink, since its SRAM clock pins are early. The flow's mend step now pads the SRAM clock pins back to the registers and gives the SRAM inputs delay cells for hold at every corner (Floorplan, SRAM clock padding). The layout that `make signoff` builds at this commit meets the skew limit, 0.452 ns at slow, and every own check passes on it. In its sign-off (signoff-19) every check passed but `rtl`, whose proof from its first read of the RTL ran past its time-out beside the other checks; the configuration's `patience` is now 16. That layout is not a release, and the figures below are release 1.4's unless a row names signoff-19.
 
 The functional ECO of the reject rule on release 1.3's layout (eco-15, runs/eco-15.rst) missed setup at slow by 1.585 ns, because the cone's gates stood at minimum size on routed wire, and the RTL is laid out anew instead. Its scripts, patch, configuration and views (`eco/`, `flow/eco_func_*.tcl`, `flow/eco_modes.tcl`, `scripts/frozen_except.py`, `scripts/spef_drop_nets.py`, `signoff/brx_eco.toml`, `signoff/brx_eco.frozen.toml`) stay in the tree, outside the build and CI, and run at commit `e638687`, where `make eco_signoff` builds and signs off eco-15.
 
@@ -18,11 +18,11 @@ Figures are those of eco-16 in signoff-17 (`make signoff` in a clean checkout of
 |---|---|---|---|
 | Core clock, setup in `func` | 120 MHz (8.333 ns) at 1.08 V, 125 C | +0.235 ns at slow, +2.051 ns at typical, +2.835 ns at fast | signoff-17 |
 | Setup in `shift` | 40 ns | +16.992 ns at slow | signoff-17 |
-| Hold, 50 ps uncertainty | 0 ns slack | +0.052 ns at fast, +0.114 ns at slow, +0.095 ns at typical in `func`; +0.052 ns at fast in `shift` | signoff-17 |
+| Hold, 50 ps uncertainty | 0 ns slack | +0.052 ns at fast, +0.114 ns at slow, +0.095 ns at typical in `func`; +0.052 ns at fast in `shift`. The layout at this commit: +0.008 ns at fast, +0.049 ns at slow, +0.028 ns at typical in both modes, at an SRAM input | signoff-17; signoff-19 |
 | Slew, capacitance, fanout, port buffers | Liberty limits; clock pins 150 ps at typical | no violation; clock pins at most 140.7 ps at typical | signoff-17 |
 | Port skew, port delays, crossing bounds, exceptions | as specified | pass for every clock in both modes | signoff-17 |
 | Routing, DRC, LVS, parasitics | no open net, no rule violation | no open net, 0 DRC markers, LVS clean, parasitics at every corner | signoff-17 |
-| Core tree insertion and skew, over every sink | 2.7 ns, 0.6 ns | **skew missed**: 1.249 ns at slow over every sink (1.390 to 2.639 ns), 0.494 ns at fast (0.593 to 1.087 ns). The registers alone are within 0.453 ns at slow and 0.177 ns at fast; the SRAM clock pins are early. The mend step now pads them to within 0.40 ns of the latest register, not yet signed off | signoff-17 (own checks); pad-1 |
+| Core tree insertion and skew, over every sink | 2.7 ns, 0.6 ns | **skew missed in release 1.4**: 1.249 ns at slow over every sink (1.390 to 2.639 ns), 0.494 ns at fast (0.593 to 1.087 ns). The registers alone are within 0.453 ns at slow and 0.177 ns at fast; the SRAM clock pins are early. The layout at this commit meets it: 2.186 to 2.638 ns at slow, skew 0.452 ns, SRAM clock pins at 2.409 to 2.554 ns; 0.177 ns at fast | signoff-17 (own checks); signoff-19 (own checks) |
 | Lane tree insertion and skew | 2.7 ns, 0.5 ns | at most 1.428 ns and 0.285 ns at slow, 0.570 ns and 0.101 ns at fast | signoff-17 (own checks) |
 | Gray bus spread and slowest bit | 1.0 ns, 4.0 ns | at most 0.628 ns and 1.291 ns at slow, 0.269 ns and 0.519 ns at fast | signoff-17 (own checks) |
 | Lane cells in their regions | every lane cell | every lane cell, antenna diodes included | signoff-17 (own checks) |
@@ -37,7 +37,7 @@ Figures are those of eco-16 in signoff-17 (`make signoff` in a clean checkout of
 | Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | signoff-17 (bench) |
 | Scan | eight chains, full scan | 12,375 scan flops in eight chains, 34 lockup latches; the shift run passes on the final netlist | signoff-17 (own checks) |
 | Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | `logic_cells` 86,351 (the size check allows 93,000), 93,486 cells in all in the synthesized netlist | signoff-17 |
-| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` passes with 32 checks | signoff-17; release-6 |
+| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` passes with 32 checks. The layout at this commit: every own check passes, and SIGNOFF FAIL on `rtl` alone (30 checks pass), whose proof from its first read ran past its time-out | signoff-17; release-6; signoff-19 |
 
 ## Closed and open
 
@@ -53,7 +53,8 @@ Closed:
 Open:
 
 - False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
-- Core tree skew over every sink in release 1.4: 1.249 ns at slow against 0.6 ns, because its SRAM clock pins are early. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` on eco-16's flow fails on a SIGNOFF PASS (make exits with status 2). The mend step now puts chains of `sg13g2_buf_2` in front of the SRAM clock pins, and delay cells in front of the SRAM inputs whose hold they break at fast (Floorplan, SRAM clock padding). Run pad-1 tried it on the routed layout before the ECO rounds, and `make mend` on the second round's layout found 67 chain buffers, 195 SRAM inputs for delay cells and setup as eco-16's; neither layout has been extracted, and no `frozen` check has seen the chains. A `make signoff` with it, which rebuilds every stage and takes about 7 h 50 min from an empty folder, has not run, so the miss stands until one passes.
+- Core tree skew over every sink in release 1.4: 1.249 ns at slow against 0.6 ns, because its SRAM clock pins are early. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` on release 1.4's flow ends with status 2. The mend step now puts chains of `sg13g2_buf_2` in front of the SRAM clock pins and delay cells in front of the SRAM inputs, with hold found at every corner (Floorplan, SRAM clock padding). On the layout that it builds (signoff-19) the skew over every sink is 0.452 ns and every own check passes, but that `make signoff` ended with status 2 on the sign-off's `rtl` check: its proof from the first read of the RTL was still running after 58 minutes beside the other checks, and its second, optimised read left 363 registers unmatched. `patience` is now 16 in place of 8; no whole `make signoff` has yet passed with it, so the miss stands, and the new layout is not a release.
+- Hold at the SRAM inputs of the layout at this commit is met with little to spare at fast: +0.008 ns at `A_ADDR[7]` of `u_edet/u_snapshot_b`, which the mend step's sessions did not name, since on their estimate it stood above the margin of 0.07 ns and routing took more from it; 25 SRAM inputs are under 0.05 ns at fast (signoff-19).
 - PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
 - Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region, and clusters scan lockup latches with registers 210 um away, which only the mend step's larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.
 - Design review C7: the ECO rounds can read a net better than it is, since `repair_timing` leaves nets that it tried and kept unchanged with placement estimates in place of the extraction (probe-1). The mend step and the sign-off catch such pins.
