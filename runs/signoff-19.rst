@@ -18,6 +18,8 @@ The ``rtl`` check
 
 Every other check passed, ``slack`` (36 of 36) and ``rebuilt`` (4 of 4) among them, and so did every own check. ``rtl`` read the RTL at 16:27 and was still proving from that first read at 17:25, 58 minutes later, beside the other checks; it then made its second, optimised read of the RTL, as in release-4 and release-5, and from that read left points unproved (``signoff-19/rtl_points.txt``): 363 registers unmatched, 59 undecided, 60 differing, and the four clock pins of the two acquisition pipes' work memories, which the clock gate copies ``u_cell_sram_7`` and ``u_cell_sram_8`` drive, unmatched. In signoff-18, on the same build with 210 delay cells in place of 316, the check proved every point from its first read and passed in 2,602 s. The first read's proof took 12.5 minutes alone and 43 to 49 minutes beside the other checks in earlier runs, so it has run past its time-out under load, and the configuration's ``patience`` is now 16 instead of 8. What made it slower here than in signoff-18 was not traced.
 
+With ``patience`` at 16, ``signoff run --only rtl -j 4`` with its own ``--out`` on this layout, from 17:37 beside the next ``make signoff``, proved every point from its first read and passed, 6 of 6 items, in 1,106 s (``signoff-19/rtl_only.txt``). It is a partial run and signs nothing off.
+
 Mend step
 ---------
 
