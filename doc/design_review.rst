@@ -399,7 +399,7 @@ A reading of the units' documents against their RTL and model, with the cases wo
    * - F6
      - The core tree's skew was taken over register clock pins alone, leaving out the SRAM clock pins, which the tree stage puts ahead of the registers.
      - minor
-     - The own check takes the skew over every sink and reports the registers alone beside it. Release 1.4 misses 0.6 ns on it, which is listed. The mend step now pads the SRAM clock pins back to the registers (Floorplan, SRAM clock padding), and the layout that the flow builds with it meets the limit: 0.452 ns at slow (run signoff-19, own checks).
+     - The own check takes the skew over every sink and reports the registers alone beside it. Release 1.4 misses 0.6 ns on it, which is listed. The mend step now pads the SRAM clock pins back to the registers (Floorplan, SRAM clock padding), and the layout that the flow builds with it meets the limit: 0.452 ns at slow (run signoff-19, own checks), with SIGNOFF PASS (run signoff-20).
      - own check ``clock_trees``
    * - F7
      - CI's floorplan check did not hold the placed design to full scan or to eight chains.

@@ -1,7 +1,7 @@
 Integration notes
 =================
 
-BRX is delivered as a hard block for the payload chip. Release 1.4 (layout eco-16, commit ``164bd9c``; README, Releases) is the released block, and its views are those at its commit. The views committed beside these notes are those of the layout that the flow builds now (run signoff-19): release 1.4's RTL, outline, pins and pin order, with the SRAM clock pins padded back to the registers (Floorplan, SRAM clock padding). Every own check passes on it, and every sign-off check but ``rtl``, whose proof ran past its time-out beside the other checks (run signoff-19); it is not a release. It passes sign-off from a clean checkout (run signoff-17) and the release bars (run release-6). It has the frozen outline of 4,479.36 um by 995.40 um, and the pins and pin order of releases 1.0 to 1.3. Against release 1.3 it changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults that concern the chip (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. The block is laid out anew, so its Liberty views, SPEF and clock insertion are new, and a chip that was balanced against release 1.3 must read release 1.4's views and balance its ``core_clk`` tree again. Each release carries its own views at its commit. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Layout figures below are those of eco-16 with the sign-off extraction (signoff-17 and its own checks).
+BRX is delivered as a hard block for the payload chip. Release 1.4 (layout eco-16, commit ``164bd9c``; README, Releases) is the released block, and its views are those at its commit. The views committed beside these notes are those of the layout that the flow builds now (run signoff-19): release 1.4's RTL, outline, pins and pin order, with the SRAM clock pins padded back to the registers (Floorplan, SRAM clock padding). Every own check passes on it, and it gives SIGNOFF PASS (run signoff-20); it is not a release. It passes sign-off from a clean checkout (run signoff-17) and the release bars (run release-6). It has the frozen outline of 4,479.36 um by 995.40 um, and the pins and pin order of releases 1.0 to 1.3. Against release 1.3 it changes the decision behind burst status 5 (Specification, False acquisitions) and mends three faults that concern the chip (Design review, F1 to F3): the channelizer now resumes after every loss of alignment, and a snapshot near full scale no longer moves the reported bin and hypothesis. No register, register field, record field or reset value changes, and the block identifier still reads 0x4252_5801. The block is laid out anew, so its Liberty views, SPEF and clock insertion are new, and a chip that was balanced against release 1.3 must read release 1.4's views and balance its ``core_clk`` tree again. Each release carries its own views at its commit. The ADC link PHY abuts the south edge, and the payload clock generator, the payload data handler and the chip's test controller connect on the north edge. Nothing connects on the east and west edges. Layout figures below are those of eco-16 with the sign-off extraction (signoff-17 and its own checks).
 
 Pins
 ----

@@ -573,6 +573,15 @@ Each run is recorded in its own file. Timing is at the slow corner (1.08 V, 125 
      - 
      - 
      - 
+   * - signoff-20
+     - ``9025e27``
+     - ``make signoff`` on signoff-19's layout at ``patience = 16``: SIGNOFF PASS, 31 checks, and every own check passes, the core tree's skew over every sink 0.452 ns at slow; every figure but the bench's simulation time equal to signoff-19's
+     - +0.234
+     - 0.00
+     - +0.008
+     - 0
+     - 0
+     - 93,486 (synthesized netlist)
    * - signoff-19
      - ``c2f9cc5``
      - ``make views`` with the mend step's hold sessions at every corner, then ``make signoff``: SIGNOFF FAIL on ``rtl`` alone (first read's proof past 58 min beside the other checks, second read left 363 registers unmatched); 30 checks pass, ``slack`` and ``rebuilt`` among them; every own check passes, the core tree's skew over every sink 0.452 ns at slow

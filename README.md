@@ -6,7 +6,7 @@ BRX is the receiver strip of an Argos-4-class beacon payload in IHP SG13G2. It t
 
 **Release 1.4 is commit `164bd9c`, layout eco-16.** It carries the reject rule for acquisition results (Specification, False acquisitions) and the mends of four RTL faults that release 1.3 has (Design review, F1 to F4). It keeps release 1.3's registers, record fields, outline, pins, pin order and floorplan, and its layout, timing models and clock insertion are new. `make signoff` in a clean checkout of `7ef3993`, whose stage inputs are the release's, built every stage from an empty folder and gave SIGNOFF PASS with 31 checks, and every own check passes but the listed core tree skew over every sink (signoff-17). Its databases and views are byte for byte those of the project's checkout, apart from dates and the checkout path. `--release` on that build at the release's commit gives SIGNOFF PASS with 32 checks (release-6).
 
-Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and, in release 1.4, the core tree's skew over every sink, since its SRAM clock pins are early. The flow's mend step now pads the SRAM clock pins back to the registers and gives the SRAM inputs delay cells for hold at every corner (Floorplan, SRAM clock padding). The layout that `make signoff` builds at this commit meets the skew limit, 0.452 ns at slow, and every own check passes on it. In its sign-off (signoff-19) every check passed but `rtl`, whose proof from its first read of the RTL ran past its time-out beside the other checks; the configuration's `patience` is now 16. That layout is not a release, and the figures below are release 1.4's unless a row names signoff-19.
+Two targets are missed on their full measure and listed: the false-acquisition rate on noise-only snapshots formed by the channelizer, and, in release 1.4, the core tree's skew over every sink, since its SRAM clock pins are early. The flow's mend step now pads the SRAM clock pins back to the registers and gives the SRAM inputs delay cells for hold at every corner (Floorplan, SRAM clock padding). The layout that `make signoff` builds at this commit meets the skew limit, 0.452 ns at slow, and every own check passes on it. In its first sign-off (signoff-19) every check passed but `rtl`, whose proof from its first read of the RTL ran past its time-out beside the other checks; with the configuration's `patience` at 16, `make signoff` then gave SIGNOFF PASS with 31 checks and every own check (signoff-20). That layout is not a release, and the figures below are release 1.4's unless a row names signoff-19 or signoff-20.
 
 The functional ECO of the reject rule on release 1.3's layout (eco-15, runs/eco-15.rst) missed setup at slow by 1.585 ns, because the cone's gates stood at minimum size on routed wire, and the RTL is laid out anew instead. Its scripts, patch, configuration and views (`eco/`, `flow/eco_func_*.tcl`, `flow/eco_modes.tcl`, `scripts/frozen_except.py`, `scripts/spef_drop_nets.py`, `signoff/brx_eco.toml`, `signoff/brx_eco.frozen.toml`) stay in the tree, outside the build and CI, and run at commit `e638687`, where `make eco_signoff` builds and signs off eco-15.
 
@@ -37,7 +37,7 @@ Figures are those of eco-16 in signoff-17 (`make signoff` in a clean checkout of
 | Lane skew sweep, 0 to 8 characters at +100 and -100 ppm | bit-exact | all 18 points bit-exact | signoff-17 (bench) |
 | Scan | eight chains, full scan | 12,375 scan flops in eight chains, 34 lockup latches; the shift run passes on the final netlist | signoff-17 (own checks) |
 | Size | about 31,000 instances in the plan, about 80,000 cells after trial synthesis | `logic_cells` 86,351 (the size check allows 93,000), 93,486 cells in all in the synthesized netlist | signoff-17 |
-| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` passes with 32 checks. The layout at this commit: every own check passes, and SIGNOFF FAIL on `rtl` alone (30 checks pass), whose proof from its first read ran past its time-out | signoff-17; release-6; signoff-19 |
+| Sign-off | SIGNOFF PASS and every own check | **SIGNOFF PASS**, 31 checks, the goal on `clock_power_mw` among them; every own check passes but the core tree's skew over every sink; `--release` passes with 32 checks. The layout at this commit: **SIGNOFF PASS**, 31 checks, and every own check passes; `--release` has not run on it | signoff-17; release-6; signoff-20 |
 
 ## Closed and open
 
@@ -47,13 +47,14 @@ Closed:
 - Constraints for `func` and `shift`; floorplan, power grid, scan, clock trees, routing, two ECO rounds and the mend step; GDS and hand-off views, all rebuilt by `make views`.
 - eco-16: every target in the table but the two missed ones, at every corner, in both modes, with the clock network at 43.7% of release 1.2's power and no trim step, delay buffers or dummy loads (Floorplan, Clock cells and power).
 - Release 1.4 (eco-16): `make signoff` from a clean checkout gives SIGNOFF PASS (signoff-17), and the release step on that build gives SIGNOFF PASS with 32 checks, nothing pending (release-6).
+- The core tree's skew over every sink: the mend step pads the SRAM clock pins back to the registers and finds hold at every corner, and `make signoff` on the layout that it builds gives SIGNOFF PASS with 31 checks and every own check, `clock_trees_slow` among them at 0.452 ns (signoff-20).
 - The channelizer resumes after every loss of alignment at the first frame start after alignment returns (F1, F2), the radix-4 butterfly covers full scale (F3, R2), and the allocation assertion states what the logic needs (F4). Each has a test that fails on the RTL before its mend: channelizer unit cases `last_group` and `quick_realign`, the extra bench `realign_quick`, acquisition grids `butterfly_full_scale` and `noise_clipped`, demodulator case `after_tick` (Testbench, Unit testbenches).
 - Own checks for scan shift, four-state reset, Gray buses, clock trees, utilization and the floorplan, each shown to fail on a bad input. The floorplan check, which CI runs on the placed database, also holds full scan and eight chains, and CI runs its bad-input test (`tests/floorplan/run.sh`) and the six unit testbenches.
 
 Open:
 
 - False acquisitions: the reject rule misses 1% on noise-only snapshots formed by the channelizer at most settings, 26% to 31% at the reset `RATE_STEP` (model-1). The model tests draw white snapshots and pass. A rule that meets the rate needs a reference taken where the peak lies (Specification, False acquisitions).
-- Core tree skew over every sink in release 1.4: 1.249 ns at slow against 0.6 ns, because its SRAM clock pins are early. The registers alone are within 0.453 ns. The own check `clock_trees_slow` fails on it, so `make signoff` on release 1.4's flow ends with status 2. The mend step now puts chains of `sg13g2_buf_2` in front of the SRAM clock pins and delay cells in front of the SRAM inputs, with hold found at every corner (Floorplan, SRAM clock padding). On the layout that it builds (signoff-19) the skew over every sink is 0.452 ns and every own check passes, but that `make signoff` ended with status 2 on the sign-off's `rtl` check: its proof from the first read of the RTL was still running after 58 minutes beside the other checks, and its second, optimised read left 363 registers unmatched. `patience` is now 16 in place of 8; no whole `make signoff` has yet passed with it, so the miss stands, and the new layout is not a release.
+- Core tree skew over every sink in release 1.4: 1.249 ns at slow against 0.6 ns, because its SRAM clock pins are early; `make signoff` on release 1.4's flow ends with status 2 on the own check `clock_trees_slow`. The flow at this commit pads the SRAM clock pins and meets it (0.452 ns, signoff-19 and signoff-20), but no release carries that layout yet.
 - Hold at the SRAM inputs of the layout at this commit is met with little to spare at fast: +0.008 ns at `A_ADDR[7]` of `u_edet/u_snapshot_b`, which the mend step's sessions did not name, since on their estimate it stood above the margin of 0.07 ns and routing took more from it; 25 SRAM inputs are under 0.05 ns at fast (signoff-19).
 - PSK bursts within about 18 bins (2.7 kHz) of a channel edge are not decoded at any level, and GMSK bursts beyond 80 bins from the centre can be reported with status 0 and a wrong payload (Demodulator, Burst format, model-2).
 - Design review C1, C5 and C6: the padding step delays two SRAM branches, pads lane 2's band with a chain 210 um outside its region, and clusters scan lockup latches with registers 210 um away, which only the mend step's larger leaf buffers bring under the clock slew limit. Fixes in the clock scripts are left to the next change.

@@ -1,6 +1,6 @@
 # Hand-over views
 
-`make views` writes the hand-over views of the final layout (the flow variant `eco_mend`, after the mend step) into `build/views/`. The LEF, the Liberty files and the pin order are also kept in this folder, and the sign-off's `rebuilt` check compares them with the ones that `make views` leaves in the flow's `eco_mend` results. The committed files are those of the layout that `make views` builds at this commit, whose mend step pads the SRAM clock pins back to the registers (Floorplan, SRAM clock padding). In `make signoff` on it (run signoff-19) every own check passed and every sign-off check but `rtl`, whose proof ran past its time-out beside the other checks; it is not a release, and `--release` has not run on it. Its LEF and pin order are release 1.4's byte for byte, and its Liberty files differ from release 1.4's. Each release's views are those at its commit: release 1.4's (layout eco-16) are at `164bd9c`, where `make views` in a clean checkout wrote the same four files byte for byte (signoff-17). eco-16's LEF differs from release 1.3's only in its obstruction rectangle, and its pins and pin order are unchanged. The GDS, the netlist, the SPEF and the SDC files are not committed, and the sign-off does not compare them.
+`make views` writes the hand-over views of the final layout (the flow variant `eco_mend`, after the mend step) into `build/views/`. The LEF, the Liberty files and the pin order are also kept in this folder, and the sign-off's `rebuilt` check compares them with the ones that `make views` leaves in the flow's `eco_mend` results. The committed files are those of the layout that `make views` builds at this commit, whose mend step pads the SRAM clock pins back to the registers (Floorplan, SRAM clock padding). `make signoff` on it gives SIGNOFF PASS and every own check passes (run signoff-20); it is not a release, and `--release` has not run on it. Its LEF and pin order are release 1.4's byte for byte, and its Liberty files differ from release 1.4's. Each release's views are those at its commit: release 1.4's (layout eco-16) are at `164bd9c`, where `make views` in a clean checkout wrote the same four files byte for byte (signoff-17). eco-16's LEF differs from release 1.3's only in its obstruction rectangle, and its pins and pin order are unchanged. The GDS, the netlist, the SPEF and the SDC files are not committed, and the sign-off does not compare them.
 
 | File | Content | Written by | Committed |
 |---|---|---|---|
